@@ -1,0 +1,75 @@
+# ============================================================================
+# pcc_demap_shift.sdc
+# Scan shift constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# Chains never mix the two clocks, so any path between them is functional
+# only. It is bounded to a quarter of the shift period.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Hold between unrelated clocks has no meaning.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+# Shift holds scan enable on.
+set_case_analysis 1 [get_ports scan_en]
+# Shift holds test mode on, which bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+set clock_ports [get_ports {clk_core clk_ring}]
+set reset_ports [get_ports {rst_core_n rst_ring_n pwr_sw_rst_n}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set core_inputs [remove_from_collection [all_inputs] [add_to_collection [add_to_collection $clock_ports $reset_ports] $ring_inputs]]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set core_outputs [remove_from_collection [all_outputs] $ring_outputs]
+
+set_input_delay  {*}$core -max 16.0 $core_inputs
+set_input_delay  {*}$core -min 0.0  $core_inputs
+set_output_delay {*}$core -max 16.0 $core_outputs
+set_output_delay {*}$core -min 0.0  $core_outputs
+set_input_delay  {*}$ring -max 16.0 $ring_inputs
+set_input_delay  {*}$ring -min 0.0  $ring_inputs
+set_output_delay {*}$ring -max 16.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0  $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# Resets reach the flops directly in test mode and are held inactive during
+# shift, so they are bounded and not timed against a clock edge.
+set_max_delay 16.0 -ignore_clock_latency -from $reset_ports
+# Hold has no meaning on an asynchronous assertion.
+set_false_path -hold -from $reset_ports

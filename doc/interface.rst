@@ -1,0 +1,487 @@
+=============================================
+pcc_demap ports and registers
+=============================================
+
+pcc_demap takes the received sample stream and the replica of the terminal's own
+transmitted symbols on its west edge, cancels the paired-carrier echo, and hands
+the samples to the demodulator on its east edge. The demodulator returns its
+symbols, and the block sends 6-bit LLRs to the LDPC decoder. A 144-bit through
+bus crosses from west to east. The canceller sits on the switched supply
+VDD_SW, and every other part on VDD. Registers are reached over a 16-bit ring
+on clk_ring.
+
+A cycle below is one period of the clock named for the port. An input is
+sampled at the rising edge that ends its cycle, and every output changes just
+after a rising edge.
+
+1 Ports
+=======
+
+1.1 Port list
+-------------
+
+The table lists every port. The budget is the external delay at the port: the
+arrival time of an input after the clock edge, or the time before the edge at
+which an output is required. Every input is driven by sg13g2_buf_4 and every
+output is loaded with 20 fF. In shift every port has 16 ns each way.
+
+=====================  =====  ===  =========  =====  ============
+Port                   Width  Dir  Clock      Edge   Budget (ns)
+=====================  =====  ===  =========  =====  ============
+rx_valid               1      in   clk_core   west   3.3
+rx_data                24     in   clk_core   west   3.3
+rx_tag                 9      in   clk_core   west   3.3
+rep_valid              1      in   clk_core   west   2.9
+rep_ready              1      out  clk_core   west   2.9
+rep_data               16     in   clk_core   west   2.9
+dem_smp_valid          1      out  clk_core   east   3.65
+dem_smp_data           24     out  clk_core   east   3.65
+dem_smp_tag            9      out  clk_core   east   3.65
+dem_sym_valid          1      in   clk_core   east   3.65
+dem_sym_ready          1      out  clk_core   east   3.65
+dem_sym_data           24     in   clk_core   east   3.65
+dem_sym_tag            9      in   clk_core   east   3.65
+dem_sym_last           1      in   clk_core   east   3.65
+llr_valid              1      out  clk_core   east   3.3
+llr_ready              1      in   clk_core   east   3.3
+llr_data               32     out  clk_core   east   3.3
+llr_last               1      out  clk_core   east   3.3
+bus_in_data            128    in   clk_core   west   2.6
+bus_in_valid           1      in   clk_core   west   2.6
+bus_in_side            15     in   clk_core   west   2.6
+bus_out_data           128    out  clk_core   east   2.6
+bus_out_valid          1      out  clk_core   east   2.6
+bus_out_side           15     out  clk_core   east   2.6
+ring_in_valid          1      in   clk_ring   south  16
+ring_in_data           16     in   clk_ring   south  16
+ring_out_valid         1      out  clk_ring   south  16
+ring_out_data          16     out  clk_ring   south  16
+pwr_iso_en             1      in   clk_core   south  3.65
+pwr_sw_rst_n           1      in   none       south  asynchronous
+clk_core               1      in   \-         south  \-
+clk_ring               1      in   \-         south  \-
+rst_core_n             1      in   none       south  asynchronous
+rst_ring_n             1      in   none       south  asynchronous
+scan_en                1      in   both       south  16 (shift)
+test_mode              1      in   none       south  static
+scan_in                8      in   by chain   south  16 (shift)
+scan_out               8      out  by chain   south  16 (shift)
+=====================  =====  ===  =========  =====  ============
+
+The block has 503 signal pins. Along the west edge they run from the south:
+bus_in, rx, rep. Along the east edge: bus_out, llr, dem_sym, dem_smp. The
+south edge holds the clocks in the middle, then the resets, power control, ring
+and test ports. Every output leaves from a register on VDD, except scan_out,
+which is held at 0 while test_mode is 0.
+
+1.2 Bit packing
+---------------
+
+Samples and symbols are complex two's complement values. The packing is given
+in the table below.
+
+===============  ===========================================================
+Field            Packing
+===============  ===========================================================
+rx_data          [23:12] I, [11:0] Q, 12 bits each
+dem_smp_data     as rx_data
+dem_sym_data     as rx_data, at unit gain relative to the sum of the
+                 symbol's two samples
+rep_data         [15:8] I, [7:0] Q, full scale +/-127 (-128 is used as is)
+llr_data         32APSK: five LLRs in [29:0], label bit b in [6b+5:6b].
+                 16APSK: four LLRs in [23:0]. Unused bits are 0.
+bus_in_side      sideband, carried unchanged
+scan_in,         chains 0 to 2: canceller, clk_core. 3: canceller, clk_ring.
+scan_out         4 to 6: always-on, clk_core. 7: always-on, clk_ring.
+===============  ===========================================================
+
+An LLR is a 6-bit two's complement value, positive when the bit is more likely
+0. Label bit 0 is the least significant bit of the point index.
+
+2 Transfer rules
+================
+
+2.1 Received samples
+--------------------
+
+rx has no ready, and the block takes every sample that is presented while the
+sample path is out of reset. rx_valid marks one sample for one cycle, with at
+least 4 cycles between valid samples. Longer gaps are allowed. The two samples
+of a symbol carry the same rx_tag, and the tag advances by one for each symbol,
+modulo 512.
+
+The canceller's sample phase toggles on every valid sample. After a canceller
+reset it takes phase 0 at the first sample whose tag differs from the tag of
+the sample before it, so a reset in the middle of a symbol does not swap the
+phases. Samples before that one pass without cancellation. A symbol's residual
+entry is written at the tag of its phase 1 sample.
+
+2.2 Replica symbols
+-------------------
+
+A symbol is transferred in every cycle in which rep_valid and rep_ready are
+both high. Once raised, rep_valid stays high and rep_data stays stable until
+the transfer. rep_ready is a register on VDD, so it follows the window's state
+one cycle late, and a skid entry in the window takes the symbol that arrives in
+that cycle. The port accepts at most one symbol a cycle.
+
+The n-th symbol accepted after a canceller reset is written at replica address
+n modulo 1024. rep_ready is low while the canceller is isolated or in reset,
+while the skid entry holds a symbol, and while another two symbols would
+overwrite one that the window still needs (an address at or after
+ptr_j - 11). No accepted symbol is lost or written twice, except that a symbol
+accepted in the cycle in which pwr_iso_en rises is discarded with the rest of
+the window.
+
+2.3 Samples to the demodulator
+------------------------------
+
+dem_smp has no ready. A sample presented on rx in cycle c leaves on dem_smp in
+cycle c + 12, with dem_smp_tag equal to its rx_tag, and dem_smp_valid is low in
+every other cycle. The latency is the same with the canceller on, off or in
+reset. The demodulator's budget allows 16 cycles at most.
+
+dem_smp_data is the error e = rx - y_rot, saturated to 12 bits, while the echo
+is valid, and rx_data unchanged otherwise. The echo is invalid while the
+canceller is off, in reset, in a coarse search, or missing a window symbol.
+
+2.4 Symbols from the demodulator
+--------------------------------
+
+A symbol is transferred in every cycle in which dem_sym_valid and dem_sym_ready
+are both high, and dem_sym_valid is held with stable data until then.
+dem_sym_ready is a register. After a transfer it is low for at least the next 3
+cycles, so the block accepts a symbol every 4 cycles at most, twice the symbol
+rate. It is also low while the demapper or the LLR buffer is in reset, while the
+point table is rebuilt, and while both LLR banks are full.
+
+dem_sym_last marks the last symbol of a frame. The LLR bank is handed over after
+that symbol's word, and a committed change of modulation or radii takes effect
+from the next symbol.
+
+The return lag of a symbol is (T - dem_sym_tag) modulo 512, where T is the tag
+of the last sample sent on dem_smp when the symbol is accepted. A lag from 2 to
+448 symbols reads the symbol's own residual entry. A lag of 0, 1 or above 448
+sets LAG_ERR in the always-on STATUS register, and the symbol is demapped with
+whatever entry its tag holds. The check starts with the first dem_smp output
+after rst_core_n.
+
+2.5 LLRs to the decoder
+-----------------------
+
+A word is transferred in every cycle in which llr_valid and llr_ready are both
+high, and the block holds llr_valid with a stable word until then. One word
+holds the LLRs of one symbol. The buffer has two banks of 512 words. One bank
+fills while the decoder reads the other, and a bank is handed over when it
+holds 512 words or when the word of a dem_sym_last symbol is written, whichever
+comes first. llr_last marks the last word of each bank. The decoder's transfer
+of that word releases the bank for filling.
+
+While a bank is handed over and llr_ready is high, words leave one a cycle.
+llr_valid may stay low for up to 3 cycles after a hand-over while the first
+word is read from the SRAM.
+
+At the symbol rate a bank of 512 symbols fills in 4096 cycles. A handed-over
+bank must therefore be released within 4096 cycles of its hand-over for the
+demodulator never to see dem_sym_ready held low by a full buffer. A decoder that
+reads at one word a cycle may pause for up to 3584 cycles. This holds for
+frames of 512 symbols or more. With shorter frames the bound is 8 cycles for
+each symbol of the next frame. A longer pause stalls the demodulator, which is
+allowed as long as the return lag stays within 448 symbols.
+
+2.6 Through bus
+---------------
+
+The bus has no valid/ready handshake and no reset. In every cycle, bus_out_data,
+bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid and bus_in_side
+of two cycles earlier. No reset and no change of pwr_iso_en interrupts it.
+
+2.7 Register ring
+-----------------
+
+The ring carries 16-bit words with a valid on clk_ring. A frame is a header word
+followed in the next cycle by its data word. Frames may follow each other with
+no idle cycle. A header is a valid word that follows an idle cycle or a data
+word. The header format is given in the table below.
+
+======  ========  ====================================================
+Bits    Field     Meaning
+======  ========  ====================================================
+15      WRITE     1 write, 0 read
+14:12   NODE      0 always-on node, 1 canceller node, 2 to 7 none
+11:8    reserved  written as 0, passed unchanged
+7:0     ADDRESS   register address within the node
+======  ========  ====================================================
+
+ring_in enters the canceller node first, then the always-on node, whose
+register drives ring_out. Each node adds one register stage, so a word takes
+2 clk_ring cycles through the block, or 1 while the canceller node is skipped.
+Frames return in the order sent. A node claims the frames with its number. On
+a write it loads the register and passes the frame unchanged. On a read it
+replaces the data word with the register value. A read of an unused address
+returns 0, and a write to it or to a read-only field is ignored. Frames for a
+node that is absent or skipped return unchanged.
+
+ring_skip takes the canceller node out of the ring while pwr_iso_en is high or
+the canceller is in reset, and switches only in a cycle when neither the node's
+input nor its stage holds a valid word. The ring stage of the canceller node
+sits on VDD, so a frame is never cut. While the canceller's registers are in
+reset, a frame claimed by that node passes unchanged. Bit CANC_ON of the
+always-on STATUS register shows whether the node is in the ring.
+
+3 Ordering
+==========
+
+3.1 Replica window banks
+------------------------
+
+Symbol address a is held in bank a modulo 4, so consecutive writes go to
+different banks. Once a symbol slot the window reads one symbol, so a bank is
+read at most once in 8 cycles. When a read and a write meet in one bank in one
+cycle, the read goes first and the write waits in the skid entry. The skid
+entry is written in the next cycle, in which that bank is never read again, so
+a write waits one cycle at most. A symbol counts as written from the cycle after
+its SRAM write. A read of an address that is not yet written marks the echo
+invalid for that slot.
+
+3.2 Residual table
+------------------
+
+The canceller writes one entry a symbol and the demapper reads one entry for
+each accepted symbol. When a write and a read of the same tag fall in the same
+cycle, the read returns the old entry and the write completes after it. A read
+in any later cycle returns the new entry.
+
+After every canceller reset the table clears its 512 entries, one a cycle in
+each SRAM, in 256 cycles. The clear has priority. Residual writes during the
+clear are discarded, and reads during it return 0. While the canceller is
+isolated the demapper uses r = 0 and the table is not read.
+
+3.3 LLR bank hand-over
+----------------------
+
+Banks alternate, starting with bank 0 after rst_core_n, so the decoder reads
+words in the order the symbols were accepted. A dem_sym_last on the 512th word
+of a bank causes one hand-over, and an empty bank is never handed over. A bank
+released by the decoder can be filled from the cycle after the llr_last
+transfer. If the filling side needs that bank in the same cycle, it waits one
+cycle.
+
+3.4 Ring writes and clk_core
+----------------------------
+
+Each node passes writes to its clk_core copies through a toggle synchronizer
+with the data held. The core copy changes within 4 clk_core cycles after the
+clk_ring edge at which the node takes the data word, and writes take effect in
+the order they passed the node. The shortest frame spacing (2 clk_ring cycles)
+leaves every transfer time to complete.
+
+A value wider than one word is written to a shadow and committed with its last
+word, so the core copy changes once, from the old value to the whole new one.
+Writing only the first word leaves the core copy unchanged. Reads return the
+committed value.
+
+Status reaches clk_ring through a free-running request and acknowledge
+handshake, so a read never waits and returns a copy at most 6 clk_ring cycles
+old. A read-only value of two words is captured whole when its low word is read,
+and the high word is read from that capture. A status flag that is set in the
+same clk_core cycle in which a W1C write arrives stays set.
+
+4 Resets and power
+==================
+
+4.1 Resets
+----------
+
+Every reset is asserted asynchronously and released through a synchronizer in
+each clock in which it is used. In test_mode the synchronizers are bypassed. A
+reset ends for a port at the third rising edge of its clock after the reset
+input rises, which is the first edge at which a transfer can be taken. No port
+accepts a transfer while the logic behind it is in reset. The table gives the
+effect of each reset asserted alone.
+
+==============  ==========================================================
+Reset           Effect
+==============  ==========================================================
+rst_core_n      Resets the clk_core datapath on both supplies: sample path,
+                canceller, residual table, noise tracker, demapper, LLR
+                buffer and counters. Samples in flight and unread LLR words
+                are lost. rx is ignored, dem_smp_valid, llr_valid,
+                rep_ready and dem_sym_ready are low. Register values, the
+                ring, the toggles, sticky flags and the through bus keep
+                their state. The table clear follows the release.
+rst_ring_n      Resets the ring (frames in flight are lost, ring_out_valid
+                is low), every register value in clk_ring and its clk_core
+                copy, the shadows, the toggles on both sides and the sticky
+                flags. It is also a canceller reset. The demapper rebuilds
+                its point table from the reset values with dem_sym_ready
+                low. Samples, LLRs and the bus carry on.
+pwr_sw_rst_n    Canceller reset: its datapath and the canceller node's
+                register values return to their reset values. ring_skip
+                removes the node, rep_ready is low, dem_smp carries rx at
+                the same latency, and the table clear follows the release.
+==============  ==========================================================
+
+The register copies in clk_core are reset by rst_ring_n and never by
+rst_core_n, so a reset of either clock alone never leaves the two copies
+different. The toggles of each crossing are reset together, so a reset neither
+invents nor replays a write.
+
+4.2 Reset assertion into the canceller
+--------------------------------------
+
+While pwr_iso_en is high, pwr_sw_rst_n and rst_ring_n reach the canceller
+asynchronously and the clamps hold its outputs. While pwr_iso_en is low, their
+assertion first passes a synchronizer into clk_core. The VDD side then drops
+rep_ready and blocks every crossing out of the canceller, as if clamped, one
+cycle before the canceller's clk_core logic enters reset, so that no
+half-reset value is captured. The crossings stay blocked until the reset has
+ended. rst_core_n resets both sides of each crossing at once and needs no such
+step.
+
+4.3 Power-down and power-up
+---------------------------
+
+The canceller's rail is switched off in this order:
+
+1. The ring is idle, with no frame sent and not yet returned.
+2. pwr_iso_en rises. The clamps hold at once and the canceller's clock gates
+   close. Ring traffic may resume when CANC_ON reads 0, at most 4 clk_ring
+   cycles later.
+3. pwr_sw_rst_n falls, at least one clk_core cycle after pwr_iso_en rises.
+4. The rail is switched off.
+
+Power-up is the reverse. The rail is switched on and settles, pwr_sw_rst_n
+rises, the ring is made idle, and pwr_iso_en falls. The canceller's clocks then
+run and its reset ends within 3 cycles of each clock, after which rep_ready
+may rise and ring_skip restores the node (CANC_ON reads 1). The canceller
+starts from its reset values, which are an operating configuration, and any
+other setting must be written again. pwr_iso_en changes only while the ring is
+idle.
+
+4.4 Clamp values
+----------------
+
+Every signal that leaves the VDD_SW region passes a clamp on VDD driven by
+pwr_iso_en, and reaches a VDD register before any port. The clamp values are
+given in the table below.
+
+=========================================  ===========
+Crossing                                   Clamp value
+=========================================  ===========
+Echo estimate (16-bit I, Q) and its valid  0
+Residual write enable, tag and value       0
+Window ready, registered as rep_ready      0
+Canceller node read data and node ready    0
+scan_out[3:0] (canceller chains)           0
+=========================================  ===========
+
+5 Registers
+===========
+
+Every register is 16 bits wide on the ring. The access types are RW
+(read and write), RO (read only), W1C (a 1 written clears the bit) and W1S (a
+1 written starts an action, reads 0). RW values and sticky flags are reset by
+rst_ring_n, and the canceller's also by pwr_sw_rst_n. RO readbacks show
+datapath state and follow the datapath's reset. Every reset value is an
+operating configuration. A change takes effect at the next sample or symbol
+unless the table says otherwise.
+
+5.1 Always-on node 0
+--------------------
+
+The always-on registers are listed below. R1, R2 and R3 are written to shadows
+and committed together with MODE, which is their last word. The demapper takes
+a committed set at the next dem_sym_last.
+
+====  ============  =====  ======  ======  ====================================
+Addr  Register      Bits   Access  Reset   Field
+====  ============  =====  ======  ======  ====================================
+0x00  MODE          0      RW      0       APSK32: 0 16APSK, 1 32APSK, commits R1 to R3
+0x01  R1            11:0   RW      360     inner ring radius (shadowed)
+0x02  R2            11:0   RW      1026    middle ring radius (shadowed)
+0x03  R3            11:0   RW      1897    outer ring radius, 32APSK (shadowed)
+0x04  NT_SHIFT      3:0    RW      8       noise tracker average, 2^-NT_SHIFT
+0x05  LLR_SHIFT     3:0    RW      6       right shift of weighted distances
+0x06  RES_GAIN      7:0    RW      0x10    residual gain, Q4.4
+0x10  STATUS        0      W1C     0       LAG_ERR, sticky
+\                   1      RO      0       FILL_BANK, bank being filled
+\                   2      RO      0       BANK0_FULL
+\                   3      RO      0       BANK1_FULL
+\                   4      RO      0       CANC_ON, canceller node in the ring
+\                   5      RO      0       RES_CLEAR, table clear running
+\                   6      W1C     0       DEM_STALL, sticky, full buffer held a symbol
+0x11  SIGMA2_LO     15:0   RO      0x0400  noise variance, bits 15:0
+0x12  SIGMA2_HI     7:0    RO      0       noise variance, bits 23:16
+0x13  SYM_COUNT     15:0   RO      0       symbols accepted, wraps
+0x14  FRAME_COUNT   15:0   RO      0       dem_sym_last symbols, wraps
+====  ============  =====  ======  ======  ====================================
+
+The radii are in dem_sym_data units. The reset radii give ring ratios of 2.85
+and 5.27. The noise variance is in squared dem_sym_data units and never falls
+below 1.
+
+5.2 Canceller node 1
+--------------------
+
+The canceller registers are listed below. FREQ_LO is written to a shadow and
+committed with FREQ_HI. PTR_INIT is taken at the end of each canceller reset.
+
+====  ============  =====  ======  ======  ====================================
+Addr  Register      Bits   Access  Reset   Field
+====  ============  =====  ======  ======  ====================================
+0x00  CTRL          0      RW      1       ADAPT_EN, coefficient updates
+\                   1      RW      1       DL_EN, delay loop
+\                   2      W1S     0       SEARCH, start a coarse search
+0x01  MU            7:0    RW      0x40    NLMS step size
+0x02  EPS           15:0   RW      0x0400  NLMS power offset
+0x03  KF            3:0    RW      8       frequency loop shift, 0 holds
+0x04  FREQ_LO       15:0   RW      0       NCO word, bits 15:0 (shadowed)
+0x05  FREQ_HI       7:0    RW      0       NCO word, bits 23:16, commits
+0x06  PTR_INIT      9:0    RW      16      pointer after reset
+0x07  DL_THR        15:0   RW      0x4000  delay loop threshold, w12 LSB^2
+0x08  DL_HOLD       7:0    RW      64      delay loop hold, symbols
+0x10  STATUS        0      RO      0       ECHO_VALID
+\                   1      RO      0       SEARCH_BUSY
+\                   2      W1C     0       SEARCH_DONE, sticky
+\                   3      W1C     0       DL_STEP, sticky, pointer stepped
+0x11  PTR           9:0    RO      16      coarse-delay pointer ptr_j
+0x12  RHO           15:0   RO      0       residual ratio rho, Q0.16
+0x13  FREQ_CORR_LO  15:0   RO      0       frequency correction, bits 15:0
+0x14  FREQ_CORR_HI  7:0    RO      0       frequency correction, bits 23:16
+====  ============  =====  ======  ======  ====================================
+
+The NCO word is in units of 2^-24 of a turn per sample. The effective NLMS step
+is MU x 2^-20, and KF = 0 holds the frequency correction. A coarse search clears
+the coefficients, holds adaptation, evaluates the lags d = -32 to +31 symbols
+around the pointer by the magnitude of the correlation of e' with the replica
+over 256 symbols each, loads the pointer with the best lag, and sets
+SEARCH_DONE. It takes 16,384 symbol slots. A SEARCH write during a search is
+ignored.
+
+6 Fixed figures
+===============
+
+The figures that verification checks are collected in the table below.
+
+=======================================  =================================
+Figure                                   Value
+=======================================  =================================
+rx to dem_smp latency                    12 cycles, every state (limit 16)
+Samples                                  one per 4 cycles at most
+Symbols accepted on dem_sym              one per 4 cycles at most
+Update delay D                           6 samples (3 symbols)
+Return lag                               2 to 448 symbols
+Bank release after hand-over             4096 cycles at most
+Longest decoder pause, full-rate read    3584 cycles
+Through bus latency                      2 cycles
+Ring latency                             1 clk_ring cycle per node
+Residual table clear                     256 cycles
+Replica window                           1024 symbols, 4 banks
+Register window                          12 symbols
+LLR buffer                               2 banks of 512 words
+=======================================  =================================
+
+The filter of sample n uses every coefficient update of the samples
+m <= n - D - 2 of its own phase. The update from sample m is applied in the
+slot of sample m + D, after that slot's filter read.

@@ -1,0 +1,20 @@
+// -----------------------------------------------------------------------------
+// clock_gate.v    Latch-based clock gate wrapper
+// -----------------------------------------------------------------------------
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    // Integrated gate cell
+    sg13g2_slgcp_1 gate_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,105 @@
+// ============================================================================
+// sample_path.v
+// Received samples to demodulator, echo subtraction
+// ============================================================================
+
+module sample_path (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        rx_valid,
+    input  wire [23:0] rx_data,
+    input  wire [8:0]  rx_tag,
+
+    input  wire        echo_valid,
+    input  wire [31:0] echo_data,
+
+    output wire        tap_valid,
+    output wire [23:0] tap_data,
+    output wire [8:0]  tap_tag,
+
+    output reg         dem_smp_valid,
+    output reg  [23:0] dem_smp_data,
+    output reg  [8:0]  dem_smp_tag
+);
+
+    localparam DELAY = 10;
+
+    // Input register
+    reg        in_valid;
+    reg [23:0] in_data;
+    reg [8:0]  in_tag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= rx_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        in_data <= rx_data;
+        in_tag  <= rx_tag;
+    end
+
+    assign tap_valid = in_valid;
+    assign tap_data  = in_data;
+    assign tap_tag   = in_tag;
+
+    // Delay matched to the canceller
+    reg        delay_valid [0:DELAY-1];
+    reg [23:0] delay_data  [0:DELAY-1];
+    reg [8:0]  delay_tag   [0:DELAY-1];
+    integer    stage;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (stage = 0; stage < DELAY; stage = stage + 1) begin
+                delay_valid[stage] <= 1'b0;
+            end
+        end else begin
+            delay_valid[0] <= in_valid;
+            for (stage = 1; stage < DELAY; stage = stage + 1) begin
+                delay_valid[stage] <= delay_valid[stage-1];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        delay_data[0] <= in_data;
+        delay_tag[0]  <= in_tag;
+        for (stage = 1; stage < DELAY; stage = stage + 1) begin
+            delay_data[stage] <= delay_data[stage-1];
+            delay_tag[stage]  <= delay_tag[stage-1];
+        end
+    end
+
+    // Echo subtraction
+    wire signed [15:0] echo_i = echo_data[31:16];
+    wire signed [15:0] echo_q = echo_data[15:0];
+    wire signed [11:0] late_i = delay_data[DELAY-1][23:12];
+    wire signed [11:0] late_q = delay_data[DELAY-1][11:0];
+    wire signed [16:0] diff_i = {{5{late_i[11]}}, late_i} - (echo_valid ? {echo_i[15], echo_i} : 17'sd0);
+    wire signed [16:0] diff_q = {{5{late_q[11]}}, late_q} - (echo_valid ? {echo_q[15], echo_q} : 17'sd0);
+    wire        [11:0] clean_i;
+    wire        [11:0] clean_q;
+
+    assign clean_i = (diff_i > 17'sd2047) ? 12'h7ff : (diff_i < -17'sd2048) ? 12'h800 : diff_i[11:0];
+    assign clean_q = (diff_q > 17'sd2047) ? 12'h7ff : (diff_q < -17'sd2048) ? 12'h800 : diff_q[11:0];
+
+    // Output register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dem_smp_valid <= 1'b0;
+        end else begin
+            dem_smp_valid <= delay_valid[DELAY-1];
+        end
+    end
+
+    always @(posedge clk) begin
+        dem_smp_data <= {clean_i, clean_q};
+        dem_smp_tag  <= delay_tag[DELAY-1];
+    end
+
+endmodule
