@@ -441,6 +441,7 @@ Addr  Register      Bits   Access  Reset   Field
 0x06  PTR_INIT      9:0    RW      16      pointer after reset
 0x07  DL_THR        15:0   RW      0x4000  delay loop threshold, w12 LSB^2
 0x08  DL_HOLD       7:0    RW      64      delay loop hold, symbols
+0x09  SEARCH_PASSES 6:0    RW      16      coarse search passes, 0 acts as 1
 0x10  STATUS        0      RO      0       ECHO_VALID
 \                   1      RO      0       SEARCH_BUSY
 \                   2      W1C     0       SEARCH_DONE, sticky
@@ -449,15 +450,17 @@ Addr  Register      Bits   Access  Reset   Field
 0x12  RHO           15:0   RO      0       residual ratio rho, Q0.16
 0x13  FREQ_CORR_LO  15:0   RO      0       frequency correction, bits 15:0
 0x14  FREQ_CORR_HI  7:0    RO      0       frequency correction, bits 23:16
+0x15  SEARCH_LAG    10:0   RO      0       best lag of the last search, two's complement
 ====  ============  =====  ======  ======  ====================================
 
-The NCO word is in units of 2^-24 of a turn per sample. The effective NLMS step
-is MU x 2^-20, and KF = 0 holds the frequency correction. A coarse search clears
-the coefficients, holds adaptation, evaluates the lags d = -32 to +31 symbols
-around the pointer by the magnitude of the correlation of e' with the replica
-over 256 symbols each, loads the pointer with the best lag, and sets
-SEARCH_DONE. It takes 16,384 symbol slots. A SEARCH write during a search is
-ignored.
+The NCO word is in units of 2^-24 of a turn per sample. MU sets the
+normalized LMS step to MU/256, and KF = 0 holds the frequency correction. A
+coarse search runs SEARCH_PASSES passes of 268 symbol slots, each testing 8
+lags by correlation through the update path, then moves the pointer so that
+the strongest replica symbol sits on tap 3 and sets SEARCH_DONE. SEARCH_LAG
+gives that symbol's offset from the pointer's position at the start. A SEARCH
+write during a search is ignored. The search is specified in *pcc_demap
+specification*, section 5.2.
 
 6 Fixed figures
 ===============

@@ -1,0 +1,599 @@
+==========================
+pcc_demap specification
+==========================
+
+1 Design
+========
+
+pcc_demap is the paired-carrier canceller and soft APSK demapper of the receive
+channel, built in IHP SG13G2 as one flat block. The canceller rebuilds the echo
+of the terminal's own transmit signal from replica symbols that the DRAM delay
+line returns, subtracts it from the received sample stream and passes the
+cleaned samples to the demodulator. The demodulator returns its symbols, and
+the demapper turns each into 6-bit LLRs for the LDPC decoder. A 144-bit through
+bus from the DRAM controller to the transmit modulator crosses the block with a
+fixed latency of 2 cycles.
+
+The canceller and its four replica SRAMs run on the switched supply VDD_SW.
+Everything else, including the sample path, runs on VDD. With the canceller
+switched off, samples pass unchanged at the same latency and the demapper works
+without residual power.
+
+In normal operation the replica filter forms the echo from 8 replica symbols,
+the NCO turns it by the Doppler phase, and the sample path subtracts it. The
+coefficients adapt by normalized LMS, the delay loop keeps the echo centred in
+the filter, and the residual estimator writes the remaining self-interference
+power into a table by symbol tag. The demapper weighs each returned symbol's
+LLRs by noise plus that residual power.
+
+The rates follow from the core clock, as the table shows.
+
+=======================  ====================  ==========================
+Quantity                 Value                 Basis
+=======================  ====================  ==========================
+Core clock               137 MHz (7.299 ns)    requirement
+Sample rate              34.25 MS/s            one sample per 4 cycles
+Symbol rate              17.125 MBd            two samples per symbol
+Ring and shift clock     25 MHz (40 ns)        requirement
+
+=======================  ====================  ==========================
+
+Ports, registers, reset values and transfer rules are given in *pcc_demap
+interface*.
+
+2 Units and pipeline
+====================
+
+Each unit is one module. The table gives each unit's supply, clock and
+memories.
+
+====================  ==========================================  =======  ==========  ============
+Unit                  Function                                    Supply   Clock       Memories
+====================  ==========================================  =======  ==========  ============
+replica_window        write port, banks, 12-symbol window         VDD_SW   core        4 x 256x16
+coef_store            16 complex coefficients                     VDD_SW   core
+mac_lane x LANES      filter and update multipliers               VDD_SW   core
+nlms_norm             window power and its reciprocal             VDD_SW   core
+nco, rotator          echo rotation, error de-rotation            VDD_SW   core
+delay_loop            pointer steps, coarse search                VDD_SW   core
+residual_est          residual-to-echo ratio, table writes        VDD_SW   core
+canceller control     error, lane sum, start-up gate              VDD_SW   core
+ring_node             canceller registers                         VDD_SW   ring, core
+sample_path           input register, delay, subtraction, output  VDD      core
+residual_table        write buffer, clear, demapper read          VDD      core        2 x 256x16
+noise_tracker         noise variance                              VDD      core
+demapper              distances, minima, weight, quantizing       VDD      core
+llr_buffer            ping-pong banks, decoder port               VDD      core        4 x 256x32
+through_bus           two register stages                         VDD      core
+ring_node, ring_skip  always-on registers, clamps, power control  VDD      ring, core
+====================  ==========================================  =======  ==========  ============
+
+SRAMs, clock gates, synchronizers and clamps sit behind wrappers (sram_256x16,
+sram_256x32, clock_gate, sync_2ff, reset_sync, iso_clamp). The SRAMs are
+RM_IHPSG13_1P_256x16_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist, with the
+BIST inputs tied off and A_DLY tied to 1.
+
+2.1 MAC lanes
+-------------
+
+A sample needs 8 complex multiply-accumulates for the filter and 8 for the
+update. LANES complex MAC lanes each hold one filter and one update multiplier,
+and a sample takes 8/LANES cycles of the filter multipliers. One lane cannot
+keep the 4-cycle sample rate and three do not divide 8, so LANES is 2 or 4. The
+plan starts at 2, and the count is set by the first synthesis. The first
+synthesis also replaces the estimate of 30,000 cells (16,000 switched, 14,000
+always on).
+
+2.2 Sample pipeline
+-------------------
+
+The latency from rx to dem_smp is 12 cycles, register to register, with the
+canceller on, off or in reset. dem_smp_tag is the rx_tag of the same sample.
+The budget for two lanes is given below.
+
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+Input register, valid and tag into the region       2
+Tap multiplexers from the register window           1
+8 taps over 2 lanes, 2-stage multipliers            5
+Lane sum, scaling                                   1
+Rotator, 2 stages                                   2
+Clamp, subtraction, output register                 1
+Total                                               12
+==================================================  ======
+
+With four lanes the taps take 3 cycles, and the echo is held 2 cycles so that
+the latency stays at 12. The demodulator allows 16 cycles, which leaves 4
+cycles of margin.
+
+3 Canceller schedule
+====================
+
+3.1 Slots and lanes
+-------------------
+
+Samples are counted from the first sample after the end of the canceller's
+reset whose rx_tag differs from the tag of the sample before it, n = 0, 1, 2
+and so on, one per rx_valid. That sample has phase p = 0, and p toggles on every
+later valid sample, so a reset in the middle of a symbol does not swap the
+phases. Samples before it pass without cancellation. A symbol slot is the pair
+of samples with phase 0 and phase 1, and symbol slots are counted j = 0, 1, 2
+from that sample. Valid samples arrive at least 4 cycles apart, and gaps are
+allowed. Every rule below counts samples, so a gap only stretches the schedule.
+
+Each sample slot is 4 cycles. In cycle c of the slot, lane L takes tap
+k = LANES x c + L, so two lanes use cycles 0 to 3 and four lanes use cycles 0
+and 1, with the filter multipliers clock-gated in cycles 2 and 3. In slot n,
+coefficient w[p][k] of the sample's phase p is read once. Its top 12 bits feed
+the filter of sample n, and the update from sample n - D is added to the full
+20 bits and written back after that read. So every filter read in a slot comes
+before every update write of the same slot. The next read of the same
+coefficient is two slots later, after the write has landed.
+
+3.2 Update delay
+----------------
+
+The update delay D is 6 samples (3 symbols). The update from sample m is
+applied during slot m + D, after that slot's filter read. The filter of sample
+n therefore sees every update of samples m < n - D, and since the update
+changes only the coefficients of its own phase, the last one that matters is
+m = n - D - 2. The frequency correction of sample m is applied in the same slot
+as its coefficient update.
+
+D = 6 gives the update 24 cycles after its sample's slot. The error, its
+de-rotation and the gain product are ready after about 16, and the remainder
+covers the register window and the update multipliers. The reference model uses
+the same D.
+
+3.3 Register window
+-------------------
+
+The replica window writes each accepted symbol at the next address of a
+1,024-symbol ring (59.8 us) over four banks (bank = address mod 4). Once a
+symbol slot, the symbol at the pointer is read from its bank into a 12-symbol
+register window. The window holds 8 taps, 3 symbols of update delay and one
+more for a pointer step, and it feeds both the filter and the update. Each bank
+sees at most one read and one write every 32 cycles, so a write never waits
+long. Reads are captured in a register at the macro pins.
+
+4 Canceller arithmetic
+======================
+
+In this specification x >> n is an arithmetic right shift, which floors, and
+sat_n(x) clamps x to the n-bit two's complement range. Complex products are
+formed exactly, and shifts and saturation apply to each component. The formats
+are listed below.
+
+==================  ==============  ==============================================
+Quantity            Format          Definition
+==================  ==============  ==============================================
+rx, I and Q         12 bits           rx_data[23:12] = I, rx_data[11:0] = Q
+s (replica symbol)  8 bits, Q0.7    rep_data[15:8] = I, [7:0] = Q, full scale +-127
+w20                 20 bits, Q1.18  16 complex: 8 taps x 2 phases
+w12                 12 bits, Q1.10  w20 >> 8
+y                   24 bits         sum over k = 0..7 of w12[p][k] s[ptr_j - k]
+y16                 16 bits         sat16(y >> 6), in rx LSBs
+phase               24 bits         accumulator, modulo 2^24
+C, S                10 bits         round(511 cos), round(511 sin) of phase[23:16]
+y_rot               16 bits         sat16((y16 (C + j S)) >> 9)
+e                   13 bits         sat13(rx - y_rot) with a valid echo, else rx
+dem_smp_data        12 bits         sat12(e), same packing as rx_data
+e'                  14 bits         (e (C - j S)) >> 9, never overflows
+pd                  16 bits         sat16(Im(e' conj(y16)) >> 16)
+freq_corr           24 bits         modulo 2^24, cleared by canceller reset
+P                   18 bits         sum over the 8 taps of sample m of abs(s)^2
+g                   16 bits         NLMS gain (4.2)
+delta_k             24 bits         (g e'(m) conj(s_k(m))) >> 14
+==================  ==============  ==============================================
+
+4.1 NCO and rotator
+-------------------
+
+The phase of sample 0 is 0. After sample n it advances by
+FREQ_WORD + freq_corr, modulo 2^24, using freq_corr after the correction
+applied in slot n. FREQ_WORD is a 24-bit register written in two ring words and
+committed by the last. With KF in 1 to 15, freq_corr += pd >> KF in every slot
+that applies an update, and with KF = 0 freq_corr is held. The sin and cos
+table has 256 entries and is built in RTL as a quarter-wave table generated by
+a committed script. The canceller forms e from its own copy of rx, and the
+sample path outputs sat12(rx - y_rot), which equals sat12(e). The rotator is
+shared between the echo and the error de-rotation, and both use the phase of
+the same sample. The frequency resolution is 34.25 MHz / 2^24 (2.04 Hz).
+
+4.2 NLMS gain
+-------------
+
+The gain and the demapper's weight use one reciprocal scheme. For a positive
+value v, q is the position of its leading one (2^q <= v < 2^(q+1)) and m is the
+next 4 bits below it, zero-filled below bit 0, so that v is about
+2^q (1 + m/16). The table RECIP[m] = round(4096 / (16 + m)) has 16 entries of 9
+bits.
+
+==  =====  ==  =====  ==  =====  ==  =====
+m   RECIP  m   RECIP  m   RECIP  m   RECIP
+==  =====  ==  =====  ==  =====  ==  =====
+0   256    4   205    8   171    12  146
+1   241    5   195    9   164    13  141
+2   228    6   186    10  158    14  137
+3   216    7   178    11  152    15  132
+==  =====  ==  =====  ==  =====  ==  =====
+
+For the update, v = P + EPS and q is taken as at least 12 (v below 4,096 counts
+as 4,096). Then g = (MU x RECIP[m]) >> (q - 12). MU is an 8-bit register, and
+the step size is MU/256 of the normalized LMS step. Each coefficient becomes
+sat20(w20 + delta_k).
+
+5 Delay loop and pointer
+========================
+
+5.1 Pointer and steps
+---------------------
+
+After the canceller's reset the pointer is PTR_INIT (10-bit register), and
+replica address a holds the a-th symbol accepted since the reset, modulo 1,024.
+Symbol slot j uses s[ptr_j - k] for k = 0 to 7, where
+ptr_j = PTR_INIT + j + (sum of steps so far). The pointer counts symbol slots
+whether or not its symbols have arrived.
+
+Once a symbol, the loop forms E0 = abs(w12[0][0])^2 + abs(w12[1][0])^2 and E7
+in the same way for tap 7. If E0 > E7 + THR for HOLD consecutive symbols, the
+pointer advances by one, the window shifts twice in that symbol and the
+coefficients move to a higher tap index (w'_k = w_(k-1), w'_0 = 0). If
+E7 > E0 + THR for HOLD consecutive symbols, the pointer retreats by one, the
+window does not shift in that symbol and the coefficients move the other way
+(w'_k = w_(k+1), w'_7 = 0). A HOLD of 0 acts as 1. Both counts clear after a
+step and whenever their condition fails. With DL_EN at 0 no step is taken and
+the counts stay clear.
+
+A step is applied at a symbol boundary, after the last update write of the
+phase-1 slot and before the first filter read of the next symbol. Pointer,
+coefficient shift and update index change together. An update in flight is
+always added to the coefficient that now multiplies the symbol it was computed
+from, and an update whose index falls outside 0 to 7 is dropped. The extra
+symbol in the window keeps the symbols of these updates after an advance.
+
+5.2 Coarse search
+-----------------
+
+After power-up the delay may lie far from PTR_INIT, and the delay loop moves
+the pointer one symbol at a time. The SEARCH command of the canceller's node
+finds the echo over 8 x SEARCH_PASSES lags, using the update path as a
+correlator. PTR_INIT is set a few symbols below the shortest expected delay,
+because the search runs towards later symbols.
+
+1. A write of 1 to SEARCH starts the search at the next symbol boundary. A
+   SEARCH during a search is ignored, and a canceller reset ends the search.
+   SEARCH_PASSES (7 bits) gives the number of passes, and 0 acts as 1.
+2. Let O be the pointer offset at the start (ptr_j = j + O). Pass i, for i = 0
+   to SEARCH_PASSES - 1, lasts exactly 268 symbol slots. At its first slot the
+   offset becomes O + 8i + 3, the coefficients and the updates in flight are
+   cleared, and the register window is marked empty, so it refills in 12 slots.
+3. During a pass the echo is invalid, so e = rx. Residual writes, the delay
+   loop and the frequency correction are held. Each slot whose 12 window
+   symbols are present applies the coefficient updates of 4.2 as in normal
+   operation, whatever ADAPT_EN holds. The coefficients then accumulate the
+   correlation of e' with the 8 tap symbols.
+4. At the end of the pass, after its last update write, the metric of tap k
+   is M_k = abs(Re w12[0][k]) + abs(Im w12[0][k]) + abs(Re w12[1][k]) +
+   abs(Im w12[1][k]). A metric larger than the best so far is recorded with
+   its pass i and tap k, so a tie keeps the earlier pass and the lower tap.
+5. After the last pass the offset becomes O + 8i* + 6 - k*, which puts the
+   best symbol on tap 3. The coefficients and the updates in flight are
+   cleared, the window is marked empty, and normal operation resumes through
+   the start-up gate. freq_corr is kept.
+
+Pass i covers the delays O + 8i - 4 to O + 8i + 3, in symbols from the
+normal progression, so 16 passes cover -4 to +123 symbols in 4,288 symbol
+slots (250 us). SEARCH_BUSY and the best tap's offset, SEARCH_LAG =
+8i* + 3 - k*, are status fields of the canceller's node. An advance of the
+pointer by 8 needs 8 more unread symbols, so the replica source must keep the
+window filled ahead of the pointer.
+
+6 Start-up gate and unread symbols
+==================================
+
+After every canceller reset the window holds nothing valid. The echo is valid
+in slot j only while every symbol ptr_j - 11 to ptr_j has been written since
+the reset and has not been overwritten. Until then sample_path passes rx
+unchanged, and adaptation, the frequency correction, the delay loop and
+residual writes are held. A missing symbol later has the same effect for the
+slots that need it, while the pointer keeps counting. After a search the gate
+also waits for the window's refill.
+
+The replica window tracks the unread count u = w - ptr_j, where w is the number
+of symbols accepted since the reset. Symbol ptr_j is present when u >= 1.
+Writing address w overwrites symbol w - 1,024, which is still needed while
+u >= 1,013. rep_ready is low when a write would overwrite a needed symbol or
+the skid entry is full. rep_ready is registered on VDD after its clamp, and the
+skid entry takes the one transfer that can arrive in the cycle after it falls.
+
+7 Residual estimator
+====================
+
+The residual estimator measures the self-interference that the filter leaves.
+The error power is dominated by the wanted carrier and noise, which do not
+follow the echo's power, so the estimator tracks the ratio rho of residual to
+echo power as the slope of error power against echo power.
+
+For every symbol slot with a valid echo on both samples, X = abs(y16)^2 summed
+over the two samples and Z = abs(e')^2 summed likewise. Four exponential
+averages with weight 2^-8 per symbol follow, each of the form
+A += (input - A) >> 8. my averages X, me averages Z, cyy averages (X - my)^2
+and cey averages (Z - me) (X - my), with the deviations taken from my and me
+before the update. The averages are kept exactly, without saturation. A
+sequential divider forms rho = 65536 x cey / cyy, floored and clamped to 0 to
+65,535 (Q0.16), and 0 when cyy or cey is not positive. rho changes at every
+32nd symbol slot, to the quotient of the values latched 32 slots earlier, and
+is 0 after the reset. The residual r = (rho x X) >> 16, clamped to 65,535, is
+written to the residual table at the tag of the symbol's phase-1 sample.
+
+The table holds 512 entries in two 256x16 SRAMs on VDD, behind a write buffer
+that is checked on every demapper read. After every canceller reset it is
+cleared at one entry a cycle in each SRAM (256 cycles). Reads return 0 during
+the clear, and a write that arrives during the clear is dropped.
+
+8 Demapper
+==========
+
+The demapper takes one symbol every 4 cycles at most, twice the symbol rate, so
+a backlog drains. For each symbol it reads r at dem_sym_tag, computes the
+squared distances to the constellation points at 8 a cycle (2 cycles for
+16APSK, 4 for 32APSK), takes the max-log minima for each label bit, and writes
+one LLR word. The word layout is given in *pcc_demap interface*. dem_sym_data
+is expected at unit gain against the sum of the symbol's two samples.
+
+8.1 Points and labels
+---------------------
+
+16APSK has rings of 4 and 12 points and 32APSK rings of 4, 12 and 16, with
+radii R1, R2 and R3 (12-bit registers). The label of a point is its index in
+binary. The index runs ring by ring from the inner ring, and within a ring by
+increasing angle from the first point.
+
+======  ======  ========  ======================
+Ring    Points  Indices   Angle of point i
+======  ======  ========  ======================
+1       4       0-3       pi/4 + i pi/2
+2       12      4-15      pi/12 + (i - 4) pi/6
+3       16      16-31     (i - 16) pi/8
+======  ======  ========  ======================
+
+A coordinate is sgn(cos) x ((R x K + 256) >> 9) for I, and likewise with sin
+for Q, where K = round(512 abs(cos)) or round(512 abs(sin)). K takes the values
+0, 133, 196, 362, 473, 495 and 512. The point table is rebuilt from the radii
+and the modulation register after the symbol with dem_sym_last has been taken
+and after rst_ring_n, and dem_sym_ready is low until it is complete.
+
+8.2 Distances and LLRs
+----------------------
+
+The distance to a point is (I - x)^2 + (Q - y)^2, exact in 27 bits. For label
+bit b, dmin_b0 and dmin_b1 are the smallest distances over the points whose bit
+b is 0 and 1. The weight uses the reciprocal scheme of 4.2 with
+v = sigma^2 + r_scaled, and the LLR is::
+
+    LLR_b = sat6(((dmin_b1 - dmin_b0) x RECIP[m]) >> (q + LLR_SHIFT))
+
+A positive LLR favours 0. r_scaled = min(65535, (r x RES_GAIN) >> 4), with
+RES_GAIN an 8-bit Q4.4 register, and r = 0 while the canceller is off. The
+noise tracker uses the same r_scaled.
+
+A symbol must return within 448 tags of its samples, so that its residual entry
+has not been overwritten. When dem_sym is taken, the tag of the latest accepted
+rx sample minus dem_sym_tag, modulo 512, is compared with 448, and a larger
+value sets the sticky status LAG_ERR. The 64 tags left of the 512 cover the
+residual write and the demapper's read.
+
+9 Noise tracker
+===============
+
+The noise tracker keeps sigma^2 as an exponential average of the nearest-point
+distance less r_scaled, so that the mean residual is not counted twice. For
+each symbol, x = min(dmin_b0, dmin_b1) - r_scaled, and the update is::
+
+    sigma^2 = max(1, sigma^2 + ((x - sigma^2) >> NT_SHIFT))
+
+NT_SHIFT is a 4-bit register. The weight of a symbol uses sigma^2 as it stood
+before that symbol, and sigma^2 is 1 after rst_core_n.
+
+10 LLR buffer
+=============
+
+The LLR buffer has two banks of 512 words, each bank two 256x32 SRAMs. One bank
+fills while the decoder reads the other. A bank is handed over when it is full
+or after the word of the symbol with dem_sym_last, and llr_last marks the last
+word of each bank. dem_sym_ready is low while both banks are full and during
+reset.
+
+The longest decoder pause absorbed without a stall at the symbol rate is one
+bank of 512 symbols at 8 cycles, 4,096 cycles (29.9 us). After the pause the
+demapper's double rate drains the demodulator's backlog.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a 2:1 rectangle, long west to east, at 53% utilization over the
+core (standard cells and macros, on the final placement). Clock tree and repair
+add 15 to 20% to the synthesized cell area, so the core is sized as
+(synthesized area with scan x 1.2 + macros) / 0.53. The first estimate is
+derived below.
+
+=========================================  ================
+Item                                       Area (um2)
+=========================================  ================
+5,400 scan flops at 69 um2                 372,600
+24,600 other cells at 10 um2               246,000
+
+6 x 256x16 at 236.8 x 118.78 um            168,763
+4 x 256x32 at 416.64 x 118.78 um           197,954
+SRAM total                                 366,716
+
+Core, (742,320 + 366,716) / 0.53           2,092,520
+=========================================  ================
+
+A 2:1 core of this area is about 2050 x 1025 um. The first synthesis corrects
+the estimate, and the outline is fixed at RTL freeze from the first full pass.
+
+11.2 Bands and macros
+---------------------
+
+The VDD_SW region spans the core's width against the north edge and is about
+460 um high (122 rows of 3.78 um at the first estimate). Its row count is even,
+so its south boundary lies on a VSS rail shared by the rows on both sides, and
+the floorplan script checks that rail's net. Below it the always-on band holds
+the sample path along the boundary, and a corridor about 40 um high along the
+south edge carries the through bus. The macros are placed as listed.
+
+===================  ======  ==================================  ===========
+Macros               Band    Position                            Orientation
+===================  ======  ==================================  ===========
+4 x 256x16 replica   VDD_SW  row along the north edge, west end  R0
+2 x 256x16 residual  VDD     x about 250 to 720 um               R0
+4 x 256x32 LLR       VDD     2 x 2 block at the east end         R0, MX
+===================  ======  ==================================  ===========
+
+The replica SRAMs face south into the canceller, with the MAC lanes and
+coefficient store below them, then the NCO and rotator, and the echo leaves
+across the boundary towards the east. The lower LLR row is mirrored so that
+both rows face a shared channel. The noise tracker and demapper sit between the
+residual SRAMs and the LLR block. The floorplan script holds each macro's
+coordinates. The pins are placed by edge, in the order given.
+
+=====  ================================================================
+Edge   Pins
+=====  ================================================================
+West   from the south: bus_in, rx, rep
+East   from the south: bus_out, llr, dem_sym, dem_smp
+South  clocks in the middle, then resets, power control, ring and test
+North  VDD_SW taps only
+=====  ================================================================
+
+The through bus has two register stages at about one third and two thirds of
+the width, in VDD rows only, and no reset.
+
+12 Clocking, resets and test
+============================
+
+clk_core and clk_ring enter at the south edge. clk_core feeds the always-on
+registers and, through a domain clock gate on VDD at the boundary (enable low
+while isolated), a subtree built inside the region. clk_ring does the same for
+the canceller's ring node, with the gate enabled from the two-stage clk_ring
+copy of pwr_iso_en. Functional clock gates cover the coefficient updates, idle
+MAC lanes, the LLR banks and the demapper. Leaf clusters hold 8 sinks at most.
+Crossings between the clocks are synchronizers or qualified transfers with the
+data held, bounded by set_max_delay.
+
+The resets act on the scopes listed, and *pcc_demap interface* gives what each
+does to the registers.
+
+=============  ======================================================
+Reset          Scope
+=============  ======================================================
+rst_core_n     clk_core datapath on both supplies, not the through bus
+rst_ring_n     ring and every register value, in both clocks
+pwr_sw_rst_n   canceller in both clocks, from the power controller
+=============  ======================================================
+
+Every reset is asserted asynchronously and released through a synchronizer in
+each place it is used. No port accepts a transfer while the logic behind it is
+in reset. The canceller's two reset synchronizers, one in clk_core and one in
+clk_ring, sit on VDD in the power control and run on the ungated clocks, so a
+reset that ends while the region's clocks are gated is already synchronized
+when they start. The canceller's node reports the end of its reset through a
+clamped ready signal, and ring_skip joins the node only after that signal has
+passed two clk_ring stages on VDD.
+
+Scan is full, with every clock gate held open by scan_en in shift. Each of the
+8 chains lies in one supply and one clock, following the power-domain test
+planning of *Power-Aware Testing and Test Strategies for Low Power Devices*
+(Girard, Nicolici and Wen, ATS 2012). Chains 0 to 2 are the canceller's
+clk_core chains, 3 its clk_ring chain, 4 to 6 the always-on clk_core chains and
+7 the always-on clk_ring chain.
+
+In test_mode the reset synchronizers are bypassed from the reset ports, and no
+chain ends on a synchronizer's first stage. scan_out is 0 while test_mode is 0.
+
+13 Power domains
+================
+
+Three supply nets are used: VDD (always on), VDD_SW (the canceller and its
+replica SRAMs) and VSS, continuous across the boundary. VDD and VDD_SW are 1.2
+V nominal, with 1.08 V at the slow corner and 1.32 V at the fast corner. Every
+signal leaving the region passes a clamp on VDD, enabled by pwr_iso_en directly
+so that the clamps hold with the clocks stopped. A clamp output reaches a VDD
+register before any port. The clamp values are listed below.
+
+==========================================================  =====
+Crossing                                                    Value
+==========================================================  =====
+Echo estimate and its valid                                 0
+Residual table write enable, address and data               0
+rep_ready (registered on VDD after the clamp)               0
+Ready of the canceller's registers to the ring node         0
+Ring data and valid out of the canceller's node             0
+Scan outputs of the canceller's chains                      0
+==========================================================  =====
+
+The ring stage and frame state of the canceller's node sit on VDD, so a frame
+always passes whole. ring_skip takes the node out of the ring while pwr_iso_en
+is high or the canceller is in reset, and switches only in a cycle when neither
+the node's input nor its stage holds a valid word. Logic that behaves
+differently with the canceller off uses pwr_iso_en registered in its own clock,
+two stages into clk_ring.
+
+The power-down order is ring idle, pwr_iso_en high, pwr_sw_rst_n low, and
+VDD_SW off. Power-up is the reverse: VDD_SW on and settled, pwr_sw_rst_n high
+while still isolated, pwr_iso_en low, and then ring traffic. The canceller
+starts from its reset values, which are an operating configuration, and the
+residual table is cleared. pwr_iso_en changes only with the ring idle. An
+assertion of pwr_sw_rst_n or rst_ring_n while not isolated also passes a
+synchronizer into clk_core, so that rep_ready drops and the crossings are
+blocked on VDD before the reset takes effect.
+
+14 Sizes and margins
+====================
+
+14.1 Timing
+-----------
+
+A stage has the period less the setup uncertainty, 5% derate (taken on the full
+period) and the scan multiplexer: 7.299 - 0.22 - 0.365 - 0.18 = 6.53 ns. The
+SRAM clock-to-output of 5.2 ns at the slow corner fits only with a register at
+the macro pins. Multipliers have two stages. The port budgets follow from the
+external delays and the setup uncertainty, before derate.
+
+=================================  ========  ======  ===============
+Port                               External  Period  Inside (ns)
+=================================  ========  ======  ===============
+rx in                              3.3       7.299   3.78
+rep in, rep_ready out              2.9       7.299   4.18
+dem_smp out, dem_sym in and ready  3.65      7.299   3.43
+llr out, llr_ready in              3.3       7.299   3.78
+bus in, bus out (outer segments)   2.6       7.299   4.48
+pwr_iso_en in                      3.65      7.299   3.43
+ring in and out                    16        40      23.78
+every port in shift                16        40      23.78
+=================================  ========  ======  ===============
+
+Every port is driven by sg13g2_buf_4 and loaded with 20 fF. The through bus has
+a full period between its two stages, about 680 um apart.
+
+14.2 Power grid
+---------------
+
+Metal1 follows the rows. Metal5 (horizontal) and TopMetal1 (vertical) carry
+both grids, VDD over the always-on band and VDD_SW over the region, with the
+SRAMs' Metal4 supply pins crossed by Metal5 straps. TopMetal2 is used only for
+the taps: six VDD and six VSS along the south edge and four VDD_SW along the
+north edge. The canceller's ground current crosses the die to the south taps,
+so the VSS TopMetal1 straps cover at least 2% of the width.
+
+Static drop is limited to 2% per rail at 1.25 times the peak workload (32APSK
+at full rate, LMS adapting every sample, random data on the bus). Drop is
+linear in current, so the limit is 1.6% at the workload's own power, which is
+19.2 mV at 1.2 V and is how sign-off measures it. The limit counts from the
+block's taps, and the chip's drop up to the taps is budgeted at the chip level.
