@@ -3,44 +3,87 @@
 # Build, flow and sign-off targets of pcc_demap
 # ============================================================================
 
-SHELL      := /bin/bash
+SHELL        := /bin/bash
 export TMPDIR := /tmp
 
-TOP        := pcc_demap
-BUILD      := build/$(TOP)
-RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CONFIG     := signoff/$(TOP).toml
+include flow/settings.mk
 
-.PHONY: all ci synth early signoff-fast clean
+TOP          := pcc_demap
+BUILD        := build/$(TOP)
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CONFIG       := signoff/$(TOP).toml
+SDC          := constraints/pcc_demap_func.sdc
+STAGE        := flow/stage.sh
+OPENROAD     := openroad -exit -no_init -threads $(THREADS)
+FLOW_ENV     := OUT_DIR=$(BUILD) THREADS=$(THREADS)
+COMMON       := flow/common.tcl flow/settings.mk
 
-all: synth
+SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: all ci synth floorplan scan pdn place check early bench model signoff-fast clean
+
+all: place
 
 # ----------------------------------------------------------------------------
-# Synthesis
+# Flow stages, each rerun when the content of its inputs changes
 # ----------------------------------------------------------------------------
-# A stage reruns when the content of its inputs changes, not their dates.
-$(BUILD)/synth.stamp: $(RTL_FILES) flow/synth.tcl design.json
+# Every stage's stamp holds the hash of its scripts and of the stamp before it.
+
+synth:
 	@mkdir -p $(BUILD)
-	@sum=$$(cat $^ | sha256sum | cut -d' ' -f1); \
-	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && [ -f $(BUILD)/synth.v ]; then \
-	    touch $@; \
-	else \
-	    RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT_DIR=$(BUILD) yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl && \
-	    echo "$$sum" > $@; \
-	fi
+	@$(STAGE) $(BUILD)/synth.stamp $(BUILD)/synth.v "$(RTL_FILES) flow/synth.tcl design.json" \
+	    env RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT_DIR=$(BUILD) \
+	    yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
-synth: $(BUILD)/synth.stamp
+floorplan: synth
+	@$(STAGE) $(BUILD)/floorplan.stamp $(BUILD)/floorplan.odb "$(BUILD)/synth.stamp flow/floorplan.tcl $(COMMON)" \
+	    env $(FLOW_ENV) SYNTH_V=$(BUILD)/synth.v CORE_W=$(CORE_W) CORE_H=$(CORE_H) \
+	    $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) $(BUILD)/scan.stamp $(BUILD)/scan.odb "$(BUILD)/floorplan.stamp flow/scan.tcl $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/floorplan.odb \
+	    $(OPENROAD) -log $(BUILD)/scan.log flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) $(BUILD)/pdn.stamp $(BUILD)/pdn.odb "$(BUILD)/scan.stamp flow/pdn.tcl $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/scan.odb \
+	    $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) $(BUILD)/place.stamp $(BUILD)/place.odb "$(BUILD)/pdn.stamp flow/place.tcl $(SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/pdn.odb SDC=$(SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+	    $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+
+check: place
+	env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb CORE_W=$(CORE_W) CORE_H=$(CORE_H) \
+	    $(OPENROAD) -log $(BUILD)/check.log flow/check_placed.tcl
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Model, bench and sign-off
 # ----------------------------------------------------------------------------
+
+model:
+	python3 model/gen_cases.py --check
+
+bench:
+	@mkdir -p build/bench
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/bench/obj --top-module pcc_demap_tb \
+	    tb/pcc_demap_tb.sv $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	for run in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	    build/bench/obj/Vpcc_demap_tb $${run//,/ } +period_ns=7.299 | tail -n 2; \
+	done
+
 signoff-fast:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/fast
 
-early: synth
-	signoff run $(CONFIG) --early $(BUILD)/synth.v --out build/signoff/early
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/early
 
-ci: signoff-fast
+ci: model signoff-fast
 
 clean:
-	rm -rf $(BUILD) build/signoff
+	rm -rf $(BUILD) build/signoff build/bench

@@ -71,9 +71,8 @@ use_interface_cell iso_canceller_rtl \
     -lib_cells {iso_clamp}
 
 # Clamp instances of module iso_clamp in pcc_demap
-#   u_iso_echo       echo estimate and its valid
-#   u_iso_res_wr     residual table write enable, address, data
-#   u_iso_rep_ready  replica port ready, registered on VDD after the clamp
-#   u_iso_ring       ring data and valid out of the canceller node
-#   u_iso_scan       scan outputs of the canceller chains
-#   u_iso_status     reset done and status bits
+#   u_iso_echo          echo estimate and its valid
+#   u_iso_residual      residual table write enable, tag and value
+#   u_iso_window_ready  window ready, registered on VDD as rep_ready
+#   u_iso_node          node ready, read claim and read data of the canceller node
+#   u_iso_scan          scan outputs of the canceller chains

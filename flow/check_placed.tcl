@@ -1,0 +1,259 @@
+# ==============================================================================
+# check_placed.tcl
+# Placed design held to the floorplan targets
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set faults {}
+proc fault {text} {
+  global faults
+  lappend faults $text
+  puts "FAIL  $text"
+}
+
+set core        [$block getCoreArea]
+set die         [$block getDieArea]
+set region      [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+set halo        [to_dbu 20.0]
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set placed     0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  if {[$inst isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr placed
+  }
+  if {![$inst isPlaced]} {
+    fault "unplaced instance [$inst getName]"
+  }
+}
+set core_area   [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "%-34s %10.1f um2" "standard cells" $cell_area]
+puts [format "%-34s %10.1f um2" "SRAMs" $macro_area]
+puts [format "%-34s %10.1f %%" "utilization" $utilization]
+if {$utilization > 53.0} {
+  fault [format "utilization %.1f%% above the 53%% target" $utilization]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - 2.0) > 0.02} {
+  fault [format "core aspect %.3f, not 2:1" $aspect]
+}
+
+# ------------------------------------------------------------------------------
+# SRAMs: place, orientation and keep-out
+# ------------------------------------------------------------------------------
+
+set expected_orient {
+  u_canceller.u_replica_window.* R0
+  u_residual_table.*             R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    fault "$name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fault "$name lies outside the core"
+  }
+  if {[$box xMin] % 5 != 0 || [$box yMin] % 5 != 0} {
+    fault "$name is off the 5 nm manufacturing grid"
+  }
+  set inside [expr {[$box yMin] >= [$region yMin]}]
+  if {[string match u_canceller.* $name] != $inside} {
+    fault "$name is in the wrong band"
+  }
+  set orient [$inst getOrient]
+  dict for {pattern want} $expected_orient {
+    if {[string match $pattern $name] && $orient ne $want} {
+      fault "$name is $orient, not $want"
+    }
+  }
+}
+
+# The LLR block is two rows, the lower mirrored so that both face the channel.
+set llr_rows {}
+foreach inst $macros {
+  if {[string match u_llr_buffer.* [$inst getName]]} {
+    dict lappend llr_rows [[$inst getBBox] yMin] [$inst getOrient]
+  }
+}
+if {[dict size $llr_rows] != 2} {
+  fault "LLR SRAMs stand in [dict size $llr_rows] rows, not 2"
+} else {
+  set rows [lsort -integer [dict keys $llr_rows]]
+  if {[lsort -unique [dict get $llr_rows [lindex $rows 0]]] ne "MX" || [lsort -unique [dict get $llr_rows [lindex $rows 1]]] ne "R0"} {
+    fault "LLR rows are not MX below and R0 above"
+  }
+}
+
+foreach a $macros {
+  foreach b $macros {
+    if {[$a getId] >= [$b getId]} {
+      continue
+    }
+    set p [$a getBBox]
+    set q [$b getBBox]
+    if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+      fault "[$a getName] overlaps [$b getName]"
+    }
+  }
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set c [$inst getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[$c xMax] > [$m xMin] - $halo && [$c xMin] < [$m xMax] + $halo
+        && [$c yMax] > [$m yMin] - $halo && [$c yMin] < [$m yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        fault "[$inst getName] inside the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+puts [format "%-34s %10d" "cells in SRAM keep-outs" $intruders]
+
+# ------------------------------------------------------------------------------
+# Region, boundary rail and supplies
+# ------------------------------------------------------------------------------
+
+set row_height [[lindex [$block getRows] 0] getBBox]
+set region_rows [expr {round(double([$region yMax] - [$region yMin]) / [$row_height dy])}]
+puts [format "%-34s %10d" "VDD_SW region rows" $region_rows]
+if {$region_rows % 2 != 0} {
+  fault "VDD_SW region has an odd row count ($region_rows)"
+}
+
+set metal1 [$tech findLayer Metal1]
+set rail_nets {}
+foreach net_name {VDD VDD_SW VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal1
+          && [$box yMin] < [$region yMin] && [$box yMax] > [$region yMin]} {
+        lappend rail_nets $net_name
+      }
+    }
+  }
+}
+set rail_nets [lsort -unique $rail_nets]
+puts [format "%-34s %10s" "rail on the region boundary" $rail_nets]
+if {$rail_nets ne "VSS"} {
+  fault "region boundary rail is on '$rail_nets', not VSS alone"
+}
+
+set wrong_supply 0
+foreach inst [$block getInsts] {
+  set box    [$inst getBBox]
+  set inside [expr {[$box yMin] >= [$region yMin] - [to_dbu 0.25]}]
+  set want   [expr {$inside ? "VDD_SW" : "VDD"}]
+  if {[$inst getGroup] ne "NULL" && !$inside} {
+    fault "[$inst getName] belongs to VDD_SW but lies outside the region"
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fault "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      incr wrong_supply
+    } elseif {$type eq "POWER" && [$net getName] ne $want} {
+      incr wrong_supply
+      if {$wrong_supply <= 5} {
+        fault "[$inst getName] on [$net getName], not $want"
+      }
+    } elseif {$type eq "GROUND" && [$net getName] ne "VSS"} {
+      fault "[$inst getName] ground on [$net getName]"
+    }
+  }
+}
+puts [format "%-34s %10d" "cells on the wrong supply" $wrong_supply]
+
+# ------------------------------------------------------------------------------
+# Pins and layers
+# ------------------------------------------------------------------------------
+
+set edge_of {
+  bus_in_* west  rx_* west  rep_* west
+  bus_out_* east llr_* east dem_sym_* east dem_smp_* east
+  clk_* south rst_* south pwr_* south ring_* south scan_* south test_mode south
+}
+set supply_taps {VDD south VSS south VDD_SW north}
+set top_layer [[$tech findLayer Metal5] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        set want [dict get $supply_taps [[$bterm getNet] getName]]
+        if {[$layer getName] ne "TopMetal2"} {
+          fault "tap $name on [$layer getName], not TopMetal2"
+        }
+        set side [expr {$y < ([$die yMin] + [$die yMax]) / 2 ? "south" : "north"}]
+      } else {
+        set want ""
+        dict for {pattern side_wanted} $edge_of {
+          if {$want eq "" && [string match $pattern $name]} {
+            set want $side_wanted
+          }
+        }
+        if {[$layer getRoutingLevel] > $top_layer} {
+          fault "pin $name on [$layer getName], above Metal5"
+        }
+        set side [expr {$x <= [$die xMin] ? "west" : $x >= [$die xMax] ? "east" : $y <= [$die yMin] ? "south" : "north"}]
+      }
+      if {$want eq ""} {
+        fault "pin $name belongs to no interface"
+      } elseif {$side ne $want} {
+        fault "pin $name on the $side edge, not $want"
+      }
+    }
+  }
+}
+foreach {net count} {VDD 6 VSS 6 VDD_SW 4} {
+  set taps [llength [[$block findNet $net] getBTerms]]
+  puts [format "%-34s %10d" "$net taps" $taps]
+  if {$taps != $count} {
+    fault "$net has $taps taps, not $count"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {[llength $faults] > 0} {
+  puts "PLACED CHECK FAIL: [llength $faults] faults"
+  exit 1
+}
+puts "PLACED CHECK PASS"

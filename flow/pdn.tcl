@@ -1,0 +1,245 @@
+# ==============================================================================
+# pdn.tcl
+# Power grids of VDD, VDD_SW and VSS with their taps
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Supply nets and connections
+# ------------------------------------------------------------------------------
+
+foreach name {VDD VDD_SW VSS} {
+  if {[$block findNet $name] eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSpecial
+    $net setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
+  }
+}
+
+# The canceller's cells and SRAMs are found by name until they are placed.
+add_global_connection -net VDD_SW -inst_pattern {^u_canceller\..*} -pin_pattern {^VDD(ARRAY)?!?$} -power
+add_global_connection -net VDD    -inst_pattern {^(?!u_canceller\.).*} -pin_pattern {^VDD(ARRAY)?!?$} -power
+add_global_connection -net VSS    -pin_pattern {^VSS!?$} -ground
+global_connect
+
+# No rows under the SRAMs and their halos
+cut_rows -halo_width_x 20 -halo_width_y 20
+
+# The VSS rail on the region boundary is shared by the rows on both sides.
+# pdngen connects a rail only where it lies wholly inside one domain, so the
+# grid's copy of the region reaches half a rail below the first region row.
+set rail_width   0.44
+set region_box   [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+set grid_region  [odb::dbRegion_create $block VDD_SW_GRID]
+odb::dbBox_create $grid_region [$region_box xMin] [expr {[$region_box yMin] - [to_dbu [expr {$rail_width / 2}]]}] \
+  [$region_box xMax] [$region_box yMax]
+
+set_voltage_domain -name CORE     -power VDD    -ground VSS
+set_voltage_domain -name SWITCHED -power VDD_SW -ground VSS -region VDD_SW_GRID
+
+# ------------------------------------------------------------------------------
+# Grids
+# ------------------------------------------------------------------------------
+
+# Metal1 rails reach TopMetal1 through via stacks. Metal5 runs across the
+# SRAMs, whose supply pins are Metal4 stripes, and ties them into TopMetal1.
+set metal5_width    2.2
+set metal5_pitch    18.9
+set top1_width      5.0
+set top1_pitch      75.6
+
+# The VSS straps of both grids are colinear, so they can be joined across the
+# boundary. The VDD_SW straps are offset from the VDD straps, because colinear
+# straps of two nets ending at the boundary would face each other end to end.
+foreach {grid domain first offset spacing} [list \
+    core_grid     CORE     POWER  20.0 [expr {$top1_pitch / 2 - $top1_width}] \
+    switched_grid SWITCHED GROUND [expr {20.0 + $top1_pitch / 2}] [expr {$top1_pitch / 4 - $top1_width}]] {
+  define_pdn_grid -name $grid -voltage_domains $domain -starts_with $first
+  add_pdn_stripe -grid $grid -layer Metal1 -width $rail_width -followpins
+  add_pdn_stripe -grid $grid -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
+    -spacing $spacing -offset $offset -starts_with $first
+  add_pdn_connect -grid $grid -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
+}
+
+# Tap bars, cut back to taps below. The region's grid needs a VSS bar to end
+# its VSS straps on, which is removed again, because VSS enters in the south.
+set core_box    [$block getCoreArea]
+set bar_width   12.0
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $bar_width -spacing 4.0 \
+  -pitch [to_microns [$core_box dy]] -offset 2.0 -nets {VDD VSS} -number_of_straps 1
+add_pdn_stripe -grid switched_grid -layer TopMetal2 -width $bar_width \
+  -pitch [to_microns [expr {[$region_box yMax] - [$region_box yMin]}]] -offset [expr {[to_microns [expr {[$region_box yMax] - [$region_box yMin]}]] - 2 * $bar_width - 6.0}] \
+  -nets {VDD_SW VSS} -number_of_straps 1 -spacing 4.0
+
+set switched_srams {}
+set always_on_srams {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match u_canceller.* [$inst getName]]} {
+    lappend switched_srams [$inst getName]
+  } else {
+    lappend always_on_srams [$inst getName]
+  }
+}
+
+define_pdn_grid -name sram_core_grid -macro -instances $always_on_srams -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram_core_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+  -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -offset 4.0
+add_pdn_connect -grid sram_core_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_core_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# The region's grid leaves the replica SRAMs out as obstructions, so they get
+# their Metal5 and TopMetal1 straps in a second pass on the finished grid.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD_SW -ground VSS
+define_pdn_grid -name existing_grid -existing
+define_pdn_grid -name sram_switched_grid -macro -instances $switched_srams -grid_over_boundary
+add_pdn_stripe -grid sram_switched_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+  -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -offset 4.0
+add_pdn_stripe -grid sram_switched_grid -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
+  -spacing [expr {$top1_pitch / 4 - $top1_width}] -offset [expr {20.0 + $top1_pitch / 2}] -starts_with GROUND
+add_pdn_connect -grid sram_switched_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_switched_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram_switched_grid -layers {TopMetal1 TopMetal2}
+pdngen
+
+# ------------------------------------------------------------------------------
+# VSS across the region boundary
+# ------------------------------------------------------------------------------
+
+# pdngen ends each domain's straps at the region boundary. The canceller's
+# ground current returns to the south taps, so every VSS TopMetal1 strap is
+# joined across the boundary in metal.
+set boundary_y  [$region_box yMin]
+set near        [to_dbu 1.0]
+set top1_layer  [$tech findLayer TopMetal1]
+set vss_net     [$block findNet VSS]
+set vss_wire    [lindex [$vss_net getSWires] 0]
+set joined      0
+set strap_x     {}
+foreach swire [$vss_net getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] ne $top1_layer || [$box isVia]} {
+      continue
+    }
+    if {abs([$box yMax] - $boundary_y) <= $near || abs([$box yMin] - $boundary_y) <= $near} {
+      lappend strap_x [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+foreach span [lsort -unique $strap_x] {
+  lassign $span x_min x_max
+  odb::dbSBox_create $vss_wire $top1_layer $x_min [expr {$boundary_y - [to_dbu 5.0]}] \
+    $x_max [expr {$boundary_y + [to_dbu 5.0]}] STRIPE
+  incr joined
+}
+puts "VSS TopMetal1 straps joined across the boundary: $joined"
+
+# ------------------------------------------------------------------------------
+# Taps on TopMetal2
+# ------------------------------------------------------------------------------
+
+# Six VDD and six VSS taps along the south edge, four VDD_SW taps along the
+# north edge. pdngen draws one TopMetal2 bar a net at the edge with its vias to
+# TopMetal1, and the bar is then cut back to tap windows over single straps.
+set top2_layer [$tech findLayer TopMetal2]
+set tap_width  [to_dbu 30.0]
+
+proc strap_centres {net_name layer y_min y_max} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer && [$box yMin] <= $y_min && [$box yMax] >= $y_max} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+
+proc find_bar {net_name edge} {
+  global block top2_layer
+  set core [$block getCoreArea]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set bars {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top2_layer
+          && (([$box yMax] < $centre_y) == ($edge eq "south"))} {
+        lappend bars $box
+      }
+    }
+  }
+  if {[llength $bars] != 1} {
+    error "$net_name has [llength $bars] TopMetal2 bars at the $edge edge, expected one"
+  }
+  return [lindex $bars 0]
+}
+
+proc cut_taps {net_name count edge} {
+  global block top1_layer top2_layer tap_width
+  set net     [$block findNet $net_name]
+  set bar     [find_bar $net_name $edge]
+  set wire    [$bar getSWire]
+  set y_min   [$bar yMin]
+  set y_max   [$bar yMax]
+  set centres [strap_centres $net_name $top1_layer $y_min $y_max]
+  if {[llength $centres] < $count || [llength $centres] == 0} {
+    error "$net_name has [llength $centres] TopMetal1 straps under its bar, fewer than $count taps"
+  }
+  set windows {}
+  for {set i 0} {$i < $count} {incr i} {
+    set centre [lindex $centres [expr {int(($i + 0.5) * [llength $centres] / double($count))}]]
+    lappend windows [list [expr {$centre - $tap_width / 2}] [expr {$centre + $tap_width / 2}]]
+  }
+
+  # Vias outside the windows go with the bar.
+  foreach box [$wire getWires] {
+    if {![$box isVia] || [$box yMin] < $y_min || [$box yMax] > $y_max} {
+      continue
+    }
+    set keep 0
+    foreach window $windows {
+      lassign $window x_min x_max
+      if {[$box xMin] >= $x_min && [$box xMax] <= $x_max} {
+        set keep 1
+      }
+    }
+    if {!$keep && [string match *TopVia2* [[$box getBlockVia] getName]]} {
+      odb::dbSBox_destroy $box
+    }
+  }
+  odb::dbSBox_destroy $bar
+
+  set i 0
+  foreach window $windows {
+    lassign $window x_min x_max
+    odb::dbSBox_create $wire $top2_layer $x_min $y_min $x_max $y_max STRIPE
+    set bterm [odb::dbBTerm_create $net "${net_name}_tap$i"]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top2_layer $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus FIRM
+    incr i
+  }
+  puts [format "%-7s %d taps on TopMetal2" $net_name $count]
+}
+
+cut_taps VDD    6 south
+cut_taps VSS    6 south
+cut_taps VDD_SW 4 north
+cut_taps VSS    0 north
+
+write_checkpoint pdn

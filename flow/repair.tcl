@@ -1,0 +1,40 @@
+# ==============================================================================
+# repair.tcl
+# Setup repair on the placed design, reports at both corners
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+source [file dirname [info script]]/place_procs.tcl
+
+set ::MODE func_on
+read_sdc $::env(SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+# ------------------------------------------------------------------------------
+# Setup repair at the slow corner
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 2000 -repair_tns 100
+group_inserted_cells
+detailed_placement
+connect_band_supplies
+check_placement -verbose
+
+write_checkpoint repair
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $out_dir/repair_timing.rpt
+report_worst_slack -max -corner slow -digits 3 >  $report
+report_tns -max -digits 3                     >> $report
+report_worst_slack -min -corner fast -digits 3 >> $report
+puts [read [open $report]]
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $out_dir/repair_paths.rpt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $out_dir/repair_paths.rpt
+report_design_area

@@ -1,0 +1,84 @@
+# ==============================================================================
+# synth.tcl : Yosys synthesis of pcc_demap to SG13G2 cells
+# ==============================================================================
+
+yosys -import
+
+# abc hangs with TERM unset and a long TMPDIR, so its scratch files go to /tmp.
+set ::env(TMPDIR) /tmp
+if {![info exists ::env(TERM)]} {
+  set ::env(TERM) dumb
+}
+
+set top          $::env(TOP)
+set out_dir      $::env(OUT_DIR)
+set stdcell_lib  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set clock_ps     7299
+file mkdir $out_dir
+
+# ------------------------------------------------------------------------------
+# Read design
+# ------------------------------------------------------------------------------
+
+set area_libs [list -liberty $stdcell_lib]
+foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty -lib $sram_lib_dir/${sram}_slow_1p08V_125C.lib
+  lappend area_libs -liberty $sram_lib_dir/${sram}_slow_1p08V_125C.lib
+}
+read_liberty -lib $stdcell_lib
+
+read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# The SRAMs are black boxes, so keep them even where a unit leaves an output unread.
+setattr -set keep 1 t:RM_IHPSG13_*
+
+# ------------------------------------------------------------------------------
+# Generic synthesis
+# ------------------------------------------------------------------------------
+
+synth -top $top -run begin:fine
+synth -top $top -run fine:check
+
+# ------------------------------------------------------------------------------
+# Map each unit
+# ------------------------------------------------------------------------------
+
+dfflibmap -liberty $stdcell_lib
+opt
+
+# Delay-driven mapping with gate sizing in ABC. The stock speed script left SG13G2 logic about 1.25 ns slow at this period.
+set abc_script $out_dir/abc_delay.script
+set script_file [open $abc_script w]
+puts $script_file "strash\ndch\nmap -D $clock_ps -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c -D $clock_ps\ndnsize -c -D $clock_ps"
+close $script_file
+abc -script $abc_script -liberty $stdcell_lib -D $clock_ps
+
+tee -q -o $out_dir/synth_stat.txt stat {*}$area_libs -top $top
+
+# ------------------------------------------------------------------------------
+# Flatten
+# ------------------------------------------------------------------------------
+
+# Units are mapped before flattening and their cells named, so every cell keeps its instance path
+# (u_canceller.u_replica_window...) that the floorplan's region query relies on.
+yosys rename -enumerate -pattern _%_
+flatten -separator .
+opt -purge
+
+# ------------------------------------------------------------------------------
+# Ties and clean-up
+# ------------------------------------------------------------------------------
+
+setundef -zero
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+opt_clean -purge
+
+# ------------------------------------------------------------------------------
+# Reports and netlist
+# ------------------------------------------------------------------------------
+
+tee -q -a $out_dir/synth_stat.txt stat {*}$area_libs
+check -assert
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

@@ -1,0 +1,726 @@
+// ============================================================================
+// delay_loop.v
+// Pointer steps, boundary plan and coarse search
+// ============================================================================
+
+module delay_loop (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         dl_en,
+    input  wire [15:0]  dl_thr,
+    input  wire [7:0]   dl_hold,
+    input  wire         search_request,
+    input  wire [6:0]   search_passes,
+    input  wire [9:0]   ptr_init,
+    input  wire         ptr_load,
+
+    // Sample schedule
+    input  wire         first_start,
+    input  wire         plan_strobe,
+    input  wire         edge_strobe,
+    input  wire         eval_start,
+    input  wire         eval_eligible,
+
+    // Boundary plan to the window
+    output wire         read_issue,
+    output wire [9:0]   read_top,
+    output wire [1:0]   read_count,
+    output wire         edge_enable,
+    output wire [15:0]  edge_increment,
+    output wire         edge_clear,
+    output wire [1:0]   edge_shift,
+    output wire [1:0]   edge_insert,
+    output wire         fix_enable,
+    output wire [10:0]  fix_delta,
+    output wire         fix_pending,
+
+    // Coefficients and updates in flight
+    output wire         step_advance,
+    output wire         step_retreat,
+    output reg  [2:0]   step_count,
+    output wire         kill_enable,
+    output wire [2:0]   kill_tap,
+    output wire         coef_clear,
+    output wire         flight_clear,
+    output reg          search_active,
+
+    // Early E0 and E7: update of taps 0 and 7 ahead of the lanes
+    output wire         path_next,
+    input  wire [29:0]  path_ge_re,
+    input  wire [29:0]  path_ge_im,
+    input  wire         path_ok,
+    input  wire [2:0]   path_origin,
+    input  wire [15:0]  path_symbol_low,
+    input  wire [15:0]  path_symbol_high,
+    output wire         probe_phase,
+    output wire [2:0]   probe_tap,
+    input  wire [39:0]  probe_value,
+
+    // Search metrics
+    output wire [2:0]   metric_tap,
+    input  wire [47:0]  metric_low,
+    input  wire [47:0]  metric_high,
+
+    // Status
+    output wire         search_busy,
+    output reg          search_done,
+    output reg          step_taken,
+    output reg  [10:0]  search_lag
+);
+
+    localparam [8:0] PASS_LAST = 9'd267;
+
+    // ------------------------------------------------------------------------
+    // Early E0 and E7
+    // ------------------------------------------------------------------------
+
+    // From the first sample of a symbol, taps 0 and 7 of both phases are
+    // updated here as the lanes will update them, so that the step decided
+    // on the coefficients after the symbol is ready at its boundary.
+    // Order: phase 0 tap 0, phase 0 tap 7, phase 1 tap 7, phase 1 tap 0.
+    reg [5:0] path_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            path_valid <= 6'd0;
+        end else begin
+            path_valid <= {path_valid[4:0], eval_start & eval_eligible};
+        end
+    end
+
+    // Issue in st1..st4 of the symbol's first sample
+    wire       path_issue;
+    wire [1:0] issue_step;
+    wire       issue_high;
+
+    assign path_issue = (eval_start & eval_eligible) | (|path_valid[2:0]);
+    assign issue_step = path_valid[0] ? 2'd1 : path_valid[1] ? 2'd2 : path_valid[2] ? 2'd3 : 2'd0;
+    assign issue_high = (issue_step == 2'd1) | (issue_step == 2'd2);
+    assign path_next  = issue_step[1];
+
+    // Update in range: tap k gets the update of tap k - (steps since its sample)
+    wire signed [2:0] path_shift;
+    wire              path_in_range;
+
+    assign path_shift    = step_count - path_origin;
+    assign path_in_range = issue_high ? ~path_shift[2] : (path_shift[2] | (path_shift == 3'sd0));
+
+    // Stage 1: products
+    wire signed [14:0] issue_ge_re_high;
+    wire signed [14:0] issue_ge_im_high;
+    wire signed [15:0] issue_ge_re_low;
+    wire signed [15:0] issue_ge_im_low;
+    wire signed [7:0]  issue_conj_re;
+    wire signed [7:0]  issue_conj_im;
+    wire               clk_path;
+
+    assign issue_ge_re_high = path_ge_re[29:15];
+    assign issue_ge_im_high = path_ge_im[29:15];
+    assign issue_ge_re_low  = {1'b0, path_ge_re[14:0]};
+    assign issue_ge_im_low  = {1'b0, path_ge_im[14:0]};
+    assign issue_conj_re = issue_high ? path_symbol_high[15:8] : path_symbol_low[15:8];
+    assign issue_conj_im = issue_high ? path_symbol_high[7:0] : path_symbol_low[7:0];
+
+    clock_gate u_gate_path (
+        .clk         (clk),
+        .enable      (path_issue),
+        .test_enable (scan_en),
+        .gated_clk   (clk_path)
+    );
+
+    reg               product_apply;
+    reg signed [22:0] product_rr_high;
+    reg signed [22:0] product_ii_high;
+    reg signed [22:0] product_ir_high;
+    reg signed [22:0] product_ri_high;
+    reg signed [23:0] product_rr_low;
+    reg signed [23:0] product_ii_low;
+    reg signed [23:0] product_ir_low;
+    reg signed [23:0] product_ri_low;
+
+    always @(posedge clk_path) begin
+        product_apply <= path_ok & path_in_range;
+        product_rr_high <= issue_ge_re_high * issue_conj_re;
+        product_ii_high <= issue_ge_im_high * issue_conj_im;
+        product_ir_high <= issue_ge_im_high * issue_conj_re;
+        product_ri_high <= issue_ge_re_high * issue_conj_im;
+        product_rr_low  <= issue_ge_re_low * issue_conj_re;
+        product_ii_low  <= issue_ge_im_low * issue_conj_im;
+        product_ir_low  <= issue_ge_im_low * issue_conj_re;
+        product_ri_low  <= issue_ge_re_low * issue_conj_im;
+    end
+
+    // Stage 2: sum with the coefficient before the slot's write
+    wire [1:0]         add_step;
+    wire signed [33:0] probe_re;
+    wire signed [33:0] probe_im;
+    wire        [38:0] update_re;
+    wire        [38:0] update_im;
+    wire signed [38:0] sum_re;
+    wire signed [38:0] sum_im;
+    wire signed [24:0] new_re;
+    wire signed [24:0] new_im;
+    wire        [11:0] tap_re;
+    wire        [11:0] tap_im;
+
+    assign add_step    = path_valid[1] ? 2'd1 : path_valid[2] ? 2'd2 : path_valid[3] ? 2'd3 : 2'd0;
+    assign probe_phase = (add_step == 2'd2) | (add_step == 2'd3);
+    assign probe_tap   = ((add_step == 2'd1) | (add_step == 2'd2)) ? 3'd7 : 3'd0;
+
+    assign probe_re = {probe_value[39:20], 14'd0};
+    assign probe_im = {probe_value[19:0], 14'd0};
+    assign update_re = {product_rr_high[22], product_rr_high, 15'd0} + {product_ii_high[22], product_ii_high, 15'd0}
+                     + {{15{product_rr_low[23]}}, product_rr_low} + {{15{product_ii_low[23]}}, product_ii_low};
+    assign update_im = {product_ir_high[22], product_ir_high, 15'd0} - {product_ri_high[22], product_ri_high, 15'd0}
+                     + {{15{product_ir_low[23]}}, product_ir_low} - {{15{product_ri_low[23]}}, product_ri_low};
+    assign sum_re    = {{5{probe_re[33]}}, probe_re} + (product_apply ? update_re : 39'd0);
+    assign sum_im    = {{5{probe_im[33]}}, probe_im} + (product_apply ? update_im : 39'd0);
+    assign new_re   = sum_re[38:14];
+    assign new_im   = sum_im[38:14];
+    assign tap_re   = (new_re[24:19] == {6{new_re[19]}}) ? new_re[19:8] : {new_re[24], {11{~new_re[24]}}};
+    assign tap_im   = (new_im[24:19] == {6{new_im[19]}}) ? new_im[19:8] : {new_im[24], {11{~new_im[24]}}};
+
+    reg [23:0] tap_value;
+
+    always @(posedge clk) begin
+        if (|path_valid[3:0]) begin
+            tap_value <= {tap_re, tap_im};
+        end
+    end
+
+    // Stage 3: tap energy |w12|^2
+    wire signed [11:0] energy_re;
+    wire signed [11:0] energy_im;
+    wire        [23:0] energy;
+    reg         [23:0] energy_first;
+    reg         [23:0] energy_second;
+    reg         [23:0] energy_third;
+    reg         [23:0] energy_last;
+
+    assign energy_re = tap_value[23:12];
+    assign energy_im = tap_value[11:0];
+    assign energy    = energy_re * energy_re + energy_im * energy_im;
+
+    always @(posedge clk) begin
+        if (path_valid[1]) begin
+            energy_first <= energy;
+        end
+        if (path_valid[2]) begin
+            energy_second <= energy;
+        end
+        if (path_valid[3]) begin
+            energy_third <= energy;
+        end
+        if (path_valid[4]) begin
+            energy_last <= energy;
+        end
+    end
+
+    // Comparison, E0 = first + last and E7 = second + third
+    reg  signed [26:0] margin_advance;
+    reg  signed [26:0] margin_retreat;
+    wire signed [26:0] partial_advance;
+    wire signed [26:0] partial_retreat;
+    wire signed [26:0] threshold;
+    wire signed [26:0] last_energy;
+    wire signed [26:0] first_energy;
+    wire signed [26:0] second_energy;
+    wire signed [26:0] third_energy;
+
+    assign threshold       = {11'd0, dl_thr};
+    assign first_energy    = {3'd0, energy_first};
+    assign second_energy   = {3'd0, energy_second};
+    assign third_energy    = {3'd0, energy_third};
+    assign last_energy     = {3'd0, energy_last};
+    assign partial_advance = first_energy - second_energy - third_energy - threshold;
+    assign partial_retreat = second_energy + third_energy - first_energy - threshold;
+
+    always @(posedge clk) begin
+        if (path_valid[4]) begin
+            margin_advance <= partial_advance;
+            margin_retreat <= partial_retreat;
+        end
+    end
+
+    // Counts and the step for the next boundary
+    reg  [7:0] count_advance;
+    reg  [7:0] count_retreat;
+    reg        pending_advance;
+    reg        pending_retreat;
+    wire       above;
+    wire       below;
+    wire [7:0] hold_minus_one;
+    wire       advance_reached;
+    wire       retreat_reached;
+    wire       decide;
+
+    assign above           = (margin_advance + last_energy) > 27'sd0;
+    assign below           = (margin_retreat - last_energy) > 27'sd0;
+    assign hold_minus_one  = (dl_hold == 8'd0) ? 8'd0 : dl_hold - 8'd1;
+    assign advance_reached = above & (count_advance >= hold_minus_one);
+    assign retreat_reached = below & (count_retreat >= hold_minus_one);
+    assign decide          = path_valid[5];
+
+    wire edge_step;
+    wire edge_consume;
+    wire start_now;
+    wire load_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_advance   <= 8'd0;
+            count_retreat   <= 8'd0;
+            pending_advance <= 1'b0;
+            pending_retreat <= 1'b0;
+        end else begin
+            if (start_now | load_now) begin
+                count_advance <= 8'd0;
+                count_retreat <= 8'd0;
+            end else if (decide) begin
+                if (!dl_en || advance_reached || retreat_reached) begin
+                    count_advance <= 8'd0;
+                    count_retreat <= 8'd0;
+                end else begin
+                    count_advance <= above ? count_advance + 8'd1 : 8'd0;
+                    count_retreat <= below ? count_retreat + 8'd1 : 8'd0;
+                end
+            end
+
+            if (decide) begin
+                pending_advance <= dl_en & advance_reached;
+                pending_retreat <= dl_en & ~advance_reached & retreat_reached;
+            end else if (edge_consume) begin
+                pending_advance <= 1'b0;
+                pending_retreat <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Boundary plan
+    // ------------------------------------------------------------------------
+
+    // Kinds of boundary
+    localparam [2:0] KIND_NORMAL = 3'd0;
+    localparam [2:0] KIND_FILL   = 3'd1;
+    localparam [2:0] KIND_WAIT   = 3'd2;
+    localparam [2:0] KIND_START  = 3'd3;
+    localparam [2:0] KIND_PASS   = 3'd4;
+    localparam [2:0] KIND_END    = 3'd5;
+    localparam [2:0] KIND_LOAD   = 3'd6;
+
+    reg        requested;
+    reg        load_requested;
+    reg  [6:0] pass_index;
+    reg  [6:0] pass_total;
+    reg  [8:0] pass_slot;
+    reg  [1:0] fill_count;
+    reg        fix_wait;
+    reg  [2:0] plan_kind;
+    reg  [2:0] kind;
+    wire       pass_over;
+    wire       last_pass;
+
+    assign pass_over   = (pass_slot == PASS_LAST);
+    assign last_pass   = (pass_index + 7'd1 >= pass_total);
+    wire       boundary_free;
+
+    // A PTR_INIT write reloads the pointer at the next boundary outside a
+    // search, ahead of a search request at the same boundary.
+    assign boundary_free = (plan_strobe | first_start) & ~search_active & ~fix_wait;
+    assign load_now      = boundary_free & (load_requested | ptr_load);
+    assign start_now     = boundary_free & ~load_now & (requested | search_request);
+    assign fix_pending = fix_wait;
+
+    always @(*) begin
+        if (search_active & pass_over) begin
+            kind = last_pass ? KIND_END : KIND_PASS;
+        end else if (load_now) begin
+            kind = KIND_LOAD;
+        end else if (start_now) begin
+            kind = KIND_START;
+        end else if (fix_wait) begin
+            kind = KIND_WAIT;
+        end else if (fill_count != 2'd0) begin
+            kind = KIND_FILL;
+        end else begin
+            kind = KIND_NORMAL;
+        end
+    end
+
+    // Pointer offset O = ptr_j - j, taken from PTR_INIT after the reset
+    reg               offset_ready;
+    reg signed [15:0] offset;
+    reg signed [15:0] load_jump;
+    wire signed [15:0] jump_now;
+
+    assign jump_now = {6'd0, ptr_init} - offset + 16'sd1;
+
+    // Reads for the boundary, issued in st1 for st2
+    reg [9:0] plan_top;
+    reg [1:0] plan_count;
+
+    always @(*) begin
+        case (kind)
+            KIND_LOAD: begin
+                plan_top   = jump_now[9:0];
+                plan_count = 2'd1;
+            end
+            KIND_START: begin
+                plan_top   = 10'd5;
+                plan_count = 2'd3;
+            end
+            KIND_PASS: begin
+                plan_top   = 10'd9;
+                plan_count = 2'd1;
+            end
+            KIND_FILL: begin
+                plan_top   = 10'd1;
+                plan_count = fill_count + 2'd1;
+            end
+            KIND_NORMAL: begin
+                plan_top   = 10'd2;
+                plan_count = 2'd2;
+            end
+            default: begin
+                plan_top   = 10'd0;
+                plan_count = 2'd0;
+            end
+        endcase
+    end
+
+    assign read_issue = plan_strobe & (plan_count != 2'd0);
+    assign read_top   = plan_top;
+    assign read_count = plan_count;
+
+    // Search state at the plan
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            requested      <= 1'b0;
+            load_requested <= 1'b0;
+            search_active  <= 1'b0;
+            pass_index    <= 7'd0;
+            pass_total    <= 7'd1;
+            pass_slot     <= 9'd0;
+            plan_kind     <= KIND_NORMAL;
+        end else begin
+            if (start_now) begin
+                requested <= 1'b0;
+            end else if (search_request & ~search_active) begin
+                requested <= 1'b1;
+            end
+
+            if (load_now) begin
+                load_requested <= 1'b0;
+            end else if (ptr_load) begin
+                load_requested <= 1'b1;
+            end
+
+            if (first_start & start_now) begin
+                search_active <= 1'b1;
+                pass_index    <= 7'd0;
+                pass_total    <= (search_passes == 7'd0) ? 7'd1 : search_passes;
+                pass_slot     <= 9'd0;
+            end else if (plan_strobe) begin
+                plan_kind <= kind;
+                load_jump <= jump_now;
+                case (kind)
+                    KIND_START: begin
+                        search_active <= 1'b1;
+                        pass_index    <= 7'd0;
+                        pass_total    <= (search_passes == 7'd0) ? 7'd1 : search_passes;
+                        pass_slot     <= 9'd0;
+                    end
+                    KIND_PASS: begin
+                        pass_index <= pass_index + 7'd1;
+                        pass_slot  <= 9'd0;
+                    end
+                    KIND_END: begin
+                        search_active <= 1'b0;
+                    end
+                    default: begin
+                        pass_slot <= pass_slot + 9'd1;
+                    end
+                endcase
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Boundary edge, end of st4 of the symbol's second sample
+    // ------------------------------------------------------------------------
+
+    wire       normal_edge;
+    wire [3:0]  normal_increment;
+    wire [3:0]  start_increment;
+    reg  [15:0] increment;
+    reg        clear_window;
+    reg  [1:0] shift;
+    reg  [1:0] insert;
+
+    assign normal_edge      = edge_strobe & (plan_kind == KIND_NORMAL);
+    assign edge_consume     = edge_strobe & ((plan_kind == KIND_NORMAL) | (plan_kind == KIND_START) | (plan_kind == KIND_LOAD));
+    assign edge_step        = normal_edge & (pending_advance | pending_retreat);
+    assign normal_increment = pending_advance ? 4'd2 : pending_retreat ? 4'd0 : 4'd1;
+    assign start_increment  = normal_increment + 4'd3;
+
+    always @(*) begin
+        increment    = 16'd1;
+        clear_window = 1'b0;
+        shift        = 2'd1;
+        insert       = 2'd0;
+        case (plan_kind)
+            KIND_NORMAL: begin
+                increment = {12'd0, normal_increment};
+                shift     = normal_increment[1:0];
+                insert    = normal_increment[1:0];
+            end
+            KIND_FILL: begin
+                insert = fill_count + 2'd1;
+            end
+            KIND_START: begin
+                increment    = {12'd0, start_increment};
+                clear_window = 1'b1;
+                insert       = 2'd1;
+            end
+            KIND_LOAD: begin
+                increment    = load_jump;
+                clear_window = 1'b1;
+                insert       = 2'd1;
+            end
+            KIND_PASS: begin
+                increment    = 16'd9;
+                clear_window = 1'b1;
+                insert       = 2'd1;
+            end
+            KIND_END: begin
+                clear_window = 1'b1;
+            end
+            default: begin
+                increment = 16'd1;
+            end
+        endcase
+    end
+
+    // A search or reload at slot 0 moves the pointer with the first sample.
+    // The window is still empty and fills at the first boundary.
+    wire        first_search;
+    wire        first_load;
+    wire        first_edge;
+    wire [15:0] first_increment;
+
+    assign first_search    = first_start & start_now;
+    assign first_load      = first_start & load_now;
+    assign first_edge      = first_search | first_load;
+    assign first_increment = first_load ? jump_now - 16'sd1 : 16'd3;
+
+    assign edge_enable    = edge_strobe | first_edge;
+    assign edge_increment = first_edge ? first_increment : increment;
+    assign edge_clear     = first_edge | clear_window;
+    assign edge_shift     = first_edge ? 2'd0 : shift;
+    assign edge_insert    = first_edge ? 2'd0 : insert;
+
+    // O moves with the pointer less the slot's own step
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_ready <= 1'b0;
+            offset       <= 16'sd0;
+        end else if (!offset_ready) begin
+            offset_ready <= 1'b1;
+            offset       <= {6'd0, ptr_init};
+        end else begin
+            offset <= offset
+                    + (first_edge ? first_increment : edge_strobe ? increment - 16'sd1 : 16'sd0)
+                    + (fix_enable ? {{5{fix_delta[10]}}, fix_delta} : 16'sd0);
+        end
+    end
+
+    assign step_advance = edge_step & pending_advance;
+    assign step_retreat = edge_step & pending_retreat;
+    assign kill_enable  = edge_step;
+    assign kill_tap     = pending_advance ? 3'd7 : 3'd0;
+
+    // Search edges clear the updates in flight at once and the coefficients
+    // after the metric, once the last writes of the slot have landed.
+    wire search_edge;
+
+    wire load_edge;
+
+    assign search_edge  = edge_strobe & ((plan_kind == KIND_START) | (plan_kind == KIND_PASS) | (plan_kind == KIND_END));
+    assign load_edge    = edge_strobe & (plan_kind == KIND_LOAD);
+    assign flight_clear = search_edge | load_edge | first_edge;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_count <= 3'd0;
+            fill_count <= 2'd1;
+        end else begin
+            if (step_advance) begin
+                step_count <= step_count + 3'd1;
+            end else if (step_retreat) begin
+                step_count <= step_count - 3'd1;
+            end
+
+            if (edge_strobe) begin
+                case (plan_kind)
+                    KIND_END:  fill_count <= 2'd1;
+                    KIND_WAIT: fill_count <= fill_count + 2'd1;
+                    default:   fill_count <= 2'd0;
+                endcase
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_taken <= 1'b0;
+        end else begin
+            step_taken <= edge_consume & (pending_advance | pending_retreat);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence after a search or reload edge
+    // ------------------------------------------------------------------------
+
+    // Step 1 is st5. After a pass, steps 3 to 6 read the metrics of taps 0
+    // to 7 (the last writes land in st6) and steps 4 to 7 record the best.
+    // Step 8 clears the coefficients and, after the last pass, moves the
+    // pointer.
+    reg [7:0] search_step;
+    reg       record_metrics;
+    reg       finish_search;
+    reg [6:0] record_pass;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_step       <= 8'd0;
+            record_metrics <= 1'b0;
+            finish_search  <= 1'b0;
+            record_pass    <= 7'd0;
+            fix_wait       <= 1'b0;
+        end else begin
+            search_step <= {search_step[6:0], search_edge | load_edge | first_edge};
+            if (search_edge | load_edge) begin
+                record_metrics <= (plan_kind == KIND_PASS) | (plan_kind == KIND_END);
+                finish_search  <= (plan_kind == KIND_END);
+                record_pass    <= (plan_kind == KIND_END) ? pass_index : pass_index - 7'd1;
+            end
+            if (search_edge & (plan_kind == KIND_END)) begin
+                fix_wait <= 1'b1;
+            end else if (search_step[7] & finish_search) begin
+                fix_wait <= 1'b0;
+            end
+        end
+    end
+
+    assign coef_clear = search_step[7];
+
+    // Metrics of a tap pair, M = |Re| + |Im| over both phases
+    function [13:0] tap_metric;
+        input [47:0] taps;
+        integer part;
+        reg [11:0] value;
+        begin
+            tap_metric = 14'd0;
+            for (part = 0; part < 4; part = part + 1) begin
+                value      = taps[part*12 +: 12];
+                tap_metric = tap_metric + {2'd0, value[11] ? -value : value};
+            end
+        end
+    endfunction
+
+    reg  [1:0]  metric_pair;
+    reg  [13:0] metric_even;
+    reg  [13:0] metric_odd;
+    reg  [1:0]  compare_pair;
+
+    assign metric_tap = {metric_pair, 1'b0};
+
+    always @(*) begin
+        metric_pair = 2'd0;
+        if (search_step[3]) begin
+            metric_pair = 2'd1;
+        end else if (search_step[4]) begin
+            metric_pair = 2'd2;
+        end else if (search_step[5]) begin
+            metric_pair = 2'd3;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (record_metrics & |search_step[5:2]) begin
+            metric_even  <= tap_metric(metric_low);
+            metric_odd   <= tap_metric(metric_high);
+            compare_pair <= metric_pair;
+        end
+    end
+
+    // Best so far, a tie keeps the earlier pass and the lower tap
+    reg        best_valid;
+    reg [13:0] best_metric;
+    reg [6:0]  best_pass;
+    reg [2:0]  best_tap;
+    wire       take_even;
+    wire       take_odd;
+    wire [13:0] after_even;
+
+    assign take_even  = ~best_valid | (metric_even > best_metric);
+    assign after_even = take_even ? metric_even : best_metric;
+    assign take_odd   = metric_odd > after_even;
+
+    wire compare_now;
+
+    assign compare_now = record_metrics & |search_step[6:3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_valid <= 1'b0;
+        end else if (first_search | (edge_strobe & (plan_kind == KIND_START))) begin
+            best_valid <= 1'b0;
+        end else if (compare_now) begin
+            best_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (compare_now) begin
+            if (take_odd) begin
+                best_metric <= metric_odd;
+                best_pass   <= record_pass;
+                best_tap    <= {compare_pair, 1'b1};
+            end else if (take_even) begin
+                best_metric <= metric_even;
+                best_pass   <= record_pass;
+                best_tap    <= {compare_pair, 1'b0};
+            end
+        end
+    end
+
+    // Final offset O + 8 i* + 6 - k*, from the last pass's O + 8 (P - 1) + 3
+    // and the one-symbol step of the end boundary
+    wire [10:0] lag;
+    wire [10:0] last_offset;
+
+    assign lag         = {1'b0, best_pass, 3'd0} + 11'd3 - {8'd0, best_tap};
+    assign last_offset = {1'b0, pass_total - 7'd1, 3'd0};
+    assign fix_enable  = search_step[7] & finish_search;
+    assign fix_delta   = lag - last_offset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_lag  <= 11'd0;
+            search_done <= 1'b0;
+        end else begin
+            search_done <= fix_enable;
+            if (fix_enable) begin
+                search_lag <= lag;
+            end
+        end
+    end
+
+    assign search_busy = search_active | fix_wait;
+
+endmodule

@@ -1,0 +1,422 @@
+// ============================================================================
+// residual_est.v
+// Residual-to-echo ratio and residual table writes
+// ============================================================================
+
+module residual_est (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        echo_issue,
+    input  wire        echo_phase,
+    input  wire [15:0] echo_re,
+    input  wire [15:0] echo_im,
+
+    input  wire        error_issue,
+    input  wire        error_phase,
+    input  wire [13:0] error_re,
+    input  wire [13:0] error_im,
+
+    input  wire        symbol_event,
+    input  wire        symbol_valid,
+    input  wire        symbol_boundary,
+    input  wire [8:0]  symbol_tag,
+
+    output reg         res_write,
+    output reg  [8:0]  res_tag,
+    output reg  [15:0] res_value,
+    output reg  [15:0] rho
+);
+
+    // ------------------------------------------------------------------------
+    // Symbol powers X = |y16|^2 and Z = |e'|^2 over the two samples
+    // ------------------------------------------------------------------------
+
+    // Squares in two stages, split at the middle bit of the operand
+    wire signed [15:0] y_re;
+    wire signed [15:0] y_im;
+    wire signed [7:0]  y_re_high;
+    wire signed [7:0]  y_im_high;
+    wire signed [8:0]  y_re_low;
+    wire signed [8:0]  y_im_low;
+
+    assign y_re      = echo_re;
+    assign y_im      = echo_im;
+    assign y_re_high = echo_re[15:8];
+    assign y_im_high = echo_im[15:8];
+    assign y_re_low  = {1'b0, echo_re[7:0]};
+    assign y_im_low  = {1'b0, echo_im[7:0]};
+
+    reg               echo_stage;
+    reg               echo_stage_phase;
+    reg signed [23:0] y_re_by_high;
+    reg signed [24:0] y_re_by_low;
+    reg signed [23:0] y_im_by_high;
+    reg signed [24:0] y_im_by_low;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            echo_stage <= 1'b0;
+        end else begin
+            echo_stage <= echo_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (echo_issue) begin
+            echo_stage_phase <= echo_phase;
+            y_re_by_high     <= y_re * y_re_high;
+            y_re_by_low      <= y_re * y_re_low;
+            y_im_by_high     <= y_im * y_im_high;
+            y_im_by_low      <= y_im * y_im_low;
+        end
+    end
+
+    wire signed [31:0] y_re_high_scaled;
+    wire signed [31:0] y_im_high_scaled;
+    wire signed [31:0] echo_power;
+
+    assign y_re_high_scaled = {y_re_by_high, 8'd0};
+    assign y_im_high_scaled = {y_im_by_high, 8'd0};
+    assign echo_power       = y_re_high_scaled + {{7{y_re_by_low[24]}}, y_re_by_low}
+                            + y_im_high_scaled + {{7{y_im_by_low[24]}}, y_im_by_low};
+
+    reg [31:0] echo_power_first;
+    reg [32:0] symbol_x;
+
+    always @(posedge clk) begin
+        if (echo_stage & ~echo_stage_phase) begin
+            echo_power_first <= echo_power;
+        end
+        if (echo_stage & echo_stage_phase) begin
+            symbol_x <= {1'b0, echo_power_first} + {1'b0, echo_power};
+        end
+    end
+
+    wire signed [13:0] e_re;
+    wire signed [13:0] e_im;
+    wire signed [6:0]  e_re_high;
+    wire signed [6:0]  e_im_high;
+    wire signed [7:0]  e_re_low;
+    wire signed [7:0]  e_im_low;
+
+    assign e_re      = error_re;
+    assign e_im      = error_im;
+    assign e_re_high = error_re[13:7];
+    assign e_im_high = error_im[13:7];
+    assign e_re_low  = {1'b0, error_re[6:0]};
+    assign e_im_low  = {1'b0, error_im[6:0]};
+
+    reg               error_stage;
+    reg               error_stage_phase;
+    reg signed [20:0] e_re_by_high;
+    reg signed [21:0] e_re_by_low;
+    reg signed [20:0] e_im_by_high;
+    reg signed [21:0] e_im_by_low;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_stage <= 1'b0;
+        end else begin
+            error_stage <= error_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (error_issue) begin
+            error_stage_phase <= error_phase;
+            e_re_by_high      <= e_re * e_re_high;
+            e_re_by_low       <= e_re * e_re_low;
+            e_im_by_high      <= e_im * e_im_high;
+            e_im_by_low       <= e_im * e_im_low;
+        end
+    end
+
+    wire signed [27:0] e_re_high_scaled;
+    wire signed [27:0] e_im_high_scaled;
+    wire signed [27:0] error_power;
+
+    assign e_re_high_scaled = {e_re_by_high, 7'd0};
+    assign e_im_high_scaled = {e_im_by_high, 7'd0};
+    assign error_power      = e_re_high_scaled + {{6{e_re_by_low[21]}}, e_re_by_low}
+                            + e_im_high_scaled + {{6{e_im_by_low[21]}}, e_im_by_low};
+
+    reg [27:0] error_power_first;
+    reg [27:0] error_power_second;
+
+    always @(posedge clk) begin
+        if (error_stage & ~error_stage_phase) begin
+            error_power_first <= error_power;
+        end
+        if (error_stage & error_stage_phase) begin
+            error_power_second <= error_power;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Symbol sequence
+    // ------------------------------------------------------------------------
+
+    // Step 1 follows the event. Symbols come at least 8 cycles apart, so
+    // each step's resource is free again when the next symbol reaches it.
+    reg  [7:0]  step;
+    reg  [9:0]  step_valid;
+    reg  [10:0] step_boundary;
+    reg  [8:0]  event_tag;
+    reg  [32:0] event_x;
+    reg  [28:0] event_z;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step          <= 8'd0;
+            step_valid    <= 10'd0;
+            step_boundary <= 11'd0;
+        end else begin
+            step          <= {step[6:0], symbol_event};
+            step_valid    <= {step_valid[8:0], symbol_event & symbol_valid};
+            step_boundary <= {step_boundary[9:0], symbol_event & symbol_boundary};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (symbol_event) begin
+            event_tag      <= symbol_tag;
+            event_x        <= symbol_x;
+            event_z        <= {1'b0, error_power_first} + {1'b0, error_power_second};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Deviations and the two means (step 1)
+    // ------------------------------------------------------------------------
+
+    reg  [32:0] mean_y;
+    reg  [28:0] mean_e;
+    reg  [32:0] deviation_y;
+    reg         deviation_y_negative;
+    reg  [28:0] deviation_e;
+    reg         deviation_e_negative;
+
+    wire        [32:0] deviation_y_next;
+    wire signed [33:0] mean_y_wide;
+    wire signed [29:0] mean_e_wide;
+    wire signed [33:0] centred_y;
+    wire signed [29:0] centred_e;
+    wire signed [33:0] centred_y_scaled;
+    wire signed [29:0] centred_e_scaled;
+    wire signed [33:0] mean_y_next;
+    wire signed [29:0] mean_e_next;
+
+    assign deviation_y_next = (event_x >= mean_y) ? event_x - mean_y : mean_y - event_x;
+    assign mean_y_wide      = {1'b0, mean_y};
+    assign mean_e_wide      = {1'b0, mean_e};
+    assign centred_y        = {1'b0, event_x} - {1'b0, mean_y};
+    assign centred_e        = {1'b0, event_z} - {1'b0, mean_e};
+    assign centred_y_scaled = centred_y >>> 8;
+    assign centred_e_scaled = centred_e >>> 8;
+    assign mean_y_next      = mean_y_wide + centred_y_scaled;
+    assign mean_e_next      = mean_e_wide + centred_e_scaled;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mean_y <= 33'd0;
+            mean_e <= 29'd0;
+        end else if (step_valid[0]) begin
+            mean_y <= mean_y_next[32:0];
+            mean_e <= mean_e_next[28:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (step_valid[0]) begin
+            deviation_y          <= deviation_y_next;
+            deviation_y_negative <= (event_x < mean_y);
+            deviation_e          <= (event_z >= mean_e) ? event_z - mean_e : mean_e - event_z;
+            deviation_e_negative <= (event_z < mean_e);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Serial products dy^2 and de dy, 5 bits of |dy| a step (steps 2 to 8)
+    // ------------------------------------------------------------------------
+
+    reg  [34:0] multiplier;
+    reg  [32:0] square_high;
+    reg  [34:0] square_low;
+    reg  [28:0] cross_high;
+    reg  [34:0] cross_low;
+
+    wire [37:0] square_step;
+    wire [33:0] cross_step;
+    wire        multiply_busy;
+
+    // The multiplier and the partial sums are loaded with the deviations in
+    // step 1, so no selection sits in the product path.
+    assign multiply_busy = |step[7:1];
+    assign square_step   = {5'd0, square_high} + deviation_y * multiplier[4:0];
+    assign cross_step    = {5'd0, cross_high} + deviation_e * multiplier[4:0];
+
+    always @(posedge clk) begin
+        if (step_valid[0]) begin
+            multiplier  <= {2'd0, deviation_y_next};
+            square_high <= 33'd0;
+            cross_high  <= 29'd0;
+        end else if (multiply_busy) begin
+            multiplier  <= multiplier >> 5;
+            square_high <= square_step[37:5];
+            square_low  <= {square_step[4:0], square_low[34:5]};
+            cross_high  <= cross_step[33:5];
+            cross_low   <= {cross_step[4:0], cross_low[34:5]};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Covariance averages (steps 9 and 10)
+    // ------------------------------------------------------------------------
+
+    reg  [64:0] cov_yy;
+    reg  [61:0] cov_ey;
+    reg  [65:0] change_yy;
+    reg  [62:0] change_ey;
+
+    wire [64:0] square;
+    wire [60:0] cross_magnitude;
+    wire signed [65:0] square_change;
+    wire signed [62:0] cross_change;
+    wire signed [65:0] cov_yy_next;
+    wire signed [62:0] cov_ey_next;
+    wire signed [65:0] change_yy_signed;
+    wire signed [62:0] change_ey_signed;
+
+    assign square          = {square_high[29:0], square_low};
+    assign cross_magnitude = {cross_high[25:0], cross_low};
+    assign square_change   = {1'b0, square} - {1'b0, cov_yy};
+    assign cross_change    = (deviation_y_negative ^ deviation_e_negative)
+                           ? -{2'd0, cross_magnitude} - {cov_ey[61], cov_ey}
+                           : {2'd0, cross_magnitude} - {cov_ey[61], cov_ey};
+
+    always @(posedge clk) begin
+        if (step_valid[8]) begin
+            change_yy <= square_change;
+            change_ey <= cross_change;
+        end
+    end
+
+    wire signed [65:0] cov_yy_wide;
+    wire signed [62:0] cov_ey_wide;
+    wire signed [65:0] change_yy_scaled;
+    wire signed [62:0] change_ey_scaled;
+
+    assign change_yy_signed = change_yy;
+    assign change_ey_signed = change_ey;
+    assign cov_yy_wide      = {1'b0, cov_yy};
+    assign cov_ey_wide      = {cov_ey[61], cov_ey};
+    assign change_yy_scaled = change_yy_signed >>> 8;
+    assign change_ey_scaled = change_ey_signed >>> 8;
+    assign cov_yy_next      = cov_yy_wide + change_yy_scaled;
+    assign cov_ey_next      = cov_ey_wide + change_ey_scaled;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cov_yy <= 65'd0;
+            cov_ey <= 62'd0;
+        end else if (step_valid[9]) begin
+            cov_yy <= cov_yy_next[64:0];
+            cov_ey <= cov_ey_next[61:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Divider: rho = 65536 cey / cyy, floored, 0 to 65535 (from step 11)
+    // ------------------------------------------------------------------------
+
+    reg  [64:0] divisor;
+    reg  [64:0] remainder;
+    reg  [15:0] quotient;
+    reg  [4:0]  divide_count;
+
+    wire [65:0] doubled;
+    wire [65:0] reduced;
+    wire        fits;
+    wire        latch;
+
+    assign latch   = step_boundary[10];
+    assign doubled = {remainder, 1'b0};
+    assign reduced = doubled - {1'b0, divisor};
+    assign fits    = ~reduced[65];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_count <= 5'd0;
+            quotient     <= 16'd0;
+        end else if (latch) begin
+            if ((cov_yy == 65'd0) || cov_ey[61] || (cov_ey == 62'd0)) begin
+                quotient     <= 16'd0;
+                divide_count <= 5'd0;
+            end else if ({4'd0, cov_ey[60:0]} >= cov_yy) begin
+                quotient     <= 16'hFFFF;
+                divide_count <= 5'd0;
+            end else begin
+                quotient     <= 16'd0;
+                divide_count <= 5'd16;
+            end
+        end else if (divide_count != 5'd0) begin
+            quotient     <= {quotient[14:0], fits};
+            divide_count <= divide_count - 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (latch) begin
+            divisor   <= cov_yy;
+            remainder <= {4'd0, cov_ey[60:0]};
+        end else if (divide_count != 5'd0) begin
+            remainder <= fits ? reduced[64:0] : doubled[64:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Residual r = (rho X) >> 16, clamped (steps 1 to 5)
+    // ------------------------------------------------------------------------
+
+    // The low 16 bits of the product shift out and are not kept.
+    reg  [15:0] rho_digits;
+    reg  [32:0] residual_high;
+
+    wire [36:0] residual_step;
+    wire        residual_busy;
+
+    assign residual_busy = |step[3:0];
+    assign residual_step = {4'd0, residual_high} + event_x * rho_digits[3:0];
+
+    always @(posedge clk) begin
+        if (symbol_event) begin
+            rho_digits    <= rho;
+            residual_high <= 33'd0;
+        end else if (residual_busy) begin
+            rho_digits    <= rho_digits >> 4;
+            residual_high <= residual_step[36:4];
+        end
+    end
+
+    // rho moves to the quotient of the previous latch once this symbol's
+    // digits are taken
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rho       <= 16'd0;
+            res_write <= 1'b0;
+            res_tag   <= 9'd0;
+            res_value <= 16'd0;
+        end else begin
+            res_write <= step_valid[4];
+            if (step_boundary[4]) begin
+                rho <= quotient;
+            end
+            if (step_valid[4]) begin
+                res_tag   <= event_tag;
+                res_value <= (residual_high[32:16] != 17'd0) ? 16'hFFFF : residual_high[15:0];
+            end
+        end
+    end
+
+endmodule
