@@ -14,6 +14,7 @@ RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('
 CONFIG       := signoff/$(TOP).toml
 SDC          := constraints/pcc_demap_func.sdc
 STAGE        := flow/stage.sh
+PYTHON_EXE   ?= /opt/eda/bin/python
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
 FLOW_ENV     := OUT_DIR=$(BUILD) THREADS=$(THREADS)
 COMMON       := flow/common.tcl flow/settings.mk
@@ -23,7 +24,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all ci synth floorplan scan pdn place check early bench model signoff-fast clean
+.PHONY: all ci synth floorplan scan pdn global place repair check check-faulty early bench model signoff-fast picture clean
 
 all: place
 
@@ -53,14 +54,36 @@ pdn: scan
 	    env $(FLOW_ENV) IN_DB=$(BUILD)/scan.odb \
 	    $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
 
-place: pdn
-	@$(STAGE) $(BUILD)/place.stamp $(BUILD)/place.odb "$(BUILD)/pdn.stamp flow/place.tcl $(SDC) $(COMMON)" \
+global: pdn
+	@$(STAGE) $(BUILD)/global.stamp $(BUILD)/global_place.odb "$(BUILD)/pdn.stamp flow/global_place.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
 	    env $(FLOW_ENV) IN_DB=$(BUILD)/pdn.odb SDC=$(SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+	    $(OPENROAD) -log $(BUILD)/global_place.log flow/global_place.tcl
+
+place: global
+	@$(STAGE) $(BUILD)/place.stamp $(BUILD)/place.odb "$(BUILD)/global.stamp flow/place.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/global_place.odb SDC=$(SDC) \
 	    $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
+repair: place
+	@$(STAGE) $(BUILD)/repair.stamp $(BUILD)/repair.odb "$(BUILD)/place.stamp flow/repair.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb SDC=$(SDC) \
+	    $(OPENROAD) -log $(BUILD)/repair.log flow/repair.tcl
+
 check: place
-	env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb CORE_W=$(CORE_W) CORE_H=$(CORE_H) \
-	    $(OPENROAD) -log $(BUILD)/check.log flow/check_placed.tcl
+	env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/check.log flow/check_placed.tcl
+
+picture: global
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/global_place.def doc/pcc_demap_placed.png
+
+# The check must fail on a copy with a turned SRAM and a cell in a keep-out.
+check-faulty: place
+	env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/break.log flow/break_placed.tcl
+	if env $(FLOW_ENV) IN_DB=$(BUILD)/place_faulty.odb $(OPENROAD) -log $(BUILD)/check_faulty.log flow/check_placed.tcl; then \
+	    echo "placed check passed a faulty design"; exit 1; \
+	fi
+	grep -q "FAIL  u_llr_buffer.* is R0, not MX\|LLR rows are not MX below" $(BUILD)/check_faulty.log
+	grep -q "inside the keep-out" $(BUILD)/check_faulty.log
+	@echo "placed check fails on the faulty copy, as it must"
 
 # ----------------------------------------------------------------------------
 # Model, bench and sign-off
@@ -80,10 +103,10 @@ bench:
 signoff-fast:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/fast
 
-early: place
-	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/early
+early: global
+	signoff run $(CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/early
 
-ci: model signoff-fast
+ci: model signoff-fast early
 
 clean:
 	rm -rf $(BUILD) build/signoff build/bench

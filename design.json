@@ -64,7 +64,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pcc_demap_tb",
+    "files": [
+      "tb/pcc_demap_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=apsk16",
+      "+test=canc_off",
+      "+test=power_cycle",
+      "+test=rst_core",
+      "+test=rst_ring",
+      "+test=rst_sw",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=delay_step",
+      "+test=doppler",
+      "+test=search"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pcc_demap_model.py",
   "macros": [

@@ -49,12 +49,21 @@ set ring [at_mean_arrival clk_ring]
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-set clock_ports [get_ports {clk_core clk_ring}]
 set reset_ports [get_ports {rst_core_n rst_ring_n pwr_sw_rst_n}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set core_inputs [remove_from_collection [all_inputs] [add_to_collection [add_to_collection $clock_ports $reset_ports] $ring_inputs]]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set core_outputs [remove_from_collection [all_outputs] $ring_outputs]
+set core_inputs  {}
+set core_outputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk_core|clk_ring|rst_core_n|rst_ring_n|pwr_sw_rst_n|ring_in_.*)$} [get_full_name $port]]} {
+        lappend core_inputs $port
+    }
+}
+foreach port [all_outputs] {
+    if {![regexp {^ring_out_} [get_full_name $port]]} {
+        lappend core_outputs $port
+    }
+}
 
 set_input_delay  {*}$core -max 16.0 $core_inputs
 set_input_delay  {*}$core -min 0.0  $core_inputs

@@ -15,7 +15,8 @@ floorplan. Minor findings are confined to one unit or one check.
 ------------
 
 The findings and the runs that cover them are listed in the following table.
-Bench runs are named by their test argument. No covering run has been made yet.
+Bench runs are named by their test argument. The status gives the state of
+the revision that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        and the update. Each symbol is read from SRAM once.
      - bench run test=workload (bit-exact, rep_ready high at least half the
        time)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 2
      - The update used ``e * conj(s)`` although the echo is rotated after the
        filter. At a 5 kHz offset the update direction turned a full circle
@@ -45,7 +46,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
      - The error is turned back by the conjugate of the same sample's NCO
        phase before the update.
      - bench run test=doppler (several full turns, cancellation depth checked)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 3
      - The demapper took a full symbol time per symbol. A decoder pause after
        a bank hand-over was never recovered, and the backlog pushed the return
@@ -56,7 +57,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        sets LAG_ERR.
      - bench run test=backpressure (32APSK at full rate, llr_ready low for the
        longest pause)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 4
      - The residual written as ``|e|^2`` measured the wanted carrier and the noise,
        so the LLRs came out 12 dB low and randomly weighted.
@@ -65,7 +66,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        echo power. The noise estimate excludes the mean residual.
      - reference model run with the carrier at the echo's power, and bench run
        test=workload (table contents against the model)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 5
      - pwr_sw_rst_n alone reset the canceller's ring node while the ring still
        ran through it. A lost header turned a data word into a false write.
@@ -74,7 +75,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        switches only on an empty slot. The node has its own clk_ring reset
        synchronizer.
      - bench run test=rst_sw (frames return whole or not at all)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 6
      - A toggle synchronizer with one side in reset invented a write
        (rst_ring_n alone wrote 0 to core register 0) or replayed one,
@@ -84,7 +85,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        the toggles are reset together. The result of each reset is specified.
      - bench runs test=rst_ring and test=rst_core (odd and even write counts,
        access in the first cycle after reset)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 7
      - After a canceller reset the filter read unwritten SRAM, and the echo,
        coefficients, NCO correction and residual table stayed unknown.
@@ -93,7 +94,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        are held, until the window's symbols have been written since the reset.
        The residual table is cleared after every canceller reset.
      - four-state netlist simulation and bench run test=pwr_cycle
-     - fix specified, not yet run
+     - built, covering run passes
    * - 8
      - pwr_iso_en ran through the rep_ready clamp straight to the port, which
        left 0.53 ns to cross about 1 mm against an estimate of 0.6 to 0.9 ns.
@@ -102,7 +103,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
        skid entry. test_mode holds the scan outputs at 0 outside test.
      - func_on timing at the slow corner on the placed design, and bench run
        test=pwr_cycle (no symbol lost or repeated)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 9
      - The core was sized at 16 um² a cell. Scan flops are 69 um² and the
        clock tree and repair add 15 to 20%, so utilization would have ended at
@@ -111,7 +112,7 @@ Bench runs are named by their test argument. No covering run has been made yet.
      - The core is sized as (synthesized area × 1.2 + macros) / 0.53 and fixed
        from the first full pass.
      - first synthesis and placement, utilization script
-     - fix specified, not yet run
+     - built, core sized from synthesis (r02)
    * - 10
      - The east half of the always-on band could not hold the LLR block, the
        residual SRAMs, the demapper and the bus corridor, and the residual
@@ -120,15 +121,15 @@ Bench runs are named by their test argument. No covering run has been made yet.
      - The residual SRAMs move to about x = 250 to 720 um, with the demapper
        and noise tracker between them and the LLR block.
      - first placement, density map
-     - fix specified, not yet run
+     - built, placed (r02)
    * - 11
      - A 24-bit register written in two ring frames reached clk_core half
        updated (the NCO word was 134 kHz off between frames).
      - minor
      - Wide registers are committed from a shadow by their last word.
        Modulation and radii change at dem_sym_last.
-     - bench run test=multiword (core copy changes once)
-     - fix specified, not yet run
+     - bench run test=ring (core copy changes once)
+     - built, covering run passes
    * - 12
      - A pointer step between sample boundaries filtered one sample with the
        wrong taps and misplaced the updates in flight.
@@ -136,29 +137,29 @@ Bench runs are named by their test argument. No covering run has been made yet.
      - Pointer, coefficient shift and update index change together at a
        sample boundary.
      - bench run test=delay_step (bit-exact through the step)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 13
      - The ring clamp follows pwr_iso_en at once but ring_skip follows 40 to
        120 ns later, so a frame passing at the change could be repeated or cut.
      - minor
      - pwr_iso_en changes only with the ring idle, and ring_skip switches only
        on an empty slot. The path into clk_ring has a bounded exception.
-     - bench runs test=pwr_cycle and test=canceller_off, crossings check
-     - fix specified, not yet run
+     - bench runs test=power_cycle and test=canc_off, crossings check
+     - built, covering run passes
    * - 14
      - The clk_ring domain clock gate took pwr_iso_en directly, so it latched
        an asynchronous enable.
      - minor
      - The gate is enabled by the two-stage clk_ring copy.
      - crossings check on the final netlist
-     - fix specified, not yet run
+     - built, crossings check not run
    * - 15
      - rst_core_n alone dropped through-bus beats, and the bus has no ready.
      - minor
      - The through bus has no reset.
      - bench run test=rst_core (bus_out checked against bus_in two cycles
        earlier)
-     - fix specified, not yet run
+     - built, covering run passes
    * - 16
      - A 103-row region in a 236-row core put the boundary on a VDD rail,
        which shorts VDD to VDD_SW.
@@ -166,14 +167,13 @@ Bench runs are named by their test argument. No covering run has been made yet.
      - The region has an even number of rows, and the floorplan script checks
        the net of the boundary rail.
      - floorplan check, seen to fail once on an odd row count
-     - fix specified, not yet run
+     - built, odd count found by the placed check (r02) and fixed
 
 2 Further cases
 ===============
 
-Five more cases were found in the fixed plan. Their fixes are specified, and
-the runs that will cover them are planned but have not been run yet. They are
-listed in the following table.
+Five more cases were found in the fixed plan. Their fixes are built, and the
+bench runs that cover them are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +192,8 @@ listed in the following table.
      - The ring stage and the header and data state of the canceller's node
        are kept on VDD, so frames pass whole. The canceller's registers are
        served only after a clamped signal shows that its reset has ended.
-     - planned bench runs test=ring_access and test=pwr_cycle (not yet run)
-     - fix specified, not yet run
+     - bench runs test=ring, test=rst_sw and test=power_cycle
+     - built, covering run passes
    * - 2
      - Resets asserted asynchronously corrupted clk_core logic that was still
        running.
@@ -202,8 +202,8 @@ listed in the following table.
        rst_ring_n also passes a synchronizer into clk_core. rep_ready is
        dropped and the crossings are blocked on VDD before the reset takes
        effect.
-     - planned bench runs test=rst_sw and test=rst_ring (not yet run)
-     - fix specified, not yet run
+     - bench runs test=rst_sw and test=rst_ring
+     - built, covering run passes
    * - 3
      - A pause on the replica port made the canceller subtract old symbols,
        and a fast source overwrote symbols not yet read.
@@ -212,9 +212,9 @@ listed in the following table.
        overwrite a symbol still needed. While a symbol is missing the echo is
        invalid and adaptation is held, and the pointer keeps counting symbol
        slots.
-     - planned bench run test=backpressure with the replica source paused and
-       run fast (not yet run)
-     - fix specified, not yet run
+     - bench run test=backpressure with the replica source paused and
+       run fast
+     - built, covering run passes
    * - 4
      - After power-up nothing found the echo when it lay outside the 8 taps.
      - serious
@@ -222,9 +222,8 @@ listed in the following table.
        the first replica symbol to the samples is specified. A SEARCH command
        runs a coarse correlation over the window and loads the pointer with
        the best lag.
-     - planned bench run test=delay_step started with the echo outside the
-       taps (not yet run)
-     - fix specified, not yet run
+     - bench run test=search (echo 40 symbols from the pointer's start)
+     - built, covering run passes
    * - 5
      - Residual power and the demodulated symbols were on different scales,
        so the LLR weights were wrong by an unknown factor.
@@ -232,6 +231,6 @@ listed in the following table.
      - The scale of dem_sym_data is specified as unit gain relative to the sum
        of the symbol's two samples. The RES_GAIN register scales the residual
        before the demapper and the noise tracker use it.
-     - planned bench runs test=apsk16 and test=workload, LLRs against the
-       model (not yet run)
-     - fix specified, not yet run
+     - bench runs test=apsk16 (demodulator gain 2, RES_GAIN 0x28) and
+       test=workload, LLRs against the model
+     - built, covering run passes

@@ -181,12 +181,13 @@ While a bank is handed over and llr_ready is high, words leave one a cycle.
 llr_valid may stay low for up to 3 cycles after a hand-over while the first
 word is read from the SRAM.
 
-At the symbol rate a bank of 512 symbols fills in 4096 cycles. A handed-over
-bank must therefore be released within 4096 cycles of its hand-over for the
-demodulator never to see dem_sym_ready held low by a full buffer. A decoder that
-reads at one word a cycle may pause for up to 3584 cycles. This holds for
-frames of 512 symbols or more. With shorter frames the bound is 8 cycles for
-each symbol of the next frame. A longer pause stalls the demodulator, which is
+At the symbol rate a bank of 512 symbols fills in 4096 cycles. A bank is
+handed over 16 cycles after its last symbol is accepted, and dem_sym_ready is a
+register, so a handed-over bank must be released within 4087 cycles of its
+hand-over for the demodulator never to see dem_sym_ready held low by a full
+buffer. A decoder that reads at one word a cycle may pause for up to 3575
+cycles after the hand-over. This holds for frames of 512 symbols or more. With
+shorter frames the bound is 8 cycles for each symbol of the next frame, less 9. A longer pause stalls the demodulator, which is
 allowed as long as the return lag stays within 448 symbols.
 
 2.6 Through bus
@@ -297,8 +298,13 @@ Every reset is asserted asynchronously and released through a synchronizer in
 each clock in which it is used. In test_mode the synchronizers are bypassed. A
 reset ends for a port at the third rising edge of its clock after the reset
 input rises, which is the first edge at which a transfer can be taken. No port
-accepts a transfer while the logic behind it is in reset. The table gives the
-effect of each reset asserted alone.
+accepts a transfer while the logic behind it is in reset. A canceller reset by
+pwr_sw_rst_n or rst_ring_n ends later, because its release passes the request synchronizer, the handshake
+with the canceller's clk_ring side and its reset synchronizer. The canceller
+counts rx samples from the one taken at the eighth rising clk_core edge after
+the reset input rises, and rep_ready is low until at least that edge. A reset
+pulse shorter than a clk_core cycle is caught and has the full effect. The
+table gives the effect of each reset asserted alone.
 
 ==============  ==========================================================
 Reset           Effect
@@ -353,8 +359,9 @@ The canceller's rail is switched off in this order:
 
 Power-up is the reverse. The rail is switched on and settles, pwr_sw_rst_n
 rises, the ring is made idle, and pwr_iso_en falls. The canceller's clocks then
-run and its reset ends within 3 cycles of each clock, after which rep_ready
-may rise and ring_skip restores the node (CANC_ON reads 1). The canceller
+run, after which rep_ready may rise and ring_skip restores the node (CANC_ON
+reads 1). pwr_iso_en falls at least 8 clk_core cycles after pwr_sw_rst_n
+rises. The canceller
 starts from its reset values, which are an operating configuration, and any
 other setting must be written again. pwr_iso_en changes only while the ring is
 idle.
@@ -426,6 +433,9 @@ below 1.
 
 The canceller registers are listed below. FREQ_LO is written to a shadow and
 committed with FREQ_HI. PTR_INIT is taken at the end of each canceller reset.
+A write to PTR_INIT also reloads the pointer at the next symbol boundary,
+clears the coefficients and the updates in flight, and empties the register
+window.
 
 ====  ============  =====  ======  ======  ====================================
 Addr  Register      Bits   Access  Reset   Field
@@ -475,8 +485,8 @@ Samples                                  one per 4 cycles at most
 Symbols accepted on dem_sym              one per 4 cycles at most
 Update delay D                           6 samples (3 symbols)
 Return lag                               2 to 448 symbols
-Bank release after hand-over             4096 cycles at most
-Longest decoder pause, full-rate read    3584 cycles
+Bank release after hand-over             4087 cycles at most
+Longest decoder pause, full-rate read    3575 cycles
 Through bus latency                      2 cycles
 Ring latency                             1 clk_ring cycle per node
 Residual table clear                     256 cycles

@@ -80,9 +80,22 @@ A sample needs 8 complex multiply-accumulates for the filter and 8 for the
 update. LANES complex MAC lanes each hold one filter and one update multiplier,
 and a sample takes 8/LANES cycles of the filter multipliers. One lane cannot
 keep the 4-cycle sample rate and three do not divide 8, so LANES is 2 or 4. The
-plan starts at 2, and the count is set by the first synthesis. The first
-synthesis also replaces the estimate of 30,000 cells (16,000 switched, 14,000
-always on).
+plan starts at 2, and the count is set by the first synthesis.
+
+LANES is 2. The first synthesis (run r01) gave the counts below, against an
+estimate of 30,000 cells (16,000 switched and 14,000 always on). Four lanes
+take the canceller alone to about 107,000 cells, so two lanes come nearest the
+estimate. The design stays well above it at either setting. The largest
+contributors are the residual estimator and the delay loop in the canceller
+and the eight distance units of the demapper.
+
+=====================  ==========  =========
+Supply                 Cells       Estimate
+=====================  ==========  =========
+VDD_SW (canceller)     77,737      16,000
+VDD                    35,721      14,000
+Total                  113,458     30,000
+=====================  ==========  =========
 
 2.2 Sample pipeline
 -------------------
@@ -182,7 +195,7 @@ dem_smp_data        12 bits         sat12(e), same packing as rx_data
 e'                  14 bits         (e (C - j S)) >> 9, never overflows
 pd                  16 bits         sat16((Im(e' conj(y16)) + 2^15) >> 16)
 freq_corr           24 bits         modulo 2^24, cleared by canceller reset
-P                   18 bits         sum over the 8 taps of sample m of abs(s)^2
+P                   19 bits         sum over the 8 taps of sample m of abs(s)^2
 g                   16 bits         NLMS gain (4.2)
 delta_k             24 bits         (g e'(m) conj(s_k(m))) >> 14
 ==================  ==============  ==============================================
@@ -250,7 +263,9 @@ E7 > E0 + THR for HOLD consecutive symbols, the pointer retreats by one, the
 window does not shift in that symbol and the coefficients move the other way
 (w'_k = w_(k+1), w'_7 = 0). A HOLD of 0 acts as 1. Both counts clear after a
 step and whenever their condition fails. With DL_EN at 0 no step is taken and
-the counts stay clear.
+the counts stay clear. E0 and E7 use the coefficients after the symbol's last
+update write. A symbol without a valid echo leaves both counts as they are, and
+a search or a PTR_INIT write clears them.
 
 A step is applied at a symbol boundary, after the last update write of the
 phase-1 slot and before the first filter read of the next symbol. Pointer,
@@ -305,13 +320,18 @@ the reset and has not been overwritten. Until then sample_path passes rx
 unchanged, and adaptation, the frequency correction, the delay loop and
 residual writes are held. A missing symbol later has the same effect for the
 slots that need it, while the pointer keeps counting. After a search the gate
-also waits for the window's refill.
+also waits for the window's refill. The window reads the symbol of slot j once,
+during the slot before it, and a symbol that is missing at that read stays
+missing for the 12 slots that use it. So the gate opens 11 slots after a reset
+when the replica source is ahead of the pointer, and up to 15 slots after it
+when the first symbols arrive with the samples.
 
 The replica window tracks the unread count u = w - ptr_j, where w is the number
 of symbols accepted since the reset. Symbol ptr_j is present when u >= 1.
 Writing address w overwrites symbol w - 1,024, which is still needed while
-u >= 1,013. rep_ready is low when a write would overwrite a needed symbol or
-the skid entry is full. rep_ready is registered on VDD after its clamp, and the
+u >= 1,013. The window's ready is registered from its next state and is high
+while u <= 1,011 after the write in flight, the skid entry is empty and no
+search pointer change is pending, so that no needed symbol is overwritten. rep_ready is registered on VDD after its clamp, and the
 skid entry takes the one transfer that can arrive in the cycle after it falls.
 
 7 Residual estimator
@@ -401,7 +421,8 @@ each symbol, x = min(dmin_b0, dmin_b1) - r_scaled, and the update is::
     sigma^2 = max(1, sigma^2 + ((x - sigma^2) >> NT_SHIFT))
 
 NT_SHIFT is a 4-bit register. The weight of a symbol uses sigma^2 as it stood
-before that symbol, and sigma^2 is 1 after rst_core_n.
+before that symbol, and sigma^2 is 1,024 after rst_core_n. RES_GAIN, NT_SHIFT
+and LLR_SHIFT are taken when a symbol is accepted and stay with it.
 
 10 LLR buffer
 =============
@@ -412,8 +433,10 @@ or after the word of the symbol with dem_sym_last, and llr_last marks the last
 word of each bank. dem_sym_ready is low while both banks are full and during
 reset.
 
-The longest decoder pause absorbed without a stall at the symbol rate is one
-bank of 512 symbols at 8 cycles, 4,096 cycles (29.9 us). After the pause the
+A bank of 512 symbols fills in 4,096 cycles at the symbol rate. It is handed
+over 16 cycles after its last symbol is accepted, so the longest decoder pause
+absorbed without a stall, for a decoder that then reads a word a cycle, is
+3,575 cycles (26.1 us) after the hand-over. After the pause the
 demapper's double rate drains the demodulator's backlog.
 
 11 Floorplan

@@ -230,7 +230,10 @@ foreach bterm [$block getBTerms] {
         if {[$layer getRoutingLevel] > $top_layer} {
           fault "pin $name on [$layer getName], above Metal5"
         }
-        set side [expr {$x <= [$die xMin] ? "west" : $x >= [$die xMax] ? "east" : $y <= [$die yMin] ? "south" : "north"}]
+        set distances [list \
+          west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}] \
+          south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+        set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
       }
       if {$want eq ""} {
         fault "pin $name belongs to no interface"

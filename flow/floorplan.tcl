@@ -57,11 +57,14 @@ if {$::env(CORE_W) eq "auto"} {
 puts [format "Core sizing: cells %.0f um2, scan %.0f um2, SRAMs %.0f um2, target %.0f um2, core %.2f x %.2f um" \
   $cell_area $scan_extra $sram_area $core_target $core_width $core_height]
 
-set margin      20.0
+# Margins on the site and row grid, so that the core holds an even number of
+# rows and both edges of the region lie on VSS rails.
+set margin_x    20.16
+set margin_y    22.68
 
 initialize_floorplan -site CoreSite \
-  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+  -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
 
 # Tracks on the cells' own grid. The platform's pitches miss it and slow the router.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -196,7 +199,7 @@ set bus_corridor 40.0
 set llr_channel  50.0
 set y_lower [expr {$core_bottom + $bus_corridor + $halo}]
 set y_upper [expr {$y_lower + $macro_height + $llr_channel}]
-set x_east  [expr {$core_right - $macro_width_32}]
+set x_east  [expr {$core_right - $macro_width_32 - 1.0}]
 set x_west  [expr {$x_east - $macro_pitch_32}]
 set corners [list [list $x_west $y_lower MX] [list $x_east $y_lower MX] [list $x_west $y_upper R0] [list $x_east $y_upper R0]]
 foreach inst $llr corner $corners {
@@ -242,9 +245,9 @@ proc pin_span {edge start length groups} {
   }
 }
 
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width  [expr {$core_width + 2 * $margin}]
-set pin_start  [expr {$margin + $bus_corridor / 4}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set pin_start  [expr {$margin_y + $bus_corridor / 4}]
 
 pin_span left $pin_start [expr {$die_height - 2 * $pin_start}] [list \
   [port_group bus_in_*] [port_group rx_*] [port_group rep_*]]

@@ -78,6 +78,20 @@ add_pdn_stripe -grid switched_grid -layer TopMetal2 -width $bar_width \
   -pitch [to_microns [expr {[$region_box yMax] - [$region_box yMin]}]] -offset [expr {[to_microns [expr {[$region_box yMax] - [$region_box yMin]}]] - 2 * $bar_width - 6.0}] \
   -nets {VDD_SW VSS} -number_of_straps 1 -spacing 4.0
 
+# pdngen cannot find instances whose names hold the escaped brackets of a
+# generate block, so the SRAMs carry plain names while the grid is built and
+# get their own names back afterwards.
+set original_names {}
+proc name_pattern {inst} {
+  global original_names
+  set plain [string map {"\\\[" _ "\\\]" _} [$inst getName]]
+  if {$plain ne [$inst getName]} {
+    dict set original_names $plain [$inst getName]
+    $inst rename $plain
+  }
+  return $plain
+}
+
 set switched_srams {}
 set always_on_srams {}
 foreach inst [$block getInsts] {
@@ -85,9 +99,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match u_canceller.* [$inst getName]]} {
-    lappend switched_srams [$inst getName]
+    lappend switched_srams [name_pattern $inst]
   } else {
-    lappend always_on_srams [$inst getName]
+    lappend always_on_srams [name_pattern $inst]
   }
 }
 
@@ -113,6 +127,10 @@ add_pdn_connect -grid sram_switched_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_switched_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid sram_switched_grid -layers {TopMetal1 TopMetal2}
 pdngen
+
+dict for {plain original} $original_names {
+  [$block findInst $plain] rename $original
+}
 
 # ------------------------------------------------------------------------------
 # VSS across the region boundary

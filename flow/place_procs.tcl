@@ -32,18 +32,24 @@ proc connect_band_supplies {} {
   }
 }
 
-# A cell that joins the group after global placement is moved to the nearest
-# row inside the region, where detailed placement legalizes it.
-proc move_into_region {inst} {
+# Cells of the group that repair left outside the region are moved into its
+# lower rows, spread over 40 rows so that a chain of repeaters on one
+# vertical wire does not land on one spot. Detailed placement legalizes them.
+proc move_into_region {} {
   set block  [ord::get_db_block]
   set region [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
-  lassign [$inst getLocation] x y
-  set height [[$inst getMaster] getHeight]
-  if {$y < [$region yMin]} {
-    $inst setLocation $x [$region yMin]
-  } elseif {$y + $height > [$region yMax]} {
-    $inst setLocation $x [expr {[$region yMax] - $height}]
+  set group  [$block findGroup VDD_SW]
+  set row    [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$row yMax] - [$row yMin]}]
+  set moved  0
+  foreach inst [$group getInsts] {
+    lassign [$inst getLocation] x y
+    if {$y < [$region yMin] || $y + [[$inst getMaster] getHeight] > [$region yMax]} {
+      $inst setLocation $x [expr {[$region yMin] + ([$inst getId] % 40) * $height}]
+      incr moved
+    }
   }
+  puts "Cells moved into VDD_SW: $moved"
 }
 
 # A buffer or inverter that repair adds on a net driven from the region joins
@@ -68,7 +74,6 @@ proc group_inserted_cells {} {
         foreach driver [[$iterm getNet] getITerms] {
           if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
             $group addInst $inst
-            move_into_region $inst
             incr added
             break
           }
@@ -81,5 +86,6 @@ proc group_inserted_cells {} {
     incr total $added
   }
   puts "Inserted cells joined to VDD_SW: $total"
+  move_into_region
 }
 

@@ -19,7 +19,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 2000 -repair_tns 100
 group_inserted_cells
-detailed_placement
+detailed_placement -max_displacement {1000 600}
 connect_band_supplies
 check_placement -verbose
 

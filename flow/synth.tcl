@@ -48,10 +48,29 @@ synth -top $top -run fine:check
 dfflibmap -liberty $stdcell_lib
 opt
 
-# Delay-driven mapping with gate sizing in ABC. The stock speed script left SG13G2 logic about 1.25 ns slow at this period.
+# Delay-driven mapping with gate sizing in ABC. The stock script keeps the
+# adders as ripple carry (a registered 40-bit add took 6.0 ns), so the logic is
+# restructured for depth (SOP balancing) before mapping.
 set abc_script $out_dir/abc_delay.script
 set script_file [open $abc_script w]
-puts $script_file "strash\ndch\nmap -D $clock_ps -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c -D $clock_ps\ndnsize -c -D $clock_ps"
+puts $script_file [join {
+  strash
+  "&get -n"
+  &st
+  "&if -g -K 6"
+  &st
+  &synch2
+  "&if -g -K 6"
+  &st
+  &dch
+  &nf
+  &put
+  topo
+  "stime -c"
+  "buffer -c"
+  "upsize -c"
+  "dnsize -c"
+} "\n"]
 close $script_file
 abc -script $abc_script -liberty $stdcell_lib -D $clock_ps
 

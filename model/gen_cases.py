@@ -117,7 +117,7 @@ CASES = {
                    ctrl=ADAPT_EN | DL_EN | SEARCH, settle=2200),
 }
 
-# PTR_INIT is taken at the end of the canceller reset, before any ring write.
+# The cases leave PTR_INIT at its reset value, so the pointer starts there.
 PTR_INIT = CANCELLER_RESET["PTR_INIT"]
 
 # ----------------------------------------------------------------------------

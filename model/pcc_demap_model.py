@@ -203,6 +203,7 @@ class CancellerRegisters:
         self.values = dict(CANCELLER_RESET)
         self.freq_word = 0
         self.search_request = False
+        self.pointer_load = False
 
     def write(self, address, data):
         if address == 0x00:
@@ -219,6 +220,10 @@ class CancellerRegisters:
         # FREQ_HI commits the shadowed low word
         if name == "FREQ_HI":
             self.freq_word = (self.values["FREQ_HI"] << 16) | self.values["FREQ_LO"]
+
+        # PTR_INIT reloads the pointer at the next symbol boundary
+        if name == "PTR_INIT":
+            self.pointer_load = True
 
 
 # ----------------------------------------------------------------------------
@@ -519,7 +524,18 @@ class Canceller:
     # Symbol boundary: search passes, divider, window read, start-up gate
     def start_symbol(self, slot):
         values = self.registers.values
-        if self.registers.search_request:
+
+        # A reload waits for the end of a search and defers a search request
+        # at the same boundary to the next one.
+        loaded = False
+        if self.registers.pointer_load and not self.search.active:
+            self.registers.pointer_load = False
+            self.offset = values["PTR_INIT"]
+            self.clear_adaptation()
+            self.delay_loop.clear()
+            loaded = True
+
+        if self.registers.search_request and not loaded:
             self.registers.search_request = False
             if not self.search.active:
                 self.search.start(slot, self.offset, values["SEARCH_PASSES"])
@@ -729,8 +745,8 @@ def scale_residual(r, res_gain):
 class PccDemapModel:
     """pcc_demap from the end of its resets: ring writes, then traffic.
 
-    The canceller takes PTR_INIT when its reset ends, so a PTR_INIT written
-    afterwards only applies from the next canceller reset.
+    The canceller takes PTR_INIT when its reset ends, and a later PTR_INIT
+    write reloads the pointer at the next symbol boundary.
     """
 
     def __init__(self, replica, canceller_on=True):

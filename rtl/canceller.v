@@ -16,6 +16,7 @@ module canceller #(
     input  wire [3:0]  scan_in,
     output wire [3:0]  scan_out,
     input  wire        smp_valid,
+    input  wire        smp_first,
     input  wire [23:0] smp_data,
     input  wire [8:0]  smp_tag,
     output wire        echo_valid,
@@ -102,8 +103,24 @@ module canceller #(
     // Sample schedule
     // ========================================================================
 
+    // Symbol start after a reset. The schedule begins at the first sample of a
+    // symbol, so a reset that ends between the two samples of a symbol does
+    // not swap the phases. Samples before it pass without cancellation.
+    reg         started;
+    wire        sample_take;
+
+    assign sample_take = smp_valid & (started | smp_first);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+        end else if (sample_take) begin
+            started <= 1'b1;
+        end
+    end
+
     // stage_valid[k] is high in cycle t + k (stage k, stk below) for the
-    // sample on smp_valid in cycle t. Samples come at least 4 cycles apart,
+    // sample taken in cycle t. Samples come at least 4 cycles apart,
     // so a register loaded at stage k holds its sample through stage k + 3.
     reg  [15:1] stage_valid;
     reg         next_phase;
@@ -119,8 +136,8 @@ module canceller #(
             symbol_number <= 5'd0;
             first_pending <= 1'b1;
         end else begin
-            stage_valid <= {stage_valid[14:1], smp_valid};
-            if (smp_valid) begin
+            stage_valid <= {stage_valid[14:1], sample_take};
+            if (sample_take) begin
                 next_phase    <= ~next_phase;
                 next_index    <= (next_index == 3'd5) ? 3'd0 : next_index + 3'd1;
                 first_pending <= 1'b0;
@@ -140,7 +157,7 @@ module canceller #(
     reg  [8:0]  a_tag;
 
     always @(posedge clk) begin
-        if (smp_valid) begin
+        if (sample_take) begin
             a_phase    <= next_phase;
             a_first    <= first_pending;
             a_boundary <= next_phase & (symbol_number == 5'd31);
@@ -285,6 +302,7 @@ module canceller #(
     reg  [2:0]  active_step;
     reg  [29:0] active_ge_re;
     reg  [29:0] active_ge_im;
+    reg  [30:0] active_ge_sum;
     reg  [15:0] active_pd;
     wire [2:0]  active_offset;
 
@@ -292,20 +310,21 @@ module canceller #(
         if (!rst_n) begin
             active_apply <= 1'b0;
             active_freq  <= 1'b0;
-        end else if (smp_valid) begin
+        end else if (sample_take) begin
             active_apply <= flight_ok[next_index] & ~flight_clear;
             active_freq  <= flight_freq_ok[next_index] & ~flight_clear;
         end
     end
 
     always @(posedge clk) begin
-        if (smp_valid) begin
+        if (sample_take) begin
             active_step <= flight_step[next_index];
         end
         if (stage_valid[1]) begin
-            active_ge_re <= flight_ge_re[a_index];
-            active_ge_im <= flight_ge_im[a_index];
-            active_pd    <= flight_pd[a_index];
+            active_ge_re  <= flight_ge_re[a_index];
+            active_ge_im  <= flight_ge_im[a_index];
+            active_ge_sum <= {flight_ge_re[a_index][29], flight_ge_re[a_index]} + {flight_ge_im[a_index][29], flight_ge_im[a_index]};
+            active_pd     <= flight_pd[a_index];
         end
     end
 
@@ -500,6 +519,7 @@ module canceller #(
                 .update_offset (active_offset),
                 .update_ge_re  (active_ge_re),
                 .update_ge_im  (active_ge_im),
+                .update_ge_sum (active_ge_sum),
                 .kill_enable   (kill_enable),
                 .kill_tap      (kill_tap),
                 .tap_symbol    (lane_symbol[lane*16 +: 16]),

@@ -24,6 +24,7 @@ module mac_lane #(
     input  wire [2:0]   update_offset,
     input  wire [29:0]  update_ge_re,
     input  wire [29:0]  update_ge_im,
+    input  wire [30:0]  update_ge_sum,
     input  wire         kill_enable,
     input  wire [2:0]   kill_tap,
 
@@ -84,7 +85,9 @@ module mac_lane #(
     reg [2:0]  a_tap;
     reg [2:0]  a_slot;
     reg [15:0] a_symbol;
-    reg [15:0] a_update_symbol;
+    reg [7:0]  a_conj_re;
+    reg [8:0]  a_conj_difference;
+    reg [8:0]  a_conj_sum;
     reg [39:0] a_coef;
 
     always @(posedge clk or negedge rst_n) begin
@@ -103,7 +106,9 @@ module mac_lane #(
         a_tap           <= tap_index;
         a_slot          <= coef_slot;
         a_symbol        <= filter_symbol;
-        a_update_symbol <= update_symbol;
+        a_conj_re         <= update_symbol[15:8];
+        a_conj_difference <= {update_symbol[15], update_symbol[15:8]} - {update_symbol[7], update_symbol[7:0]};
+        a_conj_sum        <= {update_symbol[15], update_symbol[15:8]} + {update_symbol[7], update_symbol[7:0]};
         a_coef          <= coef_value;
     end
 
@@ -118,22 +123,28 @@ module mac_lane #(
     wire signed [7:0]  symbol_re;
     wire signed [7:0]  symbol_im;
     wire signed [7:0]  conj_re;
-    wire signed [7:0]  conj_im;
+    wire signed [8:0]  conj_difference;
+    wire signed [8:0]  conj_sum;
     wire signed [14:0] ge_re_high;
     wire signed [14:0] ge_im_high;
+    wire signed [15:0] ge_sum_high;
     wire signed [15:0] ge_re_low;
     wire signed [15:0] ge_im_low;
+    wire signed [15:0] ge_sum_low;
 
     assign coef_re   = a_coef[39:28];
     assign coef_im   = a_coef[19:8];
     assign symbol_re = a_symbol[15:8];
     assign symbol_im = a_symbol[7:0];
-    assign conj_re   = a_update_symbol[15:8];
-    assign conj_im   = a_update_symbol[7:0];
-    assign ge_re_high = update_ge_re[29:15];
-    assign ge_im_high = update_ge_im[29:15];
-    assign ge_re_low  = {1'b0, update_ge_re[14:0]};
-    assign ge_im_low  = {1'b0, update_ge_im[14:0]};
+    assign conj_re         = a_conj_re;
+    assign conj_difference = a_conj_difference;
+    assign conj_sum        = a_conj_sum;
+    assign ge_re_high  = update_ge_re[29:15];
+    assign ge_im_high  = update_ge_im[29:15];
+    assign ge_sum_high = update_ge_sum[30:15];
+    assign ge_re_low   = {1'b0, update_ge_re[14:0]};
+    assign ge_im_low   = {1'b0, update_ge_im[14:0]};
+    assign ge_sum_low  = {1'b0, update_ge_sum[14:0]};
 
     wire clk_filter;
     wire clk_update;
@@ -165,14 +176,12 @@ module mac_lane #(
     reg signed [19:0] filter_ii;
     reg signed [19:0] filter_ri;
     reg signed [19:0] filter_ir;
-    reg signed [22:0] update_rr_high;
-    reg signed [22:0] update_ii_high;
-    reg signed [22:0] update_ir_high;
-    reg signed [22:0] update_ri_high;
-    reg signed [23:0] update_rr_low;
-    reg signed [23:0] update_ii_low;
-    reg signed [23:0] update_ir_low;
-    reg signed [23:0] update_ri_low;
+    reg signed [23:0] update_common_high;
+    reg signed [23:0] update_re_high;
+    reg signed [23:0] update_im_high;
+    reg signed [23:0] update_common_low;
+    reg signed [24:0] update_re_low;
+    reg signed [24:0] update_im_low;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -196,14 +205,12 @@ module mac_lane #(
         b_phase   <= a_phase;
         b_slot    <= a_slot;
         b_coef    <= a_coef;
-        update_rr_high <= ge_re_high * conj_re;
-        update_ii_high <= ge_im_high * conj_im;
-        update_ir_high <= ge_im_high * conj_re;
-        update_ri_high <= ge_re_high * conj_im;
-        update_rr_low  <= ge_re_low * conj_re;
-        update_ii_low  <= ge_im_low * conj_im;
-        update_ir_low  <= ge_im_low * conj_re;
-        update_ri_low  <= ge_re_low * conj_im;
+        update_common_high <= ge_sum_high * conj_re;
+        update_re_high     <= ge_im_high * conj_difference;
+        update_im_high     <= ge_re_high * conj_sum;
+        update_common_low  <= ge_sum_low * conj_re;
+        update_re_low      <= ge_im_low * conj_difference;
+        update_im_low      <= ge_re_low * conj_sum;
     end
 
     // ------------------------------------------------------------------------
@@ -230,7 +237,10 @@ module mac_lane #(
         acc_im <= (b_first ? 24'sd0 : acc_im) + tap_im;
     end
 
-    // w20 + ((ge conj(s)) >> 14) in one sum, ge split at bit 15
+    // w20 + ((ge conj(s)) >> 14) in one sum, ge split at bit 15. The
+    // complex product takes three multipliers, with the common term
+    // (Re ge + Im ge) Re s less Im ge (Re s - Im s) for Re and less
+    // Re ge (Re s + Im s) for Im.
     wire signed [33:0] old_re;
     wire signed [33:0] old_im;
     wire signed [38:0] new_re_full;
@@ -242,11 +252,11 @@ module mac_lane #(
 
     assign old_re      = {b_coef[39:20], 14'd0};
     assign old_im      = {b_coef[19:0], 14'd0};
-    assign new_re_full = {update_rr_high[22], update_rr_high, 15'd0} + {update_ii_high[22], update_ii_high, 15'd0}
-                       + {{15{update_rr_low[23]}}, update_rr_low} + {{15{update_ii_low[23]}}, update_ii_low}
+    assign new_re_full = {update_common_high[23:0], 15'd0} - {update_re_high[23:0], 15'd0}
+                       + {{15{update_common_low[23]}}, update_common_low} - {{14{update_re_low[24]}}, update_re_low}
                        + {{5{old_re[33]}}, old_re};
-    assign new_im_full = {update_ir_high[22], update_ir_high, 15'd0} - {update_ri_high[22], update_ri_high, 15'd0}
-                       + {{15{update_ir_low[23]}}, update_ir_low} - {{15{update_ri_low[23]}}, update_ri_low}
+    assign new_im_full = {update_common_high[23:0], 15'd0} - {update_im_high[23:0], 15'd0}
+                       + {{15{update_common_low[23]}}, update_common_low} - {{14{update_im_low[24]}}, update_im_low}
                        + {{5{old_im[33]}}, old_im};
     assign new_re      = new_re_full[38:14];
     assign new_im      = new_im_full[38:14];

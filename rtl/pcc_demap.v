@@ -113,6 +113,7 @@ module pcc_demap (
     // ========================================================================
 
     wire        tap_valid;
+    wire        tap_first;
     wire [23:0] tap_data;
     wire [8:0]  tap_tag;
     wire        clamped_echo_valid;
@@ -131,6 +132,7 @@ module pcc_demap (
         .echo_valid    (echo_valid),
         .echo_data     (clamped_echo_data),
         .tap_valid     (tap_valid),
+        .tap_first     (tap_first),
         .tap_data      (tap_data),
         .tap_tag       (tap_tag),
         .dem_smp_valid (dem_smp_valid),
@@ -169,6 +171,7 @@ module pcc_demap (
         .scan_in          (scan_in[3:0]),
         .scan_out         (canceller_scan_out),
         .smp_valid        (tap_valid),
+        .smp_first        (tap_first),
         .smp_data         (tap_data),
         .smp_tag          (tap_tag),
         .echo_valid       (canceller_echo_valid),

@@ -32,124 +32,115 @@ module residual_est (
     // Symbol powers X = |y16|^2 and Z = |e'|^2 over the two samples
     // ------------------------------------------------------------------------
 
-    // Squares in two stages, split at the middle bit of the operand
-    wire signed [15:0] y_re;
-    wire signed [15:0] y_im;
-    wire signed [7:0]  y_re_high;
-    wire signed [7:0]  y_im_high;
-    wire signed [8:0]  y_re_low;
-    wire signed [8:0]  y_im_low;
+    // Squares in two stages, split at the middle bit of the operand. One
+    // multiplier pair takes Re in the issue cycle and Im in the next, while
+    // y16 is still held.
+    reg                echo_second;
+    reg                echo_stage;
+    reg                echo_stage_phase;
+    reg signed [23:0]  y_by_high;
+    reg signed [24:0]  y_by_low;
 
-    assign y_re      = echo_re;
-    assign y_im      = echo_im;
-    assign y_re_high = echo_re[15:8];
-    assign y_im_high = echo_im[15:8];
-    assign y_re_low  = {1'b0, echo_re[7:0]};
-    assign y_im_low  = {1'b0, echo_im[7:0]};
+    wire signed [15:0] y_operand;
+    wire signed [7:0]  y_high;
+    wire signed [8:0]  y_low;
 
-    reg               echo_stage;
-    reg               echo_stage_phase;
-    reg signed [23:0] y_re_by_high;
-    reg signed [24:0] y_re_by_low;
-    reg signed [23:0] y_im_by_high;
-    reg signed [24:0] y_im_by_low;
+    assign y_operand = echo_second ? echo_im : echo_re;
+    assign y_high    = y_operand[15:8];
+    assign y_low     = {1'b0, y_operand[7:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            echo_stage <= 1'b0;
+            echo_second <= 1'b0;
+            echo_stage  <= 1'b0;
         end else begin
-            echo_stage <= echo_issue;
+            echo_second <= echo_issue;
+            echo_stage  <= echo_second;
         end
     end
 
     always @(posedge clk) begin
+        if (echo_issue | echo_second) begin
+            y_by_high <= y_operand * y_high;
+            y_by_low  <= y_operand * y_low;
+        end
         if (echo_issue) begin
             echo_stage_phase <= echo_phase;
-            y_re_by_high     <= y_re * y_re_high;
-            y_re_by_low      <= y_re * y_re_low;
-            y_im_by_high     <= y_im * y_im_high;
-            y_im_by_low      <= y_im * y_im_low;
         end
     end
 
-    wire signed [31:0] y_re_high_scaled;
-    wire signed [31:0] y_im_high_scaled;
-    wire signed [31:0] echo_power;
+    wire [30:0] echo_square;
 
-    assign y_re_high_scaled = {y_re_by_high, 8'd0};
-    assign y_im_high_scaled = {y_im_by_high, 8'd0};
-    assign echo_power       = y_re_high_scaled + {{7{y_re_by_low[24]}}, y_re_by_low}
-                            + y_im_high_scaled + {{7{y_im_by_low[24]}}, y_im_by_low};
+    assign echo_square = {y_by_high[22:0], 8'd0} + {{6{y_by_low[24]}}, y_by_low};
 
-    reg [31:0] echo_power_first;
-    reg [32:0] symbol_x;
+    reg  [30:0] echo_partial;
+    reg  [31:0] echo_power_first;
+    reg  [32:0] symbol_x;
 
     always @(posedge clk) begin
+        if (echo_second) begin
+            echo_partial <= echo_square;
+        end
         if (echo_stage & ~echo_stage_phase) begin
-            echo_power_first <= echo_power;
+            echo_power_first <= {1'b0, echo_partial} + {1'b0, echo_square};
         end
         if (echo_stage & echo_stage_phase) begin
-            symbol_x <= {1'b0, echo_power_first} + {1'b0, echo_power};
+            symbol_x <= {1'b0, echo_power_first} + {2'd0, echo_partial} + {2'd0, echo_square};
         end
     end
 
-    wire signed [13:0] e_re;
-    wire signed [13:0] e_im;
-    wire signed [6:0]  e_re_high;
-    wire signed [6:0]  e_im_high;
-    wire signed [7:0]  e_re_low;
-    wire signed [7:0]  e_im_low;
+    // e' is held for the issue cycle only, so Im waits in a register
+    reg                error_second;
+    reg                error_stage;
+    reg                error_stage_phase;
+    reg signed [13:0]  error_im_held;
+    reg signed [20:0]  e_by_high;
+    reg signed [21:0]  e_by_low;
 
-    assign e_re      = error_re;
-    assign e_im      = error_im;
-    assign e_re_high = error_re[13:7];
-    assign e_im_high = error_im[13:7];
-    assign e_re_low  = {1'b0, error_re[6:0]};
-    assign e_im_low  = {1'b0, error_im[6:0]};
+    wire signed [13:0] e_operand;
+    wire signed [6:0]  e_high;
+    wire signed [7:0]  e_low;
 
-    reg               error_stage;
-    reg               error_stage_phase;
-    reg signed [20:0] e_re_by_high;
-    reg signed [21:0] e_re_by_low;
-    reg signed [20:0] e_im_by_high;
-    reg signed [21:0] e_im_by_low;
+    assign e_operand = error_second ? error_im_held : error_re;
+    assign e_high    = e_operand[13:7];
+    assign e_low     = {1'b0, e_operand[6:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            error_stage <= 1'b0;
+            error_second <= 1'b0;
+            error_stage  <= 1'b0;
         end else begin
-            error_stage <= error_issue;
+            error_second <= error_issue;
+            error_stage  <= error_second;
         end
     end
 
     always @(posedge clk) begin
         if (error_issue) begin
+            error_im_held <= error_im;
+        end
+        if (error_issue | error_second) begin
+            e_by_high <= e_operand * e_high;
+            e_by_low  <= e_operand * e_low;
+        end
+        if (error_second) begin
             error_stage_phase <= error_phase;
-            e_re_by_high      <= e_re * e_re_high;
-            e_re_by_low       <= e_re * e_re_low;
-            e_im_by_high      <= e_im * e_im_high;
-            e_im_by_low       <= e_im * e_im_low;
         end
     end
 
-    wire signed [27:0] e_re_high_scaled;
-    wire signed [27:0] e_im_high_scaled;
-    wire signed [27:0] error_power;
+    wire [26:0] error_square;
 
-    assign e_re_high_scaled = {e_re_by_high, 7'd0};
-    assign e_im_high_scaled = {e_im_by_high, 7'd0};
-    assign error_power      = e_re_high_scaled + {{6{e_re_by_low[21]}}, e_re_by_low}
-                            + e_im_high_scaled + {{6{e_im_by_low[21]}}, e_im_by_low};
+    assign error_square = {e_by_high[19:0], 7'd0} + {{5{e_by_low[21]}}, e_by_low};
 
-    reg [27:0] error_power_first;
-    reg [27:0] error_power_second;
+    reg  [26:0] error_partial;
+    reg  [27:0] error_power_first;
 
     always @(posedge clk) begin
-        if (error_stage & ~error_stage_phase) begin
-            error_power_first <= error_power;
+        if (error_second) begin
+            error_partial <= error_square;
         end
-        if (error_stage & error_stage_phase) begin
-            error_power_second <= error_power;
+        if (error_stage & ~error_stage_phase) begin
+            error_power_first <= {1'b0, error_partial} + {1'b0, error_square};
         end
     end
 
@@ -182,7 +173,7 @@ module residual_est (
         if (symbol_event) begin
             event_tag      <= symbol_tag;
             event_x        <= symbol_x;
-            event_z        <= {1'b0, error_power_first} + {1'b0, error_power_second};
+            event_z        <= {1'b0, error_power_first} + {2'd0, error_partial} + {2'd0, error_square};
         end
     end
 

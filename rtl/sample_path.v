@@ -15,6 +15,7 @@ module sample_path (
     input  wire [31:0] echo_data,
 
     output wire        tap_valid,
+    output wire        tap_first,
     output wire [23:0] tap_data,
     output wire [8:0]  tap_tag,
 
@@ -43,7 +44,28 @@ module sample_path (
         in_tag  <= rx_tag;
     end
 
+    // First sample of a symbol: its tag differs from the sample before it
+    reg        tag_seen;
+    reg [8:0]  last_tag;
+    reg        in_first;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_seen <= 1'b0;
+        end else if (rx_valid) begin
+            tag_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rx_valid) begin
+            last_tag <= rx_tag;
+            in_first <= ~tag_seen | (rx_tag != last_tag);
+        end
+    end
+
     assign tap_valid = in_valid;
+    assign tap_first = in_first;
     assign tap_data  = in_data;
     assign tap_tag   = in_tag;
 

@@ -1,0 +1,35 @@
+# ==============================================================================
+# break_placed.tcl
+# Faulty copy of the placed design for the placed check
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+
+set block [ord::get_db_block]
+
+# A lower LLR SRAM turned upright
+foreach inst [$block getInsts] {
+  if {[string match u_llr_buffer.* [$inst getName]] && [$inst getOrient] eq "MX"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# A demapper cell moved into an SRAM keep-out
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set keep_out [$inst getBBox]
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [string match u_demapper.* [$inst getName]]} {
+    $inst setLocation [expr {[$keep_out xMax] + [to_dbu 5.0]}] [$keep_out yMin]
+    break
+  }
+}
+
+write_db $out_dir/place_faulty.odb

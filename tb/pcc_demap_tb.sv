@@ -1,0 +1,2484 @@
+// ============================================================================
+// pcc_demap_tb.sv
+// Self-checking top-level testbench of pcc_demap
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module pcc_demap_tb;
+
+    // ========================================================================
+    // Fixed figures
+    // ========================================================================
+
+    localparam int  SAMPLE_LATENCY   = 12;
+    localparam int  BUS_LATENCY      = 2;
+    localparam int  SAMPLE_SPACING   = 4;
+    localparam int  RESET_EDGES      = 3;
+    localparam int  CANCELLER_EDGES  = 8;
+    localparam int  BLOCK_EDGES      = 4;
+    localparam int  BANK_WORDS       = 512;
+    localparam int  LONGEST_PAUSE    = 3575;
+    localparam int  LAG_LIMIT        = 448;
+    localparam int  TABLE_CLEAR      = 1000;
+    localparam int  SETTLE_SAMPLES   = 600;
+    localparam int  TIMELY_EDGES     = 16;
+    localparam int  SYNTH_LAG        = 16;
+    localparam real DEPTH_LIMIT_DB   = -15.0;
+    localparam real RING_PERIOD_NS   = 40.0;
+    localparam real RING_OFFSET_NS   = 3.7;
+    localparam real TICK_NS          = 1.0;
+    localparam int  POWER_ON_EDGES   = 12;
+
+    // The doppler case puts the echo 14 dB above the wanted carrier, so full
+    // cancellation leaves about -14 dB of the rx power and a diverging update
+    // about 0 dB.
+    localparam real DOPPLER_DEPTH_DB = -10.0;
+
+    localparam int  MAX_SAMPLES      = 1 << 17;
+    localparam int  MAX_SYMBOLS      = 1 << 17;
+    localparam int  MAX_WORDS        = 1 << 16;
+    localparam int  MAX_CONFIG       = 1024;
+    localparam int  MAX_FRAMES       = 1 << 14;
+    localparam int  MAX_EPOCHS       = 64;
+    localparam int  MAX_REPORTS      = 5;
+    localparam int  NEVER            = 32'h3fff_ffff;
+
+    // Sample classes decide how a dem_smp word is judged
+    localparam int  CLASS_CASE      = 0;
+    localparam int  CLASS_EPOCH     = 1;
+    localparam int  CLASS_EDGE      = 2;
+    localparam int  CLASS_BYPASS    = 3;
+    localparam int  CLASS_FREE      = 4;
+
+    localparam int  RESET_CORE      = 0;
+    localparam int  RESET_RING      = 1;
+    localparam int  RESET_SW        = 2;
+
+    localparam int  RX_OFF          = 0;
+    localparam int  RX_CASE         = 1;
+    localparam int  RX_SYNTH        = 2;
+
+    localparam int  REPLICA_OFF     = 0;
+    localparam int  REPLICA_CASE    = 1;
+    localparam int  REPLICA_FREE    = 2;
+    localparam int  REPLICA_PACED   = 3;
+
+    localparam int  LLR_HIGH        = 0;
+    localparam int  LLR_LOW         = 1;
+    localparam int  LLR_PAUSE       = 2;
+
+    localparam int  OPT_FIGURE      = 1;
+    localparam int  OPT_SHADOW      = 2;
+    localparam int  OPT_PAUSE       = 4;
+    localparam int  OPT_BYPASS      = 8;
+    localparam int  OPT_DEPTH       = 16;
+    localparam int  OPT_SEARCH      = 32;
+    localparam int  OPT_STEP        = 64;
+
+    // Echo taps in Q1.10, phase by tap. Taps 0 and 7 carry equal energy, so
+    // the delay loop holds still, and a replica index off by one leaves one of
+    // them outside the filter.
+    localparam int  TAP_I [0:1][0:7] = '{'{ 177,   9,  77,  205,  -53,  61, -40, -177},
+                                         '{ 132,  26,  63,  355, -154,  61, -35, -132}};
+    localparam int  TAP_Q [0:1][0:7] = '{'{ 102,  50, -28, -355,  303,  11,   7, -102},
+                                         '{ 157,  44, -53, -205,  266, -11,  20, -157}};
+
+    // ========================================================================
+    // Ports
+    // ========================================================================
+
+    logic         clk_core      = 1'b0;
+    logic         clk_ring      = 1'b0;
+    logic         rst_core_n    = 1'b1;
+    logic         rst_ring_n    = 1'b1;
+    logic         pwr_iso_en    = 1'b1;
+    logic         pwr_sw_rst_n  = 1'b1;
+
+    logic         rx_valid      = 1'b0;
+    logic [23:0]  rx_data       = '0;
+    logic [8:0]   rx_tag        = '0;
+
+    logic         rep_valid     = 1'b0;
+    wire          rep_ready;
+    logic [15:0]  rep_data      = '0;
+
+    wire          dem_smp_valid;
+    wire  [23:0]  dem_smp_data;
+    wire  [8:0]   dem_smp_tag;
+
+    logic         dem_sym_valid = 1'b0;
+    wire          dem_sym_ready;
+    logic [23:0]  dem_sym_data  = '0;
+    logic [8:0]   dem_sym_tag   = '0;
+    logic         dem_sym_last  = 1'b0;
+
+    wire          llr_valid;
+    logic         llr_ready     = 1'b1;
+    wire  [31:0]  llr_data;
+    wire          llr_last;
+
+    logic [127:0] bus_in_data   = '0;
+    logic         bus_in_valid  = 1'b0;
+    logic [14:0]  bus_in_side   = '0;
+    wire  [127:0] bus_out_data;
+    wire          bus_out_valid;
+    wire  [14:0]  bus_out_side;
+
+    logic         ring_in_valid = 1'b0;
+    logic [15:0]  ring_in_data  = '0;
+    wire          ring_out_valid;
+    wire  [15:0]  ring_out_data;
+
+    logic         scan_en       = 1'b0;
+    logic         test_mode     = 1'b0;
+    logic [7:0]   scan_in       = '0;
+    wire  [7:0]   scan_out;
+
+    pcc_demap dut (
+        .clk_core       (clk_core),
+        .clk_ring       (clk_ring),
+        .rst_core_n     (rst_core_n),
+        .rst_ring_n     (rst_ring_n),
+        .pwr_iso_en     (pwr_iso_en),
+        .pwr_sw_rst_n   (pwr_sw_rst_n),
+        .rx_valid       (rx_valid),
+        .rx_data        (rx_data),
+        .rx_tag         (rx_tag),
+        .rep_valid      (rep_valid),
+        .rep_ready      (rep_ready),
+        .rep_data       (rep_data),
+        .dem_smp_valid  (dem_smp_valid),
+        .dem_smp_data   (dem_smp_data),
+        .dem_smp_tag    (dem_smp_tag),
+        .dem_sym_valid  (dem_sym_valid),
+        .dem_sym_ready  (dem_sym_ready),
+        .dem_sym_data   (dem_sym_data),
+        .dem_sym_tag    (dem_sym_tag),
+        .dem_sym_last   (dem_sym_last),
+        .llr_valid      (llr_valid),
+        .llr_ready      (llr_ready),
+        .llr_data       (llr_data),
+        .llr_last       (llr_last),
+        .bus_in_data    (bus_in_data),
+        .bus_in_valid   (bus_in_valid),
+        .bus_in_side    (bus_in_side),
+        .bus_out_data   (bus_out_data),
+        .bus_out_valid  (bus_out_valid),
+        .bus_out_side   (bus_out_side),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    real period_ns = 7.299;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        #(RING_OFFSET_NS);
+        forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+    end
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+
+    string test_name  = "workload";
+    int    errors     = 0;
+    int    core_edge  = 0;
+    int    ring_edge  = 0;
+    int    edge_limit = 400000;
+    int    report_limit = MAX_REPORTS;
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= report_limit)
+            $display("MISMATCH core edge %0d ring edge %0d: %s", core_edge, ring_edge, message);
+        else if (errors == report_limit + 1)
+            $display("NOTE further mismatches are counted, not printed");
+    endfunction
+
+    function automatic void note(input string message);
+        $display("NOTE %s", message);
+    endfunction
+
+    // ========================================================================
+    // Arithmetic helpers
+    // ========================================================================
+
+    function automatic logic [31:0] scramble(input logic [31:0] value);
+        logic [31:0] x;
+        x = value ^ 32'h9e37_79b9;
+        x = x ^ (x >> 16);
+        x = x * 32'h7feb_352d;
+        x = x ^ (x >> 15);
+        x = x * 32'h846c_a68b;
+        x = x ^ (x >> 16);
+        return x;
+    endfunction
+
+    function automatic int part_i(input logic [23:0] value);
+        return int'($signed(value[23:12]));
+    endfunction
+
+    function automatic int part_q(input logic [23:0] value);
+        return int'($signed(value[11:0]));
+    endfunction
+
+    function automatic int saturate12(input int value);
+        if (value > 2047) return 2047;
+        if (value < -2048) return -2048;
+        return value;
+    endfunction
+
+    function automatic logic [23:0] pack(input int i, input int q);
+        logic [11:0] upper;
+        logic [11:0] lower;
+        upper = 12'(i);
+        lower = 12'(q);
+        return {upper, lower};
+    endfunction
+
+    function automatic longint power_of(input int i, input int q);
+        return longint'(i) * i + longint'(q) * q;
+    endfunction
+
+    function automatic real decibels(input real numerator, input real denominator);
+        if (denominator <= 0.0) return 0.0;
+        if (numerator <= 0.0) return -99.0;
+        return 10.0 * $log10(numerator / denominator);
+    endfunction
+
+    // Synthetic replica symbols, 8-bit I and Q in -64 to 63
+    function automatic logic [15:0] replica_symbol(input int index);
+        logic [31:0] r;
+        int          i;
+        int          q;
+        r = scramble(32'(index) ^ 32'h5151_0000);
+        i = int'(r[6:0]) - 64;
+        q = int'(r[14:8]) - 64;
+        return {8'(i), 8'(q)};
+    endfunction
+
+    // Wanted carrier stand-in, -32 to 31
+    function automatic logic [23:0] wanted_part(input int sample);
+        logic [31:0] r;
+        r = scramble(32'(sample) ^ 32'h7777_0000);
+        return pack(int'(r[5:0]) - 32, int'(r[13:8]) - 32);
+    endfunction
+
+    function automatic logic [23:0] random_sample(input int sample);
+        logic [31:0] r;
+        r = scramble(32'(sample) ^ 32'h2323_0000);
+        return pack(int'(r[11:0]) % 3001 - 1500, int'(r[27:16]) % 3001 - 1500);
+    endfunction
+
+    // ========================================================================
+    // Test case files
+    // ========================================================================
+
+    logic [31:0] case_counts [0:7];
+    logic [31:0] case_config [0:MAX_CONFIG-1];
+    logic [32:0] case_rx     [0:MAX_SAMPLES-1];
+    logic [15:0] case_rep    [0:MAX_SYMBOLS-1];
+    logic [32:0] case_smp    [0:MAX_SAMPLES-1];
+    logic [31:0] case_llr    [0:MAX_WORDS-1];
+
+    int case_samples  = 0;
+    int case_replicas = 0;
+    int case_words    = 0;
+    int case_writes   = 0;
+    int case_lag      = 0;
+    int case_frame    = 0;
+    int case_lead     = 0;
+    int case_gain     = 0;
+
+    // $readmemh leaves a missing file as a warning, so every array is
+    // preset and its last line checked.
+    task automatic load_case(input string name, output bit loaded);
+        string folder;
+        folder = {"tests/cases/", name, "/"};
+        loaded = 1'b0;
+        foreach (case_counts[i]) case_counts[i] = 32'hffff_ffff;
+        $readmemh({folder, "counts.hex"}, case_counts);
+        if (case_counts[7] === 32'hffff_ffff) begin
+            fail($sformatf("test case %s is missing or incomplete (%scounts.hex)", name, folder));
+            return;
+        end
+
+        case_samples  = int'(case_counts[0]);
+        case_replicas = int'(case_counts[1]);
+        case_words    = int'(case_counts[2]);
+        case_writes   = int'(case_counts[3]);
+        case_lag      = int'(case_counts[4]);
+        case_frame    = int'(case_counts[5]);
+        case_lead     = int'(case_counts[6]);
+        case_gain     = int'(case_counts[7]);
+        if (case_samples > MAX_SAMPLES || case_replicas > MAX_SYMBOLS || case_words > MAX_WORDS
+            || case_writes > MAX_CONFIG || case_samples < 2) begin
+            fail($sformatf("test case %s sizes out of range: %0d samples, %0d replica, %0d words, %0d writes",
+                           name, case_samples, case_replicas, case_words, case_writes));
+            return;
+        end
+
+        if (case_writes > 0) begin
+            case_config[case_writes - 1] = 32'hdead_beef;
+            $readmemh({folder, "config.hex"}, case_config);
+        end
+        case_rx[case_samples - 1]  = 33'h1_dead_beef;
+        case_smp[case_samples - 1] = 33'h1_dead_beef;
+        $readmemh({folder, "rx.hex"}, case_rx);
+        $readmemh({folder, "smp.hex"}, case_smp);
+        if (case_replicas > 0) begin
+            case_rep[case_replicas - 1] = 16'h0dea;
+            $readmemh({folder, "rep.hex"}, case_rep);
+        end
+        if (case_words > 0) begin
+            case_llr[case_words - 1] = 32'hdead_beef;
+            $readmemh({folder, "llr.hex"}, case_llr);
+        end
+
+        if ((case_writes > 0 && case_config[case_writes - 1] === 32'hdead_beef)
+            || case_rx[case_samples - 1] === 33'h1_dead_beef
+            || case_smp[case_samples - 1] === 33'h1_dead_beef
+            || (case_replicas > 0 && case_rep[case_replicas - 1] === 16'h0dea)
+            || (case_words > 0 && case_llr[case_words - 1] === 32'hdead_beef)) begin
+            fail($sformatf("test case %s has a file shorter than counts.hex states", name));
+            return;
+        end
+
+        note($sformatf("case %s: %0d samples, %0d replica symbols, %0d LLR words, %0d writes, lag %0d, frame %0d, lead %0d, gain shift %0d",
+                       name, case_samples, case_replicas, case_words, case_writes, case_lag, case_frame,
+                       case_lead, case_gain));
+        loaded = 1'b1;
+    endtask
+
+    // ========================================================================
+    // Register model
+    // ========================================================================
+
+    logic [15:0] reg_value  [0:1][0:255];
+    logic [15:0] reg_shadow [0:1][0:255];
+
+    function automatic logic [15:0] write_mask(input int node, input int address);
+        if (node == 0) begin
+            case (address)
+                'h00:   return 16'h0001;
+                'h01:   return 16'h0fff;
+                'h02:   return 16'h0fff;
+                'h03:   return 16'h0fff;
+                'h04:   return 16'h000f;
+                'h05:   return 16'h000f;
+                'h06:   return 16'h00ff;
+                default: return 16'h0000;
+            endcase
+        end
+        case (address)
+            'h00:   return 16'h0003;
+            'h01:   return 16'h00ff;
+            'h02:   return 16'hffff;
+            'h03:   return 16'h000f;
+            'h04:   return 16'hffff;
+            'h05:   return 16'h00ff;
+            'h06:   return 16'h03ff;
+            'h07:   return 16'hffff;
+            'h08:   return 16'h00ff;
+            'h09:   return 16'h007f;
+            default: return 16'h0000;
+        endcase
+    endfunction
+
+    function automatic logic [15:0] reset_value(input int node, input int address);
+        if (node == 0) begin
+            case (address)
+                'h01:   return 16'd360;
+                'h02:   return 16'd1026;
+                'h03:   return 16'd1897;
+                'h04:   return 16'd8;
+                'h05:   return 16'd6;
+                'h06:   return 16'h0010;
+                default: return 16'h0000;
+            endcase
+        end
+        case (address)
+            'h00:   return 16'h0003;
+            'h01:   return 16'h0040;
+            'h02:   return 16'h0400;
+            'h03:   return 16'd8;
+            'h06:   return 16'd16;
+            'h07:   return 16'h4000;
+            'h08:   return 16'd64;
+            'h09:   return 16'd16;
+            default: return 16'h0000;
+        endcase
+    endfunction
+
+    function automatic bit is_status(input int node, input int address);
+        if (node == 0) return address >= 'h10 && address <= 'h14;
+        return address >= 'h10 && address <= 'h15;
+    endfunction
+
+    function automatic void model_reset(input int node);
+        for (int a = 0; a < 256; a++) begin
+            reg_value[node][a]  = reset_value(node, a);
+            reg_shadow[node][a] = reset_value(node, a);
+        end
+    endfunction
+
+    function automatic void model_write(input int node, input int address, input logic [15:0] data);
+        logic [15:0] mask;
+        mask = write_mask(node, address);
+        if (node == 0 && address >= 1 && address <= 3) begin
+            reg_shadow[0][address] = data & mask;
+        end else if (node == 0 && address == 0) begin
+            reg_value[0][0] = data & mask;
+            for (int a = 1; a <= 3; a++) reg_value[0][a] = reg_shadow[0][a];
+        end else if (node == 1 && address == 4) begin
+            reg_shadow[1][4] = data & mask;
+        end else if (node == 1 && address == 5) begin
+            reg_value[1][5] = data & mask;
+            reg_value[1][4] = reg_shadow[1][4];
+        end else if (mask != 16'h0000) begin
+            reg_value[node][address] = data & mask;
+        end
+    endfunction
+
+    // ========================================================================
+    // Reset and power bookkeeping
+    // ========================================================================
+
+    bit reset_low       [0:2] = '{1'b1, 1'b1, 1'b1};
+    int reset_fall_core [0:2] = '{0, 0, 0};
+    int reset_rise_core [0:2] = '{NEVER, NEVER, NEVER};
+    int reset_rise_ring [0:2] = '{NEVER, NEVER, NEVER};
+    bit isolation       = 1'b1;
+    int iso_fall_edge   = 0;
+    bit checks_on       = 1'b0;
+
+    // Canceller node presence on the ring: 0 skipped, 1 present, 2 changing
+    int canceller_ring  = 2;
+
+    function automatic bit core_live(input int at);
+        return !reset_low[RESET_CORE] && at >= reset_rise_core[RESET_CORE] + RESET_EDGES;
+    endfunction
+
+    function automatic bit ring_live(input int at);
+        return !reset_low[RESET_RING] && at >= reset_rise_ring[RESET_RING] + RESET_EDGES;
+    endfunction
+
+    // ========================================================================
+    // Core-domain state
+    // ========================================================================
+
+    // sampled at the clk_core edge
+    logic         s_rx_valid;
+    logic         s_rep_valid;
+    logic         s_rep_ready;
+    logic         s_smp_valid;
+    logic [23:0]  s_smp_data;
+    logic [8:0]   s_smp_tag;
+    logic         s_sym_valid;
+    logic         s_sym_ready;
+    logic [8:0]   s_sym_tag;
+    logic         s_sym_last;
+    logic         s_llr_valid;
+    logic         s_llr_ready;
+    logic [31:0]  s_llr_data;
+    logic         s_llr_last;
+    logic [143:0] s_bus_in;
+    logic [143:0] s_bus_out;
+    logic [7:0]   s_scan_out;
+    logic         s_iso           = 1'b1;
+    logic [143:0] bus_history [0:BUS_LATENCY];
+
+    // assertion inputs, set a tick ahead of the edge they describe
+    logic         expect_smp      = 1'b0;
+    logic [8:0]   expect_smp_tag  = '0;
+    logic         replica_closed  = 1'b1;
+    logic         core_closed     = 1'b1;
+
+    // samples
+    int           rx_mode          = RX_OFF;
+    bit           rx_enable        = 1'b0;
+    int           rx_next_edge     = 0;
+    int           rx_gap           = 0;
+    int           rx_tag_base      = 300;
+    int           synth_index      = 0;
+    int           case_index       = 0;
+    bit           case_bypass      = 1'b0;
+    int           override_class   = -1;
+    int           sample_count     = 0;
+    logic [23:0]  sample_rx      [0:MAX_SAMPLES-1];
+    logic [23:0]  sample_wanted  [0:MAX_SAMPLES-1];
+    logic [8:0]   sample_tag     [0:MAX_SAMPLES-1];
+    int           sample_edge    [0:MAX_SAMPLES-1];
+    int           sample_epoch   [0:MAX_SAMPLES-1];
+    int           sample_class   [0:MAX_SAMPLES-1];
+    int           sample_case    [0:MAX_SAMPLES-1];
+    int           output_queue[$];
+
+    // outputs
+    int           out_count        = 0;
+    int           out_first_edge   = 0;
+    int           out_last_edge    = 0;
+    int           out_since_reset  = 0;
+    logic [8:0]   out_last_tag     = '0;
+    int           missing_checked  = 0;
+    int           clean_checked    = 0;
+    int           bypass_checked   = 0;
+    real          depth_residual   = 0.0;
+    real          depth_echo       = 0.0;
+    int           depth_samples    = 0;
+    int           depth_from       = NEVER;
+    real          case_out_power [0:3];
+    real          case_rx_power  [0:3];
+
+    // canceller epochs: a run of samples from one canceller reset to the next
+    int           epoch_count      = 0;
+    int           epoch_current    = -1;
+    bit           epoch_armed      = 1'b0;
+    int           epoch_bound      = 0;
+    int           armed_base       = 0;
+    int           armed_pointer    = 16;
+    int           generation_epoch = -1;
+    int           generation_until = 0;
+    int           epoch_first   [0:MAX_EPOCHS-1];
+    int           epoch_base    [0:MAX_EPOCHS-1];
+    int           epoch_pointer [0:MAX_EPOCHS-1];
+    int           epoch_clean   [0:MAX_EPOCHS-1];
+
+    // replica source
+    int           replica_mode     = REPLICA_OFF;
+    int           replica_next     = 0;
+    int           replica_lead     = 6;
+    int           replica_stop_until = 0;
+    bit           replica_offer    = 1'b0;
+    int           replica_accept_edge [0:MAX_SYMBOLS-1];
+
+    // demodulator stand-in
+    int           formed_count     = 0;
+    logic [8:0]   formed_tag  [0:MAX_SAMPLES/2-1];
+    logic [23:0]  formed_data [0:MAX_SAMPLES/2-1];
+    bit           pair_open        = 1'b0;
+    logic [8:0]   pair_tag         = '0;
+    logic [23:0]  pair_data        = '0;
+    int           symbol_next      = 0;
+    int           symbol_limit     = NEVER;
+    int           symbol_lag       = SYNTH_LAG;
+    int           symbol_frame     = 0;
+    int           symbol_gain      = 0;
+    bit           symbol_hold      = 1'b0;
+    int           symbol_lag_target = -1;
+    bit           symbol_offer     = 1'b0;
+    bit           symbol_injected  = 1'b0;
+    bit           inject_pending   = 1'b0;
+    logic [8:0]   inject_tag       = '0;
+    int           symbols_taken    = 0;
+    int           symbols_since_reset = 0;
+    int           frames_since_reset  = 0;
+    int           last_lag         = -1;
+    bit           lag_active       = 1'b0;
+    int           lag_error_state  = 0;
+
+    // LLR buffer model
+    int           llr_mode         = LLR_HIGH;
+    int           llr_resume_edge  = 0;
+    bit           llr_pause_armed  = 1'b0;
+    int           llr_pause_length = LONGEST_PAUSE;
+    int           llr_fill         = 0;
+    int           llr_filling[$];
+    int           llr_handed[$];
+    int           word_count       = 0;
+    int           word_case  [0:MAX_WORDS-1];
+    bit           word_last  [0:MAX_WORDS-1];
+    int           banks_handed     = 0;
+    int           banks_released   = 0;
+    int           words_received   = 0;
+    int           both_full_since  = NEVER;
+
+    // ========================================================================
+    // Canceller epochs and the echo stand-in
+    // ========================================================================
+
+    function automatic logic [23:0] echo_sample(input int epoch, input int sample);
+        int          n;
+        int          slot;
+        int          phase;
+        int          acc_i;
+        int          acc_q;
+        logic [15:0] s;
+        int          si;
+        int          sq;
+        logic [23:0] wanted;
+        n     = sample - epoch_first[epoch];
+        slot  = n >> 1;
+        phase = n & 1;
+        acc_i = 0;
+        acc_q = 0;
+        for (int k = 0; k < 8; k++) begin
+            s     = replica_symbol(epoch_base[epoch] + epoch_pointer[epoch] + slot - k);
+            si    = int'($signed(s[15:8]));
+            sq    = int'($signed(s[7:0]));
+            acc_i = acc_i + TAP_I[phase][k] * si - TAP_Q[phase][k] * sq;
+            acc_q = acc_q + TAP_I[phase][k] * sq + TAP_Q[phase][k] * si;
+        end
+        wanted = wanted_part(sample);
+        return pack(saturate12((acc_i >>> 6) + part_i(wanted)), saturate12((acc_q >>> 6) + part_q(wanted)));
+    endfunction
+
+    function automatic bit canceller_free();
+        return !reset_low[RESET_CORE] && !reset_low[RESET_RING] && !reset_low[RESET_SW] && !isolation;
+    endfunction
+
+    // The canceller's reset has ended by edge 'bound'. Address 0 is the first
+    // replica symbol accepted after it, and no transfer may happen between.
+    function automatic void arm_epoch();
+        int bound;
+        if (!canceller_free()) return;
+        bound = reset_rise_core[RESET_CORE] + RESET_EDGES - 1;
+        if (reset_rise_core[RESET_RING] + CANCELLER_EDGES - 1 > bound)
+            bound = reset_rise_core[RESET_RING] + CANCELLER_EDGES - 1;
+        if (reset_rise_core[RESET_SW] + CANCELLER_EDGES - 1 > bound)
+            bound = reset_rise_core[RESET_SW] + CANCELLER_EDGES - 1;
+        if (iso_fall_edge + RESET_EDGES > bound) bound = iso_fall_edge + RESET_EDGES;
+        epoch_armed   = 1'b1;
+        epoch_bound   = bound;
+        armed_base    = replica_next;
+        armed_pointer = int'(reg_value[1][6]);
+    endfunction
+
+    // Samples in flight may meet the blocked echo, so they are judged as
+    // either cancelled or unchanged.
+    function automatic void canceller_stops(input int from_edge);
+        if (epoch_current >= 0) generation_epoch = epoch_current;
+        epoch_current    = -1;
+        epoch_armed      = 1'b0;
+        generation_until = from_edge + BLOCK_EDGES;
+        for (int s = sample_count - 1; s >= 0 && sample_edge[s] + SAMPLE_LATENCY >= from_edge; s--) begin
+            if (sample_class[s] == CLASS_EPOCH) sample_class[s] = CLASS_EDGE;
+        end
+    endfunction
+
+    function automatic void start_epoch(input int sample);
+        int id;
+        if (epoch_count >= MAX_EPOCHS) begin
+            fail("too many canceller epochs for the bench");
+            return;
+        end
+        id                = epoch_count;
+        epoch_count       = epoch_count + 1;
+        epoch_first[id]   = sample;
+        epoch_base[id]    = armed_base;
+        epoch_pointer[id] = armed_pointer;
+        epoch_clean[id]   = sample + SETTLE_SAMPLES;
+        epoch_current     = id;
+        epoch_armed       = 1'b0;
+        generation_epoch  = -1;
+        note($sformatf("canceller count starts at sample %0d (edge %0d, tag %h), replica symbol %0d at address 0, PTR_INIT %0d",
+                       sample, core_edge + 1, 9'((rx_tag_base + synth_index / 2) % 512), armed_base, armed_pointer));
+    endfunction
+
+    function automatic int slot_sample(input int epoch, input int slot);
+        return epoch_first[epoch] + 2 * slot;
+    endfunction
+
+    // The window reads the pointer's symbol before the slot's first sample
+    // is filtered, so a symbol accepted after that sample left was missing.
+    function automatic bit symbol_missing(input int epoch, input int slot);
+        int index;
+        index = epoch_base[epoch] + epoch_pointer[epoch] + slot;
+        return replica_accept_edge[index] > sample_edge[slot_sample(epoch, slot)] + SAMPLE_LATENCY;
+    endfunction
+
+    function automatic bit window_timely(input int epoch, input int slot);
+        int address;
+        int use_slot;
+        for (int k = 0; k < 12; k++) begin
+            address  = epoch_pointer[epoch] + slot - k;
+            use_slot = address - epoch_pointer[epoch];
+            if (use_slot < 0) use_slot = 0;
+            if (replica_accept_edge[epoch_base[epoch] + address] + TIMELY_EDGES
+                > sample_edge[slot_sample(epoch, use_slot)]) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit well_cancelled(input logic [23:0] out, input int sample);
+        longint residual;
+        longint echo;
+        residual = power_of(part_i(out) - part_i(sample_wanted[sample]), part_q(out) - part_q(sample_wanted[sample]));
+        echo     = power_of(part_i(sample_rx[sample]) - part_i(sample_wanted[sample]),
+                            part_q(sample_rx[sample]) - part_q(sample_wanted[sample]));
+        return residual * 4 <= echo + 80000;
+    endfunction
+
+    // ========================================================================
+    // Output checks
+    // ========================================================================
+
+    function automatic void judge_output(input int sample, input logic [8:0] tag, input logic [23:0] data);
+        int          epoch;
+        int          slot;
+        logic [32:0] expected;
+        string       where;
+        where = $sformatf("sample %0d (rx at edge %0d, tag %h)", sample, sample_edge[sample], sample_tag[sample]);
+        if (tag !== sample_tag[sample]) fail($sformatf("dem_smp_tag %h for %s", tag, where));
+
+        case (sample_class[sample])
+            CLASS_CASE: begin
+                expected = case_smp[sample_case[sample]];
+                if ({tag, data} !== expected)
+                    fail($sformatf("dem_smp %h_%h, model %h_%h, case sample %0d",
+                                   tag, data, expected[32:24], expected[23:0], sample_case[sample]));
+                if (case_bypass && data !== sample_rx[sample])
+                    fail($sformatf("dem_smp_data %h differs from rx_data %h with the canceller off, %s",
+                                   data, sample_rx[sample], where));
+            end
+
+            CLASS_BYPASS: begin
+                bypass_checked++;
+                if (data !== sample_rx[sample])
+                    fail($sformatf("dem_smp_data %h, expected rx_data %h unchanged, %s", data, sample_rx[sample], where));
+            end
+
+            CLASS_EDGE: begin
+                if (data !== sample_rx[sample] && !well_cancelled(data, sample))
+                    fail($sformatf("dem_smp_data %h is neither rx_data %h nor cancelled, %s",
+                                   data, sample_rx[sample], where));
+            end
+
+            default: begin
+                epoch = sample_epoch[sample];
+                slot  = (sample - epoch_first[epoch]) >> 1;
+                if (symbol_missing(epoch, slot)) begin
+                    missing_checked++;
+                    if (sample_class[sample] == CLASS_EPOCH && data !== sample_rx[sample])
+                        fail($sformatf("dem_smp_data %h, expected rx_data %h while replica symbol %0d was missing, %s",
+                                       data, sample_rx[sample], epoch_pointer[epoch] + slot, where));
+                end else if (sample >= epoch_clean[epoch] && window_timely(epoch, slot)) begin
+                    if (sample >= depth_from) begin
+                        depth_residual += real'(power_of(part_i(data) - part_i(sample_wanted[sample]),
+                                                         part_q(data) - part_q(sample_wanted[sample])));
+                        depth_echo     += real'(power_of(part_i(sample_rx[sample]) - part_i(sample_wanted[sample]),
+                                                         part_q(sample_rx[sample]) - part_q(sample_wanted[sample])));
+                        depth_samples++;
+                    end
+                    if (sample_class[sample] == CLASS_EPOCH) begin
+                        clean_checked++;
+                        if (!well_cancelled(data, sample))
+                            fail($sformatf("dem_smp_data %h leaves echo (rx_data %h, wanted %h), %s",
+                                           data, sample_rx[sample], sample_wanted[sample], where));
+                    end
+                end
+            end
+        endcase
+    endfunction
+
+    // ========================================================================
+    // Demodulator stand-in and LLR buffer model
+    // ========================================================================
+
+    function automatic void form_symbol(input logic [8:0] tag, input logic [23:0] data);
+        int i;
+        int q;
+        if (pair_open && pair_tag == tag) begin
+            i = saturate12((part_i(pair_data) + part_i(data)) <<< symbol_gain);
+            q = saturate12((part_q(pair_data) + part_q(data)) <<< symbol_gain);
+            if (formed_count < MAX_SAMPLES / 2) begin
+                formed_tag[formed_count]  = tag;
+                formed_data[formed_count] = pack(i, q);
+                formed_count++;
+            end
+            pair_open = 1'b0;
+        end else begin
+            pair_open = 1'b1;
+            pair_tag  = tag;
+            pair_data = data;
+        end
+    endfunction
+
+    function automatic bit symbol_is_last(input int index);
+        return symbol_frame > 0 && (index + 1) % symbol_frame == 0;
+    endfunction
+
+    // The next symbol hands a bank over while the decoder has nothing left
+    function automatic bit hand_over_next();
+        return llr_handed.size() == 0 && !symbol_offer
+               && (llr_fill == BANK_WORDS - 1 || symbol_is_last(symbol_next));
+    endfunction
+
+    function automatic int lag_of(input logic [8:0] last_tag, input logic [8:0] tag);
+        return int'(9'(last_tag - tag));
+    endfunction
+
+    function automatic bit lag_bad(input int lag);
+        return lag < 2 || lag > LAG_LIMIT;
+    endfunction
+
+    // T is the tag of the last dem_smp sample sent when the symbol is taken.
+    // An output in the same cycle makes both tags possible.
+    function automatic void account_lag(input logic [8:0] tag, input bit output_now,
+                                        input logic [8:0] before_tag, input bit before_valid);
+        int  lag_now;
+        int  lag_before;
+        bit  bad_now;
+        bit  bad_before;
+        if (!lag_active) return;
+        lag_now = lag_of(out_last_tag, tag);
+        last_lag = lag_now;
+        bad_now  = lag_bad(lag_now);
+        if (output_now && before_valid) begin
+            lag_before = lag_of(before_tag, tag);
+            bad_before = lag_bad(lag_before);
+            if (bad_now != bad_before) begin
+                if (lag_error_state == 0) lag_error_state = 2;
+                return;
+            end
+        end
+        if (bad_now) lag_error_state = 1;
+    endfunction
+
+    function automatic void take_word(input int case_word, input bit last_symbol);
+        int word;
+        if (word_count >= MAX_WORDS) return;
+        word = word_count;
+        word_count++;
+        word_case[word] = case_word;
+        word_last[word] = 1'b0;
+        llr_filling.push_back(word);
+        llr_fill++;
+        if (last_symbol || llr_fill == BANK_WORDS) begin
+            word_last[word] = 1'b1;
+            while (llr_filling.size() > 0) llr_handed.push_back(llr_filling.pop_front());
+            banks_handed++;
+            llr_fill = 0;
+        end
+    endfunction
+
+    function automatic void check_llr_word(input logic [31:0] data, input logic last);
+        int word;
+        if (llr_handed.size() == 0) begin
+            fail($sformatf("LLR word %h leaves before its bank was handed over (%0d words taken)", data, word_count));
+            return;
+        end
+        word = llr_handed.pop_front();
+        words_received++;
+        if (last !== word_last[word])
+            fail($sformatf("llr_last %b on word %0d, expected %b", last, word, word_last[word]));
+        if (word_case[word] >= 0 && data !== case_llr[word_case[word]])
+            fail($sformatf("llr_data %h, model %h, word %0d", data, case_llr[word_case[word]], word_case[word]));
+        if (last) banks_released++;
+    endfunction
+
+    function automatic void flush_core_datapath();
+        output_queue.delete();
+        llr_filling.delete();
+        llr_handed.delete();
+        llr_fill            = 0;
+        banks_handed        = 0;
+        banks_released      = 0;
+        pair_open           = 1'b0;
+        lag_active          = 1'b0;
+        symbols_since_reset = 0;
+        frames_since_reset  = 0;
+        out_since_reset     = 0;
+        both_full_since     = NEVER;
+    endfunction
+
+    // ========================================================================
+    // Core edge: sample, judge, drive
+    // ========================================================================
+
+    event core_done;
+    event ring_done;
+
+    always @(posedge clk_core) begin
+        core_edge++;
+        s_rx_valid   = rx_valid;
+        s_rep_valid  = rep_valid;
+        s_rep_ready  = rep_ready;
+        s_smp_valid  = dem_smp_valid;
+        s_smp_data   = dem_smp_data;
+        s_smp_tag    = dem_smp_tag;
+        s_sym_valid  = dem_sym_valid;
+        s_sym_ready  = dem_sym_ready;
+        s_sym_tag    = dem_sym_tag;
+        s_sym_last   = dem_sym_last;
+        s_llr_valid  = llr_valid;
+        s_llr_ready  = llr_ready;
+        s_llr_data   = llr_data;
+        s_llr_last   = llr_last;
+        s_bus_in     = {bus_in_valid, bus_in_side, bus_in_data};
+        s_bus_out    = {bus_out_valid, bus_out_side, bus_out_data};
+        s_scan_out   = scan_out;
+        s_iso        = pwr_iso_en;
+        #(TICK_NS);
+        core_judge();
+        core_drive();
+        if (core_edge > edge_limit) begin
+            fail($sformatf("watchdog: run %s exceeds %0d clk_core cycles", test_name, edge_limit));
+            $display("BENCH FAIL");
+            $finish;
+        end
+        -> core_done;
+    end
+
+    function automatic void core_judge();
+        int          at;
+        int          sample;
+        bit          due;
+        logic [8:0]  before_tag;
+        bit          before_valid;
+        at = core_edge;
+
+        // through bus
+        for (int i = BUS_LATENCY; i > 0; i--) bus_history[i] = bus_history[i - 1];
+        bus_history[0] = s_bus_in;
+        if (at > BUS_LATENCY + 2 && s_bus_out !== bus_history[BUS_LATENCY])
+            fail($sformatf("bus_out %h, expected bus_in of two cycles earlier %h", s_bus_out, bus_history[BUS_LATENCY]));
+
+        // scan outputs held at 0 outside test mode
+        if (checks_on && s_scan_out !== 'h00) fail($sformatf("scan_out %h while test_mode is 0", s_scan_out));
+
+        // samples leaving on dem_smp
+        before_tag   = out_last_tag;
+        before_valid = lag_active;
+        due = output_queue.size() > 0 && sample_edge[output_queue[0]] + SAMPLE_LATENCY == at;
+        if (s_smp_valid === 1'b1 && checks_on) begin
+            if (due) begin
+                sample = output_queue.pop_front();
+                judge_output(sample, s_smp_tag, s_smp_data);
+                if (sample_class[sample] == CLASS_CASE) begin
+                    case_out_power[4 * sample_case[sample] / case_samples] +=
+                        real'(power_of(part_i(s_smp_data), part_q(s_smp_data)));
+                    case_rx_power[4 * sample_case[sample] / case_samples] +=
+                        real'(power_of(part_i(sample_rx[sample]), part_q(sample_rx[sample])));
+                end
+            end
+            if (out_count == 0) out_first_edge = at;
+            out_last_edge = at;
+            out_count++;
+            out_since_reset++;
+            out_last_tag = s_smp_tag;
+            lag_active   = 1'b1;
+            form_symbol(s_smp_tag, s_smp_data);
+        end else if (due) begin
+            void'(output_queue.pop_front());
+        end
+        while (output_queue.size() > 0 && sample_edge[output_queue[0]] + SAMPLE_LATENCY < at) begin
+            sample = output_queue.pop_front();
+            fail($sformatf("sample %0d (tag %h) never left on dem_smp", sample, sample_tag[sample]));
+        end
+
+        // samples taken on rx
+        if (s_rx_valid === 1'b1 && core_live(at) && rx_mode != RX_OFF) begin
+            output_queue.push_back(sample_count - 1);
+            if (sample_edge[sample_count - 1] != at) fail("bench bookkeeping: rx sample edge");
+        end
+
+        // replica symbols
+        if (s_rep_valid === 1'b1 && s_rep_ready === 1'b1) begin
+            if (replica_next < MAX_SYMBOLS) replica_accept_edge[replica_next] = at;
+            replica_next++;
+            replica_offer = 1'b0;
+        end
+
+        // symbols from the demodulator
+        if (s_sym_valid === 1'b1 && s_sym_ready === 1'b1) begin
+            if (!core_live(at)) fail("dem_sym transfer while the demapper is in reset");
+            if (banks_handed - banks_released >= 2 && llr_fill == 0)
+                note($sformatf("symbol taken at edge %0d with both LLR banks handed over", at));
+            account_lag(s_sym_tag, s_smp_valid === 1'b1, before_tag, before_valid);
+            if (symbol_injected) begin
+                take_word(-1, s_sym_last);
+            end else begin
+                take_word(rx_mode == RX_CASE ? symbol_next : -1, s_sym_last);
+                symbol_next++;
+            end
+            symbols_taken++;
+            symbols_since_reset++;
+            if (s_sym_last) frames_since_reset++;
+            symbol_offer    = 1'b0;
+            symbol_injected = 1'b0;
+        end
+
+        // a full buffer must hold the demodulator off
+        if (banks_handed - banks_released >= 2 && llr_fill == 0) begin
+            if (both_full_since == NEVER) both_full_since = at;
+            if (at > both_full_since + 16 && s_sym_ready === 1'b1)
+                fail("dem_sym_ready high while both LLR banks are full");
+        end else begin
+            both_full_since = NEVER;
+        end
+
+        // words to the decoder
+        if (s_llr_valid === 1'b1 && s_llr_ready === 1'b1 && checks_on) check_llr_word(s_llr_data, s_llr_last);
+        if (llr_pause_armed && s_llr_valid === 1'b1) begin
+            llr_pause_armed = 1'b0;
+            llr_mode        = LLR_PAUSE;
+            llr_resume_edge = at + llr_pause_length - RESET_EDGES;
+            note($sformatf("decoder pause from edge %0d to %0d", at, llr_resume_edge));
+        end
+
+        // outputs closed in reset
+        if (checks_on && !core_live(at)) begin
+            if (s_llr_valid === 1'b1) fail("llr_valid high while the LLR buffer is in reset");
+            if (s_smp_valid === 1'b1) fail("dem_smp_valid high while the sample path is in reset");
+        end
+    endfunction
+
+    function automatic void drive_rx(input int next);
+        int          sample;
+        int          phase;
+        logic [8:0]  tag;
+        logic [23:0] value;
+        logic [32:0] word;
+        rx_valid = 1'b0;
+        rx_data  = random_sample(next);
+        rx_tag   = 9'(scramble(32'(next))) ;
+        if (!rx_enable || next < rx_next_edge || sample_count >= MAX_SAMPLES) return;
+
+        if (rx_mode == RX_CASE) begin
+            if (case_index >= case_samples) return;
+            word   = case_rx[case_index];
+            sample = sample_count;
+            sample_count++;
+            sample_rx[sample]     = word[23:0];
+            sample_wanted[sample] = '0;
+            sample_tag[sample]    = word[32:24];
+            sample_edge[sample]   = next;
+            sample_epoch[sample]  = -1;
+            sample_class[sample]  = CLASS_CASE;
+            sample_case[sample]   = case_index;
+            case_index++;
+        end else if (rx_mode == RX_SYNTH) begin
+            phase = synth_index & 1;
+            tag   = 9'((rx_tag_base + synth_index / 2) % 512);
+            if (phase == 0 && epoch_armed && next <= epoch_bound) return;
+            sample = sample_count;
+            sample_count++;
+            if (phase == 0 && epoch_armed) start_epoch(sample);
+            sample_tag[sample]  = tag;
+            sample_edge[sample] = next;
+            sample_case[sample] = -1;
+            if (epoch_current >= 0) begin
+                value                 = echo_sample(epoch_current, sample);
+                sample_epoch[sample]  = epoch_current;
+                sample_class[sample]  = override_class >= 0 ? override_class : CLASS_EPOCH;
+                sample_wanted[sample] = wanted_part(sample);
+            end else if (generation_epoch >= 0 && next < generation_until) begin
+                value                 = echo_sample(generation_epoch, sample);
+                sample_epoch[sample]  = generation_epoch;
+                sample_class[sample]  = CLASS_EDGE;
+                sample_wanted[sample] = wanted_part(sample);
+            end else begin
+                value                 = random_sample(sample);
+                sample_epoch[sample]  = -1;
+                sample_class[sample]  = CLASS_BYPASS;
+                sample_wanted[sample] = '0;
+            end
+            sample_rx[sample] = value;
+            synth_index++;
+        end else begin
+            return;
+        end
+
+        rx_valid     = 1'b1;
+        rx_data      = sample_rx[sample];
+        rx_tag       = sample_tag[sample];
+        rx_next_edge = next + SAMPLE_SPACING + rx_gap;
+    endfunction
+
+    function automatic bit replica_allowed();
+        int slot;
+        int base;
+        int pointer;
+        if (replica_next >= MAX_SYMBOLS) return 1'b0;
+        if (core_edge + 1 < replica_stop_until) return 1'b0;
+        case (replica_mode)
+            REPLICA_CASE:  return replica_next < case_replicas;
+            REPLICA_FREE:  return 1'b1;
+            REPLICA_PACED: begin
+                if (epoch_current >= 0) begin
+                    slot    = (sample_count - epoch_first[epoch_current]) / 2;
+                    base    = epoch_base[epoch_current];
+                    pointer = epoch_pointer[epoch_current];
+                end else if (epoch_armed) begin
+                    slot    = 0;
+                    base    = armed_base;
+                    pointer = armed_pointer;
+                end else begin
+                    return 1'b0;
+                end
+                return replica_next - base <= pointer + slot + replica_lead;
+            end
+            default:       return 1'b0;
+        endcase
+    endfunction
+
+    function automatic void drive_replica();
+        if (!replica_offer && replica_allowed()) replica_offer = 1'b1;
+        rep_valid = replica_offer;
+        if (replica_offer)
+            rep_data = replica_mode == REPLICA_CASE ? case_rep[replica_next] : replica_symbol(replica_next);
+        else
+            rep_data = 16'(scramble(32'(core_edge) ^ 32'h4444));
+    endfunction
+
+    function automatic bit lag_target_met(input int index);
+        int next_tag_edge;
+        if (symbol_lag_target < 0) return 1'b1;
+        if (lag_of(out_last_tag, formed_tag[index]) != symbol_lag_target) return 1'b0;
+        next_tag_edge = NEVER;
+        for (int i = output_queue.size() - 1; i >= 0; i--) begin
+            if (sample_tag[output_queue[i]] != out_last_tag)
+                next_tag_edge = sample_edge[output_queue[i]] + SAMPLE_LATENCY;
+        end
+        return next_tag_edge > core_edge + 5;
+    endfunction
+
+    function automatic void drive_symbols();
+        if (!symbol_offer) begin
+            if (inject_pending) begin
+                inject_pending  = 1'b0;
+                symbol_offer    = 1'b1;
+                symbol_injected = 1'b1;
+                dem_sym_data    = '0;
+                dem_sym_tag     = inject_tag;
+                dem_sym_last    = 1'b0;
+            end else if (!symbol_hold && symbol_next < symbol_limit
+                         && formed_count >= symbol_next + symbol_lag + 1 && lag_target_met(symbol_next)) begin
+                symbol_offer    = 1'b1;
+                symbol_injected = 1'b0;
+                dem_sym_data    = formed_data[symbol_next];
+                dem_sym_tag     = formed_tag[symbol_next];
+                dem_sym_last    = symbol_is_last(symbol_next);
+            end
+        end
+        dem_sym_valid = symbol_offer;
+        if (!symbol_offer) begin
+            dem_sym_data = 24'(scramble(32'(core_edge) ^ 32'h6666));
+            dem_sym_tag  = 9'(scramble(32'(core_edge) ^ 32'h6767));
+            dem_sym_last = 1'b0;
+        end
+    endfunction
+
+    function automatic void core_drive();
+        int          next;
+        logic [31:0] side;
+        next = core_edge + 1;
+
+        drive_rx(next);
+        drive_replica();
+        drive_symbols();
+
+        case (llr_mode)
+            LLR_HIGH:  llr_ready = 1'b1;
+            LLR_LOW:   llr_ready = 1'b0;
+            default:   begin
+                llr_ready = next >= llr_resume_edge;
+                if (llr_ready) llr_mode = LLR_HIGH;
+            end
+        endcase
+
+        bus_in_data  = {scramble(32'(4 * next)), scramble(32'(4 * next + 1)),
+                        scramble(32'(4 * next + 2)), scramble(32'(4 * next + 3))};
+        side         = scramble(32'(next) ^ 32'h2222);
+        bus_in_valid = side[31];
+        bus_in_side  = side[14:0];
+
+        // assertion inputs for the next edge
+        expect_smp     = output_queue.size() > 0 && sample_edge[output_queue[0]] + SAMPLE_LATENCY == next;
+        expect_smp_tag = expect_smp ? sample_tag[output_queue[0]] : '0;
+        core_closed    = !core_live(next);
+        replica_closed = replica_must_close(next);
+    endfunction
+
+    // rep_ready falls at once for rst_core_n, a cycle after pwr_iso_en, and
+    // after the synchronizer for pwr_sw_rst_n and rst_ring_n.
+    function automatic bit replica_must_close(input int at);
+        if (!core_live(at)) return 1'b1;
+        if (s_iso === 1'b1) return 1'b1;
+        for (int r = RESET_RING; r <= RESET_SW; r++) begin
+            if (reset_fall_core[r] + BLOCK_EDGES <= at
+                && (reset_low[r] || at < reset_rise_core[r] + CANCELLER_EDGES)) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // ========================================================================
+    // Port rules
+    // ========================================================================
+
+    wire symbol_taken = dem_sym_valid && dem_sym_ready;
+
+    // decoder port holds its word
+    llr_hold: assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on)
+        llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_last))
+        else fail("llr_valid fell or llr_data changed while llr_ready was low");
+
+    // a symbol every 4 cycles at most
+    symbol_spacing: assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on)
+        dem_sym_ready |-> !($past(symbol_taken, 1) || $past(symbol_taken, 2) || $past(symbol_taken, 3)))
+        else fail("dem_sym_ready high within 3 cycles of a symbol transfer");
+
+    // replica port closed while isolated or in reset
+    replica_reset: assert property (@(posedge clk_core) disable iff (!checks_on)
+        replica_closed |-> !rep_ready)
+        else fail("rep_ready high while the canceller is isolated or in reset");
+
+    // demodulator and decoder ports closed in reset
+    core_reset: assert property (@(posedge clk_core) disable iff (!checks_on)
+        core_closed |-> !dem_sym_ready && !llr_valid && !dem_smp_valid)
+        else fail("dem_sym_ready, llr_valid or dem_smp_valid high while rst_core_n holds the block");
+
+    // fixed sample latency
+    sample_latency: assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on)
+        dem_smp_valid == expect_smp && (!dem_smp_valid || dem_smp_tag == expect_smp_tag))
+        else fail($sformatf("dem_smp_valid %b tag %h, expected %b tag %h (rx to dem_smp is %0d cycles)",
+                            dem_smp_valid, dem_smp_tag, expect_smp, expect_smp_tag, SAMPLE_LATENCY));
+
+    // ========================================================================
+    // Register ring
+    // ========================================================================
+
+    logic        s_ring_out_valid;
+    logic [15:0] s_ring_out_data;
+    logic        s_rst_ring_n;
+
+    logic [15:0] frame_header    [0:MAX_FRAMES-1];
+    logic [15:0] frame_data      [0:MAX_FRAMES-1];
+    logic [15:0] frame_result    [0:MAX_FRAMES-1];
+    int          frame_sent_edge [0:MAX_FRAMES-1];
+    int          frame_state     [0:MAX_FRAMES-1];
+    int          frame_rule      [0:MAX_FRAMES-1];
+    bit          frame_may_lose  [0:MAX_FRAMES-1];
+    bit          frame_in_reset  [0:MAX_FRAMES-1];
+    bit          frame_must_lose [0:MAX_FRAMES-1];
+    int          frame_count       = 0;
+    int          ring_queue[$];
+    int          ring_flight[$];
+    int          ring_data_next    = -1;
+    int          ring_monitor_id   = -1;
+    int          ring_latency_rule = 0;
+    bit          ring_lose_ok      = 1'b0;
+    int          ring_gap          = 0;
+    int          ring_idle_count   = 0;
+    int          ring_hold_until   = 0;
+    int          frames_lost       = 0;
+
+    localparam int FRAME_QUEUED   = 0;
+    localparam int FRAME_FLYING   = 1;
+    localparam int FRAME_RETURNED = 2;
+    localparam int FRAME_LOST     = 3;
+
+    always @(posedge clk_ring) begin
+        ring_edge++;
+        s_ring_out_valid = ring_out_valid;
+        s_ring_out_data  = ring_out_data;
+        s_rst_ring_n     = rst_ring_n;
+        #(TICK_NS);
+        ring_monitor();
+        ring_drive();
+        -> ring_done;
+    end
+
+    function automatic void frame_lost(input int id, input string reason);
+        frame_state[id] = FRAME_LOST;
+        if (frame_must_lose[id] || frame_may_lose[id]) begin
+            frames_lost++;
+        end else begin
+            fail($sformatf("ring frame %0d (header %h) %s", id, frame_header[id], reason));
+        end
+    endfunction
+
+    function automatic void ring_monitor();
+        int at;
+        int id;
+        int latency;
+        bit found;
+        at = ring_edge;
+        if (s_rst_ring_n !== 1'b1) begin
+            if (s_ring_out_valid === 1'b1) fail("ring_out_valid high while rst_ring_n is low");
+            ring_monitor_id = -1;
+            return;
+        end
+
+        if (ring_monitor_id >= 0) begin
+            id = ring_monitor_id;
+            ring_monitor_id = -1;
+            if (s_ring_out_valid !== 1'b1) begin
+                frame_lost(id, "returned its header without its data word");
+            end else begin
+                frame_result[id] = s_ring_out_data;
+                frame_state[id]  = FRAME_RETURNED;
+                if (frame_header[id][15] || frame_header[id][14:12] > 3'd1) begin
+                    if (s_ring_out_data !== frame_data[id])
+                        fail($sformatf("ring frame %h data %h returned as %h", frame_header[id], frame_data[id],
+                                       s_ring_out_data));
+                end
+            end
+        end else if (s_ring_out_valid === 1'b1) begin
+            found = 1'b0;
+            while (ring_flight.size() > 0 && !found) begin
+                id = ring_flight.pop_front();
+                if (frame_header[id] === s_ring_out_data) begin
+                    found = 1'b1;
+                end else begin
+                    frame_lost(id, $sformatf("did not return (header %h came instead)", s_ring_out_data));
+                end
+            end
+            if (!found) begin
+                fail($sformatf("ring word %h returned with no frame in flight", s_ring_out_data));
+            end else begin
+                latency = at - frame_sent_edge[id];
+                if (frame_must_lose[id])
+                    fail($sformatf("ring frame %h sent in reset came back", frame_header[id]));
+                if ((frame_rule[id] == 0 && (latency < 1 || latency > 2))
+                    || (frame_rule[id] != 0 && latency != frame_rule[id]))
+                    fail($sformatf("ring frame %h took %0d clk_ring cycles, expected %s", frame_header[id], latency,
+                                   frame_rule[id] == 0 ? "1 or 2" : $sformatf("%0d", frame_rule[id])));
+                ring_monitor_id = id;
+            end
+        end
+
+        // frames overdue
+        while (ring_flight.size() > 0 && at > frame_sent_edge[ring_flight[0]] + 4) begin
+            id = ring_flight.pop_front();
+            frame_lost(id, "did not return");
+        end
+    endfunction
+
+    function automatic void ring_drive();
+        int next;
+        int id;
+        bit in_reset_frame;
+        next = ring_edge + 1;
+        ring_in_valid = 1'b0;
+        ring_in_data  = 16'(scramble(32'(ring_edge) ^ 32'h5555));
+
+        if (ring_data_next >= 0) begin
+            ring_in_valid  = 1'b1;
+            ring_in_data   = frame_data[ring_data_next];
+            ring_data_next = -1;
+            ring_idle_count = 0;
+            return;
+        end
+
+        ring_idle_count++;
+        if (ring_queue.size() == 0 || ring_idle_count <= ring_gap || next < ring_hold_until) return;
+        id = ring_queue[0];
+        in_reset_frame = frame_in_reset[id];
+        if (in_reset_frame ? (ring_live(next) || ring_live(next + 1)) : !ring_live(next)) return;
+        void'(ring_queue.pop_front());
+        frame_sent_edge[id] = next;
+        frame_state[id]     = FRAME_FLYING;
+        frame_must_lose[id] = in_reset_frame;
+        frame_may_lose[id]  = frame_may_lose[id] | ring_lose_ok;
+        ring_flight.push_back(id);
+        ring_in_valid  = 1'b1;
+        ring_in_data   = frame_header[id];
+        ring_data_next = id;
+    endfunction
+
+    // ========================================================================
+    // Sequence helpers
+    // ========================================================================
+
+    task automatic wait_core(input int count);
+        repeat (count) @(core_done);
+    endtask
+
+    task automatic wait_ring(input int count);
+        repeat (count) @(ring_done);
+    endtask
+
+    // Resets change between clk_core edges and at least 1 ns from a rising
+    // clk_ring edge. Called right after a clk_core tick.
+    task automatic between_edges();
+        real ring_phase;
+        real delay;
+        delay      = 0.25 * period_ns;
+        ring_phase = $realtime + delay - RING_OFFSET_NS;
+        while (ring_phase >= RING_PERIOD_NS) ring_phase = ring_phase - RING_PERIOD_NS;
+        if (ring_phase < 1.0 || ring_phase > RING_PERIOD_NS - 1.0) delay = 0.6 * period_ns;
+        #(delay);
+    endtask
+
+    task automatic set_reset(input int which, input bit level);
+        @(core_done);
+        apply_reset(which, level);
+    endtask
+
+    task automatic apply_reset(input int which, input bit level);
+        between_edges();
+        case (which)
+            RESET_CORE: rst_core_n   = level;
+            RESET_RING: rst_ring_n   = level;
+            default:    pwr_sw_rst_n = level;
+        endcase
+        reset_low[which] = !level;
+        if (!level) begin
+            reset_fall_core[which] = core_edge;
+            canceller_stops(core_edge + 1);
+            if (which == RESET_CORE) flush_core_datapath();
+            if (which == RESET_RING) begin
+                foreach (ring_flight[i]) begin
+                    frame_may_lose[ring_flight[i]] = 1'b1;
+                    frame_lost(ring_flight[i], "lost in rst_ring_n");
+                end
+                ring_flight.delete();
+                if (ring_monitor_id >= 0) begin
+                    frame_may_lose[ring_monitor_id] = 1'b1;
+                    frame_lost(ring_monitor_id, "cut by rst_ring_n");
+                end
+                ring_monitor_id = -1;
+                ring_data_next  = -1;
+                model_reset(0);
+                model_reset(1);
+            end
+            if (which == RESET_SW) model_reset(1);
+            if (which != RESET_CORE) canceller_ring = isolation ? 0 : 2;
+        end else begin
+            reset_rise_core[which] = core_edge;
+            reset_rise_ring[which] = ring_edge;
+            arm_epoch();
+        end
+    endtask
+
+    // pwr_iso_en is synchronous to clk_core and changes right after an edge
+    task automatic set_isolation(input bit level);
+        pwr_iso_en = level;
+        isolation  = level;
+        if (level) begin
+            canceller_stops(core_edge + 1);
+            canceller_ring = 2;
+        end else begin
+            iso_fall_edge  = core_edge + 1;
+            canceller_ring = 2;
+            arm_epoch();
+        end
+    endtask
+
+    task automatic frame_post(input bit write, input int node, input int address, input logic [15:0] data,
+                              output int id);
+        if (frame_count >= MAX_FRAMES) begin
+            fail("too many ring frames for the bench");
+            id = 0;
+            return;
+        end
+        id = frame_count;
+        frame_count++;
+        frame_header[id]    = {write, 3'(node), 4'h0, 8'(address)};
+        frame_data[id]      = data;
+        frame_result[id]    = 16'hxxxx;
+        frame_state[id]     = FRAME_QUEUED;
+        frame_rule[id]      = ring_latency_rule;
+        frame_may_lose[id]  = ring_lose_ok;
+        frame_in_reset[id]  = 1'b0;
+        frame_must_lose[id] = 1'b0;
+        ring_queue.push_back(id);
+        if (write && (node == 0 || (node == 1 && canceller_ring == 1))) begin
+            model_write(node, address, data);
+        end
+    endtask
+
+    task automatic frame_wait(input int id);
+        while (frame_state[id] == FRAME_QUEUED || frame_state[id] == FRAME_FLYING || ring_monitor_id == id)
+            @(ring_done);
+    endtask
+
+    task automatic ring_quiet();
+        while (ring_queue.size() > 0 || ring_flight.size() > 0 || ring_data_next >= 0 || ring_monitor_id >= 0)
+            @(ring_done);
+    endtask
+
+    task automatic reg_write(input int node, input int address, input logic [15:0] data);
+        int id;
+        frame_post(1'b1, node, address, data, id);
+        frame_wait(id);
+    endtask
+
+    // A PTR_INIT write reloads the pointer at the next symbol boundary and
+    // clears the adaptation, so the echo stand-in follows the new pointer
+    // and the epoch settles again.
+    task automatic write_ptr_init(input logic [15:0] value);
+        reg_write(1, 'h06, value);
+        if (epoch_current >= 0 && canceller_ring == 1) begin
+            epoch_pointer[epoch_current] = int'(value[9:0]);
+            epoch_clean[epoch_current]   = sample_count + SETTLE_SAMPLES;
+        end
+    endtask
+
+    task automatic reg_read(input int node, input int address, output logic [15:0] value);
+        int id;
+        frame_post(1'b0, node, address, 16'h7e7e, id);
+        frame_wait(id);
+        value = frame_result[id];
+        if (frame_state[id] != FRAME_RETURNED) value = 16'hxxxx;
+    endtask
+
+    task automatic reg_expect(input int node, input int address, input logic [15:0] expected,
+                              input logic [15:0] mask, input string label);
+        logic [15:0] value;
+        reg_read(node, address, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s: node %0d register %h reads %h, expected %h (mask %h)", label, node, address, value,
+                           expected, mask));
+    endtask
+
+    task automatic reg_expect_model(input int node, input int address, input string label);
+        reg_expect(node, address, reg_value[node][address], 16'hffff, label);
+    endtask
+
+    task automatic check_all_rw(input string label);
+        for (int node = 0; node < 2; node++) begin
+            for (int a = 0; a < 10; a++) begin
+                if (write_mask(node, a) != 16'h0000) reg_expect_model(node, a, label);
+            end
+        end
+    endtask
+
+    // CANC_ON of the always-on STATUS shows the canceller node in the ring
+    task automatic wait_canceller_node(input bit present);
+        logic [15:0] status;
+        int          tries;
+        ring_latency_rule = 0;
+        ring_quiet();
+        wait_ring(10);
+        tries = 0;
+        do begin
+            reg_read(0, 'h10, status);
+            tries++;
+        end while (status[4] !== present && tries < 40);
+        if (status[4] !== present)
+            fail($sformatf("CANC_ON reads %b, expected %b after %0d reads", status[4], present, tries));
+        canceller_ring    = present ? 1 : 0;
+        ring_latency_rule = present ? 2 : 1;
+    endtask
+
+    task automatic start_block(input bit canceller_on);
+        wait_core(4);
+        set_reset(RESET_RING, 1'b1);
+        rst_core_n               = 1'b1;
+        reset_low[RESET_CORE]    = 1'b0;
+        reset_rise_core[RESET_CORE] = core_edge;
+        reset_rise_ring[RESET_CORE] = ring_edge;
+        if (canceller_on) begin
+            pwr_sw_rst_n             = 1'b1;
+            reset_low[RESET_SW]      = 1'b0;
+            reset_rise_core[RESET_SW] = core_edge;
+            reset_rise_ring[RESET_SW] = ring_edge;
+        end
+        model_reset(0);
+        model_reset(1);
+        wait_core(8);
+        checks_on = 1'b1;
+        if (canceller_on) set_isolation(1'b0);
+        wait_canceller_node(canceller_on);
+    endtask
+
+    // The first sample follows the pointer's replica symbol, as in the
+    // test cases. A missing symbol is tested by the replica gap.
+    task automatic start_traffic(input int mode);
+        int waited;
+        symbol_lag   = SYNTH_LAG;
+        symbol_frame = 0;
+        symbol_gain  = 0;
+        replica_mode = mode;
+        waited       = 0;
+        while (replica_next - armed_base <= armed_pointer + 1 && waited < 4000) begin
+            @(core_done);
+            waited++;
+        end
+        if (replica_next - armed_base <= armed_pointer + 1)
+            fail($sformatf("only %0d replica symbols accepted before the first sample", replica_next));
+        rx_mode      = RX_SYNTH;
+        rx_next_edge = core_edge + 2;
+        rx_enable    = 1'b1;
+    endtask
+
+    task automatic start_synthetic(input int mode);
+        start_block(1'b1);
+        wait_core(TABLE_CLEAR);
+        start_traffic(mode);
+    endtask
+
+    task automatic wait_samples(input int count);
+        int target;
+        target = sample_count + count;
+        while (sample_count < target) @(core_done);
+    endtask
+
+    task automatic wait_settled();
+        while (epoch_current < 0 || sample_count < epoch_clean[epoch_current]) @(core_done);
+        wait_core(SAMPLE_LATENCY + 2);
+    endtask
+
+    task automatic depth_begin();
+        depth_residual = 0.0;
+        depth_echo     = 0.0;
+        depth_samples  = 0;
+        depth_from     = sample_count;
+    endtask
+
+    task automatic depth_end(input string label, input bit expect_deep);
+        real depth;
+        wait_core(SAMPLE_LATENCY + 2);
+        depth = decibels(depth_residual, depth_echo);
+        note($sformatf("%s: echo left in dem_smp %0.1f dB over %0d samples", label, depth, depth_samples));
+        if (depth_samples < 100)
+            fail($sformatf("%s: only %0d samples to measure cancellation", label, depth_samples));
+        else if (expect_deep && depth > DEPTH_LIMIT_DB)
+            fail($sformatf("%s: cancellation %0.1f dB, required below %0.1f dB", label, depth, DEPTH_LIMIT_DB));
+        else if (!expect_deep && depth < -6.0)
+            fail($sformatf("%s: cancellation %0.1f dB, expected it disturbed (above -6 dB)", label, depth));
+        depth_from = NEVER;
+    endtask
+
+    task automatic measure_depth(input string label, input int samples);
+        depth_begin();
+        wait_samples(samples);
+        depth_end(label, 1'b1);
+    endtask
+
+    task automatic drain_outputs();
+        rx_enable = 1'b0;
+        wait_core(SAMPLE_LATENCY + 4);
+        if (output_queue.size() != 0) fail($sformatf("%0d samples never left on dem_smp", output_queue.size()));
+    endtask
+
+    task automatic drain_words(input int limit);
+        int waited;
+        waited = 0;
+        while ((llr_handed.size() > 0 || symbol_offer) && waited < limit) begin
+            @(core_done);
+            waited++;
+        end
+        if (llr_handed.size() > 0)
+            fail($sformatf("%0d LLR words of handed-over banks never reached the decoder", llr_handed.size()));
+    endtask
+
+    // The status copy is at most 6 clk_ring cycles old
+    task automatic status_settle();
+        wait_ring(8);
+    endtask
+
+    task automatic check_flags(input string label, input bit check_stall, input bit stall);
+        logic [15:0] status;
+        status_settle();
+        reg_read(0, 'h10, status);
+        if (lag_error_state != 2 && status[0] !== (lag_error_state == 1))
+            fail($sformatf("%s: LAG_ERR reads %b, expected %b (last lag %0d)", label, status[0],
+                           lag_error_state == 1, last_lag));
+        if (check_stall && status[6] !== stall)
+            fail($sformatf("%s: DEM_STALL reads %b, expected %b", label, status[6], stall));
+        if (status[4] !== (canceller_ring == 1))
+            fail($sformatf("%s: CANC_ON reads %b", label, status[4]));
+    endtask
+
+    task automatic check_counts(input string label);
+        bit hold;
+        hold = symbol_hold;
+        symbol_hold = 1'b1;
+        while (symbol_offer) @(core_done);
+        wait_core(8);
+        status_settle();
+        reg_expect(0, 'h13, 16'(symbols_since_reset), 16'hffff, {label, ": SYM_COUNT"});
+        reg_expect(0, 'h14, 16'(frames_since_reset), 16'hffff, {label, ": FRAME_COUNT"});
+        symbol_hold = hold;
+    endtask
+
+    task automatic check_no_step(input string label);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0000, 16'h0008, {label, ": DL_STEP"});
+    endtask
+
+    task automatic run_summary();
+        note($sformatf("%s: %0d samples out (%0d unchanged, %0d cancelled, %0d with a missing symbol checked), %0d replica symbols, %0d symbols, %0d LLR words, %0d ring frames (%0d lost where allowed)",
+                       test_name, out_count, bypass_checked, clean_checked, missing_checked, replica_next,
+                       symbols_taken, words_received, frame_count, frames_lost));
+    endtask
+
+    // ========================================================================
+    // Runs on model test cases
+    // ========================================================================
+
+    task automatic probe_skipped_node();
+        int id;
+        logic [15:0] value;
+        reg_write(1, 'h01, 16'h0012);
+        reg_read(1, 'h01, value);
+        frame_post(1'b0, 1, 'h02, 16'hbeef, id);
+        frame_wait(id);
+        if (frame_result[id] !== 16'hbeef)
+            fail($sformatf("read of the skipped canceller node returned %h, expected its data word unchanged",
+                           frame_result[id]));
+        if (value !== 16'h7e7e)
+            fail($sformatf("read of the skipped canceller node returned %h, expected 7e7e unchanged", value));
+    endtask
+
+    // The bit-exact comparison against the model also covers the register
+    // window feeding the delayed update, the residual written as rho |y|^2,
+    // and the RES_GAIN scale of the residual against dem_sym_data.
+    task automatic run_case(input string name, input bit canceller_on, input int options);
+        bit          loaded;
+        logic [15:0] header;
+        int          id;
+        int          waited;
+        bit          shadow_done;
+        real         depth;
+
+        load_case(name, loaded);
+        if (!loaded) return;
+        edge_limit = case_samples * SAMPLE_SPACING + 60000;
+        case_bypass = (options & OPT_BYPASS) != 0;
+        start_block(canceller_on);
+
+        // configuration
+        for (int i = 0; i < case_writes; i++) begin
+            header = case_config[i][31:16];
+            frame_post(header[15], int'(header[14:12]), int'(header[7:0]), case_config[i][15:0], id);
+        end
+        ring_quiet();
+        if (!canceller_on) probe_skipped_node();
+        wait_core(TABLE_CLEAR);
+
+        // replica lead
+        replica_mode = REPLICA_CASE;
+        if (canceller_on) begin
+            waited = 0;
+            while (replica_next < case_lead && waited < 20000) begin
+                @(core_done);
+                waited++;
+            end
+            if (replica_next < case_lead)
+                fail($sformatf("only %0d of %0d lead replica symbols accepted", replica_next, case_lead));
+        end
+
+        // traffic
+        symbol_lag   = case_lag;
+        symbol_frame = case_frame;
+        symbol_gain  = case_gain;
+        symbol_limit = case_words;
+        foreach (case_out_power[i]) begin
+            case_out_power[i] = 0.0;
+            case_rx_power[i]  = 0.0;
+        end
+        out_count    = 0;
+        rx_mode      = RX_CASE;
+        rx_next_edge = core_edge + 2;
+        rx_enable    = 1'b1;
+        if ((options & OPT_PAUSE) != 0) llr_pause_length = LONGEST_PAUSE;
+
+        shadow_done = 1'b0;
+        while (case_index < case_samples) begin
+            @(core_done);
+            // FREQ_LO and R1 written alone must leave the core copies alone
+            if ((options & OPT_SHADOW) != 0 && !shadow_done && case_index >= case_samples / 3) begin
+                shadow_done = 1'b1;
+                frame_post(1'b1, 1, 'h04, 16'h5a5a, id);
+                frame_post(1'b1, 0, 'h01, 16'h0123, id);
+            end
+            if ((options & OPT_PAUSE) != 0 && banks_handed == 0 && hand_over_next()
+                && llr_mode == LLR_HIGH && !llr_pause_armed) begin
+                llr_mode        = LLR_LOW;
+                llr_pause_armed = 1'b1;
+            end
+        end
+        if ((options & OPT_PAUSE) != 0 && banks_handed == 0)
+            note("case too short for the decoder pause");
+        drain_outputs();
+        waited = 0;
+        while (symbol_next < case_words && waited < 20000) begin
+            @(core_done);
+            waited++;
+        end
+        if (symbol_next < case_words)
+            fail($sformatf("only %0d of %0d symbols returned to the block", symbol_next, case_words));
+        drain_words(8000);
+        if (out_count != case_samples)
+            fail($sformatf("%0d samples left on dem_smp, %0d presented", out_count, case_samples));
+        if (llr_filling.size() > 0)
+            note($sformatf("%0d LLR words stay in the bank being filled (no hand-over after them)",
+                           llr_filling.size()));
+
+        // status
+        ring_quiet();
+        check_flags(name, case_frame == 0 || case_frame >= BANK_WORDS, 1'b0);
+        check_counts(name);
+        if ((options & OPT_SHADOW) != 0) begin
+            reg_expect_model(1, 'h04, "FREQ_LO written alone");
+            reg_expect_model(0, 'h01, "R1 written alone");
+        end
+        if ((options & OPT_STEP) != 0) begin
+            reg_expect(1, 'h10, 16'h0008, 16'h0008, "DL_STEP after the delay step");
+            reg_write(1, 'h10, 16'h0000);
+            reg_expect(1, 'h10, 16'h0008, 16'h0008, "DL_STEP after writing 0");
+            reg_write(1, 'h10, 16'h0008);
+            status_settle();
+            reg_expect(1, 'h10, 16'h0000, 16'h0008, "DL_STEP after writing 1");
+        end
+        if ((options & OPT_SEARCH) != 0) check_search_result();
+        if ((options & OPT_DEPTH) != 0) begin
+            for (int i = 0; i < 4; i++) begin
+                depth = decibels(case_out_power[i], case_rx_power[i]);
+                note($sformatf("%s quarter %0d: dem_smp power %0.1f dB against rx", name, i, depth));
+                if (i > 0 && depth > DOPPLER_DEPTH_DB)
+                    fail($sformatf("%s quarter %0d: cancellation %0.1f dB, required below %0.1f dB", name, i,
+                                   depth, DOPPLER_DEPTH_DB));
+            end
+        end
+        if ((options & OPT_FIGURE) != 0) begin
+            if (out_count < 2) fail("fewer than two samples for the throughput figure");
+            else $display("FIGURE cycles_per_sample %0.3f", real'(out_last_edge - out_first_edge) / real'(out_count - 1));
+        end
+        run_summary();
+    endtask
+
+    // SEARCH_LAG is the best lag from the pointer at the start, and the
+    // pointer then sits at PTR_INIT + slots + SEARCH_LAG + 3.
+    task automatic check_search_result();
+        logic [15:0] status;
+        logic [15:0] lag_word;
+        logic [15:0] pointer;
+        int          lag;
+        int          expected;
+        int          slots;
+        int          passes;
+        status_settle();
+        reg_read(1, 'h10, status);
+        reg_read(1, 'h15, lag_word);
+        reg_read(1, 'h11, pointer);
+        lag = int'($signed(lag_word[10:0]));
+        note($sformatf("search: STATUS %h, SEARCH_LAG %0d, PTR %0d", status, lag, pointer));
+        if (status[2] !== 1'b1) fail("SEARCH_DONE not set after the search case");
+        if (status[1] !== 1'b0) fail("SEARCH_BUSY still set after the search case");
+        if (lag_word[15:11] !== 5'b0) fail($sformatf("SEARCH_LAG unused bits set: %h", lag_word));
+        passes = reg_value[1][9] == 0 ? 1 : int'(reg_value[1][9]);
+        if (lag < -4 || lag > 8 * (passes - 1) + 3) fail($sformatf("SEARCH_LAG %0d outside the searched lags", lag));
+        slots    = case_samples / 2;
+        expected = (armed_pointer + slots + lag + 3) % 1024;
+        if (status[3] === 1'b0 && int'(pointer[9:0]) != expected && int'(pointer[9:0]) != (expected + 1023) % 1024)
+            fail($sformatf("PTR %0d after the search, expected %0d from SEARCH_LAG", pointer, expected));
+        reg_write(1, 'h10, 16'h0000);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0004, 16'h0004, "SEARCH_DONE after writing 0");
+        reg_write(1, 'h10, 16'h0004);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0000, 16'h0004, "SEARCH_DONE after writing 1");
+    endtask
+
+    // ========================================================================
+    // Power cycle
+    // ========================================================================
+
+    task automatic run_power_cycle();
+        int          id;
+        logic [15:0] value;
+
+        edge_limit = 60000;
+        start_synthetic(REPLICA_FREE);
+
+        // ring traffic before
+        reg_write(1, 'h01, 16'h0030);
+        reg_write(1, 'h08, 16'd80);
+        reg_write(0, 'h05, 16'd5);
+        frame_post(1'b0, 3, 'h01, 16'h1357, id);
+        check_all_rw("before power-down");
+
+        wait_settled();
+        measure_depth("before power-down", 800);
+
+        // power-down with the ring idle and replica traffic running
+        ring_quiet();
+        wait_ring(2);
+        @(core_done);
+        while (!(rep_valid && rep_ready)) @(core_done);
+        set_isolation(1'b1);
+        wait_core(4);
+        set_reset(RESET_SW, 1'b0);
+        wait_canceller_node(1'b0);
+        reg_read(1, 'h01, value);
+        if (value !== 16'h7e7e) fail($sformatf("read of the isolated canceller node returned %h", value));
+        reg_write(1, 'h01, 16'h0011);
+        reg_expect_model(0, 'h05, "always-on register while isolated");
+        wait_samples(300);
+
+        // power-up
+        set_reset(RESET_SW, 1'b1);
+        wait_core(20);
+        ring_quiet();
+        @(core_done);
+        set_isolation(1'b0);
+        wait_canceller_node(1'b1);
+        check_all_rw("after power-up");
+
+        wait_settled();
+        measure_depth("after power-up", 800);
+        check_no_step("after power-up");
+        check_flags("after power-up", 1'b1, 1'b0);
+        drain_outputs();
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Core reset alone
+    // ========================================================================
+
+    task automatic run_rst_core();
+        int id;
+        int live_edge;
+        int symbols_before;
+        int replicas_before;
+
+        edge_limit = 60000;
+        start_synthetic(REPLICA_FREE);
+
+        write_ptr_init(16'd20);
+        reg_write(1, 'h01, 16'h0050);
+        reg_write(1, 'h08, 16'd72);
+        reg_write(0, 'h04, 16'd7);
+        reg_write(0, 'h05, 16'd5);
+        reg_write(0, 'h06, 16'h0018);
+        reg_write(0, 'h01, 16'd400);
+        reg_write(0, 'h02, 16'd1100);
+        reg_write(0, 'h03, 16'd1900);
+        reg_write(0, 'h00, 16'h0001);
+        check_all_rw("before rst_core_n");
+
+        wait_settled();
+        measure_depth("before rst_core_n", 800);
+        check_counts("before rst_core_n");
+
+        // ring traffic across the reset
+        for (int i = 0; i < 24; i++) frame_post(1'b0, i % 2, (i % 2 == 1) ? 'h01 : 'h05, 16'h7e7e, id);
+        set_reset(RESET_CORE, 1'b0);
+        wait_core(40);
+
+        // the first live edge takes the first sample of a new tag
+        @(core_done);
+        while (!(rx_next_edge == core_edge + RESET_EDGES && synth_index % 2 == 0)) @(core_done);
+        symbols_before  = symbols_taken;
+        replicas_before = replica_next;
+        apply_reset(RESET_CORE, 1'b1);
+        live_edge = reset_rise_core[RESET_CORE] + RESET_EDGES;
+        if (!symbol_offer) note("no symbol was waiting at the end of rst_core_n");
+        if (!replica_offer) note("no replica symbol was waiting at the end of rst_core_n");
+        wait_core(80);
+        if (sample_edge[sample_count - 1] < live_edge || output_queue.size() + out_since_reset == 0)
+            fail("bench: no sample presented at the first edge after rst_core_n");
+        for (int s = sample_count - 1; s >= 0 && sample_edge[s] >= live_edge; s--) begin
+            if (sample_edge[s] == live_edge && sample_tag[s] == sample_tag[s - 1])
+                fail("bench: the first sample after rst_core_n does not start a new tag");
+        end
+        if (replica_next == replicas_before) fail("no replica symbol accepted within 80 cycles of rst_core_n");
+        if (symbols_taken == symbols_before) fail("no symbol accepted within 80 cycles of rst_core_n");
+        ring_quiet();
+
+        check_all_rw("after rst_core_n");
+        wait_settled();
+        measure_depth("after rst_core_n, PTR_INIT 20", 800);
+        check_counts("after rst_core_n");
+        check_no_step("after rst_core_n");
+        drain_outputs();
+        drain_words(6000);
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Ring reset alone
+    // ========================================================================
+
+    task automatic ring_reset_pulse(input string label);
+        int id;
+        ring_quiet();
+        for (int i = 0; i < 6; i++) frame_post(1'b0, i % 2, 'h01, 16'h7e7e, id);
+        while (ring_queue.size() > 0) @(ring_done);
+        set_reset(RESET_RING, 1'b0);
+        wait_ring(2);
+        frame_post(1'b0, 0, 'h05, 16'h7e7e, id);
+        frame_in_reset[id] = 1'b1;
+        wait_ring(6);
+        if (frame_state[id] != FRAME_FLYING && frame_state[id] != FRAME_LOST)
+            fail("bench: no frame sent during rst_ring_n");
+        set_reset(RESET_RING, 1'b1);
+
+        // an access at the first ring edge after the reset
+        ring_hold_until = reset_rise_ring[RESET_RING] + RESET_EDGES;
+        ring_latency_rule = 0;
+        frame_post(1'b0, 0, 'h05, 16'h7e7e, id);
+        frame_wait(id);
+        if (frame_sent_edge[id] != ring_hold_until)
+            fail($sformatf("%s: first frame sent at ring edge %0d, reset ended at %0d", label, frame_sent_edge[id],
+                           ring_hold_until));
+        if (frame_state[id] != FRAME_RETURNED || frame_result[id] !== 16'd6)
+            fail($sformatf("%s: first read after rst_ring_n returned %h", label, frame_result[id]));
+        ring_hold_until = 0;
+        wait_canceller_node(1'b1);
+        check_all_rw(label);
+        reg_expect(1, 'h04, 16'h0000, 16'hffff, {label, ": FREQ_LO"});
+        reg_expect(1, 'h05, 16'h0000, 16'hffff, {label, ": FREQ_HI"});
+    endtask
+
+    task automatic run_rst_ring();
+        edge_limit = 70000;
+        start_synthetic(REPLICA_FREE);
+        wait_settled();
+        measure_depth("before rst_ring_n", 600);
+
+        // odd write counts on both nodes, the last one stopping adaptation
+        write_ptr_init(16'd20);
+        reg_write(1, 'h03, 16'd9);
+        reg_write(1, 'h01, 16'h0000);
+        reg_write(0, 'h04, 16'd5);
+        ring_reset_pulse("after rst_ring_n, odd writes");
+        wait_settled();
+        measure_depth("after rst_ring_n, odd writes", 600);
+        check_no_step("after rst_ring_n, odd writes");
+
+        // even write counts, the last one clearing CTRL
+        write_ptr_init(16'd24);
+        reg_write(1, 'h00, 16'h0000);
+        reg_write(0, 'h05, 16'd3);
+        reg_write(0, 'h06, 16'h0020);
+        ring_reset_pulse("after rst_ring_n, even writes");
+        wait_settled();
+        measure_depth("after rst_ring_n, even writes", 600);
+        check_no_step("after rst_ring_n, even writes");
+        check_flags("after rst_ring_n", 1'b1, 1'b0);
+        drain_outputs();
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Canceller reset alone
+    // ========================================================================
+
+    // Data words of the stream look like write headers, so a node that
+    // loses a header writes a visible wrong value.
+    task automatic sw_reset_stream(input string label, input int pulse_ns, input int offset_frames,
+                                   input int gap);
+        int          id;
+        int          first;
+        logic [15:0] before_mu;
+        logic [15:0] value;
+        before_mu = reg_value[1][1];
+        first = frame_count;
+        ring_gap = gap;
+        for (int i = 0; i < 40; i++) begin
+            case (i % 4)
+                0: frame_post(1'b0, 1, 'h01, 16'h9002, id);
+                1: frame_post(1'b1, 0, 'h02, 16'h8004, id);
+                2: frame_post(1'b1, 1, 'h03, 16'h0008, id);
+                default: frame_post(1'b0, 0, 'h05, 16'h9001, id);
+            endcase
+        end
+        while (frame_count - ring_queue.size() < first + offset_frames) @(ring_done);
+        ring_lose_ok = 1'b1;
+        foreach (ring_flight[i]) frame_may_lose[ring_flight[i]] = 1'b1;
+        if (ring_monitor_id >= 0) frame_may_lose[ring_monitor_id] = 1'b1;
+        set_reset(RESET_SW, 1'b0);
+        #(pulse_ns * 1.0);
+        set_reset(RESET_SW, 1'b1);
+        wait_ring(12);
+        ring_lose_ok = 1'b0;
+        ring_quiet();
+        ring_gap = 0;
+        for (int i = first; i < first + 40; i++) begin
+            if (frame_state[i] == FRAME_RETURNED && frame_header[i] == 16'h1001) begin
+                value = frame_result[i];
+                if (value !== before_mu && value !== 16'h0040 && value !== 16'h9002)
+                    fail($sformatf("%s: MU read %h during the reset, expected %h, 0040 or the unchanged word",
+                                   label, value, before_mu));
+            end
+            if (frame_state[i] == FRAME_RETURNED && frame_header[i] == 16'h0005 && frame_result[i] !== reg_value[0][5])
+                fail($sformatf("%s: LLR_SHIFT read %h during the reset", label, frame_result[i]));
+        end
+        wait_canceller_node(1'b1);
+        check_all_rw(label);
+        reg_expect(0, 'h02, 16'd1026, 16'hffff, {label, ": R2 committed value"});
+    endtask
+
+    task automatic run_rst_sw();
+        edge_limit = 70000;
+        start_synthetic(REPLICA_FREE);
+        reg_write(1, 'h01, 16'h0030);
+        reg_write(1, 'h08, 16'd80);
+        write_ptr_init(16'd20);
+        reg_write(1, 'h02, 16'h0500);
+        reg_write(0, 'h05, 16'd5);
+        check_all_rw("before pwr_sw_rst_n");
+        wait_settled();
+        measure_depth("before pwr_sw_rst_n", 600);
+
+        sw_reset_stream("short pwr_sw_rst_n", 300, 6, 0);
+        wait_settled();
+        measure_depth("after short pwr_sw_rst_n", 600);
+        check_no_step("after short pwr_sw_rst_n");
+
+        reg_write(1, 'h01, 16'h0030);
+        sw_reset_stream("long pwr_sw_rst_n", 2000, 9, 1);
+        wait_settled();
+        measure_depth("after long pwr_sw_rst_n", 600);
+        check_no_step("after long pwr_sw_rst_n");
+        check_flags("after pwr_sw_rst_n", 1'b1, 1'b0);
+        drain_outputs();
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Register map
+    // ========================================================================
+
+    task automatic ro_expectation(input int node, input int address, output logic [15:0] value,
+                                  output logic [15:0] mask);
+        value = 16'h0000;
+        mask  = 16'hffff;
+        if (node == 0) begin
+            case (address)
+                'h10:   value = 16'h0010;
+                'h11:   mask  = 16'h0000;
+                'h12:   mask  = 16'h0000;
+                default: value = 16'h0000;
+            endcase
+        end else begin
+            case (address)
+                'h11:   value = 16'(armed_pointer);
+                default: value = 16'h0000;
+            endcase
+        end
+    endtask
+
+    task automatic check_map(input string label, input bit quiet);
+        int          ids [0:1][0:255];
+        logic [15:0] value;
+        logic [15:0] mask;
+        int          id;
+        for (int node = 0; node < 2; node++) begin
+            for (int a = 0; a < 256; a++) frame_post(1'b0, node, a, 16'h7e7e, ids[node][a]);
+        end
+        ring_quiet();
+        for (int node = 0; node < 2; node++) begin
+            for (int a = 0; a < 256; a++) begin
+                id = ids[node][a];
+                if (is_status(node, a)) begin
+                    if (!quiet) continue;
+                    ro_expectation(node, a, value, mask);
+                end else begin
+                    value = reg_value[node][a];
+                    mask  = 16'hffff;
+                end
+                if (frame_state[id] != FRAME_RETURNED || (frame_result[id] & mask) !== (value & mask))
+                    fail($sformatf("%s: node %0d address %h reads %h, expected %h (mask %h)", label, node, a,
+                                   frame_result[id], value, mask));
+            end
+        end
+    endtask
+
+    task automatic write_map(input logic [15:0] pattern);
+        int id;
+        for (int node = 0; node < 2; node++) begin
+            for (int a = 0; a < 256; a++) begin
+                // SEARCH stays 0 here, the search is tested on its own
+                frame_post(1'b1, node, a, (node == 1 && a == 0) ? pattern & 16'hfffb : pattern, id);
+            end
+        end
+        ring_quiet();
+    endtask
+
+    task automatic restore_resets();
+        for (int a = 1; a <= 6; a++) reg_write(0, a, reset_value(0, a));
+        reg_write(0, 'h00, 16'h0000);
+        for (int a = 0; a <= 9; a++) reg_write(1, a, reset_value(1, a));
+    endtask
+
+    task automatic run_ring();
+        int          id;
+        int          start_slot;
+        logic [15:0] value;
+
+        edge_limit = 90000;
+        start_block(1'b1);
+        wait_core(TABLE_CLEAR);
+
+        // reset values, unused addresses and absent nodes
+        check_map("reset values", 1'b1);
+        for (int node = 2; node < 8; node++) begin
+            frame_post(1'b0, node, 'h01, 16'h1234, id);
+            frame_post(1'b1, node, 'h01, 16'h4321, id);
+        end
+        ring_quiet();
+
+        // write patterns over the whole map, read-only fields ignore them
+        write_map(16'hffff);
+        check_map("after writing ffff", 1'b1);
+        write_map(16'ha5a5);
+        check_map("after writing a5a5", 1'b1);
+        write_map(16'h5a5a);
+        check_map("after writing 5a5a", 1'b1);
+        restore_resets();
+        check_map("after restoring", 1'b1);
+
+        // shadows commit with their last word
+        reg_write(0, 'h02, 16'h0333);
+        reg_expect(0, 'h02, 16'd1026, 16'hffff, "R2 before MODE");
+        reg_write(0, 'h00, 16'h0000);
+        reg_expect(0, 'h02, 16'h0333, 16'hffff, "R2 after MODE");
+        reg_write(0, 'h02, 16'd1026);
+        reg_write(0, 'h00, 16'h0000);
+        reg_write(1, 'h04, 16'h1111);
+        reg_expect(1, 'h04, 16'h0000, 16'hffff, "FREQ_LO before FREQ_HI");
+        reg_write(1, 'h05, 16'h0022);
+        reg_expect(1, 'h04, 16'h1111, 16'hffff, "FREQ_LO after FREQ_HI");
+        reg_expect(1, 'h05, 16'h0022, 16'hffff, "FREQ_HI after FREQ_HI");
+        reg_write(1, 'h04, 16'h0000);
+        reg_write(1, 'h05, 16'h0000);
+
+        // traffic
+        start_traffic(REPLICA_FREE);
+        wait_settled();
+        measure_depth("ring run, converged", 600);
+
+        // LAG_ERR by a symbol of lag 0, cleared by writing 1
+        check_flags("before LAG_ERR", 1'b1, 1'b0);
+        inject_tag     = out_last_tag;
+        inject_pending = 1'b1;
+        while (inject_pending || symbol_injected) @(core_done);
+        lag_error_state = 1;
+        status_settle();
+        reg_expect(0, 'h10, 16'h0001, 16'h0001, "LAG_ERR after a symbol of lag 0");
+        reg_write(0, 'h10, 16'h0000);
+        status_settle();
+        reg_expect(0, 'h10, 16'h0001, 16'h0001, "LAG_ERR after writing 0");
+        reg_write(0, 'h10, 16'h0001);
+        lag_error_state = 0;
+        status_settle();
+        reg_expect(0, 'h10, 16'h0000, 16'h0001, "LAG_ERR after writing 1");
+
+        // SEARCH over one pass, a second SEARCH during it is ignored.
+        // It runs before the NCO step, because the phase left by that step
+        // turns the correlation and can swap the metrics of taps 3 and 4.
+        reg_write(1, 'h09, 16'h0001);
+        override_class = CLASS_EDGE;
+        reg_write(1, 'h00, 16'h0007);
+        start_slot = (sample_count - epoch_first[epoch_current]) / 2;
+        reg_expect(1, 'h00, 16'h0003, 16'hffff, "CTRL after SEARCH");
+        status_settle();
+        reg_expect(1, 'h10, 16'h0002, 16'h0006, "SEARCH_BUSY during the search");
+        wait_samples(2 * 4);
+        override_class = CLASS_BYPASS;
+        wait_samples(2 * 100);
+        reg_write(1, 'h00, 16'h0007);
+        while ((sample_count - epoch_first[epoch_current]) / 2 < start_slot + 268 - 4) @(core_done);
+        override_class = CLASS_EDGE;
+        while ((sample_count - epoch_first[epoch_current]) / 2 < start_slot + 268 + 8) @(core_done);
+        override_class = -1;
+        epoch_clean[epoch_current] = sample_count + SETTLE_SAMPLES;
+        status_settle();
+        reg_expect(1, 'h10, 16'h0004, 16'h0006, "SEARCH_DONE after one pass");
+        reg_expect(1, 'h15, 16'h07fd, 16'hffff, "SEARCH_LAG of the echo's strongest symbol");
+        reg_write(1, 'h10, 16'h0000);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0004, 16'h0004, "SEARCH_DONE after writing 0");
+        reg_write(1, 'h10, 16'h0004);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0000, 16'h0004, "SEARCH_DONE after writing 1");
+        wait_settled();
+        measure_depth("after the search", 400);
+
+        // NCO word: the core copy changes once, at FREQ_HI
+        reg_write(1, 'h00, 16'h0001);
+        reg_write(1, 'h03, 16'h0000);
+        reg_write(1, 'h04, 16'hffff);
+        wait_samples(100);
+        measure_depth("FREQ_LO written alone", 400);
+        reg_expect(1, 'h04, 16'h0000, 16'hffff, "FREQ_LO written alone");
+        override_class = CLASS_FREE;
+        reg_write(1, 'h05, 16'h0000);
+        wait_samples(50);
+        depth_begin();
+        wait_samples(300);
+        depth_end("FREQ word 00ffff committed", 1'b0);
+        reg_write(1, 'h04, 16'h0000);
+        reg_write(1, 'h05, 16'h0000);
+        override_class = -1;
+        epoch_clean[epoch_current] = sample_count + SETTLE_SAMPLES;
+        wait_settled();
+        measure_depth("FREQ word restored", 400);
+        reg_write(1, 'h03, 16'd8);
+        reg_write(1, 'h00, 16'h0003);
+
+        // pointer with the samples stopped
+        rx_enable = 1'b0;
+        wait_core(40);
+        status_settle();
+        reg_read(1, 'h11, value);
+        start_slot = epoch_pointer[epoch_current] + (sample_count - epoch_first[epoch_current]) / 2;
+        if (int'(value) != start_slot % 1024 && int'(value) != (start_slot - 1) % 1024)
+            fail($sformatf("PTR reads %0d, expected %0d", value, start_slot % 1024));
+        check_no_step("ring run");
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Back-pressure on every port
+    // ========================================================================
+
+    // The stand-in offers the next symbol only at the given return lag
+    task automatic place_symbol(input int lag);
+        int taken;
+        taken             = symbols_taken;
+        symbol_lag_target = lag;
+        symbol_hold       = 1'b0;
+        while (symbols_taken == taken) @(core_done);
+        symbol_hold       = 1'b1;
+        symbol_lag_target = -1;
+        if (last_lag != lag) fail($sformatf("symbol taken at lag %0d, placed at %0d", last_lag, lag));
+    endtask
+
+    task automatic run_backpressure();
+        int missing_before;
+
+        edge_limit = 90000;
+        start_synthetic(REPLICA_PACED);
+        wait_settled();
+        measure_depth("paced replica", 600);
+
+        // longest decoder pause from the hand-over of the first full bank
+        note("phase: longest decoder pause");
+        while (!hand_over_next()) @(core_done);
+        llr_pause_length = LONGEST_PAUSE;
+        llr_mode         = LLR_LOW;
+        llr_pause_armed  = 1'b1;
+        while (llr_pause_armed || llr_mode != LLR_HIGH) @(core_done);
+        wait_core(1200);
+        if (llr_handed.size() > BANK_WORDS) fail("LLR backlog not drained after the longest pause");
+        check_flags("after the longest decoder pause", 1'b1, 1'b0);
+        reg_write(0, 'h10, 16'h0040);
+
+        // return lag of 448 is accepted, 449 sets LAG_ERR
+        note("phase: return lag 448 and 449");
+        place_symbol(LAG_LIMIT);
+        rx_enable = 1'b0;
+        check_flags("after a symbol of lag 448", 1'b0, 1'b0);
+        rx_enable = 1'b1;
+        place_symbol(LAG_LIMIT + 1);
+        check_flags("after a symbol of lag 449", 1'b0, 1'b0);
+
+        // backlog drains at twice the symbol rate
+        note("phase: backlog drain");
+        symbol_hold = 1'b0;
+        while (formed_count > symbol_next + SYNTH_LAG + 2) @(core_done);
+        wait_core(200);
+        reg_write(0, 'h10, 16'h0000);
+        check_flags("LAG_ERR after writing 0", 1'b0, 1'b0);
+        reg_write(0, 'h10, 16'h0001);
+        lag_error_state = 0;
+        check_flags("LAG_ERR after writing 1", 1'b0, 1'b0);
+
+        // a decoder pause past the bound fills both banks
+        note("phase: decoder pause past the bound");
+        while (!hand_over_next()) @(core_done);
+        llr_pause_length = 7000;
+        llr_mode         = LLR_LOW;
+        llr_pause_armed  = 1'b1;
+        while (llr_pause_armed || llr_mode != LLR_HIGH) @(core_done);
+        check_flags("after a pause past the bound", 1'b1, 1'b1);
+
+        // the flag is cleared once the backlog has drained
+        while (formed_count > symbol_next + SYNTH_LAG + 2) @(core_done);
+        wait_core(200);
+        reg_write(0, 'h10, 16'h0000);
+        check_flags("DEM_STALL after writing 0", 1'b1, 1'b1);
+        reg_write(0, 'h10, 16'h0040);
+        check_flags("DEM_STALL after writing 1", 1'b1, 1'b0);
+
+        // replica pause of 240 cycles while the source runs just ahead
+        note("phase: replica gap");
+        if (replica_next < 1100) note($sformatf("replica ring not yet wrapped at the gap (%0d symbols)", replica_next));
+        missing_before = missing_checked;
+        replica_stop_until = core_edge + 240;
+        wait_core(240);
+        wait_samples(60);
+        if (missing_checked - missing_before < 20)
+            fail($sformatf("replica gap left only %0d samples with a missing symbol", missing_checked - missing_before));
+        wait_samples(40);
+        measure_depth("after the replica gap", 400);
+
+        // a source that offers a symbol every cycle fills the window
+        note("phase: replica every cycle");
+        replica_mode = REPLICA_FREE;
+        wait_samples(800);
+        measure_depth("replica offered every cycle", 600);
+        check_no_step("back-pressure run");
+        check_flags("back-pressure run", 1'b1, 1'b0);
+        check_counts("back-pressure run");
+        drain_outputs();
+        drain_words(8000);
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        foreach (replica_accept_edge[i]) replica_accept_edge[i] = NEVER;
+        foreach (bus_history[i]) bus_history[i] = '0;
+        model_reset(0);
+        model_reset(1);
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("reports=%d", report_limit));
+
+        // Power-on reset
+        // The resets start released and are then asserted, so that every
+        // register sees the falling edge. A two-state simulator starts the
+        // synchronizer outputs at 0, and a reset held from time 0 would not
+        // reach the canceller's registers behind the closed clock gates.
+        wait_ring(POWER_ON_EDGES);
+        between_edges();
+        rst_core_n   = 1'b0;
+        rst_ring_n   = 1'b0;
+        pwr_sw_rst_n = 1'b0;
+
+        case (test_name)
+            "workload":     run_case("workload", 1'b1, OPT_FIGURE | OPT_SHADOW);
+            "apsk16":       run_case("apsk16", 1'b1, OPT_PAUSE);
+            "canc_off":     run_case("canc_off", 1'b0, OPT_BYPASS);
+            "power_cycle":  run_power_cycle();
+            "rst_core":     run_rst_core();
+            "rst_ring":     run_rst_ring();
+            "rst_sw":       run_rst_sw();
+            "ring":         run_ring();
+            "backpressure": run_backpressure();
+            "delay_step":   run_case("delay_step", 1'b1, OPT_STEP);
+            "doppler":      run_case("doppler", 1'b1, OPT_DEPTH);
+            "search":       run_case("search", 1'b1, OPT_SEARCH);
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        ring_quiet();
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%s: %0d mismatches", test_name, errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
