@@ -41,3 +41,21 @@ faults, both fixed:
   on the row and site grid, so the core has an even row count.
 - The east LLR SRAMs ended 0.42 um beyond the core, because their position
   snapped to the site grid. They now keep 1 um from the core edge.
+
+Global placement
+================
+
+Global placement converges. In the last run the VDD_SW region reached an
+overflow of 0.099 at iteration 1283. Its own figures show that the region is
+the tight part of the floorplan::
+
+   [INFO GPL-0019] Utilization:                    71.425 %      (VDD_SW region)
+   [INFO GPL-1004] Minimum Feasible Density        0.7200 (cell_area / free_area)
+
+The region was sized by the canceller's share of the synthesized area, but
+the replica SRAMs and their halos take 0.53 mm2 of it, so its cells stand at
+71% against 55% in the always-on band. The next floorplan sizes the region
+from its free area. The placed-design check on this global placement found
+120 cells in SRAM keep-outs and VDD cells inside the region, which detailed
+placement is expected to remove. It still fails there, so the check is not
+in CI.

@@ -13,8 +13,9 @@ bus run on VDD.
 
 ![Placed pcc_demap](doc/pcc_demap_placed.png)
 
-The picture is the global placement of run r02: cell outlines, the SRAMs,
-the TopMetal1 grid and the TopMetal2 taps.
+The picture (made by `make picture`) is the global placement of run r02:
+cell outlines, the SRAMs and the TopMetal1 grid, with the VDD_SW region in
+the upper part.
 
 ## Status
 
