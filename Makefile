@@ -101,7 +101,7 @@ bench:
 	done
 
 signoff-fast:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/fast
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/fast
 
 early: global
 	signoff run $(CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/early

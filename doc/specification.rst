@@ -466,6 +466,19 @@ Core, (742,320 + 366,716) / 0.53           2,092,520
 
 A 2:1 core of this area is about 2050 x 1025 um. The first synthesis corrects
 the estimate, and the outline is fixed at RTL freeze from the first full pass.
+The floorplan script applies the same rule to the synthesized netlist. After
+the first synthesis (run r01) it gives the figures below.
+
+=========================================  ================
+Item                                       Value
+=========================================  ================
+Synthesized cells                          1,520,855 um2
+Scan flip-flops, added area                129,214 um2
+SRAMs                                      366,717 um2
+Core, (1,650,069 x 1.2 + 366,717) / 0.53   4,427,925 um2
+Core outline                               2,978.88 x 1,489.32 um
+VDD_SW region                              238 rows (900 um)
+=========================================  ================
 
 11.2 Bands and macros
 ---------------------

@@ -1787,11 +1787,14 @@ module pcc_demap_tb;
         shadow_done = 1'b0;
         while (case_index < case_samples) begin
             @(core_done);
-            // FREQ_LO and R1 written alone must leave the core copies alone
+            // FREQ_LO, R1 and R3 written alone must leave the core copies
+            // alone. R3 takes an even word, so a MODE bit taken from any
+            // write would drop the 32APSK run to 16APSK.
             if ((options & OPT_SHADOW) != 0 && !shadow_done && case_index >= case_samples / 3) begin
                 shadow_done = 1'b1;
                 frame_post(1'b1, 1, 'h04, 16'h5a5a, id);
                 frame_post(1'b1, 0, 'h01, 16'h0123, id);
+                frame_post(1'b1, 0, 'h03, 16'h0246, id);
             end
             if ((options & OPT_PAUSE) != 0 && banks_handed == 0 && hand_over_next()
                 && llr_mode == LLR_HIGH && !llr_pause_armed) begin
@@ -1823,6 +1826,7 @@ module pcc_demap_tb;
         if ((options & OPT_SHADOW) != 0) begin
             reg_expect_model(1, 'h04, "FREQ_LO written alone");
             reg_expect_model(0, 'h01, "R1 written alone");
+            reg_expect_model(0, 'h03, "R3 written alone");
         end
         if ((options & OPT_STEP) != 0) begin
             reg_expect(1, 'h10, 16'h0008, 16'h0008, "DL_STEP after the delay step");

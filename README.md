@@ -33,7 +33,7 @@ table, on the commit that carries this README.
 | Testbench | tb/pcc_demap_tb.sv, 12 runs, all pass (`signoff run --only lock,design,bench`) |
 | Constraints | constraints/ for func_on, func_off and shift |
 | Flow | synthesis, floorplan, scan flip-flops, power grid and global placement pass; detailed placement fails (r02) |
-| Sign-off | lock, design and bench pass; the early run (sdc, constrained, exceptions) passes on the global placement; the rest is not run |
+| Sign-off | lock, design and bench pass, mutants open (24 of 30); the early run (sdc, constrained, exceptions) passes on the global placement; the rest is not run |
 
 ## Targets against results
 
@@ -55,8 +55,9 @@ units and the causes, and the specification (section 2.1) the counts.
 
 ## Open
 
-- Mutants and coverage are not in CI yet. The bench passes, so mutants are
-  the next check to add.
+- Mutants: 24 of 30 caught against a bar of 26 (signoff/pending lists the
+  survivors). The synthetic runs do not compare LLR values, which leaves the
+  residual path weakly tested. Coverage is not in CI yet.
 - Detailed placement fails on 260 cells (r02), so there is no placed timing.
 - The area is far above the estimate (r01).
 - The residual estimator reads 3 to 23 dB below the true residual in the
@@ -79,9 +80,10 @@ The CI test command is
     make ci
 
 It checks the model's generated cases against their generator, runs
-`signoff run signoff/pcc_demap.toml --only lock,design,bench`, runs the flow
+`signoff run signoff/pcc_demap.toml --only lock,design,bench,mutants`, runs the flow
 through global placement (the placement stage stops on an unconstrained
 endpoint, a constraint that names nothing, or a combinational loop) and runs
 `signoff run --early` on the global placement. The placed-design check
 (`make check`, with `make check-faulty` to show it failing on a faulty copy)
-needs detailed placement, which still fails, so it is not in CI yet.
+needs detailed placement, which still fails, so it is not in CI yet. On a
+clean checkout of commit 4f25ca1, CI without mutants took 14.6 minutes.
