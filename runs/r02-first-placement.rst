@@ -59,3 +59,21 @@ from its free area. The placed-design check on this global placement found
 120 cells in SRAM keep-outs and VDD cells inside the region, which detailed
 placement is expected to remove. It still fails there, so the check is not
 in CI.
+
+Detailed placement, third attempt
+=================================
+
+With the search window raised to 158 rows, detailed placement still fails,
+now on 153 buffers (142 fanout buffers, 11 long-wire repeaters)::
+
+   Total Placement Failures:        153
+   [ERROR DPL-0036] Detailed placement failed.
+
+These are buffers that repair_design puts on VDD nets whose loads lie in the
+canceller, such as the fanout trees of the sample and replica inputs. They are
+placed among their loads, deep inside the region, but they are not in its
+group, so detailed placement must move them out of the region, up to 238 rows
+away. The next run adds a buffer to the VDD_SW group when all its loads are in
+the group as well as when its driver is. A buffer on VDD_SW that is driven
+from VDD is an input to the switched domain and needs no clamp. This was not
+run in this revision.

@@ -86,4 +86,4 @@ endpoint, a constraint that names nothing, or a combinational loop) and runs
 `signoff run --early` on the global placement. The placed-design check
 (`make check`, with `make check-faulty` to show it failing on a faulty copy)
 needs detailed placement, which still fails, so it is not in CI yet. On a
-clean checkout of commit 4f25ca1, CI without mutants took 14.6 minutes.
+clean checkout of commit 29ee1b5, CI took 18.2 minutes.
