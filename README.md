@@ -84,6 +84,8 @@ It checks the model's generated cases against their generator, runs
 through global placement (the placement stage stops on an unconstrained
 endpoint, a constraint that names nothing, or a combinational loop) and runs
 `signoff run --early` on the global placement. The placed-design check
-(`make check`, with `make check-faulty` to show it failing on a faulty copy)
-needs detailed placement, which still fails, so it is not in CI yet. On a
+(`make check`) has been seen to fail on the global placement, which still
+holds cells in SRAM keep-outs. It needs detailed placement, which still
+fails, so it is not in CI yet, and `make check-faulty` (the check on a copy
+with a turned SRAM) has not been run. On a
 clean checkout of commit 29ee1b5, CI took 18.2 minutes.
