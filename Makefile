@@ -24,7 +24,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all ci synth floorplan scan pdn global place repair check check-faulty early bench model signoff-fast picture clean
+.PHONY: all ci synth floorplan scan pdn global place chains repair cts route final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture clean
 
 all: place
 
@@ -35,8 +35,8 @@ all: place
 
 synth:
 	@mkdir -p $(BUILD)
-	@$(STAGE) $(BUILD)/synth.stamp $(BUILD)/synth.v "$(RTL_FILES) flow/synth.tcl design.json" \
-	    env RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT_DIR=$(BUILD) \
+	@$(STAGE) $(BUILD)/synth.stamp $(BUILD)/synth.v "$(RTL_FILES) flow/synth.tcl flow/settings.mk design.json" \
+	    env RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT_DIR=$(BUILD) ABC_DELAY_PS=$(ABC_DELAY_PS) \
 	    yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
 floorplan: synth
@@ -64,25 +64,58 @@ place: global
 	    env $(FLOW_ENV) IN_DB=$(BUILD)/global_place.odb SDC=$(SDC) \
 	    $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
-repair: place
-	@$(STAGE) $(BUILD)/repair.stamp $(BUILD)/repair.odb "$(BUILD)/place.stamp flow/repair.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
-	    env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb SDC=$(SDC) \
+chains: place
+	@$(STAGE) $(BUILD)/chains.stamp $(BUILD)/chains.odb "$(BUILD)/place.stamp flow/scan_chains.tcl flow/place_procs.tcl $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb \
+	    $(OPENROAD) -log $(BUILD)/chains.log flow/scan_chains.tcl
+
+repair: chains
+	@$(STAGE) $(BUILD)/repair.stamp $(BUILD)/repair.odb "$(BUILD)/chains.stamp flow/repair.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/chains.odb SDC=$(SDC) \
 	    $(OPENROAD) -log $(BUILD)/repair.log flow/repair.tcl
 
-check: place
-	env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/check.log flow/check_placed.tcl
+cts: repair
+	@$(STAGE) $(BUILD)/cts.stamp $(BUILD)/cts.odb "$(BUILD)/repair.stamp flow/cts.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/repair.odb SDC=$(SDC) \
+	    $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 
-picture: global
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/global_place.def doc/pcc_demap_placed.png
+route: cts
+	@$(STAGE) $(BUILD)/route.stamp $(BUILD)/route.odb "$(BUILD)/cts.stamp flow/route.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/cts.odb SDC=$(SDC) \
+	    $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+final: route
+	@$(STAGE) $(BUILD)/final.stamp $(BUILD)/final.gds "$(BUILD)/route.stamp flow/final.tcl flow/gds.py $(COMMON)" \
+	    sh -c 'env $(FLOW_ENV) IN_DB=$(BUILD)/route.odb $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl && \
+	    klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds > $(BUILD)/gds.log 2>&1'
+
+check: chains
+	env $(FLOW_ENV) IN_DB=$(BUILD)/chains.odb $(OPENROAD) -log $(BUILD)/check.log flow/check_placed.tcl
+
+# Own checks of the stitched placement and of the netlists
+structure: chains
+	env BUILD=$(BUILD) IN_DB=$(BUILD)/chains.odb SCRATCH=$(BUILD)/structure checks/structure/run_structure.sh
+
+scan-shift: chains
+	env CHAINS_DIR=$(BUILD) WORK_DIR=$(BUILD)/scan_shift checks/scan_shift/run_scan_shift.sh
+
+fourstate: synth
+	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh a
+	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh b
+
+picture: place
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def doc/pcc_demap_placed.png
 
 # The check must fail on a copy with a turned SRAM and a cell in a keep-out.
-check-faulty: place
-	env $(FLOW_ENV) IN_DB=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/break.log flow/break_placed.tcl
+check-faulty: chains
+	env $(FLOW_ENV) IN_DB=$(BUILD)/chains.odb $(OPENROAD) -log $(BUILD)/break.log flow/break_placed.tcl
 	if env $(FLOW_ENV) IN_DB=$(BUILD)/place_faulty.odb $(OPENROAD) -log $(BUILD)/check_faulty.log flow/check_placed.tcl; then \
 	    echo "placed check passed a faulty design"; exit 1; \
 	fi
-	grep -q "FAIL  u_llr_buffer.* is R0, not MX\|LLR rows are not MX below" $(BUILD)/check_faulty.log
+	grep -q "LLR rows are not MX below\|LLR SRAMs stand in 3 rows" $(BUILD)/check_faulty.log
 	grep -q "inside the keep-out" $(BUILD)/check_faulty.log
+	grep -q "pin dem_sym_valid on the north edge" $(BUILD)/check_faulty.log
+	grep -q "shift from their own output" $(BUILD)/check_faulty.log
 	@echo "placed check fails on the faulty copy, as it must"
 
 # ----------------------------------------------------------------------------
@@ -101,12 +134,13 @@ bench:
 	done
 
 signoff-fast:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/fast
+	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/fast
 
-early: global
-	signoff run $(CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/early
+early: chains
+	signoff run $(CONFIG) --early $(BUILD)/chains.odb --out build/signoff/early
 
-ci: model signoff-fast early
+# Sign-off of the sources beside the flow to the stitched placement and its checks
+ci: model signoff-fast early check check-faulty structure scan-shift
 
 clean:
 	rm -rf $(BUILD) build/signoff build/bench

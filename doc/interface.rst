@@ -366,12 +366,17 @@ starts from its reset values, which are an operating configuration, and any
 other setting must be written again. pwr_iso_en changes only while the ring is
 idle.
 
+A symbol returned on dem_sym after pwr_iso_en has risen sees r = 0, whatever
+the residual table holds. In shift the resets stay high, since rst_core_n,
+rst_ring_n and pwr_sw_rst_n also reset flip-flops of the always-on chains.
+
 4.4 Clamp values
 ----------------
 
 Every signal that leaves the VDD_SW region passes a clamp on VDD driven by
-pwr_iso_en, and reaches a VDD register before any port. The clamp values are
-given in the table below.
+pwr_iso_en. Each reaches a VDD register before any port, except the canceller's
+scan outputs, which pass their clamp and then the test_mode gate to scan_out.
+The clamp values are given in the table below.
 
 =========================================  ===========
 Crossing                                   Clamp value
@@ -494,6 +499,10 @@ Replica window                           1024 symbols, 4 banks
 Register window                          12 symbols
 LLR buffer                               2 banks of 512 words
 =======================================  =================================
+
+RHO takes its new value between the last sample of slot 32k - 1 and the first
+sample of slot 32k, and a read in between may return either value. A PTR read
+just after a slot's last sample may show that slot or the next.
 
 The filter of sample n uses every coefficient update of the samples
 m <= n - D - 2 of its own phase. The update from sample m is applied in the

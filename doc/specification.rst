@@ -354,6 +354,14 @@ sequential divider forms rho = 65536 x cey / cyy, floored and clamped to 0 to
 is 0 after the reset. The residual r = (rho x X) >> 16, clamped to 65,535, is
 written to the residual table at the tag of the symbol's phase-1 sample.
 
+The estimator shares its arithmetic across the four cycles of a sample. One
+16 x 9 multiplier forms the echo's squares from the four half products, which
+relies on the echo staying valid for four cycles after it is issued, as the
+canceller's sample spacing gives. One subtractor and one adder serve both
+covariance averages a cycle apart. The divider latches its operands in the
+twelfth cycle of the boundary slot and has the quotient 17 passes later, well
+inside the 32 slots between boundaries.
+
 The table holds 512 entries in two 256x16 SRAMs on VDD, behind a write buffer
 that is checked on every demapper read. After every canceller reset it is
 cleared at one entry a cycle in each SRAM (256 cycles). Reads return 0 during

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # A lower LLR SRAM turned upright
 foreach inst [$block getInsts] {
-  if {[string match u_llr_buffer.* [$inst getName]] && [$inst getOrient] eq "MX"} {
+  if {[$inst isBlock] && [string match u_llr_buffer.* [$inst getName]] && [$inst getOrient] eq "MX"} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setPlacementStatus FIRM
@@ -28,6 +28,21 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {![$inst isBlock] && [string match u_demapper.* [$inst getName]]} {
     $inst setLocation [expr {[$keep_out xMax] + [to_dbu 5.0]}] [$keep_out yMin]
+    break
+  }
+}
+
+# A demapper input pin moved to the north edge
+set die [$block getDieArea]
+place_pin -pin_name dem_sym_valid -layer Metal3 -pin_size {0.3 0.3} -force_to_die_boundary \
+  -location [list [expr {[to_microns [$die xMax]] / 2}] [to_microns [$die yMax]]]
+
+# A chain cut: one scan flip-flop shifts from its own output
+foreach inst [$block getInsts] {
+  set scd [$inst findITerm SCD]
+  if {$scd ne "NULL" && [string match u_demapper.* [$inst getName]]} {
+    $scd disconnect
+    $scd connect [[$inst findITerm Q] getNet]
     break
   }
 }

@@ -252,6 +252,81 @@ foreach {net count} {VDD 6 VSS 6 VDD_SW 4} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each of the 8 scan inputs starts one chain, and each scan flip-flop shifts
+# from another flip-flop or a scan input, never from its own output.
+set scan_flops 0
+set self_loops 0
+set heads      0
+foreach inst [$block getInsts] {
+  set scd [$inst findITerm SCD]
+  if {$scd eq "NULL"} {
+    continue
+  }
+  incr scan_flops
+  set net [$scd getNet]
+  if {$net eq "NULL"} {
+    fault "[$inst getName] has no scan input"
+  } elseif {$net eq [[$inst findITerm Q] getNet]} {
+    incr self_loops
+  } else {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]]} {
+        incr heads
+      }
+    }
+  }
+}
+puts [format "%-34s %10d" "scan flip-flops" $scan_flops]
+puts [format "%-34s %10d" "chain heads at scan inputs" $heads]
+if {$self_loops > 0} {
+  fault "$self_loops scan flip-flops shift from their own output: chains not stitched"
+} elseif {$heads != 8} {
+  fault "$heads chains start at a scan input, not 8"
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+# Every stage routes signals and clocks on Metal2 to Metal5, under the grid's
+# TopMetal straps. Signal wires already in the database stay there too.
+set layer_settings 0
+foreach script [glob [file dirname [info script]]/*.tcl] {
+  set handle [open $script]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> options]} {
+      incr layer_settings
+      if {![regexp -- {-signal Metal2-Metal5 -clock Metal2-Metal5} $options]} {
+        fault "[file tail $script] routes on $options"
+      }
+    }
+  }
+  close $handle
+}
+if {$layer_settings == 0} {
+  fault "no stage sets its routing layers"
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [string match TopMetal* [[$shape getTechLayer] getName]]} {
+      incr high_wires
+    }
+  }
+}
+puts [format "%-34s %10d" "stages setting routing layers" $layer_settings]
+puts [format "%-34s %10d" "signal wires above Metal5" $high_wires]
+if {$high_wires > 0} {
+  fault "$high_wires signal wire shapes above Metal5"
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

@@ -29,21 +29,30 @@ set scan_master [$db findMaster sg13g2_sdfrbpq_1]
 set plain_master [$db findMaster sg13g2_dfrbpq_1]
 set scan_step [expr {[to_microns [$scan_master getWidth]] * [to_microns [$scan_master getHeight]]
   - [to_microns [$plain_master getWidth]] * [to_microns [$plain_master getHeight]]}]
-set switched_area 0.0
+set switched_cells 0.0
+set blocked_all    0.0
+set blocked_sw     0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  set switched [string match u_canceller.* [$inst getName]]
   if {[$master isBlock]} {
     set sram_area [expr {$sram_area + $area}]
+    # An SRAM and its 20 um halo on every side take area that no cell can use.
+    set blocked [expr {([to_microns [$master getWidth]] + 40.0) * ([to_microns [$master getHeight]] + 40.0)}]
+    set blocked_all [expr {$blocked_all + $blocked}]
+    if {$switched} {
+      set blocked_sw [expr {$blocked_sw + $blocked}]
+    }
   } else {
     set cell_area [expr {$cell_area + $area}]
     if {[string match sg13g2_dfrbp* [$master getName]]} {
       set scan_extra [expr {$scan_extra + $scan_step}]
       set area [expr {$area + $scan_step}]
     }
-  }
-  if {[string match u_canceller.* [$inst getName]]} {
-    set switched_area [expr {$switched_area + ([$master isBlock] ? $area : 1.2 * $area)}]
+    if {$switched} {
+      set switched_cells [expr {$switched_cells + $area}]
+    }
   }
 }
 set core_target [expr {(($cell_area + $scan_extra) * 1.2 + $sram_area) / 0.53}]
@@ -105,9 +114,13 @@ proc row_rail {row edge vss_bottom} {
   return [expr {$edge eq $vss_edge ? "VSS" : "VDD"}]
 }
 
-# The region takes the canceller's share of the sized area, cells with 20%
-# added, at the height that gives it the same utilization as the band below.
-set region_target [expr {$core_height * $switched_area / (($cell_area + $scan_extra) * 1.2 + $sram_area)}]
+# The region's rows give its cells the same utilization of the free area as
+# the band below, with each band's SRAMs and halos taken off its rows.
+set row_area    [expr {$core_width * [to_microns $row_height]}]
+set all_cells   [expr {$cell_area + $scan_extra}]
+set other_cells [expr {$all_cells - $switched_cells}]
+set region_target [expr {($switched_cells * ($row_count * $row_area - ($blocked_all - $blocked_sw)) + $other_cells * $blocked_sw)
+  / ($row_area * $all_cells) * [to_microns $row_height]}]
 puts [format "VDD_SW region target: %.1f um" $region_target]
 if {[info exists ::env(REGION_ROWS)]} {
   set region_rows $::env(REGION_ROWS)

@@ -34,13 +34,19 @@ if {[string trim $setup_messages] ne ""} {
 }
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
 
 source [file dirname [info script]]/place_procs.tcl
 
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+
+# The fanout trees of sg13g2_buf_1 from synthesis cost up to 4 ns on the
+# placed paths. They are rebuilt by gain before placement and repaired after.
+remove_buffers
+repair_design -pre_placement -buffer_gain 4.0
+group_inserted_cells
 
 # The bands differ in density, so the target is set a little above the
 # design's overall utilization.

@@ -10,7 +10,7 @@ source [file dirname [info script]]/place_procs.tcl
 set ::MODE func_on
 read_sdc $::env(SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
 
 # ------------------------------------------------------------------------------
 # Repair and detailed placement

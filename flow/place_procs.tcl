@@ -52,14 +52,74 @@ proc move_into_region {} {
   puts "Cells moved into VDD_SW: $moved"
 }
 
-# A buffer or inverter that repair adds on a net driven from the region joins
-# the region's group, so that no net of the canceller leaves the region
-# unclamped. Every other gate that the region drives is a clamp on VDD.
+# Global placement leaves a few always-on cells inside the exclusive region,
+# some deeper than detailed placement searches. They move to the rows just
+# below it at their own x, spread over 10 rows.
+proc move_out_of_region {} {
+  set block  [ord::get_db_block]
+  set region [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+  set row    [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$row yMax] - [$row yMin]}]
+  set moved  0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] > [$region yMin]} {
+      $inst setLocation $x [expr {[$region yMin] - (1 + [$inst getId] % 10) * $height}]
+      incr moved
+    }
+  }
+  puts "Cells moved out of VDD_SW: $moved"
+}
+
+# A buffer or inverter that repair adds joins the region's group when its
+# net is driven from the region, so that no net of the canceller leaves the
+# region unclamped (every other gate that the region drives is a clamp on
+# VDD), or when every load of its output lies in the group: such a buffer is
+# an input of the switched domain and needs no clamp. Repeated until no more
+# join, so that whole buffer trees follow their loads.
+proc in_group_driver {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc loads_in_group {inst group} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        if {[[$load getInst] getGroup] ne $group} {
+          return 0
+        }
+        incr loads
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
 proc group_inserted_cells {} {
   set block [ord::get_db_block]
   set group [$block findGroup VDD_SW]
   set added 1
   set total 0
+  set by_load 0
   while {$added > 0} {
     set added 0
     foreach inst [$block getInsts] {
@@ -67,25 +127,19 @@ proc group_inserted_cells {} {
       if {[$inst isBlock] || [$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv)_} $master]} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-          if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
-            $group addInst $inst
-            incr added
-            break
-          }
-        }
-        if {[$inst getGroup] ne "NULL"} {
-          break
-        }
+      if {[in_group_driver $inst $group]} {
+        $group addInst $inst
+        incr added
+      } elseif {[loads_in_group $inst $group]} {
+        $group addInst $inst
+        incr added
+        incr by_load
       }
     }
     incr total $added
   }
-  puts "Inserted cells joined to VDD_SW: $total"
+  puts "Inserted cells joined to VDD_SW: $total ($by_load by their loads)"
   move_into_region
+  move_out_of_region
 }
 

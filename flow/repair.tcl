@@ -10,11 +10,21 @@ source [file dirname [info script]]/place_procs.tcl
 set ::MODE func_on
 read_sdc $::env(SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
 
 # ------------------------------------------------------------------------------
 # Setup repair at the slow corner
 # ------------------------------------------------------------------------------
+
+# Liberty allows 2.5 ns of slew. Placed paths lost 1 to 1.5 ns a stage where
+# one-drive gates drove 0.14 pF of wire, which repair_timing left alone. A
+# 0.6 ns limit makes the design repair upsize or buffer every such net.
+estimate_parasitics -placement
+set_max_transition 0.6 [current_design]
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 500
+group_inserted_cells
+detailed_placement -max_displacement {1000 600}
+connect_band_supplies
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 2000 -repair_tns 100
@@ -31,10 +41,9 @@ write_checkpoint repair
 
 estimate_parasitics -placement
 set report $out_dir/repair_timing.rpt
-report_worst_slack -max -corner slow -digits 3 >  $report
+report_worst_slack -max -digits 3 >  $report
 report_tns -max -digits 3                     >> $report
-report_worst_slack -min -corner fast -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
 puts [read [open $report]]
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $out_dir/repair_paths.rpt
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $out_dir/repair_paths.rpt
-report_design_area

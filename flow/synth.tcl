@@ -14,7 +14,7 @@ set top          $::env(TOP)
 set out_dir      $::env(OUT_DIR)
 set stdcell_lib  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set clock_ps     7299
+set delay_ps     $::env(ABC_DELAY_PS)
 file mkdir $out_dir
 
 # ------------------------------------------------------------------------------
@@ -45,6 +45,9 @@ synth -top $top -run fine:check
 # Map each unit
 # ------------------------------------------------------------------------------
 
+# Flip-flops keep the names of their registers, for timing reports and proofs
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 dfflibmap -liberty $stdcell_lib
 opt
 
@@ -72,7 +75,7 @@ puts $script_file [join {
   "dnsize -c"
 } "\n"]
 close $script_file
-abc -script $abc_script -liberty $stdcell_lib -D $clock_ps
+abc -script $abc_script -liberty $stdcell_lib -D $delay_ps
 
 tee -q -o $out_dir/synth_stat.txt stat {*}$area_libs -top $top
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import filecmp
 import math
 import os
@@ -14,7 +15,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pcc_demap_model import (  # noqa: E402
-    CANCELLER_RESET, RING_LAYOUT, PccDemapModel, build_point_table, pack_iq, ring_header, saturate,
+    CANCELLER_RESET, RING_LAYOUT, PccDemapModel, SampleTrace, build_point_table, complex_saturate, pack_iq,
+    ring_header, saturate, unpack_iq,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -60,9 +62,10 @@ ECHO_PATHS = ((3.25, 1.0, 0.4), (2.0, 0.35, 1.5), (4.75, 0.45, -2.3))
 # Wider spread, so that a one-symbol delay change moves energy onto tap 0 or 7
 SPREAD_PATHS = ((1.5, 0.55, 1.5), (3.5, 1.0, 0.4), (5.5, 0.55, -2.3))
 
-# Radii of the wanted carrier in dem_sym_data units, ring ratios 2.85 and 5.27
-RADII_32 = (64, 182, 337)
-RADII_16 = (360, 1026, 1897)
+# Radii of the wanted carrier in dem_sym_data units, ring ratios 2.85 and 5.27.
+# The second set is the registers' reset value.
+RADII_32    = (64, 182, 337)
+RADII_RESET = (360, 1026, 1897)
 
 BASE = {
     "symbols":      3000,
@@ -80,6 +83,7 @@ BASE = {
     "delay_steps":  (),
     "paths":        ECHO_PATHS,
     "echo_offset":  0,
+    "power_down":   None,
     "aon": {
         LLR_SHIFT: 7,
         NT_SHIFT:  6,
@@ -105,16 +109,36 @@ def case(**changes):
     return settings
 
 
+# canc_off has no paired carrier, as on a terminal that keeps the canceller
+# off, and its low noise takes sigma^2 down to about 12, where the weight's
+# leading one sits in the lowest bits.
+#
+# apsk16 leaves a Doppler offset of 1,500 uncorrected, so a residual that
+# follows the echo power gives rho well above 0. Its echo is loud enough
+# that cyy passes 2^40. The canceller is switched off at symbol slot 1,520,
+# which is not a multiple of 32, so RHO is read between two changes.
+#
+# delay_step moves the echo one symbol later and then back, so the pointer
+# retreats after an advance.
+#
+# search demaps 32APSK at the reset radii, whose upper bits the smaller
+# radii of the other cases leave at 0.
+#
+# doppler returns each symbol at the shortest legal lag of 2, which still
+# reads the symbol's own residual entry. Its EPS of 0x0A90 puts P + EPS of
+# the common window powers just below a step of the reciprocal's mantissa,
+# so the low bits of P reach the gain.
 CASES = {
     "workload": case(),
-    "canc_off": case(canceller_on=False, symbols=1500, settle=0),
-    "apsk16": case(seed=2, symbols=2000, apsk32=False, radii=RADII_16, gain_shift=1, echo_db=10.0,
-                   aon={RES_GAIN: 0x28, LLR_SHIFT: 9}),
-    "delay_step": case(seed=3, symbols=4000, delay_steps=((1300, -1), (2600, 1)), paths=SPREAD_PATHS,
+    "canc_off": case(canceller_on=False, symbols=1500, settle=0, echo_db=None, radii=(32, 91, 169), snr_db=28.0,
+                     aon={LLR_SHIFT: 13, NT_SHIFT: 3}),
+    "apsk16": case(seed=2, symbols=2000, apsk32=False, radii=RADII_RESET, gain_shift=1, echo_db=12.5, doppler=2000,
+                   power_down=1520, aon={RES_GAIN: 0x28, LLR_SHIFT: 9}),
+    "delay_step": case(seed=3, symbols=4000, delay_steps=((1300, 1), (2600, -1)), paths=SPREAD_PATHS,
                        canceller={DL_THR: 0x2000, DL_HOLD: 32}, settle=3000),
-    "doppler": case(seed=4, symbols=3000, doppler=11185, freq_word=10985, canceller={KF: 1}),
-    "search": case(seed=5, symbols=2800, echo_offset=40, canceller={SEARCH_PASSES: 6},
-                   ctrl=ADAPT_EN | DL_EN | SEARCH, settle=2200),
+    "doppler": case(seed=4, symbols=3000, doppler=11185, freq_word=10985, lag=2, canceller={KF: 1, EPS: 0x0A90}),
+    "search": case(seed=5, symbols=2800, echo_offset=40, radii=RADII_RESET, gain_shift=2, echo_db=11.0,
+                   canceller={SEARCH_PASSES: 6}, ctrl=ADAPT_EN | DL_EN | SEARCH, settle=2200),
 }
 
 # The cases leave PTR_INIT at its reset value, so the pointer starts there.
@@ -208,7 +232,8 @@ def build_signals(settings):
     wanted_scale = 1 / (2 << gain_shift)
     wanted_power = sum(x * x + y * y for x, y in wanted_points) / len(wanted_points) * wanted_scale ** 2
     noise_sigma = math.sqrt(wanted_power / 10 ** (settings["snr_db"] / 10) / 2)
-    echo_amplitude = math.sqrt(wanted_power * 10 ** (settings["echo_db"] / 10) / replica_power)
+    echo_db = settings["echo_db"]
+    echo_amplitude = 0.0 if echo_db is None else math.sqrt(wanted_power * 10 ** (echo_db / 10) / replica_power)
     channel = echo_channel(settings["paths"])
 
     # Echo delay by symbol slot
@@ -323,7 +348,7 @@ def first_valid_symbol(traces):
     return None
 
 
-def figures(name, settings, signals, model, traces, residual_writes, llr_words):
+def figures(name, settings, signals, model, traces, residual_writes, llr_words, status):
     symbols = settings["symbols"]
     lines = []
     if not settings["canceller_on"]:
@@ -350,11 +375,82 @@ def figures(name, settings, signals, model, traces, residual_writes, llr_words):
         needed = settings["doppler"] - settings["freq_word"]
         lines.append(f"{name}: freq_corr {freq_corr} at the end (Doppler less FREQ_WORD {needed}), "
                      f"sigma2 {model.noise.sigma2}, rho {canceller.residual.rho}")
+    if settings["power_down"] is not None:
+        lines.append(f"{name}: canceller off from symbol slot {settings['power_down']}, "
+                     f"RHO {status[1]}, FREQ_CORR {status[3]}, PTR {status[4]} there")
     if signals["clipped"]:
         lines.append(f"{name}: {signals['clipped']} rx samples clipped")
     if model.lag_error:
         lines.append(f"{name}: LAG_ERR set")
     return lines
+
+
+# ----------------------------------------------------------------------------
+# Model run
+# ----------------------------------------------------------------------------
+
+NOT_CHECKED = 0xFFFFFFFF
+
+
+def run_model(model, settings, rx_words):
+    """The model's run, with the canceller switched off from sample 2 x power_down.
+
+    Symbols returned after that sample use r = 0. The canceller's read-only
+    values are taken where it stops, or at the end.
+    """
+    lag = settings["lag"]
+    frame_length = settings["frame"]
+    off_sample = NOT_CHECKED if settings["power_down"] is None else 2 * settings["power_down"]
+    running = model.canceller is not None
+    smp_words = []
+    traces = []
+    residual_writes = {}
+    llr_words = []
+    returned = 0
+    readback = None
+
+    for index, word in enumerate(rx_words):
+        if index == off_sample:
+            readback = canceller_readback(model.canceller, index)
+            running = False
+            model.canceller_on = False
+        tag = word >> 24
+        rx = unpack_iq(word & 0xFFFFFF, 12)
+        error = rx
+        trace = SampleTrace()
+        if running and model.canceller.count(tag) is not None:
+            error, residual, trace = model.canceller.process(rx)
+            if residual is not None:
+                model.residual_table.write(tag, residual)
+                residual_writes[index // 2] = residual
+        smp_words.append((tag << 24) | pack_iq(complex_saturate(error, 12), 12))
+        traces.append(trace)
+
+        if index % 2 == 1 and index // 2 >= lag:
+            sequence = index // 2 - lag
+            last = frame_length > 0 and (returned + 1) % frame_length == 0
+            llr_words.append(model.demap_symbol(smp_words, sequence, tag, last, settings["gain_shift"]))
+            returned += 1
+
+    if readback is None:
+        readback = canceller_readback(model.canceller if running else None, len(rx_words))
+    status = [off_sample] + readback + [model.noise.sigma2]
+    return smp_words, llr_words, traces, residual_writes, status
+
+
+def canceller_readback(canceller, samples):
+    """RHO, RHO after the next slot boundary, FREQ_CORR and PTR after the given samples.
+
+    rho may change at the boundary that follows the last sample, before any
+    sample of the next slot, so the bench takes either value.
+    """
+    if canceller is None:
+        return [NOT_CHECKED] * 4
+    assert canceller.sample_number is None or canceller.sample_number + 1 <= samples
+    last_slot = -1 if canceller.sample_number is None else (canceller.sample_number + 1) // 2 - 1
+    upcoming = copy.copy(canceller.residual)
+    upcoming.divider_step(last_slot + 1)
+    return [canceller.residual.rho, upcoming.rho, canceller.nco.freq_corr, canceller.pointer(last_slot) % 1024]
 
 
 # ----------------------------------------------------------------------------
@@ -375,8 +471,7 @@ def generate(name, settings, folder):
     model = PccDemapModel(signals["replica"], canceller_on=settings["canceller_on"])
     for word in config:
         model.ring_write(word)
-    smp_words, llr_words, traces, residual_writes = model.run(
-        signals["rx_words"], settings["lag"], settings["frame"], settings["gain_shift"])
+    smp_words, llr_words, traces, residual_writes, status = run_model(model, settings, signals["rx_words"])
 
     # Pointer reads stay within the replica pushed ahead of them
     if model.canceller is not None:
@@ -400,8 +495,10 @@ def generate(name, settings, folder):
     write_hex(os.path.join(folder, "rep.hex"), [pack_iq(symbol, 8) for symbol in signals["replica"]], 4)
     write_hex(os.path.join(folder, "smp.hex"), smp_words, 9)
     write_hex(os.path.join(folder, "llr.hex"), llr_words, 8)
+    # Power-down sample, RHO, RHO after the next boundary, FREQ_CORR, PTR, SIGMA2
+    write_hex(os.path.join(folder, "status.hex"), status, 8)
 
-    return figures(name, settings, signals, model, traces, residual_writes, llr_words)
+    return figures(name, settings, signals, model, traces, residual_writes, llr_words, status)
 
 
 def generate_all(target, names):

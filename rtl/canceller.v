@@ -381,7 +381,14 @@ module canceller #(
     wire [2:0]  kill_tap;
     wire        coef_clear;
     wire        path_next;
+    wire [2:0]  path_index;
     wire [2:0]  path_entry;
+    wire        path_flag_write;
+    wire        path_product_write;
+    wire [29:0] path_ge_re;
+    wire [29:0] path_ge_im;
+    wire        path_ok;
+    wire [2:0]  path_origin;
     wire        probe_phase;
     wire [2:0]  probe_tap;
     wire [39:0] probe_value;
@@ -389,9 +396,19 @@ module canceller #(
     wire [47:0] metric_low;
     wire [47:0] metric_high;
 
-    // Phase 0 taps use the slot's own entry, phase 1 taps the next one
-    assign path_entry = ~path_next ? a_index
-                      : (a_index == 3'd5) ? 3'd0 : a_index + 3'd1;
+    // Phase 0 taps use the slot's own entry, phase 1 taps the next one. The
+    // entry is read one cycle ahead of its issue, so a write to it at this
+    // edge is passed on directly.
+    assign path_index = sample_take ? next_index : a_index;
+    assign path_entry = ~path_next ? path_index
+                      : (path_index == 3'd5) ? 3'd0 : path_index + 3'd1;
+
+    assign path_flag_write    = ~flight_clear & stage_valid[2] & (a_index == path_entry);
+    assign path_product_write = stage_valid[15] & (e_index == path_entry);
+    assign path_ok            = ~flight_clear & (path_flag_write ? b_update_ok : flight_ok[path_entry]);
+    assign path_origin        = path_flag_write ? step_count : flight_step[path_entry];
+    assign path_ge_re         = path_product_write ? ge_re : flight_ge_re[path_entry];
+    assign path_ge_im         = path_product_write ? ge_im : flight_ge_im[path_entry];
 
     delay_loop u_delay_loop (
         .clk              (clk),
@@ -409,6 +426,7 @@ module canceller #(
         .edge_strobe      (stage_valid[4] & a_phase),
         .eval_start       (stage_valid[1] & ~a_phase),
         .eval_eligible    (echo_ok),
+        .eval_next        (sample_take & ~next_phase),
         .read_issue       (read_issue),
         .read_top         (read_top),
         .read_count       (read_count),
@@ -429,10 +447,10 @@ module canceller #(
         .flight_clear     (flight_clear),
         .search_active    (search_active),
         .path_next        (path_next),
-        .path_ge_re       (flight_ge_re[path_entry]),
-        .path_ge_im       (flight_ge_im[path_entry]),
-        .path_ok          (flight_ok[path_entry]),
-        .path_origin      (flight_step[path_entry]),
+        .path_ge_re       (path_ge_re),
+        .path_ge_im       (path_ge_im),
+        .path_ok          (path_ok),
+        .path_origin      (path_origin),
         .path_symbol_low  (window[3*16 +: 16]),
         .path_symbol_high (window[10*16 +: 16]),
         .probe_phase      (probe_phase),

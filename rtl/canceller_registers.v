@@ -378,8 +378,24 @@ module canceller_registers (
         end
     end
 
-    assign search_request = write_arrived & (write_address == ADDR_CTRL) & write_data[2];
-    assign ptr_load       = write_arrived & (write_address == ADDR_PTR_INIT);
+    // Command decode captured in clk_core
+    // Address and data hold still from a clk_ring cycle before the toggle
+    // until the next frame, so the capture has settled before write_arrived
+    // rises. The strobes then leave from registers, not from clk_ring logic.
+    reg command_search;
+    reg command_ptr_load;
+    reg command_clear_done;
+    reg command_clear_step;
+
+    always @(posedge clk_core) begin
+        command_search     <= (write_address == ADDR_CTRL) & write_data[2];
+        command_ptr_load   <= (write_address == ADDR_PTR_INIT);
+        command_clear_done <= (write_address == ADDR_STATUS) & write_data[2];
+        command_clear_step <= (write_address == ADDR_STATUS) & write_data[3];
+    end
+
+    assign search_request = write_arrived & command_search;
+    assign ptr_load       = write_arrived & command_ptr_load;
 
     // ========================================================================
     // Sticky flags in clk_core
@@ -387,13 +403,11 @@ module canceller_registers (
 
     reg  done_sticky;
     reg  step_sticky;
-    wire status_write;
     wire clear_done;
     wire clear_step;
 
-    assign status_write = write_arrived & (write_address == ADDR_STATUS);
-    assign clear_done   = status_write & write_data[2];
-    assign clear_step   = status_write & write_data[3];
+    assign clear_done   = write_arrived & command_clear_done;
+    assign clear_step   = write_arrived & command_clear_step;
 
     // A flag raised in the cycle of its clear stays set
     always @(posedge clk_core or negedge copy_rst_n) begin

@@ -22,6 +22,7 @@ module delay_loop (
     input  wire         edge_strobe,
     input  wire         eval_start,
     input  wire         eval_eligible,
+    input  wire         eval_next,
 
     // Boundary plan to the window
     output wire         read_issue,
@@ -91,20 +92,47 @@ module delay_loop (
     end
 
     // Issue in st1..st4 of the symbol's first sample
+    wire       path_start;
     wire       path_issue;
-    wire [1:0] issue_step;
     wire       issue_high;
 
-    assign path_issue = (eval_start & eval_eligible) | (|path_valid[2:0]);
-    assign issue_step = path_valid[0] ? 2'd1 : path_valid[1] ? 2'd2 : path_valid[2] ? 2'd3 : 2'd0;
-    assign issue_high = (issue_step == 2'd1) | (issue_step == 2'd2);
-    assign path_next  = issue_step[1];
+    assign path_start = eval_start & eval_eligible;
+    assign path_issue = path_start | (|path_valid[2:0]);
+    assign issue_high = path_valid[0] | path_valid[1];
+
+    // Entry of the next cycle's issue, own entry in st1 and st2 and the next
+    // one in st3 and st4. The caller selects it now, so the products start
+    // from registers.
+    wire operand_load;
+    wire clk_operand;
+
+    assign path_next    = ~path_start & (path_valid[0] | path_valid[1]);
+    assign operand_load = eval_next | path_start | path_valid[0] | path_valid[1];
+
+    clock_gate u_gate_operand (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_operand)
+    );
+
+    reg [29:0] operand_ge_re;
+    reg [29:0] operand_ge_im;
+    reg        operand_ok;
+    reg [2:0]  operand_origin;
+
+    always @(posedge clk_operand) begin
+        operand_ge_re  <= path_ge_re;
+        operand_ge_im  <= path_ge_im;
+        operand_ok     <= path_ok;
+        operand_origin <= path_origin;
+    end
 
     // Update in range: tap k gets the update of tap k - (steps since its sample)
     wire signed [2:0] path_shift;
     wire              path_in_range;
 
-    assign path_shift    = step_count - path_origin;
+    assign path_shift    = step_count - operand_origin;
     assign path_in_range = issue_high ? ~path_shift[2] : (path_shift[2] | (path_shift == 3'sd0));
 
     // Stage 1: products
@@ -116,10 +144,10 @@ module delay_loop (
     wire signed [7:0]  issue_conj_im;
     wire               clk_path;
 
-    assign issue_ge_re_high = path_ge_re[29:15];
-    assign issue_ge_im_high = path_ge_im[29:15];
-    assign issue_ge_re_low  = {1'b0, path_ge_re[14:0]};
-    assign issue_ge_im_low  = {1'b0, path_ge_im[14:0]};
+    assign issue_ge_re_high = operand_ge_re[29:15];
+    assign issue_ge_im_high = operand_ge_im[29:15];
+    assign issue_ge_re_low  = {1'b0, operand_ge_re[14:0]};
+    assign issue_ge_im_low  = {1'b0, operand_ge_im[14:0]};
     assign issue_conj_re = issue_high ? path_symbol_high[15:8] : path_symbol_low[15:8];
     assign issue_conj_im = issue_high ? path_symbol_high[7:0] : path_symbol_low[7:0];
 
@@ -129,6 +157,28 @@ module delay_loop (
         .test_enable (scan_en),
         .gated_clk   (clk_path)
     );
+
+    // Radix-4 Booth rows, so each product takes four rows instead of eight
+    function [23:0] booth_product;
+        input [15:0] multiplicand;
+        input [7:0]  multiplier;
+        integer      digit;
+        reg   [2:0]  triplet;
+        reg   [23:0] row;
+        begin
+            booth_product = 24'd0;
+            for (digit = 0; digit < 4; digit = digit + 1) begin
+                triplet = {multiplier[2*digit+1], multiplier[2*digit], (digit == 0) ? 1'b0 : multiplier[2*digit-1]};
+                case (triplet)
+                    3'b001, 3'b010, 3'b101, 3'b110: row = {{8{multiplicand[15]}}, multiplicand};
+                    3'b011, 3'b100:                 row = {{7{multiplicand[15]}}, multiplicand, 1'b0};
+                    default:                        row = 24'd0;
+                endcase
+                booth_product = booth_product + ((row ^ {24{triplet[2]}}) << (2 * digit));
+                booth_product = booth_product + ({23'd0, triplet[2]} << (2 * digit));
+            end
+        end
+    endfunction
 
     reg               product_apply;
     reg signed [22:0] product_rr_high;
@@ -141,15 +191,15 @@ module delay_loop (
     reg signed [23:0] product_ri_low;
 
     always @(posedge clk_path) begin
-        product_apply <= path_ok & path_in_range;
-        product_rr_high <= issue_ge_re_high * issue_conj_re;
-        product_ii_high <= issue_ge_im_high * issue_conj_im;
-        product_ir_high <= issue_ge_im_high * issue_conj_re;
-        product_ri_high <= issue_ge_re_high * issue_conj_im;
-        product_rr_low  <= issue_ge_re_low * issue_conj_re;
-        product_ii_low  <= issue_ge_im_low * issue_conj_im;
-        product_ir_low  <= issue_ge_im_low * issue_conj_re;
-        product_ri_low  <= issue_ge_re_low * issue_conj_im;
+        product_apply <= operand_ok & path_in_range;
+        product_rr_high <= booth_product({issue_ge_re_high[14], issue_ge_re_high}, issue_conj_re);
+        product_ii_high <= booth_product({issue_ge_im_high[14], issue_ge_im_high}, issue_conj_im);
+        product_ir_high <= booth_product({issue_ge_im_high[14], issue_ge_im_high}, issue_conj_re);
+        product_ri_high <= booth_product({issue_ge_re_high[14], issue_ge_re_high}, issue_conj_im);
+        product_rr_low  <= booth_product(issue_ge_re_low, issue_conj_re);
+        product_ii_low  <= booth_product(issue_ge_im_low, issue_conj_im);
+        product_ir_low  <= booth_product(issue_ge_im_low, issue_conj_re);
+        product_ri_low  <= booth_product(issue_ge_re_low, issue_conj_im);
     end
 
     // Stage 2: sum with the coefficient before the slot's write
@@ -190,31 +240,49 @@ module delay_loop (
         end
     end
 
+    // Squares as radix-4 Booth rows
+    function [23:0] booth_square;
+        input [11:0] value;
+        integer      digit;
+        reg   [2:0]  triplet;
+        reg   [23:0] row;
+        begin
+            booth_square = 24'd0;
+            for (digit = 0; digit < 6; digit = digit + 1) begin
+                triplet = {value[2*digit+1], value[2*digit], (digit == 0) ? 1'b0 : value[2*digit-1]};
+                case (triplet)
+                    3'b001, 3'b010, 3'b101, 3'b110: row = {{12{value[11]}}, value};
+                    3'b011, 3'b100:                 row = {{11{value[11]}}, value, 1'b0};
+                    default:                        row = 24'd0;
+                endcase
+                booth_square = booth_square + ((row ^ {24{triplet[2]}}) << (2 * digit));
+                booth_square = booth_square + ({23'd0, triplet[2]} << (2 * digit));
+            end
+        end
+    endfunction
+
     // Stage 3: tap energy |w12|^2
     wire signed [11:0] energy_re;
     wire signed [11:0] energy_im;
     wire        [23:0] energy;
-    reg         [23:0] energy_first;
-    reg         [23:0] energy_second;
-    reg         [23:0] energy_third;
-    reg         [23:0] energy_last;
+    reg         [23:0] energy_held;
+    reg  signed [24:0] energy_difference;
 
     assign energy_re = tap_value[23:12];
     assign energy_im = tap_value[11:0];
-    assign energy    = energy_re * energy_re + energy_im * energy_im;
+    assign energy    = booth_square(energy_re) + booth_square(energy_im);
 
+    // One register takes each energy in turn, and the first less the second
+    // is kept for the margins.
     always @(posedge clk) begin
-        if (path_valid[1]) begin
-            energy_first <= energy;
+        if (|path_valid[4:1]) begin
+            energy_held <= energy;
         end
         if (path_valid[2]) begin
-            energy_second <= energy;
+            energy_difference <= {1'b0, energy_held};
         end
         if (path_valid[3]) begin
-            energy_third <= energy;
-        end
-        if (path_valid[4]) begin
-            energy_last <= energy;
+            energy_difference <= energy_difference - {1'b0, energy_held};
         end
     end
 
@@ -225,17 +293,15 @@ module delay_loop (
     wire signed [26:0] partial_retreat;
     wire signed [26:0] threshold;
     wire signed [26:0] last_energy;
-    wire signed [26:0] first_energy;
-    wire signed [26:0] second_energy;
     wire signed [26:0] third_energy;
+    wire signed [26:0] difference;
 
     assign threshold       = {11'd0, dl_thr};
-    assign first_energy    = {3'd0, energy_first};
-    assign second_energy   = {3'd0, energy_second};
-    assign third_energy    = {3'd0, energy_third};
-    assign last_energy     = {3'd0, energy_last};
-    assign partial_advance = first_energy - second_energy - third_energy - threshold;
-    assign partial_retreat = second_energy + third_energy - first_energy - threshold;
+    assign third_energy    = {3'd0, energy_held};
+    assign last_energy     = {3'd0, energy_held};
+    assign difference      = {{2{energy_difference[24]}}, energy_difference};
+    assign partial_advance = difference - third_energy - threshold;
+    assign partial_retreat = third_energy - difference - threshold;
 
     always @(posedge clk) begin
         if (path_valid[4]) begin

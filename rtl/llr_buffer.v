@@ -310,9 +310,18 @@ module llr_buffer (
             always @(posedge clk) begin
                 if (take_push) begin
                     queue_data[entry] <= push_data;
-                    queue_last[entry] <= capture_last;
                 end else if (pop & valid_above[entry+1]) begin
                     queue_data[entry] <= queue_data[(entry+1)%4];
+                end
+            end
+
+            // llr_last is a control output, known from reset
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue_last[entry] <= 1'b0;
+                end else if (take_push) begin
+                    queue_last[entry] <= capture_last;
+                end else if (pop & valid_above[entry+1]) begin
                     queue_last[entry] <= queue_last[(entry+1)%4];
                 end
             end

@@ -32,60 +32,58 @@ module residual_est (
     // Symbol powers X = |y16|^2 and Z = |e'|^2 over the two samples
     // ------------------------------------------------------------------------
 
-    // Squares in two stages, split at the middle bit of the operand. One
-    // multiplier pair takes Re in the issue cycle and Im in the next, while
-    // y16 is still held.
-    reg                echo_second;
-    reg                echo_stage;
+    // One multiplier takes the four half products of Re^2 and Im^2 in the
+    // four cycles after the issue. y16 is held that long, since samples come
+    // at least 4 cycles apart.
+    reg  [3:0]         echo_step;
     reg                echo_stage_phase;
-    reg signed [23:0]  y_by_high;
-    reg signed [24:0]  y_by_low;
+    reg signed [24:0]  y_product;
+    reg  [32:0]        echo_sum;
+    reg  [31:0]        echo_power_first;
+    reg  [32:0]        symbol_x;
 
+    wire               echo_busy;
     wire signed [15:0] y_operand;
-    wire signed [7:0]  y_high;
-    wire signed [8:0]  y_low;
+    wire signed [8:0]  y_half;
+    wire        [32:0] echo_start;
+    wire        [32:0] echo_shifted;
+    wire        [32:0] echo_sum_next;
 
-    assign y_operand = echo_second ? echo_im : echo_re;
-    assign y_high    = y_operand[15:8];
-    assign y_low     = {1'b0, y_operand[7:0]};
+    assign echo_busy = echo_issue | (|echo_step[2:0]);
+    assign y_operand = (echo_issue | echo_step[0]) ? echo_re : echo_im;
+    assign y_half    = (echo_issue | echo_step[1]) ? {y_operand[15], y_operand[15:8]} : {1'b0, y_operand[7:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            echo_second <= 1'b0;
-            echo_stage  <= 1'b0;
+            echo_step <= 4'd0;
         end else begin
-            echo_second <= echo_issue;
-            echo_stage  <= echo_second;
+            echo_step <= {echo_step[2:0], echo_issue};
         end
     end
 
     always @(posedge clk) begin
-        if (echo_issue | echo_second) begin
-            y_by_high <= y_operand * y_high;
-            y_by_low  <= y_operand * y_low;
+        if (echo_busy) begin
+            y_product <= y_operand * y_half;
         end
         if (echo_issue) begin
             echo_stage_phase <= echo_phase;
         end
     end
 
-    wire [30:0] echo_square;
-
-    assign echo_square = {y_by_high[22:0], 8'd0} + {{6{y_by_low[24]}}, y_by_low};
-
-    reg  [30:0] echo_partial;
-    reg  [31:0] echo_power_first;
-    reg  [32:0] symbol_x;
+    // Phase 1 starts from the phase-0 power, so the sum ends as X.
+    assign echo_start    = echo_stage_phase ? {1'b0, echo_power_first} : 33'd0;
+    assign echo_shifted  = (echo_step[0] | echo_step[2]) ? {{2{y_product[24]}}, y_product[22:0], 8'd0} : {{8{y_product[24]}}, y_product};
+    assign echo_sum_next = (echo_step[0] ? echo_start : echo_sum) + echo_shifted;
 
     always @(posedge clk) begin
-        if (echo_second) begin
-            echo_partial <= echo_square;
+        if (|echo_step[2:0]) begin
+            echo_sum <= echo_sum_next;
         end
-        if (echo_stage & ~echo_stage_phase) begin
-            echo_power_first <= {1'b0, echo_partial} + {1'b0, echo_square};
+        if (echo_step[3] & ~echo_stage_phase) begin
+            echo_power_first <= echo_sum_next[31:0];
         end
-        if (echo_stage & echo_stage_phase) begin
-            symbol_x <= {1'b0, echo_power_first} + {2'd0, echo_partial} + {2'd0, echo_square};
+        if (echo_step[3] & echo_stage_phase) begin
+            symbol_x <= echo_sum_next;
         end
     end
 
@@ -151,8 +149,8 @@ module residual_est (
     // Step 1 follows the event. Symbols come at least 8 cycles apart, so
     // each step's resource is free again when the next symbol reaches it.
     reg  [7:0]  step;
-    reg  [9:0]  step_valid;
-    reg  [10:0] step_boundary;
+    reg  [10:0] step_valid;
+    reg  [11:0] step_boundary;
     reg  [8:0]  event_tag;
     reg  [32:0] event_x;
     reg  [28:0] event_z;
@@ -160,12 +158,12 @@ module residual_est (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step          <= 8'd0;
-            step_valid    <= 10'd0;
-            step_boundary <= 11'd0;
+            step_valid    <= 11'd0;
+            step_boundary <= 12'd0;
         end else begin
             step          <= {step[6:0], symbol_event};
-            step_valid    <= {step_valid[8:0], symbol_event & symbol_valid};
-            step_boundary <= {step_boundary[9:0], symbol_event & symbol_boundary};
+            step_valid    <= {step_valid[9:0], symbol_event & symbol_valid};
+            step_boundary <= {step_boundary[10:0], symbol_event & symbol_boundary};
         end
     end
 
@@ -181,32 +179,36 @@ module residual_est (
     // Deviations and the two means (step 1)
     // ------------------------------------------------------------------------
 
-    reg  [32:0] mean_y;
-    reg  [28:0] mean_e;
-    reg  [32:0] deviation_y;
-    reg         deviation_y_negative;
-    reg  [28:0] deviation_e;
-    reg         deviation_e_negative;
+    reg         [32:0] mean_y;
+    reg         [28:0] mean_e;
+    reg         [32:0] deviation_y;
+    reg  signed [29:0] deviation_e;
 
     wire        [32:0] deviation_y_next;
+    wire signed [29:0] deviation_e_next;
     wire signed [33:0] mean_y_wide;
     wire signed [29:0] mean_e_wide;
     wire signed [33:0] centred_y;
     wire signed [29:0] centred_e;
+    wire signed [29:0] centred_e_negated;
     wire signed [33:0] centred_y_scaled;
     wire signed [29:0] centred_e_scaled;
     wire signed [33:0] mean_y_next;
     wire signed [29:0] mean_e_next;
 
-    assign deviation_y_next = (event_x >= mean_y) ? event_x - mean_y : mean_y - event_x;
-    assign mean_y_wide      = {1'b0, mean_y};
-    assign mean_e_wide      = {1'b0, mean_e};
-    assign centred_y        = {1'b0, event_x} - {1'b0, mean_y};
-    assign centred_e        = {1'b0, event_z} - {1'b0, mean_e};
-    assign centred_y_scaled = centred_y >>> 8;
-    assign centred_e_scaled = centred_e >>> 8;
-    assign mean_y_next      = mean_y_wide + centred_y_scaled;
-    assign mean_e_next      = mean_e_wide + centred_e_scaled;
+    // The error deviation carries the sign of the product, so the serial
+    // cross product comes out signed.
+    assign mean_y_wide       = {1'b0, mean_y};
+    assign mean_e_wide       = {1'b0, mean_e};
+    assign centred_y         = {1'b0, event_x} - {1'b0, mean_y};
+    assign centred_e         = {1'b0, event_z} - {1'b0, mean_e};
+    assign centred_e_negated = {1'b0, mean_e} - {1'b0, event_z};
+    assign deviation_y_next  = centred_y[33] ? mean_y - event_x : centred_y[32:0];
+    assign deviation_e_next  = centred_y[33] ? centred_e_negated : centred_e;
+    assign centred_y_scaled  = centred_y >>> 8;
+    assign centred_e_scaled  = centred_e >>> 8;
+    assign mean_y_next       = mean_y_wide + centred_y_scaled;
+    assign mean_e_next       = mean_e_wide + centred_e_scaled;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -220,10 +222,8 @@ module residual_est (
 
     always @(posedge clk) begin
         if (step_valid[0]) begin
-            deviation_y          <= deviation_y_next;
-            deviation_y_negative <= (event_x < mean_y);
-            deviation_e          <= (event_z >= mean_e) ? event_z - mean_e : mean_e - event_z;
-            deviation_e_negative <= (event_z < mean_e);
+            deviation_y <= deviation_y_next;
+            deviation_e <= deviation_e_next;
         end
     end
 
@@ -234,126 +234,130 @@ module residual_est (
     reg  [34:0] multiplier;
     reg  [32:0] square_high;
     reg  [34:0] square_low;
-    reg  [28:0] cross_high;
+    reg  signed [29:0] cross_high;
     reg  [34:0] cross_low;
 
     wire [37:0] square_step;
-    wire [33:0] cross_step;
+    wire signed [34:0] cross_step;
     wire        multiply_busy;
 
     // The multiplier and the partial sums are loaded with the deviations in
     // step 1, so no selection sits in the product path.
     assign multiply_busy = |step[7:1];
     assign square_step   = {5'd0, square_high} + deviation_y * multiplier[4:0];
-    assign cross_step    = {5'd0, cross_high} + deviation_e * multiplier[4:0];
+    assign cross_step    = $signed({{5{cross_high[29]}}, cross_high}) + deviation_e * $signed({1'b0, multiplier[4:0]});
 
     always @(posedge clk) begin
         if (step_valid[0]) begin
             multiplier  <= {2'd0, deviation_y_next};
             square_high <= 33'd0;
-            cross_high  <= 29'd0;
+            cross_high  <= 30'sd0;
         end else if (multiply_busy) begin
             multiplier  <= multiplier >> 5;
             square_high <= square_step[37:5];
             square_low  <= {square_step[4:0], square_low[34:5]};
-            cross_high  <= cross_step[33:5];
+            cross_high  <= cross_step[34:5];
             cross_low   <= {cross_step[4:0], cross_low[34:5]};
         end
     end
 
     // ------------------------------------------------------------------------
-    // Covariance averages (steps 9 and 10)
+    // Covariance averages (steps 9 to 11)
     // ------------------------------------------------------------------------
 
-    reg  [64:0] cov_yy;
-    reg  [61:0] cov_ey;
-    reg  [65:0] change_yy;
-    reg  [62:0] change_ey;
+    // One subtractor and one adder serve both averages a cycle apart. The
+    // cross product is parked in change_ey for a cycle, because the next
+    // symbol's step 1 may clear the serial sums at the end of step 9.
+    reg         [64:0] cov_yy;
+    reg         [61:0] cov_ey;
+    reg         [57:0] change_yy;
+    reg         [62:0] change_ey;
 
-    wire [64:0] square;
-    wire [60:0] cross_magnitude;
-    wire signed [65:0] square_change;
-    wire signed [62:0] cross_change;
-    wire signed [65:0] cov_yy_next;
-    wire signed [62:0] cov_ey_next;
-    wire signed [65:0] change_yy_signed;
-    wire signed [62:0] change_ey_signed;
+    wire        [64:0] square;
+    wire        [62:0] cross_product;
+    wire signed [65:0] minuend;
+    wire signed [65:0] subtrahend;
+    wire signed [65:0] change;
+    wire signed [65:0] average;
+    wire signed [65:0] scaled_change;
+    wire signed [65:0] average_next;
 
-    assign square          = {square_high[29:0], square_low};
-    assign cross_magnitude = {cross_high[25:0], cross_low};
-    assign square_change   = {1'b0, square} - {1'b0, cov_yy};
-    assign cross_change    = (deviation_y_negative ^ deviation_e_negative)
-                           ? -{2'd0, cross_magnitude} - {cov_ey[61], cov_ey}
-                           : {2'd0, cross_magnitude} - {cov_ey[61], cov_ey};
+    assign square        = {square_high[29:0], square_low};
+    assign cross_product = {cross_high[27:0], cross_low};
+    assign minuend       = step_valid[8] ? {1'b0, square} : {{3{change_ey[62]}}, change_ey};
+    assign subtrahend    = step_valid[8] ? {1'b0, cov_yy} : {{4{cov_ey[61]}}, cov_ey};
+    assign change        = minuend - subtrahend;
+    assign average       = step_valid[9] ? {1'b0, cov_yy} : {{4{cov_ey[61]}}, cov_ey};
+    assign scaled_change = step_valid[9] ? {{8{change_yy[57]}}, change_yy} : {{11{change_ey[62]}}, change_ey[62:8]};
+    assign average_next  = average + scaled_change;
 
     always @(posedge clk) begin
         if (step_valid[8]) begin
-            change_yy <= square_change;
-            change_ey <= cross_change;
+            change_yy <= change[65:8];
+            change_ey <= cross_product;
+        end else if (step_valid[9]) begin
+            change_ey <= change[62:0];
         end
     end
-
-    wire signed [65:0] cov_yy_wide;
-    wire signed [62:0] cov_ey_wide;
-    wire signed [65:0] change_yy_scaled;
-    wire signed [62:0] change_ey_scaled;
-
-    assign change_yy_signed = change_yy;
-    assign change_ey_signed = change_ey;
-    assign cov_yy_wide      = {1'b0, cov_yy};
-    assign cov_ey_wide      = {cov_ey[61], cov_ey};
-    assign change_yy_scaled = change_yy_signed >>> 8;
-    assign change_ey_scaled = change_ey_signed >>> 8;
-    assign cov_yy_next      = cov_yy_wide + change_yy_scaled;
-    assign cov_ey_next      = cov_ey_wide + change_ey_scaled;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cov_yy <= 65'd0;
             cov_ey <= 62'd0;
-        end else if (step_valid[9]) begin
-            cov_yy <= cov_yy_next[64:0];
-            cov_ey <= cov_ey_next[61:0];
+        end else begin
+            if (step_valid[9]) begin
+                cov_yy <= average_next[64:0];
+            end
+            if (step_valid[10]) begin
+                cov_ey <= average_next[61:0];
+            end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Divider: rho = 65536 cey / cyy, floored, 0 to 65535 (from step 11)
+    // Divider: rho = 65536 cey / cyy, floored, 0 to 65535 (from step 12)
     // ------------------------------------------------------------------------
 
+    // The first pass compares cey with cyy undoubled and saturates the
+    // quotient when it fits. The remaining 16 passes give the digits.
     reg  [64:0] divisor;
     reg  [64:0] remainder;
     reg  [15:0] quotient;
     reg  [4:0]  divide_count;
+    reg         divide_first;
 
     wire [65:0] doubled;
     wire [65:0] reduced;
     wire        fits;
     wire        latch;
 
-    assign latch   = step_boundary[10];
-    assign doubled = {remainder, 1'b0};
+    assign latch   = step_boundary[11];
+    assign doubled = divide_first ? {1'b0, remainder} : {remainder, 1'b0};
     assign reduced = doubled - {1'b0, divisor};
     assign fits    = ~reduced[65];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             divide_count <= 5'd0;
+            divide_first <= 1'b0;
             quotient     <= 16'd0;
         end else if (latch) begin
+            quotient     <= 16'd0;
+            divide_first <= 1'b1;
             if ((cov_yy == 65'd0) || cov_ey[61] || (cov_ey == 62'd0)) begin
-                quotient     <= 16'd0;
                 divide_count <= 5'd0;
-            end else if ({4'd0, cov_ey[60:0]} >= cov_yy) begin
+            end else begin
+                divide_count <= 5'd17;
+            end
+        end else if (divide_count != 5'd0) begin
+            divide_first <= 1'b0;
+            if (divide_first & fits) begin
                 quotient     <= 16'hFFFF;
                 divide_count <= 5'd0;
             end else begin
-                quotient     <= 16'd0;
-                divide_count <= 5'd16;
+                quotient     <= {quotient[14:0], fits};
+                divide_count <= divide_count - 5'd1;
             end
-        end else if (divide_count != 5'd0) begin
-            quotient     <= {quotient[14:0], fits};
-            divide_count <= divide_count - 5'd1;
         end
     end
 

@@ -98,17 +98,23 @@ module sample_path (
     end
 
     // Echo subtraction
+    // The clamped echo valid arrives late from the isolation control, so it
+    // selects between the finished difference and the bare sample.
     wire signed [15:0] echo_i = echo_data[31:16];
     wire signed [15:0] echo_q = echo_data[15:0];
     wire signed [11:0] late_i = delay_data[DELAY-1][23:12];
     wire signed [11:0] late_q = delay_data[DELAY-1][11:0];
-    wire signed [16:0] diff_i = {{5{late_i[11]}}, late_i} - (echo_valid ? {echo_i[15], echo_i} : 17'sd0);
-    wire signed [16:0] diff_q = {{5{late_q[11]}}, late_q} - (echo_valid ? {echo_q[15], echo_q} : 17'sd0);
+    wire signed [16:0] diff_i = {{5{late_i[11]}}, late_i} - {echo_i[15], echo_i};
+    wire signed [16:0] diff_q = {{5{late_q[11]}}, late_q} - {echo_q[15], echo_q};
+    wire        [11:0] subtracted_i;
+    wire        [11:0] subtracted_q;
     wire        [11:0] clean_i;
     wire        [11:0] clean_q;
 
-    assign clean_i = (diff_i > 17'sd2047) ? 12'h7ff : (diff_i < -17'sd2048) ? 12'h800 : diff_i[11:0];
-    assign clean_q = (diff_q > 17'sd2047) ? 12'h7ff : (diff_q < -17'sd2048) ? 12'h800 : diff_q[11:0];
+    assign subtracted_i = (diff_i > 17'sd2047) ? 12'h7ff : (diff_i < -17'sd2048) ? 12'h800 : diff_i[11:0];
+    assign subtracted_q = (diff_q > 17'sd2047) ? 12'h7ff : (diff_q < -17'sd2048) ? 12'h800 : diff_q[11:0];
+    assign clean_i      = echo_valid ? subtracted_i : late_i;
+    assign clean_q      = echo_valid ? subtracted_q : late_q;
 
     // Output register
     always @(posedge clk or negedge rst_n) begin

@@ -10,7 +10,13 @@ Run   Purpose                         Stage      WNS (ns)  TNS (ns)  Hold    Ove
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 r01   first synthesis, LANES = 2      synthesis  \-        \-        \-      \-        \-     1,890,000    113,458
 r02   first placement                 global     \-        \-        \-      \-        \-     2,438,750    113,458
+r03   detailed placement, repair      placement  -5.80     -6,920    -0.43   \-        \-     2,090,767    113,458
+r05   synthesis buffers removed       placement  -5.06     -6,079    \-      \-        \-     \-           112,963
+r07   gain buffering, RTL, chains     chains     -4.63     -3,061    -0.37   \-        \-     2,172,966    110,667
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
-Area is the area of all instances, SRAMs included. r02 reached global placement
-only. Its detailed placement fails, so it has no timing figures.
+Area is the area of all instances, SRAMs included, and cells are the
+synthesized count. Timing is at the slow corner in func_on after repair_timing,
+with ideal clocks and placement parasitics; hold is at the fast corner before
+the clock tree. r02 reached global placement only. Records r03 and r05 cover
+r03 to r07.

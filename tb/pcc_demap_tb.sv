@@ -43,6 +43,8 @@ module pcc_demap_tb;
     localparam int  MAX_EPOCHS       = 64;
     localparam int  MAX_REPORTS      = 5;
     localparam int  NEVER            = 32'h3fff_ffff;
+    localparam int  STATUS_WORDS     = 6;
+    localparam int  UNCHECKED        = 32'hffff_ffff;
 
     // Sample classes decide how a dem_smp word is judged
     localparam int  CLASS_CASE      = 0;
@@ -296,6 +298,7 @@ module pcc_demap_tb;
     logic [15:0] case_rep    [0:MAX_SYMBOLS-1];
     logic [32:0] case_smp    [0:MAX_SAMPLES-1];
     logic [31:0] case_llr    [0:MAX_WORDS-1];
+    logic [31:0] case_status [0:STATUS_WORDS-1];
 
     int case_samples  = 0;
     int case_replicas = 0;
@@ -305,6 +308,7 @@ module pcc_demap_tb;
     int case_frame    = 0;
     int case_lead     = 0;
     int case_gain     = 0;
+    int case_hold_at  = -1;
 
     // $readmemh leaves a missing file as a warning, so every array is
     // preset and its last line checked.
@@ -350,12 +354,15 @@ module pcc_demap_tb;
             case_llr[case_words - 1] = 32'hdead_beef;
             $readmemh({folder, "llr.hex"}, case_llr);
         end
+        case_status[STATUS_WORDS - 1] = 32'hdead_beef;
+        $readmemh({folder, "status.hex"}, case_status);
 
         if ((case_writes > 0 && case_config[case_writes - 1] === 32'hdead_beef)
             || case_rx[case_samples - 1] === 33'h1_dead_beef
             || case_smp[case_samples - 1] === 33'h1_dead_beef
             || (case_replicas > 0 && case_rep[case_replicas - 1] === 16'h0dea)
-            || (case_words > 0 && case_llr[case_words - 1] === 32'hdead_beef)) begin
+            || (case_words > 0 && case_llr[case_words - 1] === 32'hdead_beef)
+            || case_status[STATUS_WORDS - 1] === 32'hdead_beef) begin
             fail($sformatf("test case %s has a file shorter than counts.hex states", name));
             return;
         end
@@ -1052,7 +1059,7 @@ module pcc_demap_tb;
         if (!rx_enable || next < rx_next_edge || sample_count >= MAX_SAMPLES) return;
 
         if (rx_mode == RX_CASE) begin
-            if (case_index >= case_samples) return;
+            if (case_index >= case_samples || case_index == case_hold_at) return;
             word   = case_rx[case_index];
             sample = sample_count;
             sample_count++;
@@ -1731,6 +1738,56 @@ module pcc_demap_tb;
             fail($sformatf("read of the skipped canceller node returned %h, expected 7e7e unchanged", value));
     endtask
 
+    // RHO and PTR may already have moved on at the slot boundary that
+    // follows the last sample.
+    task automatic check_canceller_readback(input string label);
+        logic [15:0] value;
+        int          pointer;
+        status_settle();
+        reg_read(1, 'h12, value);
+        if (value !== case_status[1][15:0] && value !== case_status[2][15:0])
+            fail($sformatf("%s: RHO reads %0d, model %0d (%0d after the next boundary)", label, value,
+                           case_status[1], case_status[2]));
+        reg_expect(1, 'h13, case_status[3][15:0], 16'hffff, {label, ": FREQ_CORR_LO"});
+        reg_expect(1, 'h14, {8'h00, case_status[3][23:16]}, 16'hffff, {label, ": FREQ_CORR_HI"});
+        reg_read(1, 'h11, value);
+        pointer = int'(case_status[4]);
+        if (int'(value) != pointer && int'(value) != (pointer + 1) % 1024)
+            fail($sformatf("%s: PTR reads %0d, model %0d after the last slot", label, value, pointer));
+    endtask
+
+    task automatic check_sigma2(input string label);
+        status_settle();
+        reg_expect(0, 'h11, case_status[5][15:0], 16'hffff, {label, ": SIGMA2_LO"});
+        reg_expect(0, 'h12, {8'h00, case_status[5][23:16]}, 16'hffff, {label, ": SIGMA2_HI"});
+    endtask
+
+    // The samples pause before the power-down sample, and every symbol
+    // formed before it is taken while the table is read. Later symbols are
+    // taken isolated and must see r = 0, although the table still holds
+    // the entries written before.
+    task automatic case_power_down(input string label);
+        int off_symbol;
+        off_symbol = case_hold_at / 2 - case_lag;
+
+        // earlier symbols through the demapper
+        while (output_queue.size() > 0 || symbol_next < off_symbol) @(core_done);
+        symbol_hold = 1'b1;
+        wait_core(32);
+        ring_quiet();
+        check_canceller_readback({label, " before power-down"});
+
+        // power-down order
+        @(core_done);
+        set_isolation(1'b1);
+        wait_core(4);
+        set_reset(RESET_SW, 1'b0);
+        wait_canceller_node(1'b0);
+        note($sformatf("%s: canceller off from case sample %0d, symbol %0d", label, case_hold_at, off_symbol));
+        case_hold_at = -1;
+        symbol_hold  = 1'b0;
+    endtask
+
     // The bit-exact comparison against the model also covers the register
     // window feeding the delayed update, the residual written as rho |y|^2,
     // and the RES_GAIN scale of the residual against dem_sym_data.
@@ -1745,6 +1802,7 @@ module pcc_demap_tb;
         load_case(name, loaded);
         if (!loaded) return;
         edge_limit = case_samples * SAMPLE_SPACING + 60000;
+        case_hold_at = case_status[0] == UNCHECKED ? -1 : int'(case_status[0]);
         case_bypass = (options & OPT_BYPASS) != 0;
         start_block(canceller_on);
 
@@ -1801,6 +1859,7 @@ module pcc_demap_tb;
                 llr_mode        = LLR_LOW;
                 llr_pause_armed = 1'b1;
             end
+            if (case_hold_at >= 0 && case_index == case_hold_at) case_power_down(name);
         end
         if ((options & OPT_PAUSE) != 0 && banks_handed == 0)
             note("case too short for the decoder pause");
@@ -1823,6 +1882,8 @@ module pcc_demap_tb;
         ring_quiet();
         check_flags(name, case_frame == 0 || case_frame >= BANK_WORDS, 1'b0);
         check_counts(name);
+        check_sigma2(name);
+        if (canceller_on && case_status[0] == UNCHECKED) check_canceller_readback(name);
         if ((options & OPT_SHADOW) != 0) begin
             reg_expect_model(1, 'h04, "FREQ_LO written alone");
             reg_expect_model(0, 'h01, "R1 written alone");
@@ -2117,6 +2178,28 @@ module pcc_demap_tb;
         reg_expect(0, 'h02, 16'd1026, 16'hffff, {label, ": R2 committed value"});
     endtask
 
+    // The release falls between the two samples of a symbol. The first
+    // sample after the count starts still carries the old tag, so the count
+    // must begin with the one after it.
+    task automatic sw_reset_mid_symbol(input string label);
+        ring_quiet();
+        while (synth_index % 2 != 0) @(core_done);
+        set_reset(RESET_SW, 1'b0);
+        wait_core(20);
+
+        // phase 0 before the release, phase 1 after the count starts
+        while (synth_index % 2 != 0) @(core_done);
+        rx_gap = 6 * SAMPLE_SPACING;
+        while (synth_index % 2 == 0) @(core_done);
+        rx_gap = 0;
+        set_reset(RESET_SW, 1'b1);
+        if (rx_next_edge < reset_rise_core[RESET_SW] + CANCELLER_EDGES)
+            fail($sformatf("bench: second sample of the symbol at edge %0d, count starts at %0d", rx_next_edge,
+                           reset_rise_core[RESET_SW] + CANCELLER_EDGES));
+        wait_canceller_node(1'b1);
+        check_all_rw(label);
+    endtask
+
     task automatic run_rst_sw();
         edge_limit = 70000;
         start_synthetic(REPLICA_FREE);
@@ -2139,6 +2222,11 @@ module pcc_demap_tb;
         wait_settled();
         measure_depth("after long pwr_sw_rst_n", 600);
         check_no_step("after long pwr_sw_rst_n");
+
+        sw_reset_mid_symbol("pwr_sw_rst_n ending within a symbol");
+        wait_settled();
+        measure_depth("after pwr_sw_rst_n ending within a symbol", 600);
+        check_no_step("after pwr_sw_rst_n ending within a symbol");
         check_flags("after pwr_sw_rst_n", 1'b1, 1'b0);
         drain_outputs();
         run_summary();
@@ -2273,10 +2361,11 @@ module pcc_demap_tb;
         status_settle();
         reg_expect(0, 'h10, 16'h0000, 16'h0001, "LAG_ERR after writing 1");
 
-        // SEARCH over one pass, a second SEARCH during it is ignored.
-        // It runs before the NCO step, because the phase left by that step
-        // turns the correlation and can swap the metrics of taps 3 and 4.
-        reg_write(1, 'h09, 16'h0001);
+        // SEARCH over one pass (SEARCH_PASSES 0 acts as 1), a second SEARCH
+        // during it is ignored. It runs before the NCO step, because the
+        // phase left by that step turns the correlation and can swap the
+        // metrics of taps 3 and 4.
+        reg_write(1, 'h09, 16'h0000);
         override_class = CLASS_EDGE;
         reg_write(1, 'h00, 16'h0007);
         start_slot = (sample_count - epoch_first[epoch_current]) / 2;

@@ -1,0 +1,150 @@
+# ==============================================================================
+# cts.tcl
+# Clock trees, then setup and hold repair on them
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+source [file dirname [info script]]/place_procs.tcl
+
+set ::MODE func_on
+read_sdc $::env(SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set block  [ord::get_db_block]
+set region [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+set row    [[lindex [$block getRows] 0] getBBox]
+
+# The domain clock gates sit on VDD just below the region, in its middle, so
+# that each canceller subtree starts at the boundary.
+set gate_x [expr {([$region xMin] + [$region xMax]) / 2}]
+set gate_y [expr {[$region yMin] - 2 * [$row dy]}]
+foreach name {u_power_control.u_core_clock_gate.gate_cell u_power_control.u_ring_clock_gate.gate_cell} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "domain clock gate $name not found"
+  }
+  $gate setLocation $gate_x $gate_y
+  set gate_x [expr {$gate_x + [to_dbu 10.0]}]
+}
+
+# SRAM clock pins leave the net during the build and join a leaf of the
+# register tree after it, so that no separate macro tree clocks them early.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "SRAM [$inst getName] has no connected A_CLK"
+  }
+  lappend sram_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# Leaf clusters of 8 sinks, the Liberty fanout limit of every IHP cell.
+repair_clock_inverters
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 50 \
+  -distance_between_buffers     100 \
+  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf                     sg13g2_buf_16 \
+  -apply_ndr                    none \
+  -repair_clock_nets
+
+# Each SRAM joins the nearest leaf buffer of its own clock's tree that drives
+# fewer than eight sinks.
+proc clock_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      lappend leaves {*}[clock_leaves [$output getNet]]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+foreach {iterm root} $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best     NULL
+  set distance 0
+  foreach leaf [clock_leaves $root] {
+    set loads [llength [$leaf getITerms]]
+    if {$loads > 8} {
+      continue
+    }
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "NULL" || $d < $distance} {
+      set best     $leaf
+      set distance $d
+    }
+  }
+  if {$best eq "NULL"} {
+    # A clock that reaches only this SRAM has no tree of its own.
+    set best $root
+  }
+  $iterm connect $best
+  puts [format "SRAM clock %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [to_microns $distance]]
+}
+
+# The canceller's subtree lies behind the domain clock gates on VDD. Its
+# buffers join the VDD_SW group by their loads before legalization.
+group_inserted_cells
+detailed_placement -max_displacement {1000 600}
+connect_band_supplies
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built tree, then repair at both corners
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0.0 -max_passes 2000 -repair_tns 100
+repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
+group_inserted_cells
+detailed_placement -max_displacement {1000 600}
+connect_band_supplies
+optimize_mirroring
+check_placement -verbose
+
+write_checkpoint cts
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $out_dir/cts_timing.rpt
+report_worst_slack -max -digits 3 >  $report
+report_tns -max -digits 3                     >> $report
+report_worst_slack -min -digits 3 >> $report
+report_clock_skew                              >> $report
+puts [read [open $report]]
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $out_dir/cts_paths.rpt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $out_dir/cts_paths.rpt
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 >> $out_dir/cts_paths.rpt

@@ -1,0 +1,104 @@
+# ==============================================================================
+# route.tcl
+# Global routing, antenna repair, fill and detailed routing
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+source [file dirname [info script]]/place_procs.tcl
+
+set ::MODE func_on
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+# ------------------------------------------------------------------------------
+# Diodes at the SRAM pins
+# ------------------------------------------------------------------------------
+
+# The SRAM abstracts carry no antenna values, so each SRAM input gets a diode
+# beside its pin and each gate that an SRAM output drives gets one beside it.
+proc place_sram_diodes {} {
+  set block  [ord::get_db_block]
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } else {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        set box  [$target getBBox]
+        set name "sram_diode_$count"
+        set cell [odb::dbInst_create $block $diode $name]
+        [$cell findITerm A] connect $net
+        $cell setLocation [$box xMin] [expr {[$box yMin] - [to_dbu 4.0]}]
+        $cell setPlacementStatus PLACED
+        set group [[$target getInst] getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $cell
+        }
+        incr count
+      }
+    }
+  }
+  puts "SRAM diodes: $count"
+}
+
+place_sram_diodes
+detailed_placement -max_displacement {1000 600}
+connect_band_supplies
+
+# ------------------------------------------------------------------------------
+# Global routing and antennas
+# ------------------------------------------------------------------------------
+
+# Lower Metal2 and Metal3 capacity keeps room for pin access.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+write_checkpoint groute
+
+estimate_parasitics -global_routing
+set report $out_dir/groute_timing.rpt
+report_worst_slack -max -digits 3 >  $report
+report_tns -max -digits 3                     >> $report
+report_worst_slack -min -digits 3 >> $report
+puts [read [open $report]]
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Fill and detailed routing
+# ------------------------------------------------------------------------------
+
+# Fill without decap cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_band_supplies
+
+detailed_route \
+  -output_drc $out_dir/route_drc.rpt \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -save_guide_updates \
+  -verbose 1
+
+write_checkpoint route

@@ -13,27 +13,29 @@ bus run on VDD.
 
 ![Placed pcc_demap](doc/pcc_demap_placed.png)
 
-The picture (made by `make picture`) is the global placement of run r02:
+The picture (made by `make picture`) is the detailed placement of run r07:
 cell outlines, the SRAMs and the TopMetal1 grid, with the VDD_SW region in
 the upper part.
 
 ## Status
 
-The block is not signed off. This revision is a trial: full RTL, model,
-testbench, constraints and the flow through global placement. Detailed
-placement still fails, and routing, clock trees, scan stitching and the full
-sign-off are not run yet. The figures below come from the runs named in the
-table, on the commit that carries this README.
+The block is not signed off. The trial netlist is placed, stitched for scan
+and checked, but its placed setup misses the target by 4.6 ns, so clock
+trees, routing, GDS and the full sign-off have not been run. The figures
+below come from the runs named in the table, on the scripts and RTL of the
+commit that carries this README.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model and cases | model/, tests/cases/ (generated, checked by `make model`) |
 | RTL | every unit of the specification, LANES = 2 |
-| Testbench | tb/pcc_demap_tb.sv, 12 runs, all pass (`signoff run --only lock,design,bench`) |
-| Constraints | constraints/ for func_on, func_off and shift |
-| Flow | synthesis, floorplan, scan flip-flops, power grid and global placement pass; detailed placement fails (r02) |
-| Sign-off | lock, design and bench pass, mutants open (24 of 30); the early run (sdc, constrained, exceptions) passes on the global placement; the rest is not run |
+| Testbench | tb/pcc_demap_tb.sv, 12 runs, all pass |
+| Sign-off of the sources | lock, design, bench, mutants (27 of 30, control 18 of 20) and coverage (lines 99.6%, branches 98.3%) pass |
+| Constraints | constraints/ for func_on, func_off and shift; the early run (sdc, constrained, exceptions) passes on the placed design |
+| Flow | synthesis, floorplan, scan flip-flops, power grid, global and detailed placement, scan stitching and setup repair pass (r07) |
+| Own checks | placed check, structure check and scan shift simulation pass on r07 and fail on their faulty copies; the four-state runs exist but fail (see Open) |
+| Clock trees, routing, GDS, full sign-off | scripts written (flow/cts.tcl, route.tcl, final.tcl, gds.py), not run |
 
 ## Targets against results
 
@@ -41,34 +43,51 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 113,458 (77,737 VDD_SW, 35,721 VDD) | r01 |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 110,667 (75,139 VDD_SW, 35,528 VDD) | r07 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Core clock, placed setup WNS, slow corner | no worse than -0.36 ns at 7.299 ns | not measured: detailed placement fails | r02 |
+| Placed setup WNS, slow corner, func_on | no worse than -0.36 ns at 7.299 ns | -4.63 ns (TNS -3,061 ns, 1,880 endpoints) | r07 |
 | Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample, workload run) | bench |
 | rx to dem_smp latency | 16 cycles at most | 12, checked in every bench run | bench |
-| Utilization | 53% | 45.6% at global placement, before tree and repair | r02 |
-| Outline | 2:1 | 2,979 x 1,489 um core, sized from r01 by the specification's rule | r02 |
+| Mutants | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | signoff |
+| Coverage | 90% of lines and branches | 99.6% and 98.3% | signoff |
+| Utilization | 53% | 49.5% after placement and repair, before the clock tree | r07 |
+| Outline | 2:1 | 2,979 x 1,489 um core, sized from the synthesized area | r07 |
 | Static IR drop per rail | 1.6% at workload power | not run | |
 
-The block is about 3.8 times the cell estimate. The record r01 gives the
+The block is about 3.7 times the cell estimate. The record r01 gives the
 units and the causes, and the specification (section 2.1) the counts.
 
 ## Open
 
-- Mutants: 24 of 30 caught against a bar of 26 (signoff/pending lists the
-  survivors). The synthetic runs do not compare LLR values, which leaves the
-  residual path weakly tested. Coverage is not in CI yet.
-- Detailed placement fails on 260 cells (r02), so there is no placed timing.
-- The area is far above the estimate (r01).
+- Placed setup: -4.63 ns against -0.36 ns (r07). Timed with no wires, every
+  unit but the delay loop meets the period; the placed paths lose 4 to 6 ns on
+  long nets driven by small cells across the canceller. The delay loop's
+  product operands need registers ahead of its multipliers, and the
+  pwr_iso_en buffer tree makes the crossings and reset releases miss by up to
+  0.75 ns. The next repair stage limits transitions to 0.6 ns; it has not
+  finished a run.
+- Four-state runs (checks/fourstate): run A shows no unknown reaching a VDD
+  register from the powered-down canceller, but fails because 128 LLR words
+  are unknown after the restart, in both the powered-down and the reference
+  simulation. The unknown enters through residual-estimator registers and is
+  not yet explained (X pessimism of the gate models or an uninitialized
+  register). Run B failed on llr_last, which now has a reset; it has not been
+  rerun on the new netlist.
+- The area is far above the estimate (r01, r07).
 - The residual estimator reads 3 to 23 dB below the true residual in the
   model's own cases, so the residual weighting is weak.
-- Scan chains, clock trees, routing, GDS, power, IR drop, DRC and LVS are not
-  run.
+- Weak spots of the bench: the synthetic runs do not compare LLR values; no
+  run reaches a residual-table read in the cycle after a write to the same tag,
+  nor the table clear after power-up; rep_ready is checked low but never high;
+  only the search winner is observed; test_mode is never set. A second draw
+  of mutants (seed 2) caught 23 of 30.
+- Clock trees, routing, antenna repair, fill, GDS, power, IR drop, DRC and
+  LVS are not run.
 
 ## Tools
 
 The project needs these tools on PATH: `signoff` (the project's sign-off
-command; only its SIGNOFF PASS counts as signed off), Yosys with read_slang,
+command; only its SIGNOFF PASS counts as signed off), Yosys with read_slang, Icarus Verilog,
 OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and make, with
 the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files in
 `$FLOW_HOME`.
@@ -77,15 +96,15 @@ the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files in
 
 The CI test command is
 
-    make ci
+    make -j 3 ci
 
-It checks the model's generated cases against their generator, runs
-`signoff run signoff/pcc_demap.toml --only lock,design,bench,mutants`, runs the flow
-through global placement (the placement stage stops on an unconstrained
-endpoint, a constraint that names nothing, or a combinational loop) and runs
-`signoff run --early` on the global placement. The placed-design check
-(`make check`) has been seen to fail on the global placement, which still
-holds cells in SRAM keep-outs. It needs detailed placement, which still
-fails, so it is not in CI yet, and `make check-faulty` (the check on a copy
-with a turned SRAM) has not been run. On a
-clean checkout of commit 29ee1b5, CI took 18.2 minutes.
+It checks the model's generated cases against their generator and runs
+`signoff run signoff/pcc_demap.toml --only lock,design,bench,mutants,coverage`.
+Beside it, the flow runs through synthesis, placement and scan stitching (the
+global placement stage stops on an unconstrained endpoint, a constraint that
+names nothing, or a combinational loop), then `signoff run --early` on the
+stitched placement, the placed check (`make check`) and its faulty copy
+(`make check-faulty`: a turned SRAM, a cell in a keep-out, a pin on the wrong
+edge and a cut chain), the structure check (`make structure`) and the scan
+shift simulation (`make scan-shift`), each of which also runs its own faulty
+copy. The four-state runs (`make fourstate`) are not in CI, since they fail.
