@@ -73,11 +73,26 @@ chains, routing layers), the structure check (82 nets leave VDD_SW, all through
 the 82 clamps) and the scan shift simulation (every chain, and the VDD chains
 with the canceller off) pass on r07, and each fails on its faulty copy.
 
-Next
-====
+r08
+===
 
-The repair stage now sets a 0.6 ns transition limit and a 500 um wire limit
-for repair_design ahead of repair_timing, so that every long net is upsized or
-buffered and not only those on the worst paths. The delay loop's product
-operands need registers ahead of the multipliers, cycle-exact, and the
-pwr_iso_en tree needs its load split.
+r08 repeats the repair stage on r07's stitched placement with a 0.6 ns
+transition limit and a 500 um wire limit for repair_design ahead of
+repair_timing, so that every long net is upsized or buffered and not only
+those on the worst paths::
+
+   repair_design    2,337 slew violations, 1,784 long wires, 5,874 buffers (+5.4% area)
+   after repair     WNS -3.55 ns   TNS -1,720 ns   hold -0.33 ns
+
+The worst endpoints are still the delay loop's product registers (-3.55 ns),
+then the canceller reset synchronizers' release from pwr_iso_en (-0.43 ns)
+and the ring stage's crossing (-0.12 ns).
+
+Both runs used the RTL before the delay loop's operand registers. That change
+selects the in-flight entry one cycle ahead, with a bypass for an entry written
+at the same edge, and registers the products' operands. It matched the
+previous RTL in 96 co-simulation runs (48 million cycles, every canceller
+output every cycle, with mid-traffic resets), and five broken copies of it
+failed there. Timed with no wires, the worst path into the product registers
+went from -1.56 to +0.74 ns; the worst path of the canceller is then a MAC
+lane's conjugate difference at -1.02 ns.

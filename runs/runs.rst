@@ -13,6 +13,7 @@ r02   first placement                 global     \-        \-        \-      \- 
 r03   detailed placement, repair      placement  -5.80     -6,920    -0.43   \-        \-     2,090,767    113,458
 r05   synthesis buffers removed       placement  -5.06     -6,079    \-      \-        \-     \-           112,963
 r07   gain buffering, RTL, chains     chains     -4.63     -3,061    -0.37   \-        \-     2,172,966    110,667
+r08   transition limit in repair      repair     -3.55     -1,720    -0.33   \-        \-     \-           110,667
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the

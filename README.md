@@ -20,10 +20,11 @@ the upper part.
 ## Status
 
 The block is not signed off. The trial netlist is placed, stitched for scan
-and checked, but its placed setup misses the target by 4.6 ns, so clock
-trees, routing, GDS and the full sign-off have not been run. The figures
-below come from the runs named in the table, on the scripts and RTL of the
-commit that carries this README.
+and checked, but its placed setup misses the target by 3.6 ns, so routing,
+GDS and the full sign-off have not been run. The figures below come from the
+runs named in the table. Runs r07 and r08 used the RTL of commit a14280a
+before its delay-loop operand registers, which the later records cover; the
+flow scripts are those of this commit.
 
 | Item | State |
 |---|---|
@@ -45,7 +46,7 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 |---|---|---|---|
 | Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 110,667 (75,139 VDD_SW, 35,528 VDD) | r07 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Placed setup WNS, slow corner, func_on | no worse than -0.36 ns at 7.299 ns | -4.63 ns (TNS -3,061 ns, 1,880 endpoints) | r07 |
+| Placed setup WNS, slow corner, func_on | no worse than -0.36 ns at 7.299 ns | -3.55 ns (TNS -1,720 ns) | r08 |
 | Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample, workload run) | bench |
 | rx to dem_smp latency | 16 cycles at most | 12, checked in every bench run | bench |
 | Mutants | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | signoff |
@@ -59,13 +60,15 @@ units and the causes, and the specification (section 2.1) the counts.
 
 ## Open
 
-- Placed setup: -4.63 ns against -0.36 ns (r07). Timed with no wires, every
+- Placed setup: -3.55 ns against -0.36 ns (r08). Timed with no wires, every
   unit but the delay loop meets the period; the placed paths lose 4 to 6 ns on
-  long nets driven by small cells across the canceller. The delay loop's
-  product operands need registers ahead of its multipliers, and the
-  pwr_iso_en buffer tree makes the crossings and reset releases miss by up to
-  0.75 ns. The next repair stage limits transitions to 0.6 ns; it has not
-  finished a run.
+  long nets driven by small cells across the canceller. A transition limit of
+  0.6 ns in the repair stage took r07's placement from -4.63 to -3.55 ns and
+  its TNS from -3,061 to -1,720 ns. The worst paths are still the delay loop's
+  products, whose operands now come from registers (commit a14280a, checked
+  cycle-exact against the previous RTL in 48 million co-simulated cycles; its
+  placed timing is not measured yet). The pwr_iso_en tree makes the reset
+  releases miss by up to 0.43 ns.
 - Four-state runs (checks/fourstate): run A shows no unknown reaching a VDD
   register from the powered-down canceller, but fails because 128 LLR words
   are unknown after the restart, in both the powered-down and the reference
@@ -108,3 +111,5 @@ stitched placement, the placed check (`make check`) and its faulty copy
 edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy. The four-state runs (`make fourstate`) are not in CI, since they fail.
+On a clean checkout of commit a14280a, with an empty HOME, CI passed in 42
+minutes on a machine that ran two other flows at the same time.
