@@ -140,7 +140,7 @@ early: chains
 	signoff run $(CONFIG) --early $(BUILD)/chains.odb --out build/signoff/early
 
 # Sign-off of the sources beside the flow to the stitched placement and its checks
-ci: model signoff-fast early check check-faulty structure scan-shift
+ci: model signoff-fast early check check-faulty structure scan-shift fourstate
 
 clean:
 	rm -rf $(BUILD) build/signoff build/bench

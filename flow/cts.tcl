@@ -65,6 +65,9 @@ clock_tree_synthesis \
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
+  if {$net eq "NULL"} {
+    return $leaves
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue

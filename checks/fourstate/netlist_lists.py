@@ -32,8 +32,13 @@ def split_terms(expression):
 
 
 def bit_key(term):
-    name = term.split(" ")[0] if term.startswith("\\") else term.split("[")[0]
-    index = re.search(r"\[(\d+)\]$", term)
+    # An escaped name keeps its brackets; only a select after it is an index.
+    if term.startswith("\\"):
+        name, _, select = term.partition(" ")
+        index = re.fullmatch(r"\[(\d+)\]", select.strip())
+    else:
+        name = term.split("[")[0]
+        index = re.search(r"\[(\d+)\]$", term)
     return (name.lstrip("\\"), int(index.group(1)) if index else None)
 
 
