@@ -14,10 +14,13 @@ r03   detailed placement, repair      placement  -5.80     -6,920    -0.43   \- 
 r05   synthesis buffers removed       placement  -5.06     -6,079    \-      \-        \-     \-           112,963
 r07   gain buffering, RTL, chains     chains     -4.63     -3,061    -0.37   \-        \-     2,172,966    110,667
 r08   transition limit in repair      repair     -3.55     -1,720    -0.33   \-        \-     \-           110,667
+r10   first clock tree, on r08        cts        -12.90    -3,304    +0.014  \-        \-     \-           110,667
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
 synthesized count. Timing is at the slow corner in func_on after repair_timing,
 with ideal clocks and placement parasitics; hold is at the fast corner before
-the clock tree. r02 reached global placement only. Records r03 and r05 cover
-r03 to r07.
+the clock tree, except r10, which is after the tree. r02 reached global
+placement only. Records r03 and r05 cover r03 to r08; r09 (the RTL of commit
+a14280a through the repair stage) had not finished when this table was
+written.

@@ -22,9 +22,9 @@ the upper part.
 The block is not signed off. The trial netlist is placed, stitched for scan
 and checked, but its placed setup misses the target by 3.6 ns, so routing,
 GDS and the full sign-off have not been run. The figures below come from the
-runs named in the table. Runs r07 and r08 used the RTL of commit a14280a
-before its delay-loop operand registers, which the later records cover; the
-flow scripts are those of this commit.
+runs named in the table. Runs r07, r08 and r10 used the RTL as it stood
+before the delay-loop operand registers of commit a14280a, whose placed
+timing is not measured yet; the flow scripts are those of this commit.
 
 | Item | State |
 |---|---|
@@ -36,7 +36,8 @@ flow scripts are those of this commit.
 | Constraints | constraints/ for func_on, func_off and shift; the early run (sdc, constrained, exceptions) passes on the placed design |
 | Flow | synthesis, floorplan, scan flip-flops, power grid, global and detailed placement, scan stitching and setup repair pass (r07) |
 | Own checks | placed check, structure check and scan shift simulation pass on r07 and fail on their faulty copies; the four-state runs pass on the synthesized netlist |
-| Clock trees, routing, GDS, full sign-off | scripts written (flow/cts.tcl, route.tcl, final.tcl, gds.py), not run |
+| Clock trees | flow/cts.tcl tried once on r08 (r10): the tree builds and hold is met, but setup falls to -12.90 ns |
+| Routing, GDS, full sign-off | scripts written (flow/route.tcl, final.tcl, gds.py), not run |
 
 ## Targets against results
 
@@ -84,8 +85,10 @@ units and the causes, and the specification (section 2.1) the counts.
   nor the table clear after power-up; rep_ready is checked low but never high;
   only the search winner is observed; test_mode is never set. A second draw
   of mutants (seed 2) caught 23 of 30.
-- Clock trees, routing, antenna repair, fill, GDS, power, IR drop, DRC and
-  LVS are not run.
+- The first clock tree (r10) has 3 to 6 ns of insertion delay and 2.72 ns
+  of setup skew, with the LLR bank clocks unbuffered; setup after it is
+  -12.90 ns. Routing, antenna repair, fill, GDS, power, IR drop, DRC and LVS
+  are not run, since placed timing is far from met.
 
 ## Tools
 
@@ -112,5 +115,5 @@ edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy, and the four-state runs A and B on the synthesized netlist
 (`make fourstate`).
-On a clean checkout of commit a14280a, with an empty HOME, CI passed in 42
+On a clean checkout of commit 42046ff, with an empty HOME, CI passed in 42
 minutes on a machine that ran two other flows at the same time.
