@@ -6,8 +6,8 @@
 # Run
 THREADS        := 8
 
-# Synthesis: ABC maps for this delay, below the 7299 ps period, since it
-# sees neither wires nor the fanout trees that placement builds
+# Synthesis: ABC's -D value. The mapping script in flow/synth.tcl holds no
+# {D}, so ABC maps by its own delay model and this value does not reach it.
 ABC_DELAY_PS   := 7299
 
 # Floorplan: core from (synthesized area with scan x 1.2 + SRAMs) / 0.53
