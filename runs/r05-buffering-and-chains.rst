@@ -52,8 +52,7 @@ Changes between the runs
 r07
 ===
 
-r07 synthesizes to 110,667 cells (75,139 VDD_SW, 35,528 VDD). After repair,
-its worst paths are the delay loop's product registers (-4.63 ns), fed through
+After repair, r07's worst paths are the delay loop's product registers (-4.63 ns), fed through
 the canceller's six-way select of the in-flight products; its crossings and
 reset-synchronizer releases miss by up to 0.75 ns, on the buffer tree of
 pwr_iso_en (0.45 pF on one buffer). Hold at the fast corner is -0.37 ns before
@@ -96,3 +95,18 @@ output every cycle, with mid-traffic resets), and five broken copies of it
 failed there. Timed with no wires, the worst path into the product registers
 went from -1.56 to +0.74 ns; the worst path of the canceller is then a MAC
 lane's conjugate difference at -1.02 ns.
+
+r09
+===
+
+r09 ran ``make repair`` from scratch on commit a14280a, whose RTL has the
+delay loop's operand registers. It synthesizes to 110,667 cells (75,139
+VDD_SW, 35,528 VDD)::
+
+   after repair     WNS -4.47 ns   TNS -775 ns   hold -0.34 ns
+
+TNS fell from -1,720 to -775 ns, but the worst endpoint moved one stage on, to
+the delay loop's tap value (-4.47 ns): the sum of the products with the probed
+coefficient, which reads coef_store across the canceller. The reset
+synchronizers' release from pwr_iso_en misses by 0.35 ns and the ring stage's
+crossing by 0.13 ns.

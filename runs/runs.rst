@@ -12,15 +12,16 @@ r01   first synthesis, LANES = 2      synthesis  \-        \-        \-      \- 
 r02   first placement                 global     \-        \-        \-      \-        \-     2,438,750    113,458
 r03   detailed placement, repair      placement  -5.80     -6,920    -0.43   \-        \-     2,090,767    113,458
 r05   synthesis buffers removed       placement  -5.06     -6,079    \-      \-        \-     \-           112,963
-r07   gain buffering, RTL, chains     chains     -4.63     -3,061    -0.37   \-        \-     2,172,966    110,667
-r08   transition limit in repair      repair     -3.55     -1,720    -0.33   \-        \-     \-           110,667
-r10   first clock tree, on r08        cts        -12.90    -3,304    +0.014  \-        \-     \-           110,667
+r07   gain buffering, RTL, chains     chains     -4.63     -3,061    -0.37   \-        \-     2,172,966    \-
+r08   transition limit in repair      repair     -3.55     -1,720    -0.33   \-        \-     \-           \-
+r09   RTL of a14280a, from scratch    repair     -4.47     -775      -0.34   \-        \-     \-           110,667
+r10   first clock tree, on r08        cts        -12.90    -3,304    +0.014  \-        \-     \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
 synthesized count. Timing is at the slow corner in func_on after repair_timing,
 with ideal clocks and placement parasitics; hold is at the fast corner before
 the clock tree, except r10, which is after the tree. r02 reached global
-placement only. Records r03 and r05 cover r03 to r08; r09 (the RTL of commit
-a14280a through the repair stage) had not finished when this table was
-written.
+placement only. Records r03 and r05 cover r03 to r09. The synthesis report
+of r07 was overwritten by a later synthesis in the same folder, so r07, r08
+and r10 have no cell count of their own.

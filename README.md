@@ -20,11 +20,12 @@ the upper part.
 ## Status
 
 The block is not signed off. The trial netlist is placed, stitched for scan
-and checked, but its placed setup misses the target by 3.6 ns, so routing,
+and checked, but its placed setup misses the target by 4.1 ns, so routing,
 GDS and the full sign-off have not been run. The figures below come from the
-runs named in the table. Runs r07, r08 and r10 used the RTL as it stood
-before the delay-loop operand registers of commit a14280a, whose placed
-timing is not measured yet; the flow scripts are those of this commit.
+runs named in the table. Run r09 used the RTL of commit a14280a, which is
+the RTL of this commit. Runs r07, r08 and r10 used the RTL as it stood before
+that commit's delay-loop operand registers. The flow scripts are those of
+this commit.
 
 | Item | State |
 |---|---|
@@ -45,9 +46,9 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 110,667 (75,139 VDD_SW, 35,528 VDD) | r07 |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 110,667 (75,139 VDD_SW, 35,528 VDD) | r09 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Placed setup WNS, slow corner, func_on | no worse than -0.36 ns at 7.299 ns | -3.55 ns (TNS -1,720 ns) | r08 |
+| Placed setup WNS, slow corner, func_on | no worse than -0.36 ns at 7.299 ns | -4.47 ns, TNS -775 ns, on this RTL (r09); -3.55 ns, TNS -1,720 ns, on the RTL before the delay-loop operand registers (r08) | r09, r08 |
 | Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample, workload run) | bench |
 | rx to dem_smp latency | 16 cycles at most | 12, checked in every bench run | bench |
 | Mutants | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | signoff |
@@ -61,15 +62,17 @@ units and the causes, and the specification (section 2.1) the counts.
 
 ## Open
 
-- Placed setup: -3.55 ns against -0.36 ns (r08). Timed with no wires, every
+- Placed setup: -4.47 ns against -0.36 ns (r09). Timed with no wires, every
   unit but the delay loop meets the period; the placed paths lose 4 to 6 ns on
   long nets driven by small cells across the canceller. A transition limit of
   0.6 ns in the repair stage took r07's placement from -4.63 to -3.55 ns and
   its TNS from -3,061 to -1,720 ns. The worst paths are still the delay loop's
-  products, whose operands now come from registers (commit a14280a, checked
-  cycle-exact against the previous RTL in 48 million co-simulated cycles; its
-  placed timing is not measured yet). The pwr_iso_en tree makes the reset
-  releases miss by up to 0.43 ns.
+  products in r08. Their operands now come from registers (commit a14280a,
+  checked cycle-exact against the previous RTL in 48 million co-simulated
+  cycles). In r09, on that RTL, TNS falls to -775 ns, but the worst path
+  moves one stage on, to the delay loop's tap value (-4.47 ns), which reads a
+  coefficient across the canceller. The pwr_iso_en tree makes the reset
+  releases miss by up to 0.35 ns.
 - Four-state runs (checks/fourstate): both pass on the synthesized netlist
   of commit a14280a. Run A forces the 78 crossing bits unknown while the
   canceller is off and finds no VDD register turning unknown that the
