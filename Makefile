@@ -13,6 +13,7 @@ BUILD        := build/$(TOP)
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONFIG       := signoff/$(TOP).toml
 SDC          := constraints/pcc_demap_func.sdc
+TREE_SDC     := constraints/pcc_demap_func_tree.sdc
 STAGE        := flow/stage.sh
 PYTHON_EXE   ?= /opt/eda/bin/python
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
@@ -80,13 +81,13 @@ repair: chains
 	    $(OPENROAD) -log $(BUILD)/repair.log flow/repair.tcl
 
 cts: repair
-	@$(STAGE) $(BUILD)/cts.stamp $(BUILD)/cts.odb "$(BUILD)/repair.stamp flow/cts.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
-	    env $(FLOW_ENV) IN_DB=$(BUILD)/repair.odb SDC=$(SDC) \
+	@$(STAGE) $(BUILD)/cts.stamp $(BUILD)/cts.odb "$(BUILD)/repair.stamp flow/cts.tcl flow/constant_nets.tcl flow/place_procs.tcl $(SDC) $(TREE_SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/repair.odb SDC=$(SDC) TREE_SDC=$(TREE_SDC) \
 	    $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 
 route: cts
-	@$(STAGE) $(BUILD)/route.stamp $(BUILD)/route.odb "$(BUILD)/cts.stamp flow/route.tcl flow/place_procs.tcl $(SDC) $(COMMON)" \
-	    env $(FLOW_ENV) IN_DB=$(BUILD)/cts.odb SDC=$(SDC) \
+	@$(STAGE) $(BUILD)/route.stamp $(BUILD)/route.odb "$(BUILD)/cts.stamp flow/route.tcl flow/place_procs.tcl $(SDC) $(TREE_SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/cts.odb SDC=$(SDC) TREE_SDC=$(TREE_SDC) \
 	    $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
 final: route

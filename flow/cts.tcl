@@ -9,8 +9,18 @@ source [file dirname [info script]]/place_procs.tcl
 
 set ::MODE func_on
 read_sdc $::env(SDC)
+read_sdc $::env(TREE_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+# ------------------------------------------------------------------------------
+# Constant nets
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/constant_nets.tcl
+repair_constant_nets
+legalize_bands -max_displacement {1000 600}
+connect_band_supplies
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -138,6 +148,7 @@ connect_band_supplies
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+read_sdc $::env(TREE_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.0 -max_passes 2000 -repair_tns 100

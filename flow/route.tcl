@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Global routing, antenna repair, fill and detailed routing
+# Global routing, fill and detailed routing
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -10,6 +10,7 @@ source [file dirname [info script]]/place_procs.tcl
 set ::MODE func_on
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+read_sdc $::env(TREE_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 
@@ -77,7 +78,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+# Ten rounds of rip-up: in r16t the full fifty took 35 minutes and left the
+# overflow where it was.
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion \
+  -congestion_iterations 10 -verbose
 write_checkpoint groute
 
 estimate_parasitics -global_routing
@@ -87,7 +91,10 @@ report_tns -max -digits 3                     >> $report
 report_worst_slack -min -digits 3 >> $report
 puts [read [open $report]]
 
-repair_antennas -iterations 5 -ratio_margin 30
+# No antenna repair on the global routes: at this size one round of
+# repair_antennas did not end in 3 h 25 min (record r11), the checker
+# rebuilding every net's wire polygons. The routed wires are checked instead,
+# and the antenna stage repairs what that check finds.
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -98,11 +105,14 @@ check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_band_supplies
 
+# The router stops after 12 rounds of repair, with what is left listed in
+# route_drc.rpt.
 detailed_route \
   -output_drc $out_dir/route_drc.rpt \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
+  -droute_end_iter 12 \
   -save_guide_updates \
   -verbose 1
 
 write_checkpoint route
+
+check_antennas -report_file $out_dir/route_antenna.rpt

@@ -106,12 +106,12 @@ reason = "in test_mode the reset ports bypass the synchronizers, and the resets 
 # Modes
 [[mode]]
 name = "func_on"
-sdc  = ["constraints/pcc_demap_func.sdc"]
+sdc  = ["constraints/pcc_demap_func.sdc", "constraints/pcc_demap_func_tree.sdc"]
 vars = { MODE = "func_on" }
 
 [[mode]]
 name = "func_off"
-sdc  = ["constraints/pcc_demap_func.sdc"]
+sdc  = ["constraints/pcc_demap_func.sdc", "constraints/pcc_demap_func_tree.sdc"]
 vars = { MODE = "func_off" }
 
 [[mode]]
