@@ -1472,6 +1472,8 @@ module pcc_demap_tb;
     int          frames_lost       = 0;
 
     localparam int FRAME_QUEUED   = 0;
+    bit power_on_reset_applied = 1'b0;
+
     localparam int FRAME_FLYING   = 1;
     localparam int FRAME_RETURNED = 2;
     localparam int FRAME_LOST     = 3;
@@ -1502,6 +1504,12 @@ module pcc_demap_tb;
         int latency;
         bit found;
         at = ring_edge;
+        // Outputs are judged from the power-on reset on: before it, the
+        // registers hold whatever the supply ramp left in them.
+        if (!power_on_reset_applied) begin
+            ring_monitor_id = -1;
+            return;
+        end
         if (s_rst_ring_n !== 1'b1) begin
             if (s_ring_out_valid === 1'b1) fail("ring_out_valid high while rst_ring_n is low");
             ring_monitor_id = -1;
@@ -2806,6 +2814,7 @@ module pcc_demap_tb;
         rst_core_n   = 1'b0;
         rst_ring_n   = 1'b0;
         pwr_sw_rst_n = 1'b0;
+        power_on_reset_applied = 1'b1;
 
         case (test_name)
             "workload":     run_case("workload", 1'b1, OPT_FIGURE | OPT_SHADOW);
