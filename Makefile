@@ -155,9 +155,13 @@ final-checks: final
 	env NETLIST=$(BUILD)/final_yosys.v SWITCHED_LIST=$(BUILD)/final_switched.txt SCRATCH=$(BUILD)/final_fourstate checks/fourstate/run_fourstate.sh a
 	env NETLIST=$(BUILD)/final_yosys.v SWITCHED_LIST=$(BUILD)/final_switched.txt SCRATCH=$(BUILD)/final_fourstate checks/fourstate/run_fourstate.sh b
 
-# Every result from the sources, the own checks, then the whole sign-off
-signoff: final-checks
-	signoff run $(CONFIG) -j 4 --out build/signoff/full
+# Every result from the sources, the own checks, then the whole sign-off.
+# Both run whatever the other finds; a failure of either fails the target.
+signoff: final
+	status=0; \
+	$(MAKE) final-checks || status=1; \
+	signoff run $(CONFIG) -j 4 --out build/signoff/full || status=1; \
+	exit $$status
 
 # Sign-off of the sources beside the flow to the stitched placement and its checks
 ci: model signoff-fast early check check-faulty structure scan-shift fourstate

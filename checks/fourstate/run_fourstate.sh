@@ -48,6 +48,22 @@ python3 "$here/netlist_lists.py" "$work/netlist.v" --out-dir "$work" ${SWITCHED_
 # Compile and run
 # ----------------------------------------------------------------------------
 
+# The kit's flip-flop models switch Q with no delay. Behind a clock tree,
+# whose buffers each add a delta cycle, a register then takes its
+# neighbour's new value on the same edge. A run-time copy of the models
+# gives every flip-flop's Q and Q_N 10 ps.
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+mkdir -p "$work/models"
+sed -e '/^module sg13g2_s\{0,1\}df/,/^endmodule/ s/^\([[:space:]]*\)buf (Q/\1buf #0.01 (Q/' \
+    "$cells" > "$work/models/sg13g2_stdcell_qdelay.v" || abort "cannot copy $cells"
+[ "$(grep -c 'buf #0.01 (Q' "$work/models/sg13g2_stdcell_qdelay.v")" -ge 10 ] \
+    || abort "the flip-flop models in $cells did not take their Q delay"
+models=$(echo $models)
+case " $models " in
+    *" $cells "*) models=$(echo $models | sed "s|$cells|$work/models/sg13g2_stdcell_qdelay.v|") ;;
+    *) abort "the cell models do not include $cells" ;;
+esac
+
 # FUNCTIONAL selects the SRAM models' untimed view, whose inputs need no
 # timing checks to reach the array.
 start=$(date +%s)

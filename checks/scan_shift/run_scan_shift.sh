@@ -28,6 +28,18 @@ for file in "$chains_db" "$chains_dir/chains.txt" "$here/scan_shift_tb.v" $model
     [ -f "$file" ] || fail "no $file"
 done
 
+# The kit's flip-flop models switch Q with no delay. Behind a clock tree,
+# whose buffers each add a delta cycle, a register then takes its
+# neighbour's new value on the same edge and the chain loses bits. A
+# run-time copy of the models gives every flip-flop's Q and Q_N 10 ps.
+cells=$libs/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+mkdir -p "$work/models"
+sed -e '/^module sg13g2_s\{0,1\}df/,/^endmodule/ s/^\([[:space:]]*\)buf (Q/\1buf #0.01 (Q/' \
+    "$cells" > "$work/models/sg13g2_stdcell_qdelay.v" || fail "cannot copy $cells"
+[ "$(grep -c 'buf #0.01 (Q' "$work/models/sg13g2_stdcell_qdelay.v")" -ge 10 ] \
+    || fail "the flip-flop models in $cells did not take their Q delay"
+models=$(echo $models | sed "s|$cells|$work/models/sg13g2_stdcell_qdelay.v|")
+
 # ----------------------------------------------------------------------------
 # Netlists and bench tables
 # ----------------------------------------------------------------------------
