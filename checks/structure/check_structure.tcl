@@ -356,6 +356,11 @@ set checked 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set want   [expr {[is_switched $inst] ? "VDD_SW" : "VDD"}]
+  # A fill cell holds no logic and takes the supply of the band it stands in.
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" && [$inst isPlaced]} {
+    set fill_box [$inst getBBox]
+    set want [expr {[$fill_box yMin] >= [$region_box yMin] ? "VDD_SW" : "VDD"}]
+  }
   set powers 0
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
