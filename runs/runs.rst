@@ -21,6 +21,10 @@ r12   timing-driven placement trials  place      -1.82     -403      \-      \- 
 r13   from scratch, stopped           global     \-        \-        \-      \-        \-     \-           \-
 r14   RTL of 7be132c, from scratch    cts        -3.40     -944      +0.017  \-        \-     \-           \-
 r15   RTL of 1cca910, from scratch    repair     -0.036    -0.18     -0.40   \-        \-     1,867,435    109,430
+r16   r15 to GDS and sign-off         cts        -1.47     -121      +0.009  \-        \-     \-           \-
+r16   r15 to GDS and sign-off         route      -11.02    \-        -0.55   5,409     6,765  \-           \-
+r16t  routing trial on r14's tree     groute     -9.36     -3,832    -1.05   5,850     \-     \-           \-
+r17   LLR block and pins moved        repair     -1.18     -426      -0.36   \-        \-     1,854,965    \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -28,7 +32,11 @@ synthesized count. Timing is at the slow corner in func_on after repair_timing,
 with ideal clocks and placement parasitics; hold is at the fast corner before
 the clock tree, except r10, r11 and r14's cts rows, which are after the tree
 (r11's overflow is global routing's). r12's figure is before setup repair.
-r15's area is the synthesized area. r02 reached global
-placement only. Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15. The synthesis report
+r15's area is the synthesized area. r16's route row gives the sign-off's
+slack on the routed and extracted layout (setup at the slow corner, hold at
+the fast corner, func_on) and the router's markers; r16t's and r16's
+overflow is global routing's. r17 (branch r17-flow) had reached the clock
+tree stage when this table was written; its area is the synthesized area. r02 reached global
+placement only. Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16 covers r16, r16t and r17. The synthesis report
 of r07 was overwritten by a later synthesis in the same folder, so r07, r08
 and r10 have no cell count of their own.
