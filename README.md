@@ -27,7 +27,7 @@ tree, global and detailed routing, fill and GDS with the flow of commit
 c329521, and the whole `signoff run` was started on it, every check in
 func_on, func_off and shift at the slow and fast corners. The checks that
 had ended fail on the routed layout (figures below, misses in
-signoff/pending); drc and eleven others had not ended at this commit. The own checks of the routed design pass. The
+signoff/pending); drc and seven others had not ended at this commit. The own checks of the routed design pass. The
 routed design is not clean: 6,765 routing markers remain, all of them around
 the LLR SRAM block, whose east pins stood beside it, and the wires detoured
 there give the worst setup paths (-11.0 ns). Run r17 moves the LLR block to
@@ -55,12 +55,12 @@ stage, not routing. The RTL is not frozen.
 check that failed stands in signoff/pending with its figure.
 
 The run started at 18:42 and had not ended when this README was written
-(20:00): the checks below had their verdicts; drc and the rest were still
+(20:15): the checks below had their verdicts; drc and the rest were still
 running. Runtimes are the command's, with four checks at a time.
 
 | Check | Verdict on r16 | Pending row |
 |---|---|---|
-| lock, design, bench (16 of 16), coverage, structure, equiv, crossings (17 of 17), placement, macros, power, corners | pass | |
+| lock, design, bench (16 of 16), coverage, structure, equiv, crossings (17 of 17), placement, macros, power, corners, exceptions, constrained, sdc | pass | |
 | size | 101,270 logic cells against 90,000 | yes |
 | antenna | 96 nets over the ratio | yes |
 | grid | 1,001 VSS fill-cell shapes at the west core edge read as cut off | yes |
@@ -68,7 +68,8 @@ running. Runtimes are the command's, with four checks at a time.
 | parasitics | one net of 127,700 with no or partial parasitics (an open) | yes |
 | electrical | up to 149 pins over slew or capacitance, around the LLR block | yes |
 | slack | 41 of 60 items: setup -11.02 ns (slow), hold -0.55 ns (fast), shift -13.1 ns | yes |
-| mutants, gatesim, rtl, drc, routing, ir, clocks, sdc, constrained, exceptions, goals, record | not ended at this commit | |
+| clocks | 14 of 24: through-bus port registers up to 1.55 ns from the mean arrival, clock-pin slew up to 233 ps at typical | yes |
+| mutants, gatesim, rtl, drc, routing, ir, goals, record | not ended at this commit | |
 
 The own checks of the routed design (`make final-checks` on r16's
 final.odb): structure passes (325,860 instances checked, 82 nets leaving the
@@ -178,4 +179,4 @@ shift and the four-state runs on the routed netlist) and the whole sign-off;
 each stage redoes only when the content of its inputs changed.From a clean
 checkout the flow takes about 4 h 40 min on 8 threads (r15 and r16:
 synthesis to repair 1 h 35 min, clock tree 53 min, routing 2 h 16 min,
-GDS 1 min); the sign-off ran over 78 minutes and had not ended.
+GDS 1 min); the sign-off ran over 90 minutes and had not ended.
