@@ -18,3 +18,8 @@ if {[catch {mean_clock_arrival clk_core} core_arrival]} {
 }
 set_max_delay [expr {7.299 + $core_arrival}] -ignore_clock_latency \
     -from [get_ports pwr_iso_en] -to [get_clocks clk_ring]
+
+# The scan inputs' input delay counts from the same arrival, so their
+# crossing bound into clk_ring registers counts from it too.
+set_max_delay [expr {7.299 + $core_arrival}] -ignore_clock_latency \
+    -from [get_ports {scan_in[*]}] -to [get_clocks clk_ring]

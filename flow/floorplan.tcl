@@ -207,10 +207,13 @@ foreach inst $residual {
   incr i
 }
 
-# LLR buffer, 2 x 2 at the east end, rows facing a shared channel above the bus corridor
+# LLR buffer, 2 x 2 at the east end of the south edge, rows facing a shared
+# channel. The east pins stand above the block: with the block above a bus
+# corridor, 144 of the 249 east pins stood beside it and their nets detoured
+# round it (record r16).
 set bus_corridor 40.0
 set llr_channel  50.0
-set y_lower [expr {$core_bottom + $bus_corridor + $halo}]
+set y_lower $core_bottom
 set y_upper [expr {$y_lower + $macro_height + $llr_channel}]
 set x_east  [expr {$core_right - $macro_width_32 - 1.0}]
 set x_west  [expr {$x_east - $macro_pitch_32}]
@@ -273,7 +276,8 @@ pin_span left $pin_start [expr {$band_top - $pin_start}] [list \
 pin_span left [expr {$region_bottom + 10.0}] [expr {$die_height - $pin_start - $region_bottom - 10.0}] [list \
   [port_group rep_*]]
 
-pin_span right $pin_start [expr {$band_top - $pin_start}] [list \
+set llr_top [expr {$y_upper + $macro_height + $halo}]
+pin_span right [expr {$llr_top + 5.0}] [expr {$band_top - $llr_top - 5.0}] [list \
   [port_group bus_out_*] [port_group llr_*] [port_group dem_sym_*] [port_group dem_smp_*]]
 
 # South edge: clocks in the middle, resets, power control and ring to the west, test to the east
@@ -281,7 +285,7 @@ pin_span bottom [expr {$die_width * 0.3}] [expr {$die_width * 0.4}] [list \
   [port_group ring_*] [port_group pwr_*] [port_group rst_*] [port_group clk_*] \
   [concat [port_group test_mode] [port_group scan_*]]]
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 
 # ------------------------------------------------------------------------------
 # Checkpoint and report

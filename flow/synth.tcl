@@ -31,6 +31,12 @@ read_liberty -lib $stdcell_lib
 read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Memories become registers word by word before generic synthesis, so that
+# every flip-flop keeps the name of its RTL word (merged 16-bit words of two
+# memories were matched to the wrong RTL bits by the sign-off's RTL check).
+yosys proc
+yosys memory -nowiden
+
 # The SRAMs are black boxes, so keep them even where a unit leaves an output unread.
 setattr -set keep 1 t:RM_IHPSG13_*
 
