@@ -12,6 +12,7 @@ TOP          := pcc_demap
 BUILD        := build/$(TOP)
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONFIG       := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
 SDC          := constraints/pcc_demap_func.sdc
 TREE_SDC     := constraints/pcc_demap_func_tree.sdc
 STAGE        := flow/stage.sh
@@ -160,7 +161,7 @@ final-checks: final
 signoff: final
 	status=0; \
 	$(MAKE) final-checks || status=1; \
-	signoff run $(CONFIG) -j 4 --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	exit $$status
 
 # Sign-off of the sources beside the flow to the stitched placement and its checks

@@ -74,6 +74,20 @@ set_input_delay  {*}$ring -min 0.0  $ring_inputs
 set_output_delay {*}$ring -max 16.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0  $ring_outputs
 
+# A clk_ring chain's scan_in and scan_out, and pwr_iso_en, which reaches the
+# clk_ring resets through pwr_sw_rst_n's assertion, are core-side ports whose
+# budgets count from clk_core's mean arrival. Their crossing into or out of
+# clk_ring registers is bounded to one shift period from the launching edge,
+# counted from that arrival as the input delay is: the quarter period of the
+# register crossings lies below the ports' own 16 ns budgets.
+if {[catch {mean_clock_arrival clk_core} core_arrival]} {
+    set core_arrival [mean_clock_arrival clk_core slow]
+}
+set_max_delay [expr {40.0 + $core_arrival}] -ignore_clock_latency \
+    -from $core_inputs -to [get_clocks clk_ring]
+set_max_delay 40.0 -ignore_clock_latency \
+    -from [get_clocks clk_ring] -to $core_outputs
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------

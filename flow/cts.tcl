@@ -155,7 +155,10 @@ repair_timing -setup -setup_margin 0.0 -max_passes 2000 -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 500 -repair_tns 100 -skip_buffering
-repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
+# Hold is repaired on estimated wires, and the routed wires differ: with a
+# margin of 0.03 ns the routed r16 missed hold by up to 0.55 ns at the fast
+# corner. The margin is 0.1 ns; misses beyond it are left to the ECO stage.
+repair_timing -hold  -hold_margin 0.1 -max_buffer_percent 20
 group_inserted_cells
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies

@@ -63,9 +63,47 @@ proc place_sram_diodes {} {
     }
   }
   puts "SRAM diodes: $count"
+  return $count
+}
+
+# A port's wire reaches into the core from the die edge, and in r16 most of
+# the nets over the antenna ratio were input port wires into their first
+# gate (bus_in_data[11] read 296 against 200). Each gate that an input port
+# drives gets a diode beside it; clock ports feed their tree's root buffer
+# and are left out.
+proc place_port_diodes {} {
+  set block  [ord::get_db_block]
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set group  [$block findGroup VDD_SW]
+  set count  0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_ring}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box  [$load getBBox]
+      set cell [odb::dbInst_create $block $diode "port_diode_$count"]
+      [$cell findITerm A] connect $net
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      if {[[$load getInst] getGroup] eq $group} {
+        $group addInst $cell
+      }
+      incr count
+    }
+  }
+  puts "Port diodes: $count"
 }
 
 place_sram_diodes
+place_port_diodes
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
 
