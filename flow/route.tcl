@@ -68,9 +68,9 @@ proc place_sram_diodes {} {
 
 # A port's wire reaches into the core from the die edge, and in r16 most of
 # the nets over the antenna ratio were input port wires into their first
-# gate (bus_in_data[11] read 296 against 200). Each gate that an input port
-# drives gets a diode beside it; clock ports feed their tree's root buffer
-# and are left out.
+# gate (bus_in_data[11] read 296 against 200). Each input port's net gets one
+# diode beside the gate nearest to the port, which serves every gate on the
+# net; clock ports feed their tree's root buffer and are left out.
 proc place_port_diodes {} {
   set block  [ord::get_db_block]
   set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -84,20 +84,31 @@ proc place_port_diodes {} {
     if {$net eq "NULL"} {
       continue
     }
+    lassign [$bterm getFirstPinLocation] found px py
+    set nearest NULL
     foreach load [$net getITerms] {
       if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
         continue
       }
-      set box  [$load getBBox]
-      set cell [odb::dbInst_create $block $diode "port_diode_$count"]
-      [$cell findITerm A] connect $net
-      $cell setLocation [$box xMin] [$box yMin]
-      $cell setPlacementStatus PLACED
-      if {[[$load getInst] getGroup] eq $group} {
-        $group addInst $cell
+      set box [$load getBBox]
+      set d   [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+      if {$nearest eq "NULL" || $d < $distance} {
+        set nearest  $load
+        set distance $d
       }
-      incr count
     }
+    if {$nearest eq "NULL"} {
+      continue
+    }
+    set box  [$nearest getBBox]
+    set cell [odb::dbInst_create $block $diode "port_diode_$count"]
+    [$cell findITerm A] connect $net
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    if {[[$nearest getInst] getGroup] eq $group} {
+      $group addInst $cell
+    }
+    incr count
   }
   puts "Port diodes: $count"
 }
@@ -154,3 +165,27 @@ detailed_route \
 write_checkpoint route
 
 check_antennas -report_file $out_dir/route_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Routed parasitics and timing
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the session's database, so it
+# runs after the checkpoint is written. The SPEF serves the ECO stage.
+if {[catch {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $out_dir/route.spef
+  read_spef $out_dir/route.spef
+  set report $out_dir/route_timing.rpt
+  report_worst_slack -max -digits 3 >  $report
+  report_tns -max -digits 3                     >> $report
+  report_worst_slack -min -digits 3 >> $report
+  puts [read [open $report]]
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end > $out_dir/route_paths.rpt
+  report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $out_dir/route_paths.rpt
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $out_dir/route_paths.rpt
+  report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 >> $out_dir/route_paths.rpt
+} message]} {
+  puts "Routed extraction failed: $message"
+}

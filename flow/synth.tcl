@@ -36,6 +36,9 @@ hierarchy -check -top $top
 # memories were matched to the wrong RTL bits by the sign-off's RTL check).
 yosys proc
 yosys memory -nowiden
+# Reads past the last word of a memory whose depth is no power of two leave
+# read-multiplexer inputs undriven: they read 0, not a floating net.
+yosys setundef -undriven -zero
 
 # The SRAMs are black boxes, so keep them even where a unit leaves an output unread.
 setattr -set keep 1 t:RM_IHPSG13_*
