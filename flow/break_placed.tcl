@@ -8,7 +8,7 @@ read_checkpoint $::env(IN_DB)
 
 set block [ord::get_db_block]
 
-# A lower LLR SRAM turned upright
+# An LLR SRAM turned upright
 foreach inst [$block getInsts] {
   if {[$inst isBlock] && [string match u_llr_buffer.* [$inst getName]] && [$inst getOrient] eq "MX"} {
     $inst setPlacementStatus PLACED

@@ -90,20 +90,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The LLR block is two rows, the lower mirrored so that both face the channel.
+# The LLR SRAMs stand in one row on the south edge, each mirrored so that
+# its pins face north.
 set llr_rows {}
 foreach inst $macros {
   if {[string match u_llr_buffer.* [$inst getName]]} {
     dict lappend llr_rows [[$inst getBBox] yMin] [$inst getOrient]
   }
 }
-if {[dict size $llr_rows] != 2} {
-  fault "LLR SRAMs stand in [dict size $llr_rows] rows, not 2"
-} else {
-  set rows [lsort -integer [dict keys $llr_rows]]
-  if {[lsort -unique [dict get $llr_rows [lindex $rows 0]]] ne "MX" || [lsort -unique [dict get $llr_rows [lindex $rows 1]]] ne "R0"} {
-    fault "LLR rows are not MX below and R0 above"
-  }
+if {[dict size $llr_rows] != 1} {
+  fault "LLR SRAMs stand in [dict size $llr_rows] rows, not 1"
+} elseif {[lsort -unique [lindex [dict values $llr_rows] 0]] ne "MX"} {
+  fault "LLR SRAMs are not all MX"
+} elseif {[lindex [dict keys $llr_rows] 0] != [[$block getCoreArea] yMin]} {
+  fault "LLR row is not on the core's south edge"
 }
 
 foreach a $macros {

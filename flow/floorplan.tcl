@@ -207,17 +207,19 @@ foreach inst $residual {
   incr i
 }
 
-# LLR buffer, 2 x 2 at the east end of the south edge, rows facing a shared
-# channel. The east pins stand above the block: with the block above a bus
-# corridor, 144 of the 249 east pins stood beside it and their nets detoured
-# round it (record r16).
+# LLR buffer: the four SRAMs in one row on the south edge at its east end,
+# each mirrored so that its pins face north into the logic. The east pins
+# stand above the row. With the 2 x 2 block of r16 and r18, whose rows faced
+# a 50 um channel, the 736 SRAM pin nets left through the channel's mouth and
+# every unit of global-route overflow lay there (r18: 3,644).
 set bus_corridor 40.0
-set llr_channel  50.0
 set y_lower $core_bottom
-set y_upper [expr {$y_lower + $macro_height + $llr_channel}]
-set x_east  [expr {$core_right - $macro_width_32 - 1.0}]
-set x_west  [expr {$x_east - $macro_pitch_32}]
-set corners [list [list $x_west $y_lower MX] [list $x_east $y_lower MX] [list $x_west $y_upper R0] [list $x_east $y_upper R0]]
+set llr_top [expr {$y_lower + $macro_height + $halo}]
+set corners {}
+for {set i 0} {$i < [llength $llr]} {incr i} {
+  set x [expr {$core_right - 1.0 - $macro_width_32 - ([llength $llr] - 1 - $i) * $macro_pitch_32}]
+  lappend corners [list $x $y_lower MX]
+}
 foreach inst $llr corner $corners {
   set placement([$inst getName]) $corner
 }
@@ -276,7 +278,6 @@ pin_span left $pin_start [expr {$band_top - $pin_start}] [list \
 pin_span left [expr {$region_bottom + 10.0}] [expr {$die_height - $pin_start - $region_bottom - 10.0}] [list \
   [port_group rep_*]]
 
-set llr_top [expr {$y_upper + $macro_height + $halo}]
 pin_span right [expr {$llr_top + 5.0}] [expr {$band_top - $llr_top - 5.0}] [list \
   [port_group bus_out_*] [port_group llr_*] [port_group dem_sym_*] [port_group dem_smp_*]]
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Run
-THREADS        := 14
+THREADS        := 8
 
 # Synthesis: ABC's -D value. The mapping script in flow/synth.tcl holds no
 # {D}, so ABC maps by its own delay model and this value does not reach it.
