@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all ci synth floorplan scan pdn global place chains repair cts route final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks clean
+.PHONY: all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures clean
 
 all: place
 
@@ -90,6 +90,11 @@ route: cts
 	@$(STAGE) $(BUILD)/route.stamp $(BUILD)/route.odb "$(BUILD)/cts.stamp flow/route.tcl flow/place_procs.tcl $(SDC) $(TREE_SDC) $(COMMON)" \
 	    env $(FLOW_ENV) IN_DB=$(BUILD)/cts.odb SDC=$(SDC) TREE_SDC=$(TREE_SDC) \
 	    $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+eco: route
+	@$(STAGE) $(BUILD)/eco.stamp $(BUILD)/eco.odb "$(BUILD)/route.stamp flow/eco.tcl flow/place_procs.tcl $(SDC) $(TREE_SDC) $(COMMON)" \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/route.odb IN_SPEF=$(BUILD)/route.spef IN_ANTENNA=$(BUILD)/route_antenna.rpt SDC=$(SDC) TREE_SDC=$(TREE_SDC) \
+	    $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
 final: route
 	@$(STAGE) $(BUILD)/final.stamp $(BUILD)/final.gds "$(BUILD)/route.stamp flow/final.tcl flow/gds.py $(COMMON)" \
@@ -162,7 +167,12 @@ signoff: final
 	status=0; \
 	$(MAKE) final-checks || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
+	checks/figures/run_figures.sh build/signoff/full/report.json build/figures || status=1; \
 	exit $$status
+
+# Utilization and IR drop per rail from the last full sign-off run
+figures:
+	checks/figures/run_figures.sh build/signoff/full/report.json build/figures
 
 # Sign-off of the sources beside the flow to the stitched placement and its checks
 ci: model signoff-fast early check check-faulty structure scan-shift fourstate

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ============================================================================
+# report_figures.py
+# Utilization of the placed design and static IR drop per rail, read from
+# a sign-off run's report.json
+# ============================================================================
+"""usage: report_figures.py REPORT_JSON
+
+Prints the core utilization that the placement check measured and the IR
+drop that the ir check measured on each rail (VDD, VDD_SW, VSS), at the
+power check's workload. Exits 1 when the report, a check, a figure or a rail
+is missing, or when a check did not run to a verdict.
+"""
+import json
+import sys
+
+RAILS = ("VDD", "VDD_SW", "VSS")
+
+
+def fail(message):
+    print(f"FIGURES FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 2:
+        fail(__doc__.strip())
+    try:
+        with open(sys.argv[1]) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {sys.argv[1]}: {error}")
+
+    checks = report.get("checks", {})
+    for name in ("ir", "placement", "power"):
+        if name not in checks:
+            fail(f"the report has no {name} check")
+        if checks[name].get("status") not in ("pass", "fail"):
+            fail(f"the {name} check reached no verdict ({checks[name].get('status')})")
+
+    placement = checks["placement"].get("figures", {})
+    if "utilisation_pct" not in placement:
+        fail("the placement check gives no utilisation_pct")
+    print(f"utilization      {placement['utilisation_pct']['value']:.1f} % of the core "
+          f"(cells, taps and macros), placement check {checks['placement']['status']}")
+
+    power = checks["power"].get("figures", {})
+    if "power_mw" not in power:
+        fail("the power check gives no power_mw")
+    print(f"power            {power['power_mw']['value']:.2f} mW at the workload, "
+          f"power check {checks['power']['status']}")
+
+    found = {}
+    for item in checks["ir"].get("items", []):
+        for rail in RAILS:
+            if item.get("name", "").split("/")[-1] == rail:
+                found[rail] = item
+    missing = [rail for rail in RAILS if rail not in found]
+    if missing:
+        fail(f"the ir check names no item for {', '.join(missing)}")
+    for rail in RAILS:
+        item = found[rail]
+        print(f"IR drop {rail:<8} {item.get('text', '')} ({item.get('status')})")
+    figures = checks["ir"].get("figures", {})
+    if "ir_drop_pct" not in figures:
+        fail("the ir check gives no ir_drop_pct")
+    print(f"IR drop, worst   {figures['ir_drop_pct']['value']} %, ir check {checks['ir']['status']}")
+
+
+if __name__ == "__main__":
+    main()

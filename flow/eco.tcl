@@ -1,0 +1,188 @@
+# ==============================================================================
+# eco.tcl
+# Slew, setup and hold repair on the routed design, rerouted incrementally
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+read_checkpoint $::env(IN_DB)
+source [file dirname [info script]]/place_procs.tcl
+
+set ::MODE func_on
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_sdc $::env(TREE_SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the session's database, so the
+# routed parasitics come from the route stage's SPEF, and the repaired wires
+# are extracted only after the checkpoint is written.
+proc extract_routed {name} {
+  global platform_dir out_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  read_spef $out_dir/$name.spef
+}
+
+proc timing_summary {file} {
+  close [open $file w]
+  foreach corner {slow fast} {
+    set handle [open $file a]
+    puts $handle "$corner corner"
+    close $handle
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1 >> $file
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 >> $file
+  }
+  report_worst_slack -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -max -digits 3 >> $file
+  puts [read [open $file]]
+}
+
+read_spef $::env(IN_SPEF)
+timing_summary $out_dir/eco_before_timing.rpt
+
+# ------------------------------------------------------------------------------
+# What each net connects before the repair
+# ------------------------------------------------------------------------------
+
+# A net whose pins change or whose cells move is rerouted; every other net
+# keeps its detailed wires.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+array unset before
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set before([$net getName]) [net_pins $net]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Fill cells out, and every cell that exists now held where it is, so that
+# detailed placement moves only what the repair adds or resizes. Left free,
+# legalization shifted cells all over the block and undid the clock-tree
+# stage's mirroring (a trial on r18's tree: 100,977 nets changed).
+remove_fillers
+array unset held_at
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    set held_at([$inst getName]) "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+
+global_route -start_incremental
+
+# A diode beside each gate that the routed check found over the antenna
+# ratio (the route stage's report), on the gate's own net.
+proc antenna_diodes {report_file} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set group [$block findGroup VDD_SW]
+  set pins  {}
+  set net   ""
+  set pin   ""
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  close $report
+  set count 0
+  foreach pin [dict keys $pins] {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna report names an unknown instance in $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set cell  [odb::dbInst_create $block $diode "antenna_diode_$count"]
+    [$cell findITerm A] connect [$iterm getNet]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    if {[$inst getGroup] eq $group} {
+      $group addInst $cell
+    }
+    incr count
+  }
+  puts "Antenna diodes: $count"
+}
+antenna_diodes $::env(IN_ANTENNA)
+
+set_max_transition 0.6 [current_design]
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0.0 -max_passes 500 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+group_inserted_cells
+
+set locked {}
+foreach name [array names held_at] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && "[[$inst getMaster] getName] [$inst getLocation]" eq $held_at($name)} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize_bands -max_displacement {1000 600}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+connect_band_supplies
+
+# ------------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------------
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {[info exists before($name)] && $before($name) eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "Nets to reroute: $rerouted"
+
+global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt -allow_congestion
+detailed_route \
+  -output_drc $out_dir/eco_drc.rpt \
+  -droute_end_iter 12 \
+  -save_guide_updates \
+  -verbose 1
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_band_supplies
+write_checkpoint eco
+
+extract_routed eco_after
+timing_summary $out_dir/eco_timing.rpt
+check_antennas -report_file $out_dir/eco_antenna.rpt
