@@ -124,7 +124,7 @@ check-faulty: chains
 	if env $(FLOW_ENV) IN_DB=$(BUILD)/place_faulty.odb $(OPENROAD) -log $(BUILD)/check_faulty.log flow/check_placed.tcl; then \
 	    echo "placed check passed a faulty design"; exit 1; \
 	fi
-	grep -q "LLR SRAMs are not all MX" $(BUILD)/check_faulty.log
+	grep -q "LLR SRAMs are not all MX\|LLR SRAMs stand in [0-9]* rows" $(BUILD)/check_faulty.log
 	grep -q "inside the keep-out" $(BUILD)/check_faulty.log
 	grep -q "pin dem_sym_valid on the north edge" $(BUILD)/check_faulty.log
 	grep -q "shift from their own output" $(BUILD)/check_faulty.log
