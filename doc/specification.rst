@@ -504,21 +504,27 @@ Macros               Band    Position                            Orientation
 ===================  ======  ==================================  ===========
 4 x 256x16 replica   VDD_SW  row along the north edge, west end  R0
 2 x 256x16 residual  VDD     x about 250 to 720 um               R0
-4 x 256x32 LLR       VDD     2 x 2 block at the east end         R0, MX
+4 x 256x32 LLR       VDD     one row on the south edge, east end  MX
 ===================  ======  ==================================  ===========
 
 The replica SRAMs face south into the canceller, with the MAC lanes and
 coefficient store below them, then the NCO and rotator, and the echo leaves
-across the boundary towards the east. The lower LLR row is mirrored so that
-both rows face a shared channel. The noise tracker and demapper sit between the
-residual SRAMs and the LLR block. The floorplan script holds each macro's
+across the boundary towards the east. The four LLR SRAMs stand in one row on
+the core's south edge at its east end, each mirrored so that its pins face
+north into the logic, and the east pins stand above the row. The plan's 2 x 2
+block, its rows facing a shared channel, did not route: above the bus
+corridor (run r16) 144 of the 249 east pins stood beside it, and on the south
+edge (run r18) the 736 SRAM pin nets left the 50 um channel through its
+mouth; every routing marker of both runs lay there. The through-bus corridor
+ends at the row's west side. The noise tracker and demapper sit between the
+residual SRAMs and the LLR row. The floorplan script holds each macro's
 coordinates. The pins are placed by edge, in the order given.
 
 =====  ================================================================
 Edge   Pins
 =====  ================================================================
 West   from the south: bus_in, rx, rep
-East   from the south: bus_out, llr, dem_sym, dem_smp
+East   from above the LLR row: bus_out, llr, dem_sym, dem_smp
 South  clocks in the middle, then resets, power control, ring and test
 North  VDD_SW taps only
 =====  ================================================================
@@ -648,3 +654,14 @@ at full rate, LMS adapting every sample, random data on the bus). Drop is
 linear in current, so the limit is 1.6% at the workload's own power, which is
 19.2 mV at 1.2 V and is how sign-off measures it. The limit counts from the
 block's taps, and the chip's drop up to the taps is budgeted at the chip level.
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 1cca910: the files that design.json lists under
+rtl/ are those of that commit. The first full passes (runs r16 and r18) took
+it to a routed GDS and through the whole sign-off, and none of their misses
+traces to the RTL's function: the routed setup and hold misses, the router's
+markers, the antenna and grid findings come from the floorplan, the clock
+tree and the routing, and the size bar from the canceller's datapath as
+specified (section 2.1). A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit.

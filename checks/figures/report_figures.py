@@ -61,6 +61,9 @@ def main():
     for rail in RAILS:
         item = found[rail]
         print(f"IR drop {rail:<8} {item.get('text', '')} ({item.get('status')})")
+    unmeasured = [rail for rail in RAILS if found[rail].get("status") not in ("pass", "fail")]
+    if unmeasured:
+        fail(f"the ir check measured no drop on {', '.join(unmeasured)}")
     figures = checks["ir"].get("figures", {})
     if "ir_drop_pct" not in figures:
         fail("the ir check gives no ir_drop_pct")
