@@ -658,10 +658,13 @@ block's taps, and the chip's drop up to the taps is budgeted at the chip level.
 =============
 
 The RTL is frozen at commit 1cca910: the files that design.json lists under
-rtl/ are those of that commit. The first full passes (runs r16 and r18) took
-it to a routed GDS and through the whole sign-off, and none of their misses
-traces to the RTL's function: the routed setup and hold misses, the router's
-markers, the antenna and grid findings come from the floorplan, the clock
-tree and the routing, and the size bar from the canceller's datapath as
-specified (section 2.1). A later change to the RTL needs a reason from a
+rtl/ are those of that commit. The first full passes (runs r16, r18 and r19)
+took it to a routed GDS and through the whole sign-off. None of their misses
+called for a change of the RTL's function: the bench passes on the RTL and
+on the final netlist (gatesim); the router's markers, the antenna and grid
+findings come from the floorplan, the grid and the routing; the rtl check's
+differences run through registers whose names synthesis lost; the setup
+misses of r19 (-1.77 ns, the coefficient store) moved with the placement
+from run to run (-0.21 ns after repair in r18); and the size bar follows
+from the canceller's datapath as specified (section 2.1). A later change to the RTL needs a reason from a
 report, a review or a failing test, named in its commit.

@@ -25,6 +25,13 @@ r16   r15 to GDS and sign-off         cts        -1.47     -121      +0.009  \- 
 r16   r15 to GDS and sign-off         route      -11.02    \-        -0.55   5,409     6,765  \-           \-
 r16t  routing trial on r14's tree     groute     -9.36     -3,832    -1.05   5,850     \-     \-           \-
 r17   LLR block and pins moved        repair     -1.18     -426      -0.36   \-        \-     1,854,965    \-
+r18a  r17's flow, undriven reads      repair     -0.023    -0.039    -0.275  \-        \-     1,854,965    \-
+r18   LLR 2 x 2 on the south edge     repair     -0.213    -11.9     -0.337  \-        \-     1,860,792    109,276
+r18   LLR 2 x 2 on the south edge     cts        -1.007    -113      +0.086  \-        \-     \-           \-
+r18   LLR 2 x 2 on the south edge     route      -12.22    \-        -0.131  3,644     3,399  \-           \-
+r19   LLR SRAMs in one row            repair     -1.891    -727      -0.356  \-        \-     1,860,792    109,276
+r19   LLR SRAMs in one row            cts        -1.577    -647      +0.081  \-        \-     \-           \-
+r19   LLR SRAMs in one row            route      -1.77     -752      -0.041  0         0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -37,6 +44,6 @@ slack on the routed and extracted layout (setup at the slow corner, hold at
 the fast corner, func_on) and the router's markers; r16t's and r16's
 overflow is global routing's. r17 (branch r17-flow) had reached the clock
 tree stage when this table was written; its area is the synthesized area. r02 reached global
-placement only. Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16 covers r16, r16t and r17. The synthesis report
+placement only. Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers r19. r18's and r19's route rows give the sign-off's slack (setup at the slow corner, hold at the fast corner, func_on; r19's TNS is the sign-off's sum of misses). The synthesis report
 of r07 was overwritten by a later synthesis in the same folder, so r07, r08
 and r10 have no cell count of their own.

@@ -13,73 +13,70 @@ bus run on VDD.
 
 ![Routed pcc_demap](doc/pcc_demap_routed.png)
 
-The picture (flow/picture.py on build/pcc_demap/final.def of run r16) is the
+The picture (flow/picture.py on build/pcc_demap/final.def of run r19) is the
 routed layout with fill: the four replica SRAMs at the north-west, the
-residual table at the west, and the LLR block at the south-east corner,
-where every routing violation of r16 lies. doc/pcc_demap_placed.png is r15's
-detailed placement.
+residual table at the west, and the four LLR SRAMs in one row along the
+south edge at its east end. doc/pcc_demap_placed.png is r15's detailed
+placement.
 
 ## Status
 
-The block is not signed off. The first full pass ran: run r16 took r15's
-repaired database (RTL of commit 1cca910, unchanged since) through the clock
-tree, global and detailed routing, fill and GDS with the flow of commit
-c329521, and the whole `signoff run` was started on it, every check in
-func_on, func_off and shift at the slow and fast corners. The checks that
-had ended fail on the routed layout (figures below, misses in
-signoff/pending); drc and seven others had not ended at this commit. The own checks of the routed design pass. The
-routed design is not clean: 6,765 routing markers remain, all of them around
-the LLR SRAM block, whose east pins stood beside it, and the wires detoured
-there give the worst setup paths (-11.0 ns). Run r17 moves the LLR block to
-the core's south edge and the east pins above it, and maps memories word by
-word; it is committed on the branch r17-flow and has reached the clock-tree
-stage, not routing. The RTL is not frozen.
+The block is not signed off. The first full passes ran: synthesis to GDS by
+`make final` and the whole `signoff run` by `make signoff`, every check in
+func_on, func_off and shift at the slow, typical and fast corners, on
+runs r18 (flow of commit 5c5f359) and r19 (flow of commit b3a805d, merged as
+5a32bff), both with the RTL of commit 1cca910. r19 is the current layout: its
+global routing has no overflow and its detailed routing no marker, where
+r16 and r18 left thousands of markers in the LLR block's channel. Its
+sign-off verdict and the checks that fail are below, each miss in
+signoff/pending. The RTL is frozen at commit 1cca910 (specification,
+section 15).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model and cases | model/, tests/cases/ (generated, checked by `make model`) |
-| RTL | every unit of the specification, LANES = 2; not frozen |
-| Testbench | tb/pcc_demap_tb.sv, 12 runs, all pass (r16 sign-off: bench 16 of 16) |
-| Coverage, in CI | lines and branches above 90% (r16 sign-off: coverage passes) |
-| Constraints | constraints/ for func_on, func_off and shift; constraints/pcc_demap_func_tree.sdc adds the bound that counts from the built tree |
-| Flow | synthesis to GDS by make (r16); detailed routing ends with 6,765 markers around the LLR block |
-| Own checks on the routed design | structure, scan shift (canceller on and off), four-state runs A and B: all pass on r16 (`make final-checks`) |
-| Full sign-off | run on r16; failed checks listed below, drc and others not ended at this commit |
+| RTL | every unit of the specification, LANES = 2; frozen at 1cca910 |
+| Testbench | tb/pcc_demap_tb.sv, 12 runs, all pass (sign-off of r18 and r19: bench 16 of 16) |
+| Coverage, in CI | lines and branches above 90% (coverage passes in r18 and r19) |
+| Constraints | constraints/ for func_on, func_off and shift; constraints/pcc_demap_func_tree.sdc adds the bounds that count from the built tree |
+| Flow | synthesis to GDS by make; r19 routes with no marker |
+| ECO stage | flow/eco.tcl (`make eco`): written and run on r18's clock-tree database without routing; not in the chain to `make final`, and not run in full |
+| Own checks on the routed design | structure, scan shift (canceller on and off), four-state runs A and B: all pass on r18 and r19 (`make final-checks`); utilization and IR drop per rail by checks/figures |
+| Full sign-off | verdicts on r18 and r19 below |
 
-## Sign-off of r16
+## Sign-off of r19
 
-`signoff run signoff/pcc_demap.toml -j 4 --record` on build/pcc_demap after
-`make final` of run r16 (flow of commit c329521, bench of 720d7b2), beside
-`make final-checks`: the two parts of `make signoff`, run side by side. A
-check that failed stands in signoff/pending with its figure.
+`make signoff` in a checkout of commit 5a32bff's flow (branch r19-floorplan,
+b3a805d and the merge of main) on r19's `make final`: the own checks of the
+routed design, then `signoff run signoff/pcc_demap.toml -j 8 --record`,
+then checks/figures. The pending rows in force during the run were r16's,
+so two rows that r19 no longer needs (lvs, parasitics) fail as stale; the
+rows committed now are r19's. Verdict: SIGNOFF FAIL, 19 checks passed; failed rtl and ir, and lvs and parasitics as stale rows; open size, grid, antenna, slack, clocks and electrical.
 
-The run started at 18:42 and had not ended when this README was written
-(20:15): the checks below had their verdicts; drc and the rest were still
-running. Runtimes are the command's, with four checks at a time.
-
-| Check | Verdict on r16 | Pending row |
+| Check | Verdict on r19 | Pending row |
 |---|---|---|
-| lock, design, bench (16 of 16), coverage, structure, equiv, crossings (17 of 17), placement, macros, power, corners, exceptions, constrained, sdc | pass | |
-| size | 101,270 logic cells against 90,000 | yes |
-| antenna | 96 nets over the ratio | yes |
-| grid | 1,001 VSS fill-cell shapes at the west core edge read as cut off | yes |
-| lvs | 10 of 11: one short of VDD, VSS and a signal net by the LLR block | yes |
-| parasitics | one net of 127,700 with no or partial parasitics (an open) | yes |
-| electrical | up to 149 pins over slew or capacitance, around the LLR block | yes |
-| slack | 41 of 60 items: setup -11.02 ns (slow), hold -0.55 ns (fast), shift -13.1 ns | yes |
-| clocks | 14 of 24: through-bus port registers up to 1.55 ns from the mean arrival, clock-pin slew up to 233 ps at typical | yes |
-| mutants, gatesim, rtl, drc, routing, ir, goals, record | not ended at this commit | |
+| lock, design, bench (16 of 16), coverage, structure, equiv, crossings (17 of 17), placement, macros, power, corners, constrained, exceptions, sdc, gatesim (24 of 24), routing, drc, mutants, goals | pass | |
+| lvs, parasitics | pass; failed only as stale pending rows of r16 | removed |
+| size | 101,080 logic cells against 90,000 | yes |
+| antenna | 68 nets over the ratio | yes |
+| grid | 2,000 VSS pins and shapes within 20 um of the west core edge in the VDD_SW region read as cut off | yes |
+| ir | VDD_SW 1.89% against 1.6%; VSS not measured (grid) | yes |
+| electrical | 13 pins over slew, 13 over capacitance (slow corner) | yes |
+| slack | setup -1.77 ns (slow), hold -0.041 ns (fast); shift mode meets setup | yes |
+| clocks | clock-pin slew up to 243 ps at typical (8 pins); port registers pass | yes |
+| rtl | 590 registers differ, through 29 registers whose names synthesis lost | yes |
 
-The own checks of the routed design (`make final-checks` on r16's
-final.odb): structure passes (325,860 instances checked, 82 nets leaving the
-region, each through a clamp), scan shift passes with the canceller on and
-off, and the four-state runs A (5,501 cycles) and B pass; each check's
-faulty copy fails.
+The own checks of the routed design (`make final-checks` on r19's
+final.odb): structure passes (82 nets leaving the region, each through a
+clamp), scan shift passes with the canceller on and off, and the four-state
+runs A (5,501 cycles) and B pass; each check's faulty copy fails.
+checks/figures on the run's report: utilization 56.2%, power 183.79 mW at the workload, IR drop VDD 1.20% (14.4 mV), VDD_SW 1.89% (22.7 mV); it fails, since VSS has no measured drop.
 
-Excerpts: runs/r16/setup_func_on_slow.txt, runs/r16/hold_func_on_fast.txt
-and runs/r16/routing.txt. The static IR drop per rail and the power figures
-come with the ir check, which had not ended.
+Excerpts: runs/r19/routing.txt and runs/r19/signoff.txt. r18's sign-off
+(SIGNOFF FAIL: rtl, routing, ir, drc and parasitics failed; size, grid,
+antenna, lvs, slack, clocks and electrical open) is in
+runs/r18-south-llr-block.rst.
 
 ## Targets against results
 
@@ -87,48 +84,49 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 109,430 synthesized (73,144 VDD_SW, 36,286 VDD) | r15 |
-| Sign-off size bar | 90,000 logic cells (1.5 x 60,000) | 101,270 logic cells, buffers and ties aside: a miss | r16 sign-off |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD) | 109,276 synthesized | r18, r19 |
+| Sign-off size bar | 90,000 logic cells (1.5 x 60,000) | 101,080 logic cells, buffers and ties aside: a miss | r19 sign-off |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Placed setup WNS, slow corner, func_on | no worse than -0.36 ns at 7.299 ns | -0.036 ns, TNS -0.18 ns (10 endpoints) | r15 |
-| Setup after the clock tree | met at sign-off | -1.47 ns, TNS -121 ns (scan_in into a clk_ring chain; functional worst -0.46 ns) | r16 |
-| Routed setup, slow corner | met | -11.02 ns, 155 endpoints (an LLR SRAM write enable through detoured wires) | r16 sign-off |
-| Routed hold, fast corner | met | -0.55 ns, 90 endpoints (bus_in ports into the through bus) | r16 sign-off |
-| Routing | no marker | 6,765 markers, all in the LLR block area | r16 |
+| Setup after the clock tree, slow corner | met at sign-off | -1.577 ns, TNS -647 ns (coefficient store) | r19 |
+| Routed setup, slow corner | met | -1.77 ns, 792 endpoints (MAC-lane update products into the coefficient store) | r19 sign-off |
+| Routed hold, fast corner | met | -0.041 ns, 8 endpoints (replica-window SRAM data inputs) | r19 sign-off |
+| Routing | no marker | 0 markers, global-route overflow 0 | r19 |
+| Antennas | none | 68 nets over the ratio | r19 sign-off |
 | Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample, workload run) | bench |
 | rx to dem_smp latency | 16 cycles at most | 12, checked in every bench run | bench |
-| Utilization | 53% | 49.5% after placement and repair, before the clock tree | r07 |
-| Outline | 2:1 | 2,979 x 1,489 um core, sized from the synthesized area | r15 |
-| Static IR drop per rail | 1.6% at workload power | not reached (ir check not ended) | |
+| Utilization | 53% | 50.0% after placement (placed check); 56.2% routed, with the tree, repair and diodes (sign-off placement check) | r19 |
+| Outline | 2:1 | 2,963.52 x 1,481.76 um core, sized from the synthesized area | r18, r19 |
+| Static IR drop per rail | 1.6% at workload power | VDD 1.20%, VDD_SW 1.89% (a miss), VSS not measured | r19 sign-off |
+| Power at the workload | none stated | 183.79 mW | r19 sign-off |
 
 The block is about 3.6 times the cell estimate. The record r01 gives the
 units and the causes, and the specification (section 2.1) the counts.
 
 ## Open
 
-- LLR block congestion (r16): 5,409 units of global-route overflow and all
-  6,765 routing markers lie around the LLR SRAMs, where 144 of the 249 east
-  pins stood beside the block; the detours give slews up to 6.5 ns and the
-  worst setup paths (an LLR SRAM write enable at -11.0 ns), and one marker
-  shorts VDD to VSS (lvs). r17 (branch r17-flow) moves the block and the
-  pins; its placed setup reads -1.18 ns after repair, against r15's
-  -0.036 ns, not yet explained.
-- scan_in ports into the first register of each clk_ring chain read
-  -0.87 ns at sign-off: their crossing bound ignores the reference latency
-  that their input delay counts from, as pwr_iso_en's did; the bound for
-  them is in r17-flow's constraints.
-- Antennas: 96 nets over the ratio on the routed wires, most of them long
-  port wires into hold buffers; no antenna repair ran (on global routes one
-  round did not end in 3 h 25 min, r11).
-- Grid: 1,001 Metal1 VSS pin shapes of fill cells along the west edge of the
-  core (x 20 to 100 um) read as cut off from the grid, although the VSS
-  followpins there run the core's full width in the DEF; not explained.
-- rtl check: synthesis merged the 4 x 8-bit mem_address array into two
-  16-bit words and queue_a likewise, so their registers carry names that
-  match the wrong RTL bits (36 registers 'differ'). r17-flow maps memories
-  word by word before generic synthesis, after which the names match; not
-  yet judged by the check.
-- Size: 101,270 logic cells against the bar of 90,000.
+- Setup at the slow corner (r19 sign-off -1.77 ns, 792 endpoints, TNS
+  -752 ns): the MAC lanes' update products into the coefficient store's
+  probe and coefficient registers. After repair the same logic read -0.21 ns
+  in r18, -1.18 ns in r17 and -1.89 ns in r19: the canceller's placement
+  moves with the thread count and the floorplan, and these paths follow it.
+  The ECO stage (flow/eco.tcl) is written for the routed design but has not
+  run in full.
+- Hold at the fast corner (r19 -0.041 ns, 8 endpoints into a replica-window
+  SRAM's data inputs) and clock-pin slew up to 243 ps at typical on 8 pins.
+- Antennas: 68 nets over the ratio on r19's routed wires. The port and SRAM
+  diodes stand; the diodes that flow/eco.tcl places from the route stage's
+  report have not been routed.
+- Grid and IR: VSS pins of cells within 20 um of the core's west edge in
+  the VDD_SW region read as cut off, although the followpin under them is
+  one Metal1 shape; the region's first VSS TopMetal1 strap stands 55 um from
+  that edge. The cause is not found. VSS drop is therefore not measured;
+  VDD_SW reads 1.89% against 1.6% (r19).
+- rtl check: 590 registers' next states differ from the RTL, all through 20 registers of g_lane[0]'s MAC window (window[181] and on) that have no partner in the netlist and 9 NLMS-norm registers that synthesis left unnamed. gatesim and equiv pass; synthesis does not yet keep those names.
+- Electrical: 13 pins over slew (residual-table SRAM data inputs) and 13 over
+  capacitance (LLR SRAM data outputs) at the slow corner (r19).
+- Size: 101,080 logic cells against the bar of 90,000.
+- Floorplan: the south pins east of x = 1,196 um (clocks, resets, scan)
+  stand below the LLR row and reach the core through the 22.68 um margin.
 - Delay loop after power-up: with 400 more samples before power-down in
   power_cycle, the loop takes a false retreat while the coefficients still
   converge from zero, and cancellation stays at -8.8 dB, because the loop
@@ -141,11 +139,7 @@ units and the causes, and the specification (section 2.1) the counts.
   model's own cases, so the residual weighting is weak.
 - Bench: no run reaches a residual-table read in the cycle after a write to
   the same tag (the interface does not fix that cycle); test_mode is never
-  set. Surviving mutants: a coefficient register clocked on the falling edge,
-  the canceller's clk_ring reset released one cycle early, a status-request
-  synchronizer stage without reset, and two residual-estimator mutants that
-  the legal sample spacing makes equivalent; none has a check.
-- Nine flip-flops of the NLMS norm lose their register names in synthesis.
+  set. Surviving mutants: a delay-loop comparator bit, a coefficient clock gate clocked from the inverted clock, the canceller's clk_ring reset released one cycle early, a status-request synchronizer stage without reset, two residual-estimator mutants that the legal sample spacing makes equivalent, and a replica-window pin-load condition (sign-off mutants check, r19); none has a check.
 
 ## Tools
 
@@ -172,11 +166,13 @@ edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy, and the four-state runs A and B on the synthesized netlist
 (`make fourstate`).
-On a clean checkout of commit 0e8916b, with an empty HOME, CI passed in 26
+On a clean checkout of commit 5a32bff, with an empty HOME, CI passed in 14
 minutes. `make signoff` rebuilds every result through the GDS, then runs
 `make final-checks` (the own checks of the routed design: structure, scan
-shift and the four-state runs on the routed netlist) and the whole sign-off;
-each stage redoes only when the content of its inputs changed.From a clean
-checkout the flow takes about 4 h 40 min on 8 threads (r15 and r16:
-synthesis to repair 1 h 35 min, clock tree 53 min, routing 2 h 16 min,
-GDS 1 min); the sign-off ran over 90 minutes and had not ended.
+shift and the four-state runs on the routed netlist), the whole sign-off with
+`--record` (runs/signoff.csv) and checks/figures (utilization and IR drop
+per rail from the sign-off's report); each stage redoes only when the
+content of its inputs changed. From a clean checkout, `make final` took
+1 h 53 min on 14 threads (r18) and 2 h 7 min on 8 threads beside another
+run (r19, the setting in flow/settings.mk); the sign-off took about an hour
+at 8 checks at a time, most of it drc.
