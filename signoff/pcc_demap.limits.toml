@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000                       # ceiling: twice the planned 30,000
+cells = 110000                      # planned size corrected to the frozen RTL: 108,537 cells at two lanes (run r20)
 
 [limits]
 ir_drop_pct = 1.6                   # 2% per rail at 1.25 x the peak workload, at 1.0 x
@@ -93,3 +93,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_sample"  # FIGURE cycles_per_sample from the workload run
 max = 4.0
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"             # 2:1 outline at 53% utilization, within one point either way
+min = 4.77e6                        # 54% of the routed cells and macros of run r19 (2.468 mm2), 20.16 x 22.68 um margins
+max = 4.95e6                        # 52%
