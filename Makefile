@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures clean
+.PHONY: path-split all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures clean
 
 all: place
 
@@ -152,8 +152,14 @@ signoff-fast:
 early: chains
 	signoff run $(CONFIG) --early $(BUILD)/chains.odb --out build/signoff/early
 
+# Worst setup paths split into clock and data parts, clock latency per clock,
+# region and gate, and cell spread per unit, on the repaired routed design
+path-split: eco
+	env $(FLOW_ENV) IN_DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco_after.spef OUT_DIR=$(BUILD)/path_split \
+	    $(OPENROAD) -log $(BUILD)/path_split.log flow/path_split.tcl
+
 # Own checks of the routed design: structure, scan shift and four-state runs
-final-checks: final
+final-checks: final path-split
 	env BUILD=$(BUILD) IN_DB=$(BUILD)/final.odb SCRATCH=$(BUILD)/final_structure checks/structure/run_structure.sh
 	env CHAINS_DIR=$(BUILD) CHAINS_DB=$(BUILD)/final.odb WORK_DIR=$(BUILD)/final_scan_shift checks/scan_shift/run_scan_shift.sh
 	yosys -q -p "$(foreach lib,$(NETLIST_LIBS),read_liberty -lib $(lib);) read_verilog $(BUILD)/final.v; \

@@ -45,8 +45,16 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "%-34s %10.1f um2" "standard cells" $cell_area]
 puts [format "%-34s %10.1f um2" "SRAMs" $macro_area]
 puts [format "%-34s %10.1f %%" "utilization" $utilization]
-if {$utilization > 53.0} {
-  fault [format "utilization %.1f%% above the 53%% target" $utilization]
+# The routed design's target is 53% +/- 1 before fill. r21 grew by a factor
+# of 1.131 from this stage (50.2%) to routing (56.8%), so the stitched
+# placement must lie between 46.0% and 47.7%.
+if {$utilization < 46.0 || $utilization > 47.7} {
+  fault [format "utilization %.1f%% outside 46.0%% to 47.7%% (53%% +/- 1 routed)" $utilization]
+}
+set die_area [expr {[to_microns [$die dx]] * [to_microns [$die dy]]}]
+puts [format "%-34s %10.0f um2" "die area" $die_area]
+if {$die_area < 4.77e6 || $die_area > 4.95e6} {
+  fault [format "die area %.0f um2 outside 4.77e6 to 4.95e6 um2" $die_area]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 2.0) > 0.02} {

@@ -43,6 +43,41 @@ foreach name {u_power_control.u_core_clock_gate.gate_cell u_power_control.u_ring
   set gate_x [expr {$gate_x + [to_dbu 10.0]}]
 }
 
+# Every other clock gate moves to the centre of its sinks' clock pins. The
+# placer left them up to 1 mm from their registers (r21: lane gates 600 um
+# from their sinks on average), and each tree then starts with that wire.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *.gate_cell $name] || [string match u_power_control.* $name]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    error "clock gate $name has no GCLK net"
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach sink [[$output getNet] getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    if {$found} {
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    error "clock gate $name drives no placed sink"
+  }
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr moved_gates
+}
+puts "Clock gates moved to their sinks: $moved_gates"
+
 # SRAM clock pins on a net that also clocks registers leave the net during
 # the build and join a leaf of the register tree after it, so that no
 # separate macro tree clocks them early. An SRAM on a gated net of its own
@@ -70,13 +105,15 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Leaf clusters of 8 sinks, the Liberty fanout limit of every IHP cell.
+# Leaf clusters of 8 sinks, the Liberty fanout limit of every IHP cell. The
+# trunks get a buffer every 200 um: at 100 um r21's clk_core tree reached
+# 3.7 ns of insertion delay at the slow corner, and 5% OCV on it costs setup.
 repair_clock_inverters
 clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         8 \
   -sink_clustering_max_diameter 50 \
-  -distance_between_buffers     100 \
+  -distance_between_buffers     200 \
   -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf                     sg13g2_buf_16 \
   -apply_ndr                    none \

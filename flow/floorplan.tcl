@@ -19,8 +19,9 @@ set dbu   [$block getDefUnits]
 # Outline
 # ------------------------------------------------------------------------------
 
-# Until the outline is fixed, the core follows the synthesized area: cells
-# with scan flip-flops, 20% for clock tree and repair, the SRAMs, all at 53%.
+# The core follows the synthesized area: cells with scan flip-flops, 31% for
+# taps, clock tree and repair, the SRAMs, all at 53%. The growth is r21's:
+# 1.622 mm2 of synthesized cells with scan became 2.128 mm2 routed.
 set cell_area  0.0
 set sram_area  0.0
 set scan_extra 0.0
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core_target [expr {(($cell_area + $scan_extra) * 1.2 + $sram_area) / 0.53}]
+set core_target [expr {(($cell_area + $scan_extra) * 1.31 + $sram_area) / 0.53}]
 if {$::env(CORE_W) eq "auto"} {
   set core_height [expr {ceil(sqrt($core_target / 2.0) / 7.56) * 7.56}]
   set core_width  [expr {ceil(2.0 * $core_height / 0.48) * 0.48}]

@@ -31,6 +31,59 @@ foreach port [get_ports {scan_en test_mode scan_out*}] {
 }
 
 # ------------------------------------------------------------------------------
+# Drivers beside SRAM data pins
+# ------------------------------------------------------------------------------
+
+# Routed wires broke two SRAM pin limits that the estimate kept (r19, r21):
+# residual-table data inputs (0.619 ns against 0.595 ns) and LLR data outputs
+# (79 fF against 64 fF). Each such pin gets its own buffer at the pin, so that
+# the long wire hangs on a standard cell instead of the macro pin.
+set sram_pin_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_residual_table.* $name]} {
+    set pattern A_DIN*
+  } elseif {[string match u_llr_buffer.* $name]} {
+    set pattern A_DOUT*
+  } else {
+    continue
+  }
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match $pattern $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] < 2} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no shape for SRAM pin $name/$pin"
+    }
+    set location [list [to_microns $x] [to_microns $y]]
+    set label    sram_pin_buffer_[regsub -all {[][./]} "${name}_$pin" _]
+    if {[string match A_DIN* $pin]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "$name/$pin"]] \
+        -location $location -buffer_name $label
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location -buffer_name $label
+    }
+    incr sram_pin_buffers
+  }
+}
+puts "SRAM pin buffers: $sram_pin_buffers"
+if {$sram_pin_buffers == 0} {
+  error "no SRAM data pin found for its buffer"
+}
+set_dont_touch [get_cells sram_pin_buffer_*]
+legalize_bands -max_displacement {1000 600}
+connect_band_supplies
+
+# ------------------------------------------------------------------------------
 # Setup repair at the slow corner
 # ------------------------------------------------------------------------------
 

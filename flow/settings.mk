@@ -10,7 +10,7 @@ THREADS        := 8
 # {D}, so ABC maps by its own delay model and this value does not reach it.
 ABC_DELAY_PS   := 7299
 
-# Floorplan: core from (synthesized area with scan x 1.2 + SRAMs) / 0.53
+# Floorplan: core from (synthesized area with scan x 1.31 + SRAMs) / 0.53
 CORE_W         := auto
 CORE_H         := auto
 
