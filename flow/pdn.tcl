@@ -72,12 +72,40 @@ set metal5_row_pitch [expr {10 * $row_height}]
 set power_row_offset  [expr {0.5 * $row_height}]
 set ground_row_offset [expr {5.5 * $row_height}]
 
+# A core strap within a row of the region's south edge crosses into the
+# region's grid, and pdngen then leaves the rows along the edge unjoined
+# (PDN-0179 on the outline of e5c974a, 156 rows below the region). The core
+# grid's ground straps move by whole rows until none lies that close.
+set rows_below [expr {round(([$region_box yMin] - [[$block getCoreArea] yMin]) / double([to_dbu $row_height]))}]
+proc strap_clear {offset_rows rows_below} {
+  for {set row $offset_rows} {$row < $rows_below + 10} {set row [expr {$row + 10}]} {
+    if {abs($row - $rows_below) < 1.0} {
+      return 0
+    }
+  }
+  return 1
+}
+if {![strap_clear 0.5 $rows_below]} {
+  error "core VDD Metal5 strap within a row of the region's edge ($rows_below rows below it)"
+}
+set core_ground_row_offset ""
+foreach rows {5.5 4.5 6.5 3.5 7.5} {
+  if {[strap_clear $rows $rows_below]} {
+    set core_ground_row_offset [expr {$rows * $row_height}]
+    break
+  }
+}
+if {$core_ground_row_offset eq ""} {
+  error "no core ground strap offset clear of the region's edge"
+}
+puts "Core ground straps [expr {$core_ground_row_offset / $row_height}] rows above each power strap row group, $rows_below rows below the region"
+
 # The VSS straps of both grids are colinear, so they can be joined across the
 # boundary. The VDD_SW straps are offset from the VDD straps, because colinear
 # straps of two nets ending at the boundary would face each other end to end.
-foreach {grid domain first power power_offset} [list \
-    core_grid     CORE     POWER  VDD    $vdd_offset \
-    switched_grid SWITCHED GROUND VDD_SW $vdd_sw_offset] {
+foreach {grid domain first power power_offset ground_rows} [list \
+    core_grid     CORE     POWER  VDD    $vdd_offset    $core_ground_row_offset \
+    switched_grid SWITCHED GROUND VDD_SW $vdd_sw_offset $ground_row_offset] {
   define_pdn_grid -name $grid -voltage_domains $domain -starts_with $first
   add_pdn_stripe -grid $grid -layer Metal1 -width $rail_width -followpins
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $power_width -pitch $top1_pitch \
@@ -87,7 +115,7 @@ foreach {grid domain first power power_offset} [list \
   add_pdn_stripe -grid $grid -layer Metal5 -width $metal5_width -pitch $metal5_row_pitch \
     -offset $power_row_offset -nets $power
   add_pdn_stripe -grid $grid -layer Metal5 -width $metal5_width -pitch $metal5_row_pitch \
-    -offset $ground_row_offset -nets VSS
+    -offset $ground_rows -nets VSS
   add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns $stack_columns
   add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
   add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
