@@ -203,10 +203,113 @@ foreach {iterm root} $sram_clocks {
 }
 
 # The canceller's subtree lies behind the domain clock gates on VDD. Its
-# buffers join the VDD_SW group by their loads before legalization.
+# buffers join the VDD_SW group by their loads before legalization. The
+# tree's dummy loads (clkload*) drive nothing, so group_inserted_cells never
+# takes them in, nor any buffer above one: in r21 the canceller's upper tree
+# stayed on VDD below the region, with wires of up to 800 um into it. A tree
+# buffer whose other loads all lie in the group joins first, with its dummy
+# loads.
+set joined 1
+set clock_buffers 0
+while {$joined > 0} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set inside  0
+    set dummies {}
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set sink [$load getInst]
+      if {[string match clkload* [$sink getName]]} {
+        if {[$sink getGroup] eq "NULL"} {
+          lappend dummies $sink
+        }
+      } elseif {[$sink getGroup] eq $group} {
+        incr inside
+      } else {
+        set inside 0
+        break
+      }
+    }
+    if {$inside > 0} {
+      $group addInst $inst
+      foreach dummy $dummies {
+        $group addInst $dummy
+      }
+      incr joined
+    }
+  }
+  incr clock_buffers $joined
+}
+puts "Clock buffers joined to VDD_SW by their loads: $clock_buffers"
 group_inserted_cells
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
+
+# A tree buffer with loads on both sides of the region's edge stays on VDD
+# and is legalized below the region, while its region loads stay where they
+# are (r21: clknet_7_111_0 ran 800 um up to two registers, 174 ps of clock
+# slew at typical). Such loads get a repeater of their own inside the region.
+set group     [$block findGroup VDD_SW]
+set repeaters 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  if {![string match clkbuf_* [$source getName]] || [$source getGroup] eq $group} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getGroup] ne $group} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    incr sum_x $x
+    incr sum_y $y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {[llength $loads] == 0 || $far < [to_dbu 100.0]} {
+    continue
+  }
+  set count [llength $loads]
+  set first [lindex [$net getITerms] 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] eq $group} {
+      set first $iterm
+      break
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [to_microns [expr {$sum_x / $count}]] [to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name clock_region_repeater_$repeaters
+  set repeater [[[$first getNet] getFirstOutput] getInst]
+  if {$repeater eq $source} {
+    error "no repeater inserted on [$net getName]"
+  }
+  $group addInst $repeater
+  incr repeaters
+}
+puts "Clock repeaters inside the region: $repeaters"
+if {$repeaters > 0} {
+  legalize_bands -max_displacement {1000 600}
+  connect_band_supplies
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree, then repair at both corners

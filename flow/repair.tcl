@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
       error "no shape for SRAM pin $name/$pin"
     }
     set location [list [to_microns $x] [to_microns $y]]
-    set label    sram_pin_buffer_[regsub -all {[][./]} "${name}_$pin" _]
+    set label    sram_pin_buffer_[string map {\\ "" [ _ ] _ . _ / _} "${name}_$pin"]
     if {[string match A_DIN* $pin]} {
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "$name/$pin"]] \
         -location $location -buffer_name $label
