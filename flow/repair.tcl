@@ -79,7 +79,6 @@ puts "SRAM pin buffers: $sram_pin_buffers"
 if {$sram_pin_buffers == 0} {
   error "no SRAM data pin found for its buffer"
 }
-set_dont_touch [get_cells sram_pin_buffer_*]
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
 
@@ -108,6 +107,7 @@ group_inserted_cells
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
 check_placement -verbose
+puts "SRAM pin buffers after repair: [llength [get_cells sram_pin_buffer_*]]"
 
 write_checkpoint repair
 
