@@ -19,9 +19,10 @@ set dbu   [$block getDefUnits]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core follows the synthesized area: cells with scan flip-flops, 31% for
-# taps, clock tree and repair, the SRAMs, all at 53%. The growth is r21's:
-# 1.622 mm2 of synthesized cells with scan became 2.128 mm2 routed.
+# Without a fixed size, the core follows the synthesized area: cells with
+# scan flip-flops, 31% for taps, clock tree and repair, the SRAMs, all at
+# 53%. The growth is r21's: 1.622 mm2 of synthesized cells with scan became
+# 2.128 mm2 routed. flow/settings.mk fixes the size.
 set cell_area  0.0
 set sram_area  0.0
 set scan_extra 0.0
