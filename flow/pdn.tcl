@@ -100,12 +100,60 @@ if {$core_ground_row_offset eq ""} {
 }
 puts "Core ground straps [expr {$core_ground_row_offset / $row_height}] rows above each power strap row group, $rows_below rows below the region"
 
+# The region's straps also run over the replica SRAMs, where the SRAMs' own
+# Metal5 stripes (4.0 um above each SRAM's south edge, then every 9.45 um)
+# come later. A region strap on one of them is cut, and pdngen then leaves
+# the stripe's end unjoined (PDN-0179 on the 3,024 x 1,512 um core). The
+# region's pair of straps moves by whole rows until both clear the stripes
+# by 0.5 um.
+set grid_bottom [to_microns [expr {[$region_box yMin] - [to_dbu [expr {$rail_width / 2}]]}]]
+set grid_top    [to_microns [$region_box yMax]]
+set sram_spans  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_canceller.* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend sram_spans [list [to_microns [$box yMin]] [to_microns [$box yMax]]]
+  }
+}
+proc clear_of_sram_stripes {offsets} {
+  global grid_bottom grid_top sram_spans row_height metal5_width metal5_row_pitch
+  foreach span $sram_spans {
+    lassign $span bottom top
+    foreach offset $offsets {
+      for {set y [expr {$grid_bottom + $offset * $row_height}]} {$y < $grid_top} {set y [expr {$y + $metal5_row_pitch}]} {
+        if {$y + $metal5_width < $bottom || $y > $top} {
+          continue
+        }
+        for {set stripe [expr {$bottom + 4.0}]} {$stripe < $top} {set stripe [expr {$stripe + 9.45}]} {
+          if {$y < $stripe + $metal5_width + 0.5 && $y + $metal5_width + 0.5 > $stripe} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+set switched_power_row_offset  ""
+set switched_ground_row_offset ""
+foreach pair {{0.5 5.5} {1.5 6.5} {2.5 7.5} {3.5 8.5} {4.5 9.5} {9.5 4.5} {8.5 3.5} {7.5 2.5} {6.5 1.5}} {
+  if {[clear_of_sram_stripes $pair]} {
+    set switched_power_row_offset  [expr {[lindex $pair 0] * $row_height}]
+    set switched_ground_row_offset [expr {[lindex $pair 1] * $row_height}]
+    puts "Region straps at rows $pair of every ten"
+    break
+  }
+}
+if {$switched_power_row_offset eq ""} {
+  error "no region strap offsets clear of the replica SRAMs' stripes"
+}
+
 # The VSS straps of both grids are colinear, so they can be joined across the
 # boundary. The VDD_SW straps are offset from the VDD straps, because colinear
 # straps of two nets ending at the boundary would face each other end to end.
-foreach {grid domain first power power_offset ground_rows} [list \
-    core_grid     CORE     POWER  VDD    $vdd_offset    $core_ground_row_offset \
-    switched_grid SWITCHED GROUND VDD_SW $vdd_sw_offset $ground_row_offset] {
+foreach {grid domain first power power_offset power_rows ground_rows} [list \
+    core_grid     CORE     POWER  VDD    $vdd_offset    $power_row_offset          $core_ground_row_offset \
+    switched_grid SWITCHED GROUND VDD_SW $vdd_sw_offset $switched_power_row_offset $switched_ground_row_offset] {
   define_pdn_grid -name $grid -voltage_domains $domain -starts_with $first
   add_pdn_stripe -grid $grid -layer Metal1 -width $rail_width -followpins
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $power_width -pitch $top1_pitch \
@@ -113,7 +161,7 @@ foreach {grid domain first power power_offset ground_rows} [list \
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $ground_width -pitch $top1_pitch \
     -offset $ground_offset -nets VSS
   add_pdn_stripe -grid $grid -layer Metal5 -width $metal5_width -pitch $metal5_row_pitch \
-    -offset $power_row_offset -nets $power
+    -offset $power_rows -nets $power
   add_pdn_stripe -grid $grid -layer Metal5 -width $metal5_width -pitch $metal5_row_pitch \
     -offset $ground_rows -nets VSS
   add_pdn_connect -grid $grid -layers {Metal1 TopMetal1} -max_columns $stack_columns
