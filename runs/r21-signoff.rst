@@ -100,8 +100,15 @@ Fixes in the next run
 Commits e5c974a and after carry every fix that these figures justify, for
 run r22:
 
-- Outline: the core is sized for 53% routed (growth of 1.31 from synthesis
-  to routing, r21), 3,069.6 x 1,534.7 um; the die-area goal reads 4.91e6 um2.
+- Outline: a first sizing for 53% routed (growth of 1.31 from synthesis to
+  routing, r21) gave a 3,069.6 x 1,534.7 um core, whose stitched placement
+  filled only 44.8% (about 51% routed at r21's growth of 1.131 from there).
+  The core is now fixed at 3,024 x 1,512 um, the smallest 2:1 core on the
+  row grid whose die (4.772e6 um2) meets the goal, at about 46% stitched.
+- Grid: on both outlines pdngen stopped with PDN-0179, first where a core
+  ground strap crossed the region's edge, then where a region strap lay on
+  a replica SRAM's own Metal5 stripe. Both grids now choose their strap rows
+  clear of these.
 - Clock: the tree's dummy loads join the group with their driver, and tree
   buffers whose other loads lie in the group join it, so that the
   canceller's tree grows inside the region; a repeater inside the region

@@ -38,13 +38,16 @@ signoff/pending with r21's figure.
 Since r21 the flow has changed (commits e5c974a to the current one); no run
 of it has reached routing yet:
 
-- Outline: the core is sized for 53% routed from the measured growth of
-  r21 (1.31 from the synthesized area with scan to the routed cells), to
-  3,069.6 x 1,534.7 um; the die reads 4.91e6 um2. The placed check now
-  holds the die-area goal and a stitched utilization of 46.0 to 47.7%.
+- Outline: the core is 3,024 x 1,512 um, the smallest 2:1 core on the row
+  grid whose die (4.772e6 um2) meets the outline goal of 4.77e6 to 4.95e6
+  um2. The stitched placement fills about 46% of it, which r21's growth to
+  routing (x 1.131) puts near 52%. The placed check holds the die-area goal
+  and a stitched utilization of 46.0 to 47.7% (52 to 54% routed at that
+  growth).
 - Grid: the core's ground Metal5 straps move by whole rows until none lies
-  within a row of the region's edge (on the larger outline pdngen stopped
-  with PDN-0179).
+  within a row of the region's edge, and the region's straps until they
+  clear the replica SRAMs' own Metal5 stripes (pdngen stopped with PDN-0179
+  on both larger outlines tried).
 - Clock tree: the canceller's tree buffers join the region with the tree's
   dummy loads. In r21 the dummy loads kept 496 tree buffers on VDD below the
   region, with wires of up to 800 um into it; that is the cause of the
@@ -100,7 +103,7 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 | Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample, workload run) | bench |
 | rx to dem_smp latency | 16 cycles at most | 12, checked in every bench run | bench |
 | Utilization | 53% +/- 1 routed | 56.8% routed on the old outline | r21 sign-off |
-| Die area | 4.77e6 to 4.95e6 um2 | 4.587e6 um2 (old outline); the floorplan of e5c974a gives 4.91e6 um2 | r21 sign-off |
+| Die area | 4.77e6 to 4.95e6 um2 | 4.587e6 um2 (old outline); the floorplan now gives 4.772e6 um2 | r21 sign-off |
 | Static IR drop per rail | 1.6% at workload power | VDD 0.57%, VDD_SW 0.81%, VSS 1.18% | r21 sign-off |
 | Power at the workload | none stated | 188.53 mW | r21 sign-off |
 
