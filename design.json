@@ -79,9 +79,7 @@
       "+test=apsk16",
       "+test=canc_off",
       "+test=power_cycle",
-      "+test=rst_core",
-      "+test=rst_ring",
-      "+test=rst_sw",
+      "+test=resets",
       "+test=ring",
       "+test=backpressure",
       "+test=delay_step",

@@ -2305,14 +2305,11 @@ module pcc_demap_tb;
     // Core reset alone
     // ========================================================================
 
-    task automatic run_rst_core();
+    task automatic core_reset_alone();
         int id;
         int live_edge;
         int symbols_before;
         int replicas_before;
-
-        edge_limit = 60000;
-        start_synthetic(REPLICA_FREE);
 
         write_ptr_init(16'd20);
         reg_write(1, 'h01, 16'h0050);
@@ -2360,9 +2357,6 @@ module pcc_demap_tb;
         measure_depth("after rst_core_n, PTR_INIT 20", 800);
         check_counts("after rst_core_n");
         check_no_step("after rst_core_n");
-        drain_outputs();
-        drain_words(6000);
-        run_summary();
     endtask
 
     // ========================================================================
@@ -2400,9 +2394,7 @@ module pcc_demap_tb;
         reg_expect(1, 'h05, 16'h0000, 16'hffff, {label, ": FREQ_HI"});
     endtask
 
-    task automatic run_rst_ring();
-        edge_limit = 70000;
-        start_synthetic(REPLICA_FREE);
+    task automatic ring_reset_alone();
         wait_settled();
         measure_depth("before rst_ring_n", 600);
 
@@ -2426,8 +2418,6 @@ module pcc_demap_tb;
         measure_depth("after rst_ring_n, even writes", 600);
         check_no_step("after rst_ring_n, even writes");
         check_flags("after rst_ring_n", 1'b1, 1'b0);
-        drain_outputs();
-        run_summary();
     endtask
 
     // ========================================================================
@@ -2586,10 +2576,7 @@ module pcc_demap_tb;
         reg_write(1, 'h10, 16'h0004);
     endtask
 
-    task automatic run_rst_sw();
-        edge_limit = 70000;
-        demap_wanted = 1'b1;
-        start_synthetic(REPLICA_FREE);
+    task automatic canceller_reset_alone();
         reg_write(1, 'h01, 16'h0030);
         reg_write(1, 'h08, 16'd80);
         write_ptr_init(16'd20);
@@ -2615,8 +2602,21 @@ module pcc_demap_tb;
         measure_depth("after pwr_sw_rst_n ending within a symbol", 600);
         check_no_step("after pwr_sw_rst_n ending within a symbol");
         check_flags("after pwr_sw_rst_n", 1'b1, 1'b0);
+    endtask
+
+    // Each reset alone in mid-traffic. The bench's demapper follows the
+    // LLRs until the core reset run writes RES_GAIN, and the search probe
+    // ends the run because it leaves the pointer where the echo is not.
+    task automatic run_resets();
+        edge_limit = 200000;
+        demap_wanted = 1'b1;
+        start_synthetic(REPLICA_FREE);
+        canceller_reset_alone();
+        core_reset_alone();
+        ring_reset_alone();
         search_probe("search on one replica symbol");
         drain_outputs();
+        drain_words(6000);
         probe_active = 1'b0;
         run_summary();
     endtask
@@ -2995,9 +2995,7 @@ module pcc_demap_tb;
             "apsk16":       run_case("apsk16", 1'b1, OPT_PAUSE);
             "canc_off":     run_case("canc_off", 1'b0, OPT_BYPASS);
             "power_cycle":  run_power_cycle();
-            "rst_core":     run_rst_core();
-            "rst_ring":     run_rst_ring();
-            "rst_sw":       run_rst_sw();
+            "resets":       run_resets();
             "ring":         run_ring();
             "backpressure": run_backpressure();
             "delay_step":   run_case("delay_step", 1'b1, OPT_STEP);
