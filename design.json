@@ -84,7 +84,9 @@
       "+test=backpressure",
       "+test=delay_step",
       "+test=doppler",
-      "+test=search"
+      "+test=search",
+      "+test=power_cycle +extra_samples=400",
+      "+test=residual"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -15,8 +15,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pcc_demap_model import (  # noqa: E402
-    CANCELLER_RESET, RING_LAYOUT, PccDemapModel, SampleTrace, build_point_table, complex_saturate, pack_iq,
-    ring_header, saturate, unpack_iq,
+    CANCELLER_RESET, RING_LAYOUT, TAG_COUNT, PccDemapModel, ReplicaWindow, SampleTrace, build_point_table,
+    complex_power, complex_saturate, pack_iq, ring_header, saturate, unpack_iq,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -504,7 +504,7 @@ def generate(name, settings, folder):
 def generate_all(target, names):
     report = []
     for name in names:
-        report += generate(name, CASES[name], os.path.join(target, name))
+        report += GENERATORS[name](name, SETTINGS[name], os.path.join(target, name))
     return report
 
 
@@ -527,15 +527,216 @@ def check(names):
     return not differences
 
 
+# ----------------------------------------------------------------------------
+# Stand-in cases of the bench's synthetic runs
+# ----------------------------------------------------------------------------
+
+# The bench's synthetic runs form the echo from fixed taps over scrambled
+# replica symbols, as below, so the model can follow one canceller epoch of
+# such a run bit for bit. The bench checks that its epoch starts at the
+# sample and replica symbol numbers given here, and that its rx samples
+# equal the case's.
+
+WORD_MASK = 0xFFFFFFFF
+
+STAND_IN_TAPS_RE = ((177, 9, 77, 205, -53, 61, -40, -177),
+                    (132, 26, 63, 355, -154, 61, -35, -132))
+STAND_IN_TAPS_IM = ((102, 50, -28, -355, 303, 11, 7, -102),
+                    (157, 44, -53, -205, 266, -11, 20, -157))
+STAND_IN_TAG_BASE = 300
+
+
+def scramble(value):
+    x = (value ^ 0x9E3779B9) & WORD_MASK
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & WORD_MASK
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & WORD_MASK
+    x ^= x >> 16
+    return x
+
+
+def stand_in_replica(index):
+    r = scramble(index ^ 0x51510000)
+    return ((r & 0x7F) - 64, ((r >> 8) & 0x7F) - 64)
+
+
+def stand_in_wanted(sample):
+    r = scramble(sample ^ 0x77770000)
+    return ((r & 0x3F) - 32, ((r >> 8) & 0x3F) - 32)
+
+
+def stand_in_rx(first_sample, base, pointer, sample):
+    n = sample - first_sample
+    slot, phase = divmod(n, 2)
+    acc_re = acc_im = 0
+    for tap in range(8):
+        s = stand_in_replica(base + pointer + slot - tap)
+        tap_re = STAND_IN_TAPS_RE[phase][tap]
+        tap_im = STAND_IN_TAPS_IM[phase][tap]
+        acc_re += tap_re * s[0] - tap_im * s[1]
+        acc_im += tap_re * s[1] + tap_im * s[0]
+    wanted = stand_in_wanted(sample)
+    return (saturate((acc_re >> 6) + wanted[0], 12), saturate((acc_im >> 6) + wanted[1], 12))
+
+
+class LateReplicaWindow(ReplicaWindow):
+    """A window whose reads before the given address find their symbols missing."""
+
+    def __init__(self, symbols, first_present):
+        super().__init__(symbols)
+        self.first_present = first_present
+
+    def load(self, pointer):
+        if pointer >= self.first_present:
+            super().load(pointer)
+
+
+# power_up is the epoch after power-up of the bench's power_cycle run with
+# extra_samples=400: 1,200 samples measured before power-down. Its canceller
+# restarts from the reset values of every register. The replica port opens
+# with the epoch's first samples, so the reads of slots 0 to 2 find their
+# symbols missing, and the echo is valid from slot 14.
+STAND_IN_CASES = {
+    "power_up": {"first_sample": 2158, "base": 1933, "samples": 2100, "missing_reads": 3},
+}
+
+
+def generate_stand_in(name, settings, folder):
+    first = settings["first_sample"]
+    base = settings["base"]
+    count = settings["samples"]
+    pointer = CANCELLER_RESET["PTR_INIT"]
+    replica = [stand_in_replica(base + address) for address in range(pointer + count // 2 + 16)]
+
+    model = PccDemapModel(replica)
+    canceller = model.canceller
+    canceller.window = LateReplicaWindow(replica, pointer + settings["missing_reads"])
+    rx_words = []
+    smp_words = []
+    for sample in range(first, first + count):
+        tag = (STAND_IN_TAG_BASE + sample // 2) % TAG_COUNT
+        rx = stand_in_rx(first, base, pointer, sample)
+        error = rx
+        if canceller.count(tag) is not None:
+            error, _, _ = canceller.process(rx)
+        rx_words.append((tag << 24) | pack_iq(rx, 12))
+        smp_words.append((tag << 24) | pack_iq(complex_saturate(error, 12), 12))
+
+    readback = canceller_readback(canceller, count)
+    counts = [count, len(replica), 0, 0, 0, 0, 0, 0]
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "counts.hex"), counts, 8)
+    write_hex(os.path.join(folder, "config.hex"), [], 8)
+    write_hex(os.path.join(folder, "rx.hex"), rx_words, 9)
+    write_hex(os.path.join(folder, "rep.hex"), [pack_iq(symbol, 8) for symbol in replica], 4)
+    write_hex(os.path.join(folder, "smp.hex"), smp_words, 9)
+    write_hex(os.path.join(folder, "llr.hex"), [], 8)
+    write_hex(os.path.join(folder, "status.hex"), [NOT_CHECKED] + readback + [NOT_CHECKED], 8)
+    # Sample number of the epoch's first sample, replica symbol number at address 0
+    write_hex(os.path.join(folder, "start.hex"), [first, base], 8)
+
+    return [f"{name}: epoch from sample {first}, replica symbol {base} at address 0, {count} samples, "
+            f"pointer steps (slot, step) {canceller.steps}, PTR {readback[3]} at the end"]
+
+
+# ----------------------------------------------------------------------------
+# Known residual
+# ----------------------------------------------------------------------------
+
+# residual adds a second reflection of the own carrier, 12 symbols after the
+# echo and 15 dB below it. It lies beyond the filter's 8 taps, so the
+# canceller leaves it whole, and its power is known exactly. The bench reads
+# RHO over the window and holds it to the ratio of that power to the echo's.
+RESIDUAL_CASES = {
+    "residual": dict(case(seed=6), reflection_db=-15.0, reflection_symbols=12, window=(1500, 3000)),
+}
+
+
+def inject_reflection(settings, signals):
+    gain = 10 ** (settings["reflection_db"] / 20)
+    delay = 2 * settings["reflection_symbols"]
+    echoes = signals["echoes"]
+    injected = []
+    rx_words = []
+    clipped = 0
+    for n, word in enumerate(signals["rx_words"]):
+        earlier = echoes[n - delay] if n >= delay else (0.0, 0.0)
+        reflection = (round(gain * earlier[0]), round(gain * earlier[1]))
+        rx = unpack_iq(word & 0xFFFFFF, 12)
+        total = (rx[0] + reflection[0], rx[1] + reflection[1])
+        limited = complex_saturate(total, 12)
+        clipped += limited != total
+        injected.append(reflection)
+        rx_words.append((word & ~0xFFFFFF) | pack_iq(limited, 12))
+    assert clipped == 0
+    signals["rx_words"] = rx_words
+    return injected
+
+
+def generate_residual(name, settings, folder):
+    signals = build_signals(settings)
+    injected = inject_reflection(settings, signals)
+    config = config_words(settings)
+
+    model = PccDemapModel(signals["replica"], canceller_on=True)
+    for word in config:
+        model.ring_write(word)
+    smp_words, llr_words, traces, residual_writes, status = run_model(model, settings, signals["rx_words"])
+
+    # RHO that reads the injected reflection exactly, Q0.16
+    first, last = settings["window"]
+    samples = range(2 * first, 2 * last)
+    reflection_power = sum(complex_power(injected[n]) for n in samples)
+    echo_power = sum(signals["echoes"][n][0] ** 2 + signals["echoes"][n][1] ** 2 for n in samples)
+    rho_known = round(65536 * reflection_power / echo_power)
+
+    counts = [
+        len(signals["rx_words"]),
+        len(signals["replica"]),
+        len(llr_words),
+        len(config),
+        settings["lag"],
+        settings["frame"],
+        signals["lead"],
+        settings["gain_shift"],
+    ]
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "counts.hex"), counts, 8)
+    write_hex(os.path.join(folder, "config.hex"), config, 8)
+    write_hex(os.path.join(folder, "rx.hex"), signals["rx_words"], 9)
+    write_hex(os.path.join(folder, "rep.hex"), [pack_iq(symbol, 8) for symbol in signals["replica"]], 4)
+    write_hex(os.path.join(folder, "smp.hex"), smp_words, 9)
+    write_hex(os.path.join(folder, "llr.hex"), llr_words, 8)
+    write_hex(os.path.join(folder, "status.hex"), status, 8)
+    # First and last symbol slot of the window, RHO of the injected reflection
+    write_hex(os.path.join(folder, "known.hex"), [first, last, rho_known], 8)
+
+    table = sum(residual_writes.get(slot, 0) for slot in range(first, last))
+    lines = figures(name, settings, signals, model, traces, residual_writes, llr_words, status)
+    lines.append(f"{name}: reflection {settings['reflection_db']} dB at {settings['reflection_symbols']} symbols, "
+                 f"RHO {rho_known} for it over slots {first} to {last}, model's RHO {model.canceller.residual.rho}, "
+                 f"table {decibels(table, reflection_power):+.1f} dB against the reflection")
+    return lines
+
+
+GENERATORS = {name: generate for name in CASES}
+GENERATORS.update({name: generate_stand_in for name in STAND_IN_CASES})
+GENERATORS.update({name: generate_residual for name in RESIDUAL_CASES})
+SETTINGS = dict(CASES)
+SETTINGS.update(STAND_IN_CASES)
+SETTINGS.update(RESIDUAL_CASES)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of pcc_demap.")
     parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare")
     parser.add_argument("--out", default=CASES_DIR, help="target folder")
     parser.add_argument("cases", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASES)
+    names = arguments.cases or list(SETTINGS)
     for name in names:
-        if name not in CASES:
+        if name not in SETTINGS:
             parser.error(f"unknown case {name}")
 
     if arguments.check:

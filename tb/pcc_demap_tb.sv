@@ -80,6 +80,11 @@ module pcc_demap_tb;
     localparam int  OPT_DEPTH       = 16;
     localparam int  OPT_SEARCH      = 32;
     localparam int  OPT_STEP        = 64;
+    localparam int  OPT_RESIDUAL    = 128;
+
+    // The specification gives no accuracy for the residual estimator
+    localparam real RESIDUAL_TOLERANCE_DB = 3.0;
+    localparam int  RESIDUAL_READS        = 8;
 
     // Echo taps in Q1.10, phase by tap. Taps 0 and 7 carry equal energy, so
     // the delay loop holds still, and a replica index off by one leaves one of
@@ -599,6 +604,14 @@ module pcc_demap_tb;
     // search metric probe
     bit           probe_active     = 1'b0;
 
+    // one epoch against a model case of the same stand-in
+    int           model_epoch      = -1;
+    int           model_compared   = 0;
+    int           model_differ     = 0;
+    int           model_worst_lsb  = 0;
+    int           model_first_slot = -1;
+    logic [31:0]  case_start [0:1];
+
     // demodulator stand-in
     int           formed_count     = 0;
     logic [8:0]   formed_tag  [0:MAX_SAMPLES/2-1];
@@ -718,6 +731,11 @@ module pcc_demap_tb;
         epoch_current     = id;
         epoch_armed       = 1'b0;
         generation_epoch  = -1;
+        if (id == model_epoch && (sample != int'(case_start[0]) || armed_base != int'(case_start[1]))) begin
+            fail($sformatf("epoch starts at sample %0d with replica symbol %0d, the model case at %0d and %0d",
+                           sample, armed_base, case_start[0], case_start[1]));
+            model_epoch = -1;
+        end
         note($sformatf("canceller count starts at sample %0d (edge %0d, tag %h), replica symbol %0d at address 0, PTR_INIT %0d",
                        sample, core_edge + 1, 9'((rx_tag_base + synth_index / 2) % 512), armed_base, armed_pointer));
     endfunction
@@ -760,6 +778,31 @@ module pcc_demap_tb;
     // Output checks
     // ========================================================================
 
+    function automatic void compare_model(input int index, input int sample, input logic [23:0] data);
+        logic [32:0] expected;
+        int          lsb_i;
+        int          lsb_q;
+        if (index >= case_samples) return;
+        if (case_rx[index] !== {sample_tag[sample], sample_rx[sample]}) begin
+            fail($sformatf("bench: rx %h_%h differs from the model case's %h at epoch sample %0d", sample_tag[sample],
+                           sample_rx[sample], case_rx[index], index));
+            return;
+        end
+        model_compared++;
+        expected = case_smp[index];
+        if (data === expected[23:0]) return;
+        lsb_i = part_i(data) - part_i(expected[23:0]);
+        lsb_q = part_q(data) - part_q(expected[23:0]);
+        if (lsb_i < 0) lsb_i = -lsb_i;
+        if (lsb_q < 0) lsb_q = -lsb_q;
+        if (lsb_q > lsb_i) lsb_i = lsb_q;
+        if (lsb_i > model_worst_lsb) model_worst_lsb = lsb_i;
+        if (model_differ == 0) model_first_slot = index >> 1;
+        model_differ++;
+        fail($sformatf("dem_smp_data %h, model %h (%0d LSB), epoch sample %0d (slot %0d)", data, expected[23:0],
+                       lsb_i, index, index >> 1));
+    endfunction
+
     function automatic void judge_output(input int sample, input logic [8:0] tag, input logic [23:0] data);
         int          epoch;
         int          slot;
@@ -794,6 +837,7 @@ module pcc_demap_tb;
             default: begin
                 epoch = sample_epoch[sample];
                 slot  = (sample - epoch_first[epoch]) >> 1;
+                if (epoch == model_epoch) compare_model(sample - epoch_first[epoch], sample, data);
                 if (epoch == late_epoch && slot >= late_slot && slot < late_slot + 12) begin
                     late_checked++;
                     if (sample_class[sample] == CLASS_EPOCH && data !== sample_rx[sample])
@@ -2130,8 +2174,11 @@ module pcc_demap_tb;
         if ((options & OPT_PAUSE) != 0) llr_pause_length = LONGEST_PAUSE;
 
         shadow_done = 1'b0;
+        if ((options & OPT_RESIDUAL) != 0) load_known();
         while (case_index < case_samples) begin
             @(core_done);
+            if ((options & OPT_RESIDUAL) != 0 && residual_reads < RESIDUAL_READS
+                && case_index >= 2 * residual_read_slot(residual_reads)) read_residual_ratio();
             // FREQ_LO, R1 and R3 written alone must leave the core copies
             // alone. R3 takes an even word, so a MODE bit taken from any
             // write would drop the 32APSK run to 16APSK.
@@ -2185,6 +2232,7 @@ module pcc_demap_tb;
             reg_expect(1, 'h10, 16'h0000, 16'h0008, "DL_STEP after writing 1");
         end
         if ((options & OPT_SEARCH) != 0) check_search_result();
+        if ((options & OPT_RESIDUAL) != 0) check_residual_ratio(name);
         if ((options & OPT_DEPTH) != 0) begin
             for (int i = 0; i < 4; i++) begin
                 depth = decibels(case_out_power[i], case_rx_power[i]);
@@ -2199,6 +2247,54 @@ module pcc_demap_tb;
             else $display("FIGURE cycles_per_sample %0.3f", real'(out_last_edge - out_first_edge) / real'(out_count - 1));
         end
         run_summary();
+    endtask
+
+    // ========================================================================
+    // Residual estimator against a known residual
+    // ========================================================================
+
+    logic [31:0] case_known [0:2];
+    int          residual_reads = 0;
+    real         residual_sum   = 0.0;
+
+    task automatic load_known();
+        case_known[2] = 32'hdead_beef;
+        $readmemh("tests/cases/residual/known.hex", case_known);
+        if (case_known[2] === 32'hdead_beef) fail("test case residual has no known.hex");
+    endtask
+
+    // RHO is read at even steps over the second half of the case's window,
+    // after the averages have settled on the reflection.
+    function automatic int residual_read_slot(input int read);
+        int first;
+        int last;
+        first = (int'(case_known[0]) + int'(case_known[1])) / 2;
+        last  = int'(case_known[1]);
+        return first + read * (last - first) / RESIDUAL_READS;
+    endfunction
+
+    task automatic read_residual_ratio();
+        logic [15:0] value;
+        reg_read(1, 'h12, value);
+        residual_reads++;
+        residual_sum += real'(value);
+        note($sformatf("RHO %0d at case sample %0d", value, case_index));
+    endtask
+
+    task automatic check_residual_ratio(input string label);
+        real mean;
+        real error;
+        if (residual_reads < RESIDUAL_READS) begin
+            fail($sformatf("%s: only %0d of %0d RHO reads", label, residual_reads, RESIDUAL_READS));
+            return;
+        end
+        mean  = residual_sum / real'(residual_reads);
+        error = mean > 0.0 ? decibels(mean, real'(case_known[2])) : -99.0;
+        note($sformatf("%s: mean RHO %0.1f, %0d for the injected reflection (%0.1f dB)", label, mean,
+                       case_known[2], error));
+        if (error > RESIDUAL_TOLERANCE_DB || error < -RESIDUAL_TOLERANCE_DB)
+            fail($sformatf("%s: residual estimate %0.1f dB from the injected residual, allowed +/-%0.1f dB", label,
+                           error, RESIDUAL_TOLERANCE_DB));
     endtask
 
     // SEARCH_LAG is the best lag from the pointer at the start, and the
@@ -2240,9 +2336,21 @@ module pcc_demap_tb;
 
     task automatic run_power_cycle();
         int          id;
+        int          extra_samples;
+        bit          loaded;
         logic [15:0] value;
 
-        edge_limit = 60000;
+        // With 400 more samples the epoch after power-up is the model case
+        // power_up, and its dem_smp samples are compared bit for bit.
+        extra_samples = 0;
+        void'($value$plusargs("extra_samples=%d", extra_samples));
+        if (extra_samples == 400) begin
+            load_case("power_up", loaded);
+            case_start[1] = 32'hdead_beef;
+            $readmemh("tests/cases/power_up/start.hex", case_start);
+            if (loaded && case_start[1] === 32'hdead_beef) fail("model case power_up has no start.hex");
+        end
+        edge_limit = 60000 + 8 * extra_samples;
         demap_wanted = 1'b1;
         start_synthetic(REPLICA_FREE);
 
@@ -2254,7 +2362,7 @@ module pcc_demap_tb;
         check_all_rw("before power-down");
 
         wait_settled();
-        measure_depth("before power-down", 800);
+        measure_depth("before power-down", 800 + extra_samples);
 
         // The symbols still to come are held through the power cycle and
         // must then read the cleared table, with RES_GAIN at its top value.
@@ -2281,6 +2389,7 @@ module pcc_demap_tb;
         wait_core(20);
         ring_quiet();
         @(core_done);
+        if (extra_samples == 400) model_epoch = epoch_count;
         set_isolation(1'b0);
         wait_canceller_node(1'b1);
         check_all_rw("after power-up");
@@ -2293,11 +2402,19 @@ module pcc_demap_tb;
         if (demap_zero_checked < 100)
             fail($sformatf("only %0d symbols read the cleared residual table", demap_zero_checked));
 
+        // Neither the requirements nor the specification give a depth, so
+        // cancellation has resumed when it meets the bound it meets before
+        // power-down.
         wait_settled();
         measure_depth("after power-up", 800);
         check_no_step("after power-up");
         check_flags("after power-up", 1'b1, 1'b0);
         drain_outputs();
+        if (extra_samples == 400) begin
+            note($sformatf("after power-up against the model: %0d samples compared, %0d differ by up to %0d LSB, first in slot %0d",
+                           model_compared, model_differ, model_worst_lsb, model_first_slot));
+            if (model_compared < 1500) fail($sformatf("only %0d samples compared with the model", model_compared));
+        end
         run_summary();
     endtask
 
@@ -3001,6 +3118,7 @@ module pcc_demap_tb;
             "delay_step":   run_case("delay_step", 1'b1, OPT_STEP);
             "doppler":      run_case("doppler", 1'b1, OPT_DEPTH);
             "search":       run_case("search", 1'b1, OPT_SEARCH);
+            "residual":     run_case("residual", 1'b1, OPT_RESIDUAL);
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
