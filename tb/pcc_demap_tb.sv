@@ -485,6 +485,11 @@ module pcc_demap_tb;
     int reset_fall_core [0:2] = '{0, 0, 0};
     int reset_rise_core [0:2] = '{NEVER, NEVER, NEVER};
     int reset_rise_ring [0:2] = '{NEVER, NEVER, NEVER};
+
+    // Edges from a reset's release to its first transfer, and to the
+    // canceller's first counted sample. test_mode bypasses the synchronizers.
+    int reset_release   [0:2] = '{RESET_EDGES, RESET_EDGES, RESET_EDGES};
+    int reset_count     [0:2] = '{RESET_EDGES, CANCELLER_EDGES, CANCELLER_EDGES};
     bit isolation       = 1'b1;
     int iso_fall_edge   = 0;
     int iso_rise_edge   = 0;
@@ -494,11 +499,11 @@ module pcc_demap_tb;
     int canceller_ring  = 2;
 
     function automatic bit core_live(input int at);
-        return !reset_low[RESET_CORE] && at >= reset_rise_core[RESET_CORE] + RESET_EDGES;
+        return !reset_low[RESET_CORE] && at >= reset_rise_core[RESET_CORE] + reset_release[RESET_CORE];
     endfunction
 
     function automatic bit ring_live(input int at);
-        return !reset_low[RESET_RING] && at >= reset_rise_ring[RESET_RING] + RESET_EDGES;
+        return !reset_low[RESET_RING] && at >= reset_rise_ring[RESET_RING] + reset_release[RESET_RING];
     endfunction
 
     // ========================================================================
@@ -523,6 +528,7 @@ module pcc_demap_tb;
     logic [143:0] s_bus_in;
     logic [143:0] s_bus_out;
     logic [7:0]   s_scan_out;
+    logic         s_test_mode;
     logic         s_iso           = 1'b1;
     logic [143:0] bus_history [0:BUS_LATENCY];
 
@@ -630,6 +636,9 @@ module pcc_demap_tb;
     bit           symbol_injected  = 1'b0;
     bit           inject_pending   = 1'b0;
     logic [8:0]   inject_tag       = '0;
+    logic [23:0]  inject_data      = '0;
+    bit           inject_last      = 1'b0;
+    int           inject_edge      = 0;
     int           symbols_taken    = 0;
     int           symbols_since_reset = 0;
     int           frames_since_reset  = 0;
@@ -657,6 +666,10 @@ module pcc_demap_tb;
     // Canceller epochs and the echo stand-in
     // ========================================================================
 
+    // A random gain on the echo leaves a residual that follows the echo's
+    // power, about 8 dB below it, which the filter cannot cancel.
+    bit jitter_on = 1'b0;
+
     function automatic logic [23:0] echo_sample(input int epoch, input int sample);
         int          n;
         int          slot;
@@ -667,6 +680,8 @@ module pcc_demap_tb;
         int          si;
         int          sq;
         logic [23:0] wanted;
+        logic [31:0] jitter;
+        int          held_i;
         n     = sample - epoch_first[epoch];
         slot  = n >> 1;
         phase = n & 1;
@@ -680,7 +695,17 @@ module pcc_demap_tb;
             acc_q = acc_q + TAP_I[phase][k] * sq + TAP_Q[phase][k] * si;
         end
         wanted = wanted_part(sample);
-        return pack(saturate12((acc_i >>> 6) + part_i(wanted)), saturate12((acc_q >>> 6) + part_q(wanted)));
+        acc_i  = acc_i >>> 6;
+        acc_q  = acc_q >>> 6;
+        if (jitter_on) begin
+            jitter = scramble(32'(sample) ^ 32'h3131_0000);
+            si     = int'(jitter[7:0]) - 128;
+            sq     = int'(jitter[15:8]) - 128;
+            held_i = acc_i;
+            acc_i  = acc_i + ((acc_i * si - acc_q * sq) >>> 8);
+            acc_q  = acc_q + ((acc_q * si + held_i * sq) >>> 8);
+        end
+        return pack(saturate12(acc_i + part_i(wanted)), saturate12(acc_q + part_q(wanted)));
     endfunction
 
     function automatic bit canceller_free();
@@ -692,11 +717,11 @@ module pcc_demap_tb;
     function automatic void arm_epoch();
         int bound;
         if (!canceller_free()) return;
-        bound = reset_rise_core[RESET_CORE] + RESET_EDGES - 1;
-        if (reset_rise_core[RESET_RING] + CANCELLER_EDGES - 1 > bound)
-            bound = reset_rise_core[RESET_RING] + CANCELLER_EDGES - 1;
-        if (reset_rise_core[RESET_SW] + CANCELLER_EDGES - 1 > bound)
-            bound = reset_rise_core[RESET_SW] + CANCELLER_EDGES - 1;
+        bound = reset_rise_core[RESET_CORE] + reset_count[RESET_CORE] - 1;
+        if (reset_rise_core[RESET_RING] + reset_count[RESET_RING] - 1 > bound)
+            bound = reset_rise_core[RESET_RING] + reset_count[RESET_RING] - 1;
+        if (reset_rise_core[RESET_SW] + reset_count[RESET_SW] - 1 > bound)
+            bound = reset_rise_core[RESET_SW] + reset_count[RESET_SW] - 1;
         if (iso_fall_edge + RESET_EDGES > bound) bound = iso_fall_edge + RESET_EDGES;
         epoch_armed   = 1'b1;
         epoch_bound   = bound;
@@ -966,6 +991,12 @@ module pcc_demap_tb;
                 fail($sformatf("llr_data %h, expected %h from the bench's demapper, word %0d", data,
                                word_expect[word], word));
         end
+        if (word_case[word] < 0 && word_unlike[word]) begin
+            word_unlike[word] = 1'b0;
+            demap_checked++;
+            if (data === word_expect[word])
+                fail($sformatf("llr_data %h, as from a zero residual entry, word %0d", data, word));
+        end
         if (last) banks_released++;
     endfunction
 
@@ -1022,6 +1053,7 @@ module pcc_demap_tb;
     bit          tag_zero      [0:511];
     logic [31:0] word_expect [0:MAX_WORDS-1];
     bit          word_known  [0:MAX_WORDS-1];
+    bit          word_unlike [0:MAX_WORDS-1];
 
     function automatic int point_coordinate(input int radius, input int k);
         int magnitude;
@@ -1127,6 +1159,7 @@ module pcc_demap_tb;
         s_bus_in     = {bus_in_valid, bus_in_side, bus_in_data};
         s_bus_out    = {bus_out_valid, bus_out_side, bus_out_data};
         s_scan_out   = scan_out;
+        s_test_mode  = test_mode;
         s_iso        = pwr_iso_en;
         #(TICK_NS);
         core_judge();
@@ -1154,7 +1187,8 @@ module pcc_demap_tb;
             fail($sformatf("bus_out %h, expected bus_in of two cycles earlier %h", s_bus_out, bus_history[BUS_LATENCY]));
 
         // scan outputs held at 0 outside test mode
-        if (checks_on && s_scan_out !== 'h00) fail($sformatf("scan_out %h while test_mode is 0", s_scan_out));
+        if (checks_on && s_test_mode === 1'b0 && s_scan_out !== 'h00)
+            fail($sformatf("scan_out %h while test_mode is 0", s_scan_out));
 
         // samples leaving on dem_smp
         before_tag   = out_last_tag;
@@ -1206,6 +1240,7 @@ module pcc_demap_tb;
                 note($sformatf("symbol taken at edge %0d with both LLR banks handed over", at));
             account_lag(s_sym_tag, s_smp_valid === 1'b1, before_tag, before_valid);
             if (symbol_injected) begin
+                inject_edge = at;
                 take_word(-1, s_sym_last);
             end else begin
                 take_word(rx_mode == RX_CASE ? symbol_next : -1, s_sym_last);
@@ -1402,9 +1437,9 @@ module pcc_demap_tb;
                 inject_pending  = 1'b0;
                 symbol_offer    = 1'b1;
                 symbol_injected = 1'b1;
-                dem_sym_data    = '0;
+                dem_sym_data    = inject_data;
                 dem_sym_tag     = inject_tag;
-                dem_sym_last    = 1'b0;
+                dem_sym_last    = inject_last;
             end else if (!symbol_hold && symbol_next < symbol_limit
                          && formed_count >= symbol_next + symbol_lag + 1 && lag_target_met(symbol_next)) begin
                 symbol_offer    = 1'b1;
@@ -1460,7 +1495,7 @@ module pcc_demap_tb;
         if (s_iso === 1'b1) return 1'b1;
         for (int r = RESET_RING; r <= RESET_SW; r++) begin
             if (reset_fall_core[r] + BLOCK_EDGES <= at
-                && (reset_low[r] || at < reset_rise_core[r] + CANCELLER_EDGES)) return 1'b1;
+                && (reset_low[r] || at < reset_rise_core[r] + reset_count[r])) return 1'b1;
         end
         return 1'b0;
     endfunction
@@ -1543,6 +1578,7 @@ module pcc_demap_tb;
     int          frame_sent_edge [0:MAX_FRAMES-1];
     int          frame_state     [0:MAX_FRAMES-1];
     int          frame_rule      [0:MAX_FRAMES-1];
+    int          frame_latency   [0:MAX_FRAMES-1];
     bit          frame_may_lose  [0:MAX_FRAMES-1];
     bit          frame_in_reset  [0:MAX_FRAMES-1];
     bit          frame_must_lose [0:MAX_FRAMES-1];
@@ -1556,6 +1592,7 @@ module pcc_demap_tb;
     int          ring_gap          = 0;
     int          ring_idle_count   = 0;
     int          ring_hold_until   = 0;
+    int          ring_release_edge = NEVER;
     int          frames_lost       = 0;
 
     localparam int FRAME_QUEUED   = 0;
@@ -1631,6 +1668,7 @@ module pcc_demap_tb;
                 fail($sformatf("ring word %h returned with no frame in flight", s_ring_out_data));
             end else begin
                 latency = at - frame_sent_edge[id];
+                frame_latency[id] = latency;
                 if (frame_must_lose[id])
                     fail($sformatf("ring frame %h sent in reset came back", frame_header[id]));
                 if ((frame_rule[id] == 0 && (latency < 1 || latency > 2))
@@ -1668,7 +1706,8 @@ module pcc_demap_tb;
         if (ring_queue.size() == 0 || ring_idle_count <= ring_gap || next < ring_hold_until) return;
         id = ring_queue[0];
         in_reset_frame = frame_in_reset[id];
-        if (in_reset_frame ? (ring_live(next) || ring_live(next + 1)) : !ring_live(next)) return;
+        if (in_reset_frame ? (ring_live(next) || ring_live(next + 1)) : !(ring_live(next) || next == ring_release_edge))
+            return;
         void'(ring_queue.pop_front());
         frame_sent_edge[id] = next;
         frame_state[id]     = FRAME_FLYING;
@@ -1765,6 +1804,8 @@ module pcc_demap_tb;
         end else begin
             reset_rise_core[which] = core_edge;
             reset_rise_ring[which] = ring_edge;
+            reset_release[which]   = test_mode ? 1 : RESET_EDGES;
+            reset_count[which]     = test_mode ? 1 : which == RESET_CORE ? RESET_EDGES : CANCELLER_EDGES;
             arm_epoch();
         end
     endtask
@@ -2334,6 +2375,158 @@ module pcc_demap_tb;
     // Power cycle
     // ========================================================================
 
+    // ========================================================================
+    // Residual table read and write of one tag in one cycle
+    // ========================================================================
+
+    // The canceller writes a symbol's entry 22 cycles after its phase-1
+    // sample is taken on rx, and the demapper reads the table in the cycle
+    // after a symbol is taken. These are the RTL's cycles, which the
+    // interface leaves free, so a change of either moves the run off its
+    // target and it fails.
+    localparam int  WRITE_AFTER_RX  = 22;
+    localparam int  READ_AFTER_TAKE = 1;
+
+    // Picks a symbol whose LLRs move when the weight doubles
+    function automatic logic [23:0] weighted_symbol(input longint sigma2);
+        logic [23:0] candidate;
+        logic [31:0] plain;
+        logic [31:0] heavy;
+        longint      nearest;
+        longint      saved;
+        saved = demap_sigma2;
+        for (int i = 0; i < 64; i++) begin
+            candidate    = pack(40 * i - 1200, 300 + 17 * i);
+            demap_sigma2 = sigma2;
+            plain        = demap_word(candidate, nearest);
+            demap_sigma2 = sigma2 + 65535;
+            heavy        = demap_word(candidate, nearest);
+            if (plain != heavy) begin
+                demap_sigma2 = saved;
+                return candidate;
+            end
+        end
+        demap_sigma2 = saved;
+        return '0;
+    endfunction
+
+    // One symbol of the given tag, taken so that the demapper reads its
+    // entry the given number of cycles after the canceller writes it.
+    // Every entry is zero after the clear until its first write.
+    task automatic read_at_write(input int slot, input int offset, input bit last);
+        int          sample;
+        int          target;
+        int          word;
+        bit          known;
+        longint      nearest;
+        longint      sigma2;
+        logic [23:0] data;
+        sample = epoch_first[epoch_current] + 2 * slot + 1;
+        while (sample_count <= sample) @(core_done);
+        target = sample_edge[sample] + WRITE_AFTER_RX - READ_AFTER_TAKE + offset;
+        if (core_edge > target - 2) begin
+            fail($sformatf("bench: slot %0d's read target edge %0d already passed", slot, target));
+            return;
+        end
+        while (core_edge < target - 2) @(core_done);
+        known          = demap_known;
+        data           = weighted_symbol(demap_sigma2);
+        inject_tag     = sample_tag[sample];
+        inject_data    = data;
+        inject_last    = last;
+        inject_pending = 1'b1;
+        while (inject_pending || symbol_injected) @(core_done);
+        inject_last = 1'b0;
+        word = word_count - 1;
+        if (inject_edge != target) begin
+            fail($sformatf("bench: symbol of tag %h taken at edge %0d, aimed at %0d", inject_tag, inject_edge, target));
+            word_known[word] = 1'b0;
+            demap_known      = 1'b0;
+            return;
+        end
+        // The stand-in's own account cannot tell the entry, so it is
+        // done here
+        demap_known = known;
+        if (!demap_known) begin
+            fail("bench: sigma^2 unknown at the table read");
+            return;
+        end
+
+        // The entry is read as 0 before the write and in its cycle, and as
+        // the written value from the next cycle on
+        word_expect[word] = demap_word(data, nearest);
+        if (offset <= 0) begin
+            word_known[word] = 1'b1;
+            sigma2 = demap_sigma2 + ((nearest - demap_sigma2) >>> int'(reg_value[0][4]));
+            demap_sigma2 = sigma2 < 1 ? 1 : sigma2;
+        end else begin
+            word_known[word]  = 1'b0;
+            word_unlike[word] = 1'b1;
+            demap_known       = 1'b0;
+        end
+        note($sformatf("tag %h read %0d cycles after its write, symbol %h", inject_tag, offset, data));
+    endtask
+
+    task automatic residual_same_cycle();
+        logic [15:0] value;
+        logic [15:0] sigma_low;
+        logic [15:0] sigma_high;
+        int          tries;
+        int          slot;
+
+        // Canceller reset with the residual on, so the clear leaves every
+        // entry at 0 and the new epoch writes each tag once in 512 slots
+        override_class = CLASS_FREE;
+        jitter_on      = 1'b1;
+        reg_write(0, 'h06, 16'h0000);
+        ring_quiet();
+        set_reset(RESET_SW, 1'b0);
+        wait_core(20);
+        set_reset(RESET_SW, 1'b1);
+        wait_canceller_node(1'b1);
+
+        // RHO above 0, so the entries written from now on are not
+        tries = 0;
+        do begin
+            wait_samples(64);
+            reg_read(1, 'h12, value);
+            tries++;
+        end while (value == 16'h0000 && tries < 20);
+        note($sformatf("RHO %0d with the residual on", value));
+        if (value == 16'h0000) fail("RHO stays 0 with a residual that follows the echo");
+
+        // The demapper stand-in takes sigma^2 from the block, with the
+        // regular symbols held and RES_GAIN at its top value
+        symbol_hold = 1'b1;
+        while (symbol_offer) @(core_done);
+        wait_core(40);
+        status_settle();
+        reg_read(0, 'h11, sigma_low);
+        reg_read(0, 'h12, sigma_high);
+        demap_sigma2 = longint'({sigma_high[7:0], sigma_low});
+        demap_known  = 1'b1;
+        reg_write(0, 'h06, 16'h00ff);
+        wait_core(60);
+
+        // Reads 2 cycles and 1 cycle before the write, in its cycle and in
+        // the cycle after, each on a tag not written since the clear
+        slot = (sample_count - epoch_first[epoch_current]) / 2 + 3;
+        if (slot > 500) fail($sformatf("bench: slot %0d, tags may have been written since the clear", slot));
+        read_at_write(slot, -2, 1'b0);
+        read_at_write(slot + 4, -1, 1'b0);
+        read_at_write(slot + 8, 0, 1'b0);
+        read_at_write(slot + 12, 1, 1'b1);
+        while (llr_handed.size() > 0) @(core_done);
+
+        // Symbols of lag 0 set LAG_ERR, cleared here
+        lag_error_state = 1;
+        check_flags("after the table reads", 1'b1, 1'b0);
+        reg_write(0, 'h10, 16'h0001);
+        lag_error_state = 0;
+        jitter_on   = 1'b0;
+        symbol_hold = 1'b0;
+    endtask
+
     task automatic run_power_cycle();
         int          id;
         int          extra_samples;
@@ -2350,7 +2543,7 @@ module pcc_demap_tb;
             $readmemh("tests/cases/power_up/start.hex", case_start);
             if (loaded && case_start[1] === 32'hdead_beef) fail("model case power_up has no start.hex");
         end
-        edge_limit = 60000 + 8 * extra_samples;
+        edge_limit = 80000 + 8 * extra_samples;
         demap_wanted = 1'b1;
         start_synthetic(REPLICA_FREE);
 
@@ -2409,6 +2602,7 @@ module pcc_demap_tb;
         measure_depth("after power-up", 800);
         check_no_step("after power-up");
         check_flags("after power-up", 1'b1, 1'b0);
+        if (extra_samples == 0) residual_same_cycle();
         drain_outputs();
         if (extra_samples == 400) begin
             note($sformatf("after power-up against the model: %0d samples compared, %0d differ by up to %0d LSB, first in slot %0d",
@@ -2451,11 +2645,11 @@ module pcc_demap_tb;
 
         // the first live edge takes the first sample of a new tag
         @(core_done);
-        while (!(rx_next_edge == core_edge + RESET_EDGES && synth_index % 2 == 0)) @(core_done);
+        while (!(rx_next_edge == core_edge + reset_release[RESET_CORE] && synth_index % 2 == 0)) @(core_done);
         symbols_before  = symbols_taken;
         replicas_before = replica_next;
         apply_reset(RESET_CORE, 1'b1);
-        live_edge = reset_rise_core[RESET_CORE] + RESET_EDGES;
+        live_edge = reset_rise_core[RESET_CORE] + reset_release[RESET_CORE];
         if (!symbol_offer) note("no symbol was waiting at the end of rst_core_n");
         if (!replica_offer) note("no replica symbol was waiting at the end of rst_core_n");
         wait_core(80);
@@ -2480,7 +2674,7 @@ module pcc_demap_tb;
     // Ring reset alone
     // ========================================================================
 
-    task automatic ring_reset_pulse(input string label);
+    task automatic ring_reset_pulse(input string label, input bit loop_off = 1'b0);
         int id;
         ring_quiet();
         for (int i = 0; i < 6; i++) frame_post(1'b0, i % 2, 'h01, 16'h7e7e, id);
@@ -2492,12 +2686,26 @@ module pcc_demap_tb;
         wait_ring(6);
         if (frame_state[id] != FRAME_FLYING && frame_state[id] != FRAME_LOST)
             fail("bench: no frame sent during rst_ring_n");
-        set_reset(RESET_RING, 1'b1);
 
-        // an access at the first ring edge after the reset
-        ring_hold_until = reset_rise_ring[RESET_RING] + RESET_EDGES;
+        // An access at the first ring edge after the reset. Without the
+        // synchronizers that is the edge right after the release, so the
+        // frame is driven before it.
         ring_latency_rule = 0;
-        frame_post(1'b0, 0, 'h05, 16'h7e7e, id);
+        if (test_mode) begin
+            ring_hold_until = NEVER;
+            frame_post(1'b0, 0, 'h05, 16'h7e7e, id);
+            @(ring_done);
+            ring_release_edge = ring_edge + 2;
+            ring_hold_until   = ring_release_edge;
+            @(ring_done);
+            apply_reset(RESET_RING, 1'b1);
+            ring_release_edge = NEVER;
+            if (ring_edge + 1 != ring_hold_until) fail("bench: rst_ring_n released after the planned edge");
+        end else begin
+            set_reset(RESET_RING, 1'b1);
+            ring_hold_until = reset_rise_ring[RESET_RING] + reset_release[RESET_RING];
+            frame_post(1'b0, 0, 'h05, 16'h7e7e, id);
+        end
         frame_wait(id);
         if (frame_sent_edge[id] != ring_hold_until)
             fail($sformatf("%s: first frame sent at ring edge %0d, reset ended at %0d", label, frame_sent_edge[id],
@@ -2506,6 +2714,7 @@ module pcc_demap_tb;
             fail($sformatf("%s: first read after rst_ring_n returned %h", label, frame_result[id]));
         ring_hold_until = 0;
         wait_canceller_node(1'b1);
+        if (loop_off) reg_write(1, 'h00, 16'h0001);
         check_all_rw(label);
         reg_expect(1, 'h04, 16'h0000, 16'hffff, {label, ": FREQ_LO"});
         reg_expect(1, 'h05, 16'h0000, 16'hffff, {label, ": FREQ_HI"});
@@ -2721,16 +2930,134 @@ module pcc_demap_tb;
         check_flags("after pwr_sw_rst_n", 1'b1, 1'b0);
     endtask
 
+    // ========================================================================
+    // Test mode
+    // ========================================================================
+
+    // rst_core_n alone, released so that the sample of the given phase
+    // meets the given edge after the release
+    task automatic core_reset_sample_at(input string label, input int offset, input int phase);
+        int target;
+        int sample;
+        ring_quiet();
+        set_reset(RESET_CORE, 1'b0);
+        wait_core(40);
+        @(core_done);
+        if (offset == 1) begin
+            // the sample of the next edge is already driven
+            while (!(rx_valid && sample_edge[sample_count - 1] == core_edge + 1 && (synth_index - 1) % 2 == phase))
+                @(core_done);
+        end else begin
+            while (!(rx_next_edge == core_edge + offset && synth_index % 2 == phase)) @(core_done);
+        end
+        apply_reset(RESET_CORE, 1'b1);
+        target = reset_rise_core[RESET_CORE] + offset;
+
+        // A sample on the first edge was driven before the release armed
+        // the count, so the count starts with it here
+        if (offset == 1 && epoch_armed && phase == 0) start_epoch(sample_count - 1);
+        wait_core(offset + SAMPLE_LATENCY + 4);
+        sample = sample_count - 1;
+        while (sample > 0 && sample_edge[sample] > target) sample--;
+        if (sample_edge[sample] != target) fail($sformatf("bench: %s: no sample at edge %0d", label, target));
+        note($sformatf("%s: sample at edge %0d after the release %s", label, offset,
+                       core_live(target) ? "taken" : "ignored"));
+        wait_settled();
+        measure_depth(label, 600);
+        check_no_step(label);
+    endtask
+
+    task automatic set_test_mode(input bit level);
+        @(core_done);
+        between_edges();
+        test_mode = level;
+    endtask
+
+    // With test_mode high the reset ports act without their synchronizers,
+    // so each port takes a transfer at the first edge after a release and
+    // the canceller counts from it. Traffic and every other check run on.
+    // At RTL the scan outputs carry no chain, so they are left unchecked.
+    // The delay loop is kept off after every reset, since its retreat while
+    // the coefficients converge from zero is an open fault of its own.
+    task automatic test_mode_resets();
+        reg_write(1, 'h00, 16'h0001);
+        set_test_mode(1'b1);
+        core_reset_sample_at("test_mode, rst_core_n", 1, 0);
+        ring_reset_pulse("test_mode, rst_ring_n", 1'b1);
+        wait_settled();
+        measure_depth("test_mode, after rst_ring_n", 600);
+        check_no_step("test_mode, after rst_ring_n");
+
+        ring_quiet();
+        set_reset(RESET_SW, 1'b0);
+        wait_core(20);
+        set_reset(RESET_SW, 1'b1);
+        wait_canceller_node(1'b1);
+        reg_write(1, 'h00, 16'h0001);
+        check_all_rw("test_mode, after pwr_sw_rst_n");
+        wait_settled();
+        measure_depth("test_mode, after pwr_sw_rst_n", 600);
+        check_no_step("test_mode, after pwr_sw_rst_n");
+
+        // With test_mode low again a sample two edges after the release
+        // meets the synchronizer and is ignored
+        set_test_mode(1'b0);
+        core_reset_sample_at("test_mode low, rst_core_n", 2, 1);
+        check_all_rw("test_mode low");
+        reg_write(1, 'h00, 16'h0003);
+    endtask
+
+    // ========================================================================
+    // Canceller node rejoin
+    // ========================================================================
+
+    // The node rejoins the ring at a fixed clk_ring edge after pwr_sw_rst_n
+    // rises: the request synchronizer, the clk_ring handshake, the node's
+    // reset synchronizer and the two stages before ring_skip. The interface
+    // leaves that edge free, so the figure is the RTL's, measured by this
+    // run, and it holds every synchronizer stage to its place.
+    localparam int  REJOIN_EDGES = 11;
+
+    task automatic canceller_rejoin();
+        int id;
+        int first;
+        first = -1;
+        for (int edges = REJOIN_EDGES - 3; edges <= REJOIN_EDGES + 3 && first < 0; edges++) begin
+            ring_quiet();
+            wait_ring(4);
+            set_reset(RESET_SW, 1'b0);
+            wait_core(20);
+            set_reset(RESET_SW, 1'b1);
+            ring_hold_until   = reset_rise_ring[RESET_SW] + edges;
+            ring_latency_rule = 0;
+            frame_post(1'b0, 1, 'h01, 16'h7e7e, id);
+            frame_wait(id);
+            ring_hold_until = 0;
+            if (frame_sent_edge[id] != reset_rise_ring[RESET_SW] + edges)
+                fail($sformatf("bench: rejoin frame sent at ring edge %0d, aimed at %0d", frame_sent_edge[id],
+                               reset_rise_ring[RESET_SW] + edges));
+            if (frame_state[id] == FRAME_RETURNED && frame_latency[id] == 2) first = edges;
+            wait_canceller_node(1'b1);
+        end
+        note($sformatf("canceller node rejoins at clk_ring edge %0d after pwr_sw_rst_n rises", first));
+        if (first != REJOIN_EDGES)
+            fail($sformatf("canceller node rejoins at clk_ring edge %0d after pwr_sw_rst_n, expected %0d", first,
+                           REJOIN_EDGES));
+        check_all_rw("after the rejoin pulses");
+    endtask
+
     // Each reset alone in mid-traffic. The bench's demapper follows the
     // LLRs until the core reset run writes RES_GAIN, and the search probe
     // ends the run because it leaves the pointer where the echo is not.
     task automatic run_resets();
-        edge_limit = 200000;
+        edge_limit = 260000;
         demap_wanted = 1'b1;
         start_synthetic(REPLICA_FREE);
         canceller_reset_alone();
         core_reset_alone();
         ring_reset_alone();
+        test_mode_resets();
+        canceller_rejoin();
         search_probe("search on one replica symbol");
         drain_outputs();
         drain_words(6000);
