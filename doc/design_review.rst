@@ -234,3 +234,104 @@ bench runs that cover them are listed in the following table.
      - bench runs test=apsk16 (demodulator gain 2, RES_GAIN 0x28) and
        test=workload, LLRs against the model
      - built, covering run passes
+
+3 Runs for later findings
+=========================
+
+Bench runs were added for cases that no earlier run reached. The runs
+test=rst_core, test=rst_ring and test=rst_sw of sections 1 and 2 are now
+one run, test=resets, which applies pwr_sw_rst_n, rst_core_n and rst_ring_n
+alone in turn with the same checks, so that the bench keeps to twelve runs.
+
+The cases, their runs and the state on the bench of this revision are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Case
+     - Run
+     - State
+   * - Delay loop after power-up, with 1,200 samples before power-down
+     - test=power_cycle,extra_samples=400
+     - Fails. The loop retreats at slot 102 and the echo left in dem_smp
+       stays at -8.8 dB against the -15 dB that the run meets before
+       power-down. The epoch after power-up equals the model case power_up
+       in all 1,959 samples.
+   * - Residual estimator against a reflection 12 symbols after the echo
+       and 15 dB below it
+     - test=residual
+     - Fails. RHO reads 17.2 dB below the reflection's ratio, where
+       +/-3 dB is allowed because the specification gives no accuracy.
+   * - test_mode high, each reset alone
+     - test=resets
+     - Passes. rx, the ring and the canceller take their first transfer at
+       the first edge after each release. With test_mode low again, a
+       sample two edges after the release of rst_core_n is ignored.
+   * - Residual table read and write of one tag in one cycle
+     - test=power_cycle
+     - Passes. Reads 2 and 1 cycles before the write and in its cycle
+       return the old entry, and a read one cycle later the new one, as
+       *pcc_demap ports and registers* (section 3.2) states.
+   * - Each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+     - test=resets
+     - Passes. rx at the third clk_core edge after rst_core_n, a ring frame
+       at the third clk_ring edge after rst_ring_n, and the canceller's
+       count at the eighth clk_core edge after pwr_sw_rst_n.
+   * - Canceller node rejoin after pwr_sw_rst_n
+     - test=resets
+     - Passes. The node rejoins at the eleventh clk_ring edge after the
+       release.
+
+Two figures that these runs hold are the RTL's own cycles, which the
+interface leaves free: the residual write 22 clk_core cycles after the
+phase-1 sample, with the read in the cycle after a symbol is taken, and the
+node's rejoin at the eleventh clk_ring edge. A change of either fails the
+run, which must then be set to the new figure. Each such check was seen to
+fail with its figure moved by one cycle.
+
+3.1 Surviving mutants
+---------------------
+
+The mutants check runs only when every run passes, so it cannot run while
+test=power_cycle,extra_samples=400 and test=residual fail. A mutants run on
+the bench of commit 554fd27 without those two runs (signoff, design, bench
+and mutants only) caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic. The stage 1 of the canceller's clk_ring reset synchronizer
+stuck at 1 is now caught by the rejoin check of test=resets. The four
+mutants below survive it. For each, the reason is an argument and not a
+proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - residual_est.v:184, error_power_first also written by the phase-1
+       sample
+     - The phase-1 write lands at the end of the cycle in which the symbol
+       event takes the sum, so the event still reads the phase-0 power. The
+       next phase-0 sample writes the register again before the next event,
+       and nothing else reads it. This holds for any sample spacing.
+   * - residual_est.v:215, event_x loaded in every cycle
+     - event_x is read in the four cycles after the event. symbol_x changes
+       next with the following phase-1 sample, at least 8 cycles later,
+       which reaches event_x no earlier than the seventh cycle after the
+       event. At the shortest legal spacing of 4 cycles the last read is 3
+       cycles ahead of the change.
+   * - clock_gate.v:13, inverted clock at the gate of coefficient 6
+     - The register takes each write half a cycle early, at the falling
+       edge, with the data of the next rising edge. Only a read at that
+       rising edge would differ, and by the schedule of the specification
+       (section 3.1) no read of a coefficient falls in its write cycle.
+   * - sync_2ff.v:18, the canceller node's status-request synchronizer
+       stage 2 without reset
+     - In a two-state simulation the stage keeps its last value only while
+       its clock is stopped in reset, and within three clk_core cycles
+       after the clock starts the handshake settles with a fresh snapshot,
+       before the clk_ring side samples the acknowledge. In a four-state
+       simulation the stage is unknown after power-up. The bench runs in
+       Verilator, which is two-state, so no bench run can see it.
