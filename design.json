@@ -79,14 +79,14 @@
       "+test=apsk16",
       "+test=canc_off",
       "+test=power_cycle",
-      "+test=rst_core",
-      "+test=rst_ring",
-      "+test=rst_sw",
+      "+test=resets",
       "+test=ring",
       "+test=backpressure",
       "+test=delay_step",
       "+test=doppler",
-      "+test=search"
+      "+test=search",
+      "+test=power_cycle +extra_samples=400",
+      "+test=residual"
     ],
     "defines": [
       "FUNCTIONAL"
