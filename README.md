@@ -65,7 +65,7 @@ of it has reached routing yet:
 | Specification, interface, review table | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model and cases | model/, tests/cases/ (generated, checked by `make model`) |
 | RTL | every unit of the specification, LANES = 2; frozen at 1cca910 |
-| Testbench | tb/pcc_demap_tb.sv, 12 runs, all pass (sign-off of r21: bench 16 of 16) |
+| Testbench | tb/pcc_demap_tb.sv, 12 runs; 10 pass and 2 fail, listed in signoff/pending (sign-off of r21, on the earlier bench: 16 of 16) |
 | Coverage, in CI | lines and branches above 90% (coverage passes in r21) |
 | Constraints | constraints/ for func_on, func_off and shift; constraints/pcc_demap_func_tree.sdc adds the bounds that count from the built tree |
 | Flow | synthesis to GDS by make, ECO stage in the chain; r19 and r21 route with no marker |
@@ -120,31 +120,38 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 - Clock-pin slew (r21: 174 ps at typical on 5 pins) and the electrical misses:
   fixed in the flow since r21, not yet measured by a run.
 - Die area: fixed in the floorplan since r21, not yet measured by a run.
-- Delay loop after power-up: with 400 more samples before power-down in
-  power_cycle, the loop takes a false retreat while the coefficients still
-  converge from zero, and cancellation stays at -8.8 dB, because the loop
-  compares only taps 0 and 7 and never steps back. The reference model does
-  the same, so the fault is in the specification's loop (section 5.1); the
-  committed run does not show it. In that variant the RTL's samples also
-  differ from the model's by 1 to 3 LSB after the step, which no run checks
-  bit for bit. Both are open.
-- The residual estimator reads 3 to 23 dB below the true residual in the
-  model's own cases, so the residual weighting is weak.
-- Bench: no run reaches a residual-table read in the cycle after a write to
-  the same tag (the interface does not fix that cycle); test_mode is never
-  set. Two mutants that survived r19's sign-off are now caught (the coarse
-  search's metric adder carry, by a search pass over one replica symbol; a
-  bank-2 pin_present held at its power-up value, by a late replica symbol in
-  each bank). Five survive in the last mutants run (--only
-  lock,design,bench,mutants on the bench of commit 6b57e0a: 27 of 30 and 18
-  of 20 caught). Two residual-estimator mutants are equivalent under the
-  legal sample spacing (interface, section 2.1), by argument and not by
-  proof. A coefficient clock gate clocked from the inverted clock changes a
-  coefficient half a cycle early, where no read falls by the specification's
-  schedule; the canceller's clk_ring reset released one cycle early moves the
-  node's rejoin by one clk_ring cycle, which the specification does not fix;
-  and a status-request synchronizer stage without reset settles before any
-  status copy can read it. These three have no check.
+- Delay loop after power-up: the bench run test=power_cycle,extra_samples=400
+  fails. After power-up the loop retreats at slot 102 while the coefficients
+  still converge from zero, and never steps back, because it compares only
+  taps 0 and 7; the echo left in dem_smp stays at -8.8 dB against the -15 dB
+  that the same run meets before power-down. The model does the same (case
+  power_up), so the fault is in the specification's loop (section 5.1). The
+  RTL's samples equal the model's in all 1,959 samples of that epoch; the
+  earlier reading of a 1 to 3 LSB difference came from a comparison against
+  a model that did not know that the replica window's first three reads find
+  their symbols missing. The run stays in, listed in signoff/pending.
+- Residual estimator: the bench run test=residual fails. With a reflection
+  12 symbols late and 15 dB down, beyond the filter's reach, RHO reads
+  -17.2 dB from the injected ratio against +/-3 dB (the specification gives
+  no accuracy yet). The estimator's slope of error power against echo power
+  does not see a residual that does not follow the current echo's power.
+- Mutants: the check runs only when every bench run passes, so it is open
+  while the two runs above fail. On the bench without them, 28 of 30 and 18
+  of 20 are caught; the canceller's clk_ring reset released one cycle early
+  is now caught by the node's rejoin edge. Four survive, each with an
+  argument and not a proof in doc/design_review.rst, section 3: the two
+  residual-estimator mutants (equivalent at any legal sample spacing), a
+  coefficient clock gate on the inverted clock (no read falls in a
+  coefficient's write cycle), and a status-request synchronizer stage
+  without reset (visible only as an unknown value, which Verilator does not
+  show).
+- The bench now sets test_mode (test=resets: a transfer at the first edge
+  after each reset release with the synchronizers bypassed), reaches a
+  residual-table read in the cycles around a write to the same tag (old entry
+  up to the write's cycle, new one after; interface, section 3.2), and
+  releases each reset alone in mid-traffic with an access in the first
+  cycle it allows. Scan outputs carry no chain in RTL, so their release is
+  checked only by the scan shift on the netlist.
 
 ## Tools
 
