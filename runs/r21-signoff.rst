@@ -104,7 +104,9 @@ run r22:
   routing, r21) gave a 3,069.6 x 1,534.7 um core, whose stitched placement
   filled only 44.8% (about 51% routed at r21's growth of 1.131 from there).
   The core is now fixed at 3,024 x 1,512 um, the smallest 2:1 core on the
-  row grid whose die (4.772e6 um2) meets the goal, at about 46% stitched.
+  row grid whose die (4.772e6 um2) meets the goal. Its stitched placement
+  fills 48.4% (about 55% routed at r21's growth): the same netlist placed
+  1.743 mm2 of cells on the first outline and 1.846 mm2 on this one.
 - Grid: on both outlines pdngen stopped with PDN-0179, first where a core
   ground strap crossed the region's edge, then where a region strap lay on
   a replica SRAM's own Metal5 stripe. Both grids now choose their strap rows

@@ -9,7 +9,8 @@
 Prints the core utilization that the placement check measured and the IR
 drop that the ir check measured on each rail (VDD, VDD_SW, VSS), at the
 power check's workload. Exits 1 when the report, a check, a figure or a rail
-is missing, or when a check did not run to a verdict.
+is missing, when a check did not run to a verdict, or when the utilization
+lies outside 53% +/- 1.
 """
 import json
 import sys
@@ -41,8 +42,10 @@ def main():
     placement = checks["placement"].get("figures", {})
     if "utilisation_pct" not in placement:
         fail("the placement check gives no utilisation_pct")
-    print(f"utilization      {placement['utilisation_pct']['value']:.1f} % of the core "
+    utilization = placement["utilisation_pct"]["value"]
+    print(f"utilization      {utilization:.1f} % of the core "
           f"(cells, taps and macros), placement check {checks['placement']['status']}")
+    utilization_miss = not 52.0 <= utilization <= 54.0
 
     power = checks["power"].get("figures", {})
     if "power_mw" not in power:
@@ -68,6 +71,8 @@ def main():
     if "ir_drop_pct" not in figures:
         fail("the ir check gives no ir_drop_pct")
     print(f"IR drop, worst   {figures['ir_drop_pct']['value']} %, ir check {checks['ir']['status']}")
+    if utilization_miss:
+        fail(f"utilization {utilization:.1f} % outside the target of 53 % +/- 1")
 
 
 if __name__ == "__main__":

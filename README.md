@@ -40,10 +40,13 @@ of it has reached routing yet:
 
 - Outline: the core is 3,024 x 1,512 um, the smallest 2:1 core on the row
   grid whose die (4.772e6 um2) meets the outline goal of 4.77e6 to 4.95e6
-  um2. The stitched placement fills about 46% of it, which r21's growth to
-  routing (x 1.131) puts near 52%. The placed check holds the die-area goal
-  and a stitched utilization of 46.0 to 47.7% (52 to 54% routed at that
-  growth).
+  um2. The stitched placement fills 48.4% of it in CI, which r21's growth
+  to routing (x 1.131) puts near 55%, above the target of 53% +/- 1; on a
+  3,069.6 x 1,534.7 um core it filled 44.8% (near 51%). The same netlist
+  placed 1.743 and 1.846 mm2 of cells on the two outlines, so the stitched
+  figure is no firm estimate: the placed check holds the die-area goal and
+  at most 53%, and checks/figures holds 53% +/- 1 on the routed design. A
+  routed run on this outline decides the final size.
 - Grid: the core's ground Metal5 straps move by whole rows until none lies
   within a row of the region's edge, and the region's straps until they
   clear the replica SRAMs' own Metal5 stripes (pdngen stopped with PDN-0179
