@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures clean
+.PHONY: all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures views clean
 
 all: place
 
@@ -166,9 +166,48 @@ final-checks: final
 signoff: final
 	status=0; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	checks/figures/run_figures.sh build/signoff/full/report.json build/figures || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, netlists, SPEF and timing models of the routed block, the
+# resolved SDC of each mode and the UPF, in build/views. Each timing corner
+# runs in an OpenROAD session of its own. times.txt holds each step's time.
+
+VIEWS        := build/views
+VIEW_THREADS := 3
+VIEW_ENV     := VIEW_DIR=$(VIEWS) THREADS=$(VIEW_THREADS)
+VIEW_ROAD    := openroad -exit -no_init -threads $(VIEW_THREADS)
+TIMED        := /usr/bin/time -a -o $(VIEWS)/times.txt -f
+
+views: final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(TIMED) "abstract %e s" env $(VIEW_ENV) IN_DB=$(BUILD)/final.odb \
+	    $(VIEW_ROAD) -log $(VIEWS)/abstract.log flow/views.tcl
+	$(TIMED) "netlists %e s" env $(VIEW_ENV) $(VIEW_ROAD) -log $(VIEWS)/netlist.log flow/views_netlist.tcl
+	for corner in slow typical fast; do \
+	    for mode in func_on func_off; do \
+	        $(TIMED) "$$corner $$mode %e s" env $(VIEW_ENV) CORNER=$$corner MODE=$$mode \
+	            $(VIEW_ROAD) -log $(VIEWS)/$${mode}_$$corner.log flow/views_corner.tcl || exit 1; \
+	    done; \
+	done
+	for mode in func_on func_off shift; do \
+	    $(TIMED) "sdc $$mode %e s" env $(VIEW_ENV) MODE=$$mode \
+	        $(VIEW_ROAD) -log $(VIEWS)/sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
+	done
+	$(TIMED) "gds %e s" klayout -zz -r flow/views_gds.py \
+	    -rd in_gds=$(BUILD)/final.gds -rd out_gds=$(VIEWS)/pcc_demap.gds > $(VIEWS)/gds.log 2>&1
+	cp upf/pcc_demap.upf $(VIEWS)/pcc_demap.upf
+	python3 flow/views_tables.py $(VIEWS) >> $(VIEWS)/integration_tables.rst
+	$(TIMED) "check %e s" env LEF=$(VIEWS)/pcc_demap.lef LIBS="$$(echo $(VIEWS)/*.lib)" \
+	    $(VIEW_ROAD) -log $(VIEWS)/check.log flow/views_check.tcl
+	rm $(VIEWS)/pcc_demap_views.odb
+	cat $(VIEWS)/times.txt
 
 # Utilization and IR drop per rail from the last full sign-off run
 figures:
