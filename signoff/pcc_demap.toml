@@ -136,3 +136,36 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flow/scan_chains.tcl stitches the chains by placement and adds an AND gate with test_mode on each always-on scan output"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Abstract and timing models, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/pcc_demap.lef"
+built     = "build/views/pcc_demap.lef"
+
+[[rebuilt]]
+committed = "views/pcc_demap_func_on_slow.lib"
+built     = "build/views/pcc_demap_func_on_slow.lib"
+
+[[rebuilt]]
+committed = "views/pcc_demap_func_on_typical.lib"
+built     = "build/views/pcc_demap_func_on_typical.lib"
+
+[[rebuilt]]
+committed = "views/pcc_demap_func_on_fast.lib"
+built     = "build/views/pcc_demap_func_on_fast.lib"
+
+[[rebuilt]]
+committed = "views/pcc_demap_func_off_slow.lib"
+built     = "build/views/pcc_demap_func_off_slow.lib"
+
+[[rebuilt]]
+committed = "views/pcc_demap_func_off_typical.lib"
+built     = "build/views/pcc_demap_func_off_typical.lib"
+
+[[rebuilt]]
+committed = "views/pcc_demap_func_off_fast.lib"
+built     = "build/views/pcc_demap_func_off_fast.lib"
