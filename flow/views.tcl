@@ -114,7 +114,7 @@ set outline_rows [list \
   [list Die [box_text $die] [box_area $die]] \
   [list Core [box_text $core] [box_area $core]] \
   [list "VDD_SW region" [box_text $region] [box_area $region]]]
-table $tables "Outline (um)" {Item Box "Area (um2)"} $outline_rows
+table $tables "Outline" {Item "Box (um)" "Area (um2)"} $outline_rows
 
 # Taps, numbered from the west
 set tap_rows {}
@@ -201,19 +201,7 @@ set obstruction_rows {}
 foreach {match layer box} [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+([^;]+);} $kept] {
   lappend obstruction_rows [list $layer [string trim $box]]
 }
-table $tables "Routing obstructions of the abstract (um)" {Layer Box} $obstruction_rows
-
-# Macros and their halos inside the outline
-set macro_rows {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend macro_rows [list [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] \
-    [format "%.2f" [microns [$box xMin]]] [format "%.2f" [microns [$box yMin]]] [$inst getOrient]]
-}
-table $tables "SRAMs (lower left corner, um)" {Instance Macro X Y Orient} [lsort -index 0 $macro_rows]
+table $tables "Routing obstructions of the abstract" {Layer "Box (um)"} $obstruction_rows
 
 # Through-bus register stages
 set stage_rows {}
