@@ -1,0 +1,418 @@
+===============================
+pcc_demap integration notes
+===============================
+
+1 Design
+========
+
+pcc_demap is the paired-carrier canceller and soft APSK demapper of the
+receive channel, hardened as one flat block in IHP SG13G2. It takes the
+received samples and the replica symbols on its west edge and returns cleaned
+samples and LLRs on its east edge. A 144-bit through bus crosses it from west
+to east. The canceller runs on the switched supply VDD_SW in a region along
+the north edge, and every other part on VDD. Ports, registers and transfer
+rules are given in *pcc_demap interface*, and the design in *pcc_demap
+specification*.
+
+The views for chip integration are built by ``make views`` from the routed
+database into build/views. They are listed below. The abstract and the timing
+models are committed under views/, and sign-off holds them equal to the ones
+built.
+
+==================================  ==================================================
+File                                Content
+==================================  ==================================================
+pcc_demap.gds                       layout, supply pins labelled VDD, VDD_SW and VSS
+pcc_demap.lef                       abstract, committed as views/pcc_demap.lef
+pcc_demap_MODE_CORNER.lib           timing model of func_on or func_off at slow,
+                                    typical or fast, committed under views/
+pcc_demap.v                         netlist without supplies and fill cells
+pcc_demap_supplies.v                netlist with supply connections and fill cells
+pcc_demap_CORNER.spef               parasitics of slow, typical and fast
+pcc_demap_MODE.sdc                  constraints of func_on, func_off and shift
+pcc_demap.upf                       power intent
+integration_tables.rst              the tables of this document marked as printed
+==================================  ==================================================
+
+The parasitics are extracted with the flow's rules, which are nominal only,
+and every capacitance is scaled by 1.12 at the slow corner and 0.88 at the
+fast corner, as sign-off does. Each timing model is written in a session of
+its own with only its corner's libraries, and with no driving cell on the
+clock ports, so that no arc counts a driver's delay. The func_off models
+differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
+at 1, and of rst_core_n.
+
+The figures below come from run r21, the last routed design. A later run will
+move the outline, since r21's die of 4.59 mm2 lies below the specification's
+4.77 to 4.95 mm2. Every table marked as printed is
+written by ``make views`` (flow/views.tcl and flow/views_tables.py) into
+build/views/integration_tables.rst and is regenerated with the layout. The
+outline of r21 is printed as follows.
+
+=============  ===============================  ==========
+Item           Box (um)                         Area (um2)
+=============  ===============================  ==========
+Die            0.00 0.00 to 3003.84 1527.12     4587224
+Core           20.16 22.68 to 2983.68 1504.44   4391225
+VDD_SW region  20.16 597.24 to 2983.68 1504.44  2688505
+=============  ===============================  ==========
+
+2 Supplies and taps
+===================
+
+The block has three supply nets. VDD and VDD_SW are 1.2 V nominal (1.08 V at
+the slow corner, 1.32 V at the fast corner), and VSS is shared by both
+domains and continuous across the region boundary. The block contains no
+power switch. VDD_SW is switched outside the block, and the clamps that hold
+the canceller's outputs sit on VDD.
+
+Each supply enters on TopMetal2 taps, which are the only TopMetal2 shapes of
+the block. VDD and VSS have six taps each along the south edge and VDD_SW four
+along the north edge, each tap over one TopMetal1 strap of its net. Their
+centres in r21 are printed below, numbered from the west.
+
+======  ===  =========  =======  =======  ===========
+Net     Tap  Layer      X        Y        Size (um)
+======  ===  =========  =======  =======  ===========
+VDD     0    TopMetal2  266.96   24.68    30.0 x 12.0
+VDD     1    TopMetal2  720.56   24.68    30.0 x 12.0
+VDD     2    TopMetal2  1249.76  24.68    30.0 x 12.0
+VDD     3    TopMetal2  1703.36  24.68    30.0 x 12.0
+VDD     4    TopMetal2  2232.56  24.68    30.0 x 12.0
+VDD     5    TopMetal2  2686.16  24.68    30.0 x 12.0
+VSS     0    TopMetal2  304.76   40.68    30.0 x 12.0
+VSS     1    TopMetal2  758.36   40.68    30.0 x 12.0
+VSS     2    TopMetal2  1287.56  40.68    30.0 x 12.0
+VSS     3    TopMetal2  1741.16  40.68    30.0 x 12.0
+VSS     4    TopMetal2  2270.36  40.68    30.0 x 12.0
+VSS     5    TopMetal2  2723.96  40.68    30.0 x 12.0
+VDD_SW  0    TopMetal2  484.31   1474.22  30.0 x 12.0
+VDD_SW  1    TopMetal2  1089.11  1474.22  30.0 x 12.0
+VDD_SW  2    TopMetal2  1845.11  1474.22  30.0 x 12.0
+VDD_SW  3    TopMetal2  2601.11  1474.22  30.0 x 12.0
+======  ===  =========  =======  =======  ===========
+
+Below the taps the grid (flow/pdn.tcl) has Metal1 rails along the rows, and
+Metal5 and TopMetal1 straps of each net over its own domain. Strap widths,
+pitches and offsets are given in *pcc_demap specification*, section 14.2. The
+widths found in the database are printed below.
+
+======  =========  ==========  ========
+Net     Layer      Width (um)  Segments
+======  =========  ==========  ========
+VDD     Metal5     2.20        55
+VDD     TopMetal1  12.00       39
+VDD_SW  Metal5     2.20        48
+VDD_SW  TopMetal1  12.00       41
+VSS     Metal5     2.20        113
+VSS     TopMetal1  20.00       123
+======  =========  ==========  ========
+
+In the GDS and the abstract each net is one pin, with every tap as a shape of
+it. The chip connects every tap of a net, because the static drop of section
+10 was measured with all of them fed.
+
+3 Power sequence
+================
+
+The power controller drives pwr_iso_en synchronously to clk_core and
+pwr_sw_rst_n asynchronously. pwr_iso_en changes only while the ring is idle,
+with no frame sent and not yet returned. The canceller is switched off in the
+order given below (*pcc_demap interface*, section 4.3).
+
+====  =====================  =====================================================
+Step  Event                  Condition
+====  =====================  =====================================================
+1     ring idle              no frame in the block
+2     pwr_iso_en rises       the clamps hold at once. The canceller's clk_core
+                             gate closes 1 clk_core cycle later, its clk_ring
+                             gate within 3 clk_ring cycles
+3     pwr_sw_rst_n falls     at least 1 clk_core cycle after step 2
+4     VDD_SW off             after step 3
+====  =====================  =====================================================
+
+Ring traffic may resume when CANC_ON reads 0, at most 4 clk_ring cycles after
+step 2. A symbol returned on dem_sym from step 2 on is demapped with r = 0.
+
+Power-up is the reverse, as given below.
+
+====  =====================  =====================================================
+Step  Event                  Condition
+====  =====================  =====================================================
+1     VDD_SW on              pwr_iso_en high and pwr_sw_rst_n low, until the
+                             rail has settled
+2     pwr_sw_rst_n rises     after the rail has settled
+3     ring idle              no frame in the block
+4     pwr_iso_en falls       at least 8 clk_core cycles after step 2
+5     ring traffic           at least 4 clk_ring cycles after step 4
+====  =====================  =====================================================
+
+The 8 clk_core cycles of step 4 are the release path of the canceller reset
+in power_control.v: the request catch and the request synchronizer take two
+stages each, the hold and delay registers one each, and the canceller's
+clk_core reset synchronizer two more. The release then reaches clk_ring,
+where two synchronizer stages, the hold register and the canceller's clk_ring
+reset synchronizer take 5 clk_ring cycles. The ring keeps the bound of 4
+clk_ring cycles of the power-down at power-up too, which covers the 3 cycles
+in which the canceller's clk_ring gate opens. The canceller's node rejoins the
+ring at an empty slot after its ready has passed two more clk_ring stages,
+and CANC_ON then reads 1. rep_ready rises once the canceller's clocks run and
+its window has room, and the residual table is cleared in the 256 cycles that
+follow the reset.
+
+The canceller starts from its reset values, which are an operating
+configuration. Any other setting of its registers must be written again after
+power-up.
+
+4 Clocks
+========
+
+Both clocks enter on the south edge and are asynchronous to each other. Every
+crossing between them passes a synchronizer or a qualified transfer.
+
+========  ==========================  ===========  ================
+Clock     Period                      Pin (x, um)  Registers (r21)
+========  ==========================  ===========  ================
+clk_core  7.299 ns (137 MHz), 40 ns   964.80       8,715
+          in shift
+clk_ring  40 ns (25 MHz)              983.04       500
+========  ==========================  ===========  ================
+
+The insertion delay from each clock port to the register clock pins is
+printed below for r21, with a sharp edge at the port, on the extracted
+parasitics of each corner and without derates. The timing models carry the
+same figures as their minimum and maximum clock tree paths.
+
+=======  ========  =========  =====  =====  =====
+Corner   Clock     Registers  Min    Mean   Max
+=======  ========  =========  =====  =====  =====
+slow     clk_core  8715       3.119  3.469  3.946
+slow     clk_ring  500        1.070  1.233  1.298
+typical  clk_core  8715       2.005  2.238  2.548
+typical  clk_ring  500        0.689  0.805  0.854
+fast     clk_core  8715       1.388  1.557  1.810
+fast     clk_ring  500        0.484  0.566  0.607
+=======  ========  =========  =====  =====  =====
+
+The canceller's registers sit behind domain clock gates on VDD at the region
+boundary, which close while pwr_iso_en is high. Every clock gate is held open
+by scan_en in shift.
+
+5 Resets
+========
+
+Every reset is asserted asynchronously and released through a synchronizer in
+each clock in which it is used. A pulse shorter than one clk_core cycle has
+the full effect. The effects of each reset are given in *pcc_demap
+interface*, section 4.1, and the inputs are listed below.
+
+=============  ==========================================  =================================
+Reset          Scope                                       Release
+=============  ==========================================  =================================
+rst_core_n     clk_core datapath, not the through bus      ports at the third rising edge
+rst_ring_n     ring and every register value, canceller    ports at the third rising edge,
+                                                           canceller at the eighth clk_core
+                                                           edge
+pwr_sw_rst_n   canceller, from the power controller        canceller at the eighth clk_core
+                                                           edge
+=============  ==========================================  =================================
+
+The constraints bound each reset input to one clk_core period (7.299 ns) from
+the port to the synchronizers, and hold is not checked on them. In test_mode
+the synchronizers are bypassed, so the resets must stay high during shift.
+
+6 Port budgets
+==============
+
+The budget of every port is given in *pcc_demap interface*, section 1.1, and
+its share inside the block in *pcc_demap specification*, section 14.1. Every
+input is driven by sg13g2_buf_4 and every output is loaded with 20 fF, and
+the inside shares hold only for a driver at least as strong and a load no
+larger.
+
+The budgets count from the mean arrival of the port's clock at the block's
+registers, not from the clock port. The SDCs under constraints/ set each
+input and output delay with a reference pin at the register whose clock
+arrival lies nearest that mean at every corner. In r21 the mean arrival of
+clk_core at the slow corner is 3.65 ns with the sg13g2_buf_4 driver at the
+clock port, which is the figure of section 4 with the driver's delay added. A
+chip timed with the block's timing models needs no such reference, since the
+models carry the insertion delay in their arcs.
+
+The SDC of each mode in build/views is the committed one as sign-off reads it,
+resolved to plain commands on the slow corner's parasitics, so that it needs
+no script of the sign-off. The bounds that count from the clock's mean
+arrival (pwr_iso_en and scan_in into clk_ring) appear there as numbers, taken
+at the slow corner, where they are tightest.
+
+7 Pin map
+=========
+
+Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
+south edge, each 0.72 um deep from the edge and 0.2 um wide, at a pitch of
+0.84 um or more. The north edge carries no signal pin. The ports of r21 are
+printed below by edge, from the south end of the west and east edges and from
+the west end of the south edge.
+
+=====  ==============  ====  ======  =======  =======
+Edge   Port            Bits  Layer   From     To
+=====  ==============  ====  ======  =======  =======
+west   bus_in_data     128   Metal3  360.36   480.48
+west   bus_in_side     15    Metal3  369.60   472.08
+west   bus_in_valid    1     Metal3  420.84   420.84
+west   rx_data         24    Metal3  559.44   586.32
+west   rx_tag          9     Metal3  561.96   587.16
+west   rx_valid        1     Metal3  573.72   573.72
+west   rep_data        16    Metal3  756.84   771.12
+west   rep_valid       1     Metal3  757.68   757.68
+west   rep_ready       1     Metal3  760.20   760.20
+east   bus_out_data    128   Metal3  288.96   409.08
+east   bus_out_side    15    Metal3  289.80   301.56
+east   bus_out_valid   1     Metal3  335.16   335.16
+east   llr_last        1     Metal3  440.16   440.16
+east   llr_data        32    Metal3  441.00   467.04
+east   llr_valid       1     Metal3  467.88   467.88
+east   llr_ready       1     Metal3  468.72   468.72
+east   dem_sym_data    24    Metal3  499.80   529.20
+east   dem_sym_valid   1     Metal3  500.64   500.64
+east   dem_sym_tag     9     Metal3  501.48   508.20
+east   dem_sym_ready   1     Metal3  509.04   509.04
+east   dem_sym_last    1     Metal3  509.88   509.88
+east   dem_smp_data    24    Metal3  559.44   587.16
+east   dem_smp_tag     9     Metal3  560.28   567.00
+east   dem_smp_valid   1     Metal3  567.84   567.84
+south  ring_in_data    16    Metal2  893.76   925.44
+south  ring_out_valid  1     Metal2  894.72   894.72
+south  ring_out_data   16    Metal2  895.68   910.08
+south  ring_in_valid   1     Metal2  911.04   911.04
+south  pwr_iso_en      1     Metal2  943.68   943.68
+south  pwr_sw_rst_n    1     Metal2  944.64   944.64
+south  rst_core_n      1     Metal2  962.88   962.88
+south  rst_ring_n      1     Metal2  963.84   963.84
+south  clk_core        1     Metal2  964.80   964.80
+south  clk_ring        1     Metal2  983.04   983.04
+south  scan_in         8     Metal2  984.00   990.72
+south  scan_out        8     Metal2  991.68   1155.84
+south  test_mode       1     Metal2  1152.00  1152.00
+south  scan_en         1     Metal2  1152.96  1152.96
+=====  ==============  ====  ======  =======  =======
+
+8 Scan and test mode
+====================
+
+Scan is full, with 8 chains, each in one supply and one clock. The chains of
+r21, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
+
+=====  =========  ========  ======
+Chain  Supply     Clock     Length
+=====  =========  ========  ======
+0      VDD_SW     clk_core  1804
+1      VDD_SW     clk_core  1803
+2      VDD_SW     clk_core  1803
+3      VDD_SW     clk_ring  241
+4      VDD        clk_core  1099
+5      VDD        clk_core  1098
+6      VDD        clk_core  1098
+7      VDD        clk_ring  259
+=====  =========  ========  ======
+
+Chain n runs from scan_in[n] to scan_out[n]. The test controller of the chip
+hooks them up as follows:
+
+- test_mode is static, high for the whole test. It bypasses the reset
+  synchronizers from the reset ports and releases the scan outputs, which are
+  held at 0 while test_mode is low.
+- scan_en is high in shift and holds every clock gate open. Both clocks shift
+  at 40 ns, with 16 ns budgets at every port.
+- rst_core_n, rst_ring_n and pwr_sw_rst_n stay high during shift, since they
+  also reset flip-flops of the always-on chains.
+- Chains 0 to 3 leave the region through clamps on VDD, so they shift only
+  with the canceller powered and pwr_iso_en low. With the canceller off, only
+  chains 4 to 7 shift, and scan_out[3:0] read 0.
+
+9 Through bus
+=============
+
+bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
+and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
+handshake and no reset, and no reset, change of pwr_iso_en or power state of
+the canceller interrupts it. Its registers sit in VDD rows and run on the
+ungated clk_core. Their positions in r21 are printed below.
+
+======  =========  ================  ==============
+Stage   Registers  X                 Y
+======  =========  ================  ==============
+stage1  144        2849.0 to 2971.0  292.9 to 568.9
+stage2  144        2881.0 to 2975.0  277.8 to 565.1
+======  =========  ================  ==============
+
+In r21 both stages stand at the east end, and not at one and two thirds of the
+width as *pcc_demap specification*, section 11.2 plans. The latency is the
+same, but the input segment then crosses almost the whole width within its
+inside share of 4.48 ns. In scan the bus registers belong to the always-on
+clk_core chains.
+
+10 Static IR drop
+=================
+
+The block's limit is a static drop of 2% per rail at 1.25 times the peak
+workload, which is 1.6% (19.2 mV at 1.2 V) at the workload's own power. The
+limit counts from the block's taps. The chip's drop from its supply to these
+taps adds to it, so the chip must hold its own drop within its total budget
+less the block's 2%. In the sign-off of r21 the block drew 188.5 mW at the
+workload, and the drop per rail was as follows.
+
+======  =========  =======  =====================
+Rail    Drop (mV)  Drop     At 1.25 x the workload
+======  =========  =======  =====================
+VDD     6.88       0.57%    0.72%
+VDD_SW  9.72       0.81%    1.01%
+VSS     14.2       1.18%    1.48%
+======  =========  =======  =====================
+
+The drop was computed with every tap fed at the rail's voltage.
+
+11 Keep-outs
+============
+
+The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
+area that the block's shapes cover. These obstructions are printed below for
+r21. They end 21.7 um below the north edge of the die, where the block has no
+shape.
+
+=========  ====================
+Layer      Box (um)
+=========  ====================
+Metal1     0 0 3003.84 1505.425
+Metal2     0 0 3003.84 1505.425
+Metal3     0 0 3003.84 1505.425
+Metal4     0 0 3003.84 1505.425
+Metal5     0 0 3003.84 1505.425
+TopMetal1  0 0 3003.84 1505.425
+=========  ====================
+
+TopMetal2 carries only the taps, so the abstract leaves it open. Chip wiring
+on TopMetal2 may cross the block, clear of the taps by the layer's spacing,
+and reaches the taps on TopMetal2 alone, since no layer lies above it. Inside
+the outline, the SRAMs and their 20 um halos are the block's own keep-outs
+and need nothing from the chip.
+
+12 What the chip provides
+=========================
+
+The chip must provide the following:
+
+- VDD and VSS at all six taps each along the south edge, and VDD_SW at all
+  four taps along the north edge, on TopMetal2, with its own drop to the taps
+  within its budget less the block's 2%.
+- A switch for VDD_SW outside the block, and a power controller on clk_core
+  that keeps the sequences of section 3.
+- clk_core at 137 MHz and clk_ring at 25 MHz, asynchronous to each other,
+  timed against the insertion delays of section 4, and both at 40 ns in
+  shift.
+- Reset inputs that assert asynchronously, reach the synchronizers within one
+  clk_core period and stay high in shift.
+- Inputs driven no weaker than sg13g2_buf_4 and outputs loaded with 20 fF at
+  most, within the budgets of section 6 in every mode.
+- The scan hookup of section 8, with test_mode static.
+- Routing that keeps clear of the obstructions of section 11.
