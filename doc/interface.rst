@@ -233,6 +233,30 @@ always-on STATUS register shows whether the node is in the ring.
 3 Ordering
 ==========
 
+Requests meet on one address or resource in the places listed below. Each
+has a fixed outcome, given in the section named, or its order is free.
+
+=====================  ==========================================  ==========================================  =======
+Resource               Requests that meet                          Outcome                                     Section
+=====================  ==========================================  ==========================================  =======
+Replica SRAM bank      window read and replica write, same cycle   read first, write one cycle later           3.1
+Replica SRAM banks     skid write and the next transfer            different banks, both written               3.1
+Residual table         demapper read and canceller write           read returns the old entry                  3.2
+Residual table         clear and a write or read                   clear first                                 3.2
+LLR bank               released bank and the filling side          fill waits one cycle                        3.3
+Register copy          ring write and clk_core use                 next sample or symbol, in write order       3.4
+Sticky status flag     W1C clear and a new event, same cycle       flag stays set                              3.4
+Two-word status value  low word read and a change of the value     high word from the low word's capture       3.4
+Coefficient register   filter read and update write                read returns the value before the write     3.5
+Coefficient register   update write and a step or clear            clear first, update dropped                 3.5
+Coefficient register   probe or metric read and a write            read returns the written value              3.5
+Pointer                reload, search and delay-loop step          reload, then search, step dropped           3.6
+RW register            write frame and the read frame behind it    read returns the written value              3.7
+Status copy            STATUS read after a W1C clear               old flag for up to 7 clk_ring cycles        3.7
+Noise variance         weight read and the previous update         read returns the updated value              3.8
+Through bus            none, no resource is shared                 order free                                  3.9
+=====================  ==========================================  ==========================================  =======
+
 3.1 Replica window banks
 ------------------------
 
@@ -243,7 +267,9 @@ cycle, the read goes first and the write waits in the skid entry. The skid
 entry is written in the next cycle, in which that bank is never read again, so
 a write waits one cycle at most. A symbol counts as written from the cycle after
 its SRAM write. A read of an address that is not yet written marks the echo
-invalid for that slot.
+invalid for that slot. A transfer in the cycle in which the skid entry is
+written holds the next address, which lies in the next bank, so both are
+written in that cycle.
 
 3.2 Residual table
 ------------------
@@ -289,6 +315,78 @@ handshake, so a read never waits and returns a copy at most 6 clk_ring cycles
 old. A read-only value of two words is captured whole when its low word is read,
 and the high word is read from that capture. A status flag that is set in the
 same clk_core cycle in which a W1C write arrives stays set.
+
+3.5 Coefficient store
+---------------------
+
+The 16 complex coefficients are registers. In each slot the filter reads a
+coefficient before the update of the same slot writes it (*pcc_demap
+specification*, section 3.1). Where a read and a write of one coefficient
+fall in the same cycle, the read returns the value before the write. The
+lanes of one cycle write different taps, also after a step, so two lanes never
+write one coefficient in the same cycle.
+
+A delay-loop step clears the coefficient whose tap falls out, in the cycle of
+the step. An update in flight for that tap is dropped, and every other update
+is written to the coefficient that now multiplies its symbol. A clear of all
+coefficients takes precedence over an update write in the same cycle, and the
+updates in flight are discarded. Such a clear comes at the start of a search,
+at each of its passes, at its end and at a PTR_INIT reload.
+
+The delay loop's energy probe and the search metric read a coefficient
+through registers selected one cycle ahead. A write or clear of that
+coefficient at the same edge is passed through, so the read returns the
+coefficient as written at that edge.
+
+3.6 Pointer changes at a symbol boundary
+----------------------------------------
+
+The pointer changes only at a symbol boundary, by a PTR_INIT reload, a
+coarse search or a delay-loop step. Where more than one is due, the order is
+as follows:
+
+1. A search in progress keeps every boundary until it ends. A SEARCH write
+   during a search is ignored. A PTR_INIT write during a search is held and
+   reloads the pointer at the first boundary after the search, so the reload
+   replaces the search's result.
+2. A PTR_INIT reload goes before a SEARCH due at the same boundary, and the
+   search starts at the next boundary.
+3. A delay-loop step that is pending at a boundary with a reload or the start
+   of a search is dropped, and both hold counts are cleared.
+
+3.7 Register reads and the status copy
+--------------------------------------
+
+Each node reads its RW registers at their next value, so a read frame that
+directly follows a write frame to the same register returns the written
+value. Frames are taken in the order sent, and their writes reach clk_core in
+that order (3.4).
+
+A W1C write clears its flag in clk_core within 5 clk_core cycles of the
+clk_ring edge at which the node takes the data word, and reads return a copy
+that may be 6 clk_ring cycles old (3.4). A STATUS read whose header reaches
+the node within 7 clk_ring cycles of that edge may therefore still show the
+flag. A later read shows it cleared, unless the flag was raised again. CANC_ON
+is not a copy. It is the ring's own switch register in clk_ring and reads its
+present value.
+
+3.8 Noise variance
+------------------
+
+The noise tracker updates sigma^2 once for each accepted symbol, and the
+demapper reads it to form the next symbol's weight. The update of one symbol
+has landed when the next symbol's weight is formed, so each symbol is weighted
+with sigma^2 after the updates of all symbols accepted before it, as in the
+reference model.
+
+3.9 Through bus
+---------------
+
+The through bus shares no register, memory or clock gate with any other
+interface, and it has no reset. Each beat occupies one register of each stage for one cycle, with
+no handshake and no stall, so no two requests meet on it and the order of any
+other traffic is free. The bus keeps its latency of 2 cycles (2.6) whatever
+the rest of the block does.
 
 4 Resets and power
 ==================
