@@ -74,6 +74,8 @@ of it has reached routing yet:
 | Flow | synthesis to GDS by make, ECO stage in the chain; r19 and r21 route with no marker |
 | Own checks on the routed design | structure, scan shift (canceller on and off), four-state runs A and B: all pass on r19 and r21 (`make final-checks`); utilization and IR drop per rail by checks/figures |
 | Full sign-off | verdict on r21 below; r18 and r19 in their records |
+| Hand-off views | `make views` (flow/views.tcl): GDS with supply labels, LEF abstract, Liberty for func_on and func_off at slow, typical and fast (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode, UPF. LEF and Liberty in views/ were built from r21's final database and are held to the rebuilt ones by sign-off's rebuilt check, which fails until they are rebuilt from the next routed run |
+| Integration notes | doc/integration.rst (figures of r21; its measured tables are printed by `make views`) |
 
 ## Sign-off of r21
 
@@ -123,6 +125,14 @@ Each figure names the run that gave it. Runs are recorded in runs/.
 - Clock-pin slew (r21: 174 ps at typical on 5 pins) and the electrical misses:
   fixed in the flow since r21, not yet measured by a run.
 - Die area: fixed in the floorplan since r21, not yet measured by a run.
+- Views: built from r21's database, whose outline is no longer the flow's;
+  the rebuilt check of the next sign-off fails until they are rebuilt and
+  committed. The views' slow SPEF gives WNS -1.524 ns on r21 against the
+  sign-off's -1.355 ns, and the SDC written per mode carries no comments, so
+  the reasons for the exceptions stand only in constraints/. The outcomes
+  that doc/interface.rst gives where requests meet (coefficient store,
+  pointer changes at a boundary, status read after a clear) come from the
+  RTL and have no bench run, except the residual table's.
 - Delay loop after power-up: the bench run test=power_cycle,extra_samples=400
   fails. After power-up the loop retreats at slot 102 while the coefficients
   still converge from zero, and never steps back, because it compares only
