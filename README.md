@@ -148,8 +148,9 @@ Each figure names the run that gave it. Runs are recorded in runs/.
   -17.2 dB from the injected ratio against +/-3 dB (the specification gives
   no accuracy yet). The estimator's slope of error power against echo power
   does not see a residual that does not follow the current echo's power.
-- Mutants: the check runs only when every bench run passes, so it is open
-  while the two runs above fail. On the bench without them, 28 of 30 and 18
+- Mutants and coverage: both checks run only when every bench run passes,
+  so both are open while the two runs above fail (coverage passed 5 of 5 on
+  the earlier bench in r21's sign-off). On the bench without them, 28 of 30 and 18
   of 20 are caught; the canceller's clk_ring reset released one cycle early
   is now caught by the node's rejoin edge. Four survive, each with an
   argument and not a proof in doc/design_review.rst, section 3: the two
