@@ -192,8 +192,10 @@ edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy, and the four-state runs A and B on the synthesized netlist
 (`make fourstate`).
-On a clean checkout of commit 251e3e2, with an empty HOME, CI passed in
-about 14 minutes. `make signoff` rebuilds every result through the GDS, then runs
+On a clean checkout of commit a4f19b6, with an empty HOME, CI passed in
+about 25 minutes beside a layout run (14 minutes on an idle machine for
+commit 251e3e2). With the two failing bench runs, signoff-fast ends
+SIGNOFF PARTIAL with bench, coverage and mutants open on their pending rows. `make signoff` rebuilds every result through the GDS, then runs
 `make final-checks` (the own checks of the routed design: structure, scan
 shift and the four-state runs on the routed netlist), the whole sign-off with
 `--record` (runs/signoff.csv) and checks/figures (utilization and IR drop
