@@ -256,17 +256,54 @@ pointer, at the next symbol boundary, so that ptr_j = PTR_INIT + j from then
 on. The coefficients and the updates in flight are cleared and the register
 window is marked empty, as at the end of a search.
 
-Once a symbol, the loop forms E0 = abs(w12[0][0])^2 + abs(w12[1][0])^2 and E7
-in the same way for tap 7. If E0 > E7 + THR for HOLD consecutive symbols, the
-pointer advances by one, the window shifts twice in that symbol and the
-coefficients move to a higher tap index (w'_k = w_(k-1), w'_0 = 0). If
-E7 > E0 + THR for HOLD consecutive symbols, the pointer retreats by one, the
-window does not shift in that symbol and the coefficients move the other way
-(w'_k = w_(k+1), w'_7 = 0). A HOLD of 0 acts as 1. Both counts clear after a
-step and whenever their condition fails. With DL_EN at 0 no step is taken and
-the counts stay clear. E0 and E7 use the coefficients after the symbol's last
-update write. A symbol without a valid echo leaves both counts as they are, and
-a search or a PTR_INIT write clears them.
+The loop is set by the registers below. Their addresses and reset values are
+given in *pcc_demap interface*.
+
+=========  ===================================================================
+Register   Use in the loop
+=========  ===================================================================
+DL_EN      0 holds the pointer and keeps both counts clear
+DL_THR     margin THR between the tap energies, in w12 LSB^2
+DL_HOLD    number of symbols HOLD that a margin must last, 0 acting as 1
+MU         NLMS step size, which sets the settling time
+ADAPT_EN   0 stops the settling sum along with the coefficient updates
+=========  ===================================================================
+
+Every symbol slot with a valid echo is evaluated on the coefficients after its
+last update write, in the order below.
+
+1. Settling. While ADAPT_EN is 1, the symbol adds MU to the settling sum S,
+   which stops at 8,192. Until S has reached 8,192, this symbol included, both
+   counts stay clear and no step is taken.
+2. Energies. E0 = abs(w12[0][0])^2 + abs(w12[1][0])^2, and E7 is formed in the
+   same way for tap 7.
+3. Counts. The advance count grows while E0 > E7 + THR and the retreat count
+   while E7 > E0 + THR. Each count clears when its condition fails, after a
+   step, and while DL_EN is 0.
+4. Step. When a count reaches HOLD, the pointer advances or retreats by one at
+   the next symbol boundary and both counts clear.
+
+An advance shifts the window twice in that symbol and moves the coefficients to
+a higher tap index (w'_k = w_(k-1), w'_0 = 0). A retreat leaves the window
+unshifted in that symbol and moves the coefficients the other way
+(w'_k = w_(k+1), w'_7 = 0). A symbol without a valid echo leaves S and both
+counts as they are. S is cleared with the coefficients, that is by a canceller
+reset, a PTR_INIT write, the start of each search pass and the end of a
+search, and a search or a PTR_INIT write also clears the counts.
+
+The coefficients of each phase adapt once a symbol with the normalized step
+MU/256 spread over 8 taps, so their error falls by a factor of about
+1 - MU/2048 a symbol. S = 8,192 therefore spans four time constants of the
+adaptation, which is 128 symbol slots (7.5 us) at the reset value of MU and
+8,192 slots at MU = 1. The loop sees only taps 0 and 7, and it has no way back
+from a step that leaves part of the echo outside the filter. While the
+coefficients still grow from zero, tap 0 or tap 7 can lead by more than THR
+for longer than HOLD symbols. Without the settling sum, a variant of the
+bench's power_cycle run with 400 more samples before the power-down retreated
+in symbol slot 95 after power-up and left -8.8 dB of echo in dem_smp, against
+-33.8 dB in the run as committed. With the settling sum, that variant and 40
+others (0 to 1,480 more samples, in steps of 37) take no step and leave
+-33.0 to -33.8 dB.
 
 A step is applied at a symbol boundary, after the last update write of the
 phase-1 slot and before the first filter read of the next symbol. Pointer,

@@ -17,6 +17,7 @@ TAG_COUNT         = 512
 LAG_MIN           = 2
 LAG_MAX           = 448
 SEARCH_PASS_SLOTS = 268
+SETTLE_SUM        = 8192
 AVERAGE_SHIFT     = 8
 DIVIDER_PERIOD    = 32
 PHASE_BITS        = 24
@@ -372,11 +373,21 @@ class Update:
 
 class DelayLoop:
     def __init__(self):
+        self.restart()
+
+    def restart(self):
+        self.settle = 0
         self.clear()
 
     def clear(self):
         self.advance_count = 0
         self.retreat_count = 0
+
+    def settled(self, mu, adapt):
+        """Adds the symbol's MU to the settling sum and tells whether it is full."""
+        if adapt:
+            self.settle = min(SETTLE_SUM, self.settle + mu)
+        return self.settle >= SETTLE_SUM
 
     def evaluate(self, coefficients, threshold, hold):
         """Step for this symbol boundary: +1, -1 or 0."""
@@ -520,6 +531,7 @@ class Canceller:
         self.coefficients.clear()
         self.in_flight.clear()
         self.window.mark_empty()
+        self.delay_loop.restart()
 
     # Symbol boundary: search passes, divider, window read, start-up gate
     def start_symbol(self, slot):
@@ -569,7 +581,8 @@ class Canceller:
             error_power = sum(complex_power(sample[1]) for sample in self.symbol_samples)
             residual_write = self.residual.symbol(echo_power, error_power)
 
-            if values["DL_EN"]:
+            settled = self.delay_loop.settled(values["MU"], values["ADAPT_EN"])
+            if values["DL_EN"] and settled:
                 step = self.delay_loop.evaluate(self.coefficients, values["DL_THR"], values["DL_HOLD"])
                 if step:
                     self.apply_step(slot, step)

@@ -417,6 +417,8 @@ module canceller #(
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .dl_en            (dl_en),
+        .adapt_en         (adapt_en),
+        .mu               (mu),
         .dl_thr           (dl_thr),
         .dl_hold          (dl_hold),
         .search_request   (search_request),

@@ -9,6 +9,8 @@ module delay_loop (
     input  wire         scan_en,
 
     input  wire         dl_en,
+    input  wire         adapt_en,
+    input  wire [7:0]   mu,
     input  wire [15:0]  dl_thr,
     input  wire [7:0]   dl_hold,
     input  wire         search_request,
@@ -392,6 +394,26 @@ module delay_loop (
         end
     end
 
+    // Settling sum: MU of every adapting symbol since the coefficients were
+    // last cleared, held at 8,192. The loop is held until it is full, so
+    // that coefficients still growing from zero never move the pointer.
+    reg  [13:0] settle_sum;
+    wire [14:0] settle_next;
+    wire        settled;
+
+    assign settle_next = {1'b0, settle_sum} + {7'd0, mu & {8{adapt_en}}};
+    assign settled     = settle_sum[13];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_sum <= 14'd0;
+        end else if (flight_clear) begin
+            settle_sum <= 14'd0;
+        end else if (path_start) begin
+            settle_sum <= settle_next[13] ? 14'h2000 : settle_next[13:0];
+        end
+    end
+
     // Counts and the step for the next boundary
     reg  [7:0] count_advance;
     reg  [7:0] count_retreat;
@@ -427,7 +449,7 @@ module delay_loop (
                 count_advance <= 8'd0;
                 count_retreat <= 8'd0;
             end else if (decide) begin
-                if (!dl_en || advance_reached || retreat_reached) begin
+                if (!dl_en || !settled || advance_reached || retreat_reached) begin
                     count_advance <= 8'd0;
                     count_retreat <= 8'd0;
                 end else begin
@@ -437,8 +459,8 @@ module delay_loop (
             end
 
             if (decide) begin
-                pending_advance <= dl_en & advance_reached;
-                pending_retreat <= dl_en & ~advance_reached & retreat_reached;
+                pending_advance <= dl_en & settled & advance_reached;
+                pending_retreat <= dl_en & settled & ~advance_reached & retreat_reached;
             end else if (edge_consume) begin
                 pending_advance <= 1'b0;
                 pending_retreat <= 1'b0;
