@@ -375,30 +375,103 @@ skid entry takes the one transfer that can arrive in the cycle after it falls.
 7 Residual estimator
 ====================
 
-The residual estimator measures the self-interference that the filter leaves.
-The error power is dominated by the wanted carrier and noise, which do not
-follow the echo's power, so the estimator tracks the ratio rho of residual to
-echo power as the slope of error power against echo power.
+The residual estimator measures the self-interference that the filter leaves,
+as the ratio rho of residual power to echo power. The error power is dominated
+by the wanted carrier and noise, so rho is formed from two terms that do not
+depend on them.
+
+- The adaptation term covers the residual that the noise of the NLMS update
+  leaves. In steady state a normalized step mu = MU/256 leaves a residual of
+  mu / (2 - mu) of the wanted carrier and noise, which is about MU/512 of the
+  error power, whatever the echo.
+- The slope term covers residual that follows the echo's power from symbol to
+  symbol, such as the gain and phase error that an uncorrected frequency
+  offset leaves. It is the slope of error power against echo power.
+
+The slope term alone cannot see the adaptation noise. That noise comes from
+coefficient errors in random directions, and only their part along the
+coefficients follows the echo's power. With the slope term alone, the model's
+cases read 5.4 to 8.6 dB below the true residual over their settled spans and
+0 for hundreds of symbols at a time, whenever the covariance cey fell below 0.
+
+7.1 Estimate
+------------
 
 For every symbol slot with a valid echo on both samples, X = abs(y16)^2 summed
 over the two samples and Z = abs(e')^2 summed likewise. Four exponential
 averages with weight 2^-8 per symbol follow, each of the form
 A += (input - A) >> 8. my averages X, me averages Z, cyy averages (X - my)^2
 and cey averages (Z - me) (X - my), with the deviations taken from my and me
-before the update. The averages are kept exactly, without saturation. A
-sequential divider forms rho = 65536 x cey / cyy, floored and clamped to 0 to
-65,535 (Q0.16), and 0 when cyy or cey is not positive. rho changes at every
-32nd symbol slot, to the quotient of the values latched 32 slots earlier, and
-is 0 after the reset. The residual r = (rho x X) >> 16, clamped to 65,535, is
-written to the residual table at the tag of the symbol's phase-1 sample.
+before the update. The averages are kept exactly, without saturation.
+
+At every 32nd symbol slot the averages and MU are latched, and a sequential
+divider forms rho from them as below. Q(a, b) = (65536 x a) / b, floored and
+limited to 65,535, and Q(a, b) = 0 when b is not positive. ::
+
+    rho = min(65535, Q(cey, cyy) + Q(MU x me, 512 x my))
+
+The slope term Q(cey, cyy) is 0 when cey is not positive. rho (Q0.16) takes the
+new value at the next 32nd slot, 32 slots after the latch, and is 0 after the
+reset. The residual r = (rho x X) >> 16, clamped to 65,535, is written to the
+residual table at the tag of the symbol's phase-1 sample.
+
+7.2 Accuracy
+------------
+
+RHO / 65536 is within +-4 dB of the true residual-to-echo power ratio when the
+residual comes from the adaptation noise alone. The true ratio is the power of
+(echo - y_rot) over the power of y_rot, both summed over the 1,024 symbol slots
+before the read. The bound holds for a read 2,048 slots or more after the echo
+became valid and after the last pointer step, with an echo that the 8 taps can
+represent and no frequency error left to the filter. A bench whose echo is an
+8-tap filter of the replica symbols knows both powers from dem_smp and its own
+wanted carrier. A residual from an uncorrected frequency offset is read through
+the slope term, whose noise leaves it up to about 5 dB low.
+
+A residual that the filter cannot represent, such as a reflection outside the 8
+taps, is not counted in rho. Nothing in the error, the echo or the window
+separates it from the wanted carrier and noise. It raises the error power, and
+the adaptation term with it by about MU/512 of its power, and the noise
+tracker's sigma^2 takes up the rest, so the demapper's weight
+1 / (sigma^2 + r_scaled) still counts it. In a model run with a reflection
+15 dB below the echo and 12 symbols after it, RHO read 388 against 2,077 for
+the reflection, while r stayed within +0.9 dB of the residual that the filter
+left of the echo itself.
+
+The table gives the mean of r against the mean true residual over each model
+case's settled span in dB, with the slope term alone and with both terms, and
+the spread of RHO reads taken every 64 slots against the ratio of the bound,
+where the case is long enough. The figures come from
+model/gen_cases.py ("residual estimate error") and from the model on the
+case signals.
+
+==========  ====================================  ======  ======  ============
+Case        Main residual                         Slope   Both    RHO reads
+                                                  alone   terms   (dB)
+==========  ====================================  ======  ======  ============
+workload    adaptation noise                      -7.7    +0.8    -0.7 to +3.7
+doppler     adaptation noise, frequency tracking  -8.6    -0.4    -1.9 to +1.2
+search      adaptation noise                      -5.4    +0.5
+delay_step  adaptation noise after a step         -5.4    +2.2
+apsk16      uncorrected offset of 1,500 (KF 0)    -8.0    -3.5
+==========  ====================================  ======  ======  ============
+
+A model run of the echo stand-in of the bench's power_cycle run, outside the
+committed cases, gave 1,250 reads within -2.2 to +2.5 dB (5,200 symbols, MU
+from 0x18 to 0xC0, five replica sequences).
+
+7.3 Arithmetic
+--------------
 
 The estimator shares its arithmetic across the four cycles of a sample. One
 16 x 9 multiplier forms the echo's squares from the four half products, which
 relies on the echo staying valid for four cycles after it is issued, as the
 canceller's sample spacing gives. One subtractor and one adder serve both
-covariance averages a cycle apart. The divider latches its operands in the
-twelfth cycle of the boundary slot and has the quotient 17 passes later, well
-inside the 32 slots between boundaries.
+covariance averages a cycle apart. At the boundary slot the divider takes my
+and MU x me in the second cycle, because the next symbol can move the means by
+the twelfth, and cyy and cey in the twelfth. The two divisions take 17
+passes each, one after the other, well inside the 32 slots between
+boundaries.
 
 The table holds 512 entries in two 256x16 SRAMs on VDD, behind a write buffer
 that is checked on every demapper read. After every canceller reset it is

@@ -449,8 +449,16 @@ class CoarseSearch:
 # Residual estimator
 # ----------------------------------------------------------------------------
 
+def quotient(dividend, divisor):
+    """65536 x dividend / divisor, floored, 0 to 65535, and 0 without a positive divisor."""
+    if divisor <= 0:
+        return 0
+    return min(65535, (dividend << 16) // divisor)
+
+
 class ResidualEstimator:
-    def __init__(self):
+    def __init__(self, registers):
+        self.registers = registers
         self.my = 0
         self.me = 0
         self.cyy = 0
@@ -459,16 +467,15 @@ class ResidualEstimator:
         self.rho = 0
 
     def divider_step(self, slot):
-        # rho takes the quotient of the averages latched 32 slots earlier
+        # rho takes the quotients of the averages latched 32 slots earlier
         if slot % DIVIDER_PERIOD:
             return
         if self.latched is not None:
-            cey, cyy = self.latched
-            if cyy > 0 and cey > 0:
-                self.rho = min(65535, (cey << 16) // cyy)
-            else:
-                self.rho = 0
-        self.latched = (self.cey, self.cyy)
+            cey, cyy, me, my, mu = self.latched
+            slope = quotient(cey, cyy) if cey > 0 else 0
+            adaptation = quotient(mu * me, my << 9)
+            self.rho = min(65535, slope + adaptation)
+        self.latched = (self.cey, self.cyy, self.me, self.my, self.registers.values["MU"])
 
     def symbol(self, echo_power, error_power):
         residual = min(65535, (self.rho * echo_power) >> 16)
@@ -502,7 +509,7 @@ class Canceller:
         self.nco = Nco()
         self.delay_loop = DelayLoop()
         self.search = CoarseSearch()
-        self.residual = ResidualEstimator()
+        self.residual = ResidualEstimator(registers)
         self.previous_tag = None
         self.sample_number = None
         self.offset = registers.values["PTR_INIT"]

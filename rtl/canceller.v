@@ -729,6 +729,7 @@ module canceller #(
         .symbol_valid    (e_symbol_ok),
         .symbol_boundary (e_boundary),
         .symbol_tag      (e_tag),
+        .mu              (mu),
         .res_write       (res_write),
         .res_tag         (res_tag),
         .res_value       (res_value),

@@ -21,6 +21,7 @@ module residual_est (
     input  wire        symbol_valid,
     input  wire        symbol_boundary,
     input  wire [8:0]  symbol_tag,
+    input  wire [7:0]  mu,
 
     output reg         res_write,
     output reg  [8:0]  res_tag,
@@ -352,14 +353,17 @@ module residual_est (
     end
 
     // ------------------------------------------------------------------------
-    // Divider: rho = 65536 cey / cyy, floored, 0 to 65535 (from step 12)
+    // Divider: rho = 65536 (cey / cyy + MU me / 512 my), 0 to 65535
     // ------------------------------------------------------------------------
 
-    // The first pass compares cey with cyy undoubled and saturates the
-    // quotient when it fits. The remaining 16 passes give the digits.
-    // The divider is non-restoring and works on twice the remainder, so a
-    // pass is one add of 2 cyy or its negation by the sign of the last
-    // result, and cey enters as it is for the undoubled first pass.
+    // Two divisions of 65536 x dividend / divisor follow each latch, each
+    // floored and limited to 65535: first cey / cyy (from step 12), then
+    // MU me / (512 my). The first pass compares the dividend with the
+    // divisor undoubled and saturates the quotient when it fits. The
+    // remaining 16 passes give the digits. The divider is non-restoring
+    // and works on twice the remainder, so a pass is one add of twice the
+    // divisor or its negation by the sign of the last result, and the
+    // dividend enters as it is for the undoubled first pass.
     reg  [64:0] divisor;
     reg  [66:0] remainder;
     reg         divide_first;
@@ -374,6 +378,13 @@ module residual_est (
     assign reduced  = {remainder[65:0], subtract} + ({1'b0, divisor, 1'b0} ^ {67{subtract}});
     assign fits     = ~reduced[66];
 
+    // Operands of the second division. The means are taken in step 2,
+    // because the next symbol's step 1 can move them before the latch.
+    reg  [36:0] adaptation_dividend;
+    reg  [32:0] adaptation_divisor;
+    reg         second_pending;
+    reg  [15:0] slope_quotient;
+
     // Each digit goes straight into a flop and joins the quotient and the
     // count a cycle later, so the adder's sign meets no logic. quotient and
     // divide_count are formed from the held values and the pending digit.
@@ -387,28 +398,39 @@ module residual_est (
     wire [15:0] quotient;
     wire [4:0]  divide_count;
     wire        dividing;
+    wire        second_start;
 
     assign saturate     = digit_pending & digit_first & digit;
     assign quotient     = saturate ? 16'hFFFF : digit_pending ? {quotient_held[14:0], digit} : quotient_held;
     assign divide_count = saturate ? 5'd0 : count_held;
     assign dividing     = ~latch & (divide_count != 5'd0);
+    assign second_start = ~latch & second_pending & (divide_count == 5'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_held    <= 5'd0;
-            divide_first  <= 1'b0;
-            quotient_held <= 16'd0;
-            digit_pending <= 1'b0;
+            count_held     <= 5'd0;
+            divide_first   <= 1'b0;
+            quotient_held  <= 16'd0;
+            digit_pending  <= 1'b0;
+            second_pending <= 1'b0;
+            slope_quotient <= 16'd0;
         end else begin
             digit_pending <= dividing;
             if (latch) begin
-                quotient_held <= 16'd0;
-                divide_first  <= 1'b1;
+                quotient_held  <= 16'd0;
+                divide_first   <= 1'b1;
+                second_pending <= 1'b1;
                 if ((cov_yy == 65'd0) || cov_ey[61] || (cov_ey == 62'd0)) begin
                     count_held <= 5'd0;
                 end else begin
                     count_held <= 5'd17;
                 end
+            end else if (second_start) begin
+                slope_quotient <= quotient;
+                quotient_held  <= 16'd0;
+                divide_first   <= 1'b1;
+                second_pending <= 1'b0;
+                count_held     <= (adaptation_divisor == 33'd0) ? 5'd0 : 5'd17;
             end else begin
                 quotient_held <= quotient;
                 if (dividing) begin
@@ -424,13 +446,25 @@ module residual_est (
     always @(posedge clk) begin
         digit       <= fits;
         digit_first <= divide_first;
+        if (step_boundary[1]) begin
+            adaptation_dividend <= mean_e * mu;
+            adaptation_divisor  <= mean_y;
+        end
         if (latch) begin
             divisor   <= cov_yy;
             remainder <= {6'd0, cov_ey[60:0]};
+        end else if (second_start) begin
+            divisor   <= {23'd0, adaptation_divisor, 9'd0};
+            remainder <= {30'd0, adaptation_dividend};
         end else if (dividing) begin
             remainder <= reduced;
         end
     end
+
+    // Sum of the two quotients, limited to 16 bits
+    wire [16:0] rho_sum;
+
+    assign rho_sum = {1'b0, slope_quotient} + {1'b0, quotient};
 
     // ------------------------------------------------------------------------
     // Residual r = (rho X) >> 16, clamped (steps 1 to 5)
@@ -467,7 +501,7 @@ module residual_est (
         end else begin
             res_write <= step_valid[4];
             if (step_boundary[4]) begin
-                rho <= quotient;
+                rho <= rho_sum[16] ? 16'hFFFF : rho_sum[15:0];
             end
             if (step_valid[4]) begin
                 res_tag   <= event_tag;
