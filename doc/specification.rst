@@ -136,11 +136,20 @@ from that sample. Valid samples arrive at least 4 cycles apart, and gaps are
 allowed. Every rule below counts samples, so a gap only stretches the schedule.
 
 Each sample slot is 4 cycles. In cycle c of the slot, lane L takes tap
-k = LANES x c + L, so two lanes use cycles 0 to 3 and four lanes use cycles 0
-and 1, with the filter multipliers clock-gated in cycles 2 and 3. In slot n,
-coefficient w[p][k] of the sample's phase p is read once. Its top 12 bits feed
-the filter of sample n, and the update from sample n - D is added to the full
-20 bits and written back after that read. So every filter read in a slot comes
+k = LANES x c + L, as the table shows.
+
+=============  ===========  ===========================
+Slot cycle c   LANES = 2    LANES = 4
+=============  ===========  ===========================
+0              taps 0, 1    taps 0 to 3
+1              taps 2, 3    taps 4 to 7
+2              taps 4, 5    none, multipliers gated
+3              taps 6, 7    none, multipliers gated
+=============  ===========  ===========================
+
+In slot n, coefficient w[p][k] of the sample's phase p is read once. Its top
+12 bits feed the filter of sample n, and the update from sample n - D is added
+to the full 20 bits and written back after that read. So every filter read in a slot comes
 before every update write of the same slot. The next read of the same
 coefficient is two slots later, after the write has landed.
 
@@ -169,6 +178,44 @@ register window. The window holds 8 taps, 3 symbols of update delay and one
 more for a pointer step, and it feeds both the filter and the update. Each bank
 sees at most one read and one write every 32 cycles, so a write never waits
 long. Reads are captured in a register at the macro pins.
+
+3.4 Stages of a sample
+----------------------
+
+The canceller's pipeline is given below for two lanes, by stage. Stage 0 is the
+clk_core cycle in which the canceller takes the sample, and stage k is k
+cycles later. The next sample may enter 4 cycles later, so up to four samples
+are in flight. Events of the symbol are marked with the sample phase that
+carries them.
+
+=========  ==================================================================
+Stage      Event
+=========  ==================================================================
+0          update flags of sample n - 6 read from its entry
+1          start-up gate for the slot, the next symbol's window read planned
+           (phase 1), E0 and E7 formed ahead of the lanes (phase 0)
+1 to 4     tap multiplexers, one slot cycle each
+2          frequency correction of sample n - 6
+3          NCO phase advanced for the next sample
+3 to 6     coefficient write-backs, each after its own filter read
+4          pointer step, coefficient shift and window edge (phase 1)
+7          lane sum and y16
+8          rotator takes y16
+10         echo and its valid leave the region through the clamp
+11         rotator takes e
+13         e' ready for the gain product, the phase detector and the
+           residual estimator
+15         update products of sample n stored in entry n mod 6, symbol
+           powers passed to the residual estimator (phase 1)
+21         residual table write request (phase 1)
+=========  ==================================================================
+
+Write-backs of stages 5 and 6 that follow a step in stage 4 still land on the
+coefficients that their filter reads took, because the coefficient store moves
+its tap offset rather than its contents. The divider of the residual estimator
+takes its operands in stages 17 and 27 of the phase-1 sample that closes every
+32nd symbol slot, and rho takes their quotients at the end of stage 20 of the
+next such sample, 32 slots later (section 7.3).
 
 4 Canceller arithmetic
 ======================
