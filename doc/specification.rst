@@ -472,8 +472,11 @@ before the read. The bound holds for a read 2,048 slots or more after the echo
 became valid and after the last pointer step, with an echo that the 8 taps can
 represent and no frequency error left to the filter. A bench whose echo is an
 8-tap filter of the replica symbols knows both powers from dem_smp and its own
-wanted carrier. A residual from an uncorrected frequency offset is read through
-the slope term, whose noise leaves it up to about 5 dB low.
+wanted carrier. Before the 2,048 slots, me still carries the error power of the
+convergence from zero, so r reads high. In a model run of the echo of the
+bench's power_cycle run after power-up, r read 8.1 dB above the residual over
+slots 300 to 811 of the epoch. A residual from an uncorrected frequency offset
+is read through the slope term, whose noise leaves it up to about 5 dB low.
 
 A residual that the filter cannot represent, such as a reflection outside the 8
 taps, is not counted in rho. Nothing in the error, the echo or the window
