@@ -475,7 +475,7 @@ represent and no frequency error left to the filter. A bench whose echo is an
 wanted carrier. Before the 2,048 slots, me still carries the error power of the
 convergence from zero, so r reads high. In a model run of the echo of the
 bench's power_cycle run after power-up, r read 8.1 dB above the residual over
-slots 300 to 811 of the epoch. A residual from an uncorrected frequency offset
+the 512 slots from the 300th with a valid echo. A residual from an uncorrected frequency offset
 is read through the slope term, whose noise leaves it up to about 5 dB low.
 
 A residual that the filter cannot represent, such as a reflection outside the 8
