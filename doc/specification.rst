@@ -136,11 +136,20 @@ from that sample. Valid samples arrive at least 4 cycles apart, and gaps are
 allowed. Every rule below counts samples, so a gap only stretches the schedule.
 
 Each sample slot is 4 cycles. In cycle c of the slot, lane L takes tap
-k = LANES x c + L, so two lanes use cycles 0 to 3 and four lanes use cycles 0
-and 1, with the filter multipliers clock-gated in cycles 2 and 3. In slot n,
-coefficient w[p][k] of the sample's phase p is read once. Its top 12 bits feed
-the filter of sample n, and the update from sample n - D is added to the full
-20 bits and written back after that read. So every filter read in a slot comes
+k = LANES x c + L, as the table shows.
+
+=============  ===========  ===========================
+Slot cycle c   LANES = 2    LANES = 4
+=============  ===========  ===========================
+0              taps 0, 1    taps 0 to 3
+1              taps 2, 3    taps 4 to 7
+2              taps 4, 5    none, multipliers gated
+3              taps 6, 7    none, multipliers gated
+=============  ===========  ===========================
+
+In slot n, coefficient w[p][k] of the sample's phase p is read once. Its top
+12 bits feed the filter of sample n, and the update from sample n - D is added
+to the full 20 bits and written back after that read. So every filter read in a slot comes
 before every update write of the same slot. The next read of the same
 coefficient is two slots later, after the write has landed.
 
@@ -169,6 +178,44 @@ register window. The window holds 8 taps, 3 symbols of update delay and one
 more for a pointer step, and it feeds both the filter and the update. Each bank
 sees at most one read and one write every 32 cycles, so a write never waits
 long. Reads are captured in a register at the macro pins.
+
+3.4 Stages of a sample
+----------------------
+
+The canceller's pipeline is given below for two lanes, by stage. Stage 0 is the
+clk_core cycle in which the canceller takes the sample, and stage k is k
+cycles later. The next sample may enter 4 cycles later, so up to four samples
+are in flight. Events of the symbol are marked with the sample phase that
+carries them.
+
+=========  ==================================================================
+Stage      Event
+=========  ==================================================================
+0          update flags of sample n - 6 read from its entry
+1          start-up gate for the slot, the next symbol's window read planned
+           (phase 1), E0 and E7 formed ahead of the lanes (phase 0)
+1 to 4     tap multiplexers, one slot cycle each
+2          frequency correction of sample n - 6
+3          NCO phase advanced for the next sample
+3 to 6     coefficient write-backs, each after its own filter read
+4          pointer step, coefficient shift and window edge (phase 1)
+7          lane sum and y16
+8          rotator takes y16
+10         echo and its valid leave the region through the clamp
+11         rotator takes e
+13         e' ready for the gain product, the phase detector and the
+           residual estimator
+15         update products of sample n stored in entry n mod 6, symbol
+           powers passed to the residual estimator (phase 1)
+21         residual table write request (phase 1)
+=========  ==================================================================
+
+Write-backs of stages 5 and 6 that follow a step in stage 4 still land on the
+coefficients that their filter reads took, because the coefficient store moves
+its tap offset rather than its contents. The divider of the residual estimator
+takes its operands in stages 17 and 27 of the phase-1 sample that closes every
+32nd symbol slot, and rho takes their quotients at the end of stage 20 of the
+next such sample, 32 slots later (section 7.3).
 
 4 Canceller arithmetic
 ======================
@@ -256,17 +303,54 @@ pointer, at the next symbol boundary, so that ptr_j = PTR_INIT + j from then
 on. The coefficients and the updates in flight are cleared and the register
 window is marked empty, as at the end of a search.
 
-Once a symbol, the loop forms E0 = abs(w12[0][0])^2 + abs(w12[1][0])^2 and E7
-in the same way for tap 7. If E0 > E7 + THR for HOLD consecutive symbols, the
-pointer advances by one, the window shifts twice in that symbol and the
-coefficients move to a higher tap index (w'_k = w_(k-1), w'_0 = 0). If
-E7 > E0 + THR for HOLD consecutive symbols, the pointer retreats by one, the
-window does not shift in that symbol and the coefficients move the other way
-(w'_k = w_(k+1), w'_7 = 0). A HOLD of 0 acts as 1. Both counts clear after a
-step and whenever their condition fails. With DL_EN at 0 no step is taken and
-the counts stay clear. E0 and E7 use the coefficients after the symbol's last
-update write. A symbol without a valid echo leaves both counts as they are, and
-a search or a PTR_INIT write clears them.
+The loop is set by the registers below. Their addresses and reset values are
+given in *pcc_demap interface*.
+
+=========  ===================================================================
+Register   Use in the loop
+=========  ===================================================================
+DL_EN      0 holds the pointer and keeps both counts clear
+DL_THR     margin THR between the tap energies, in w12 LSB^2
+DL_HOLD    number of symbols HOLD that a margin must last, 0 acting as 1
+MU         NLMS step size, which sets the settling time
+ADAPT_EN   0 stops the settling sum along with the coefficient updates
+=========  ===================================================================
+
+Every symbol slot with a valid echo is evaluated on the coefficients after its
+last update write, in the order below.
+
+1. Settling. While ADAPT_EN is 1, the symbol adds MU to the settling sum S,
+   which stops at 8,192. Until S has reached 8,192, this symbol included, both
+   counts stay clear and no step is taken.
+2. Energies. E0 = abs(w12[0][0])^2 + abs(w12[1][0])^2, and E7 is formed in the
+   same way for tap 7.
+3. Counts. The advance count grows while E0 > E7 + THR and the retreat count
+   while E7 > E0 + THR. Each count clears when its condition fails, after a
+   step, and while DL_EN is 0.
+4. Step. When a count reaches HOLD, the pointer advances or retreats by one at
+   the next symbol boundary and both counts clear.
+
+An advance shifts the window twice in that symbol and moves the coefficients to
+a higher tap index (w'_k = w_(k-1), w'_0 = 0). A retreat leaves the window
+unshifted in that symbol and moves the coefficients the other way
+(w'_k = w_(k+1), w'_7 = 0). A symbol without a valid echo leaves S and both
+counts as they are. S is cleared with the coefficients, that is by a canceller
+reset, a PTR_INIT write, the start of each search pass and the end of a
+search, and a search or a PTR_INIT write also clears the counts.
+
+The coefficients of each phase adapt once a symbol with the normalized step
+MU/256 spread over 8 taps, so their error falls by a factor of about
+1 - MU/2048 a symbol. S = 8,192 therefore spans four time constants of the
+adaptation, which is 128 symbol slots (7.5 us) at the reset value of MU and
+8,192 slots at MU = 1. The loop sees only taps 0 and 7, and it has no way back
+from a step that leaves part of the echo outside the filter. While the
+coefficients still grow from zero, tap 0 or tap 7 can lead by more than THR
+for longer than HOLD symbols. Without the settling sum, a variant of the
+bench's power_cycle run with 400 more samples before the power-down retreated
+in symbol slot 95 after power-up and left -8.8 dB of echo in dem_smp, against
+-33.8 dB in the run as committed. With the settling sum, that variant and 40
+others (0 to 1,480 more samples, in steps of 37) take no step and leave
+-33.0 to -33.8 dB.
 
 A step is applied at a symbol boundary, after the last update write of the
 phase-1 slot and before the first filter read of the next symbol. Pointer,
@@ -338,30 +422,106 @@ skid entry takes the one transfer that can arrive in the cycle after it falls.
 7 Residual estimator
 ====================
 
-The residual estimator measures the self-interference that the filter leaves.
-The error power is dominated by the wanted carrier and noise, which do not
-follow the echo's power, so the estimator tracks the ratio rho of residual to
-echo power as the slope of error power against echo power.
+The residual estimator measures the self-interference that the filter leaves,
+as the ratio rho of residual power to echo power. The error power is dominated
+by the wanted carrier and noise, so rho is formed from two terms that do not
+depend on them.
+
+- The adaptation term covers the residual that the noise of the NLMS update
+  leaves. In steady state a normalized step mu = MU/256 leaves a residual of
+  mu / (2 - mu) of the wanted carrier and noise, which is about MU/512 of the
+  error power, whatever the echo.
+- The slope term covers residual that follows the echo's power from symbol to
+  symbol, such as the gain and phase error that an uncorrected frequency
+  offset leaves. It is the slope of error power against echo power.
+
+The slope term alone cannot see the adaptation noise. That noise comes from
+coefficient errors in random directions, and only their part along the
+coefficients follows the echo's power. With the slope term alone, the model's
+cases read 5.4 to 8.6 dB below the true residual over their settled spans and
+0 for hundreds of symbols at a time, whenever the covariance cey fell below 0.
+
+7.1 Estimate
+------------
 
 For every symbol slot with a valid echo on both samples, X = abs(y16)^2 summed
 over the two samples and Z = abs(e')^2 summed likewise. Four exponential
 averages with weight 2^-8 per symbol follow, each of the form
 A += (input - A) >> 8. my averages X, me averages Z, cyy averages (X - my)^2
 and cey averages (Z - me) (X - my), with the deviations taken from my and me
-before the update. The averages are kept exactly, without saturation. A
-sequential divider forms rho = 65536 x cey / cyy, floored and clamped to 0 to
-65,535 (Q0.16), and 0 when cyy or cey is not positive. rho changes at every
-32nd symbol slot, to the quotient of the values latched 32 slots earlier, and
-is 0 after the reset. The residual r = (rho x X) >> 16, clamped to 65,535, is
-written to the residual table at the tag of the symbol's phase-1 sample.
+before the update. The averages are kept exactly, without saturation.
+
+At every 32nd symbol slot the averages and MU are latched, and a sequential
+divider forms rho from them as below. Q(a, b) = (65536 x a) / b, floored and
+limited to 65,535, and Q(a, b) = 0 when b is not positive. ::
+
+    rho = min(65535, Q(cey, cyy) + Q(MU x me, 512 x my))
+
+The slope term Q(cey, cyy) is 0 when cey is not positive. rho (Q0.16) takes the
+new value at the next 32nd slot, 32 slots after the latch, and is 0 after the
+reset. The residual r = (rho x X) >> 16, clamped to 65,535, is written to the
+residual table at the tag of the symbol's phase-1 sample.
+
+7.2 Accuracy
+------------
+
+RHO / 65536 is within +-4 dB of the true residual-to-echo power ratio when the
+residual comes from the adaptation noise alone. The true ratio is the power of
+(echo - y_rot) over the power of y_rot, both summed over the 1,024 symbol slots
+before the read. The bound holds for a read 2,048 slots or more after the echo
+became valid and after the last pointer step, with an echo that the 8 taps can
+represent and no frequency error left to the filter. A bench whose echo is an
+8-tap filter of the replica symbols knows both powers from dem_smp and its own
+wanted carrier. Before the 2,048 slots, me still carries the error power of the
+convergence from zero, so r reads high. In a model run of the echo of the
+bench's power_cycle run after power-up, r read 8.1 dB above the residual over
+the 512 slots from the 300th with a valid echo. A residual from an uncorrected frequency offset
+is read through the slope term, whose noise leaves it up to about 5 dB low.
+
+A residual that the filter cannot represent, such as a reflection outside the 8
+taps, is not counted in rho. Nothing in the error, the echo or the window
+separates it from the wanted carrier and noise. It raises the error power, and
+the adaptation term with it by about MU/512 of its power, and the noise
+tracker's sigma^2 takes up the rest, so the demapper's weight
+1 / (sigma^2 + r_scaled) still counts it. In a model run with a reflection
+15 dB below the echo and 12 symbols after it, RHO read 388 against 2,077 for
+the reflection, while r stayed within +0.9 dB of the residual that the filter
+left of the echo itself.
+
+The table gives the mean of r against the mean true residual over each model
+case's settled span in dB, with the slope term alone and with both terms, and
+the spread of RHO reads taken every 64 slots against the ratio of the bound,
+where the case is long enough. The figures come from
+model/gen_cases.py ("residual estimate error") and from the model on the
+case signals.
+
+==========  ====================================  ======  ======  ============
+Case        Main residual                         Slope   Both    RHO reads
+                                                  alone   terms   (dB)
+==========  ====================================  ======  ======  ============
+workload    adaptation noise                      -7.7    +0.8    -0.7 to +3.7
+doppler     adaptation noise, frequency tracking  -8.6    -0.4    -1.9 to +1.2
+search      adaptation noise                      -5.4    +0.5
+delay_step  adaptation noise after a step         -5.4    +2.2
+apsk16      uncorrected offset of 1,500 (KF 0)    -8.0    -3.5
+==========  ====================================  ======  ======  ============
+
+A model run of the echo stand-in of the bench's power_cycle run, outside the
+committed cases, gave 1,250 reads within -2.2 to +2.5 dB (5,200 symbols, MU
+from 0x18 to 0xC0, five replica sequences).
+
+7.3 Arithmetic
+--------------
 
 The estimator shares its arithmetic across the four cycles of a sample. One
 16 x 9 multiplier forms the echo's squares from the four half products, which
 relies on the echo staying valid for four cycles after it is issued, as the
 canceller's sample spacing gives. One subtractor and one adder serve both
-covariance averages a cycle apart. The divider latches its operands in the
-twelfth cycle of the boundary slot and has the quotient 17 passes later, well
-inside the 32 slots between boundaries.
+covariance averages a cycle apart. At the boundary slot the divider takes my
+and MU x me in the second cycle, because the next symbol can move the means by
+the twelfth, and cyy and cey in the twelfth. The two divisions take 17
+passes each, one after the other, well inside the 32 slots between
+boundaries.
 
 The table holds 512 entries in two 256x16 SRAMs on VDD, behind a write buffer
 that is checked on every demapper read. After every canceller reset it is

@@ -17,6 +17,7 @@ TAG_COUNT         = 512
 LAG_MIN           = 2
 LAG_MAX           = 448
 SEARCH_PASS_SLOTS = 268
+SETTLE_SUM        = 8192
 AVERAGE_SHIFT     = 8
 DIVIDER_PERIOD    = 32
 PHASE_BITS        = 24
@@ -372,11 +373,21 @@ class Update:
 
 class DelayLoop:
     def __init__(self):
+        self.restart()
+
+    def restart(self):
+        self.settle = 0
         self.clear()
 
     def clear(self):
         self.advance_count = 0
         self.retreat_count = 0
+
+    def settled(self, mu, adapt):
+        """Adds the symbol's MU to the settling sum and tells whether it is full."""
+        if adapt:
+            self.settle = min(SETTLE_SUM, self.settle + mu)
+        return self.settle >= SETTLE_SUM
 
     def evaluate(self, coefficients, threshold, hold):
         """Step for this symbol boundary: +1, -1 or 0."""
@@ -438,8 +449,16 @@ class CoarseSearch:
 # Residual estimator
 # ----------------------------------------------------------------------------
 
+def quotient(dividend, divisor):
+    """65536 x dividend / divisor, floored, 0 to 65535, and 0 without a positive divisor."""
+    if divisor <= 0:
+        return 0
+    return min(65535, (dividend << 16) // divisor)
+
+
 class ResidualEstimator:
-    def __init__(self):
+    def __init__(self, registers):
+        self.registers = registers
         self.my = 0
         self.me = 0
         self.cyy = 0
@@ -448,16 +467,15 @@ class ResidualEstimator:
         self.rho = 0
 
     def divider_step(self, slot):
-        # rho takes the quotient of the averages latched 32 slots earlier
+        # rho takes the quotients of the averages latched 32 slots earlier
         if slot % DIVIDER_PERIOD:
             return
         if self.latched is not None:
-            cey, cyy = self.latched
-            if cyy > 0 and cey > 0:
-                self.rho = min(65535, (cey << 16) // cyy)
-            else:
-                self.rho = 0
-        self.latched = (self.cey, self.cyy)
+            cey, cyy, me, my, mu = self.latched
+            slope = quotient(cey, cyy) if cey > 0 else 0
+            adaptation = quotient(mu * me, my << 9)
+            self.rho = min(65535, slope + adaptation)
+        self.latched = (self.cey, self.cyy, self.me, self.my, self.registers.values["MU"])
 
     def symbol(self, echo_power, error_power):
         residual = min(65535, (self.rho * echo_power) >> 16)
@@ -491,7 +509,7 @@ class Canceller:
         self.nco = Nco()
         self.delay_loop = DelayLoop()
         self.search = CoarseSearch()
-        self.residual = ResidualEstimator()
+        self.residual = ResidualEstimator(registers)
         self.previous_tag = None
         self.sample_number = None
         self.offset = registers.values["PTR_INIT"]
@@ -520,6 +538,7 @@ class Canceller:
         self.coefficients.clear()
         self.in_flight.clear()
         self.window.mark_empty()
+        self.delay_loop.restart()
 
     # Symbol boundary: search passes, divider, window read, start-up gate
     def start_symbol(self, slot):
@@ -569,7 +588,8 @@ class Canceller:
             error_power = sum(complex_power(sample[1]) for sample in self.symbol_samples)
             residual_write = self.residual.symbol(echo_power, error_power)
 
-            if values["DL_EN"]:
+            settled = self.delay_loop.settled(values["MU"], values["ADAPT_EN"])
+            if values["DL_EN"] and settled:
                 step = self.delay_loop.evaluate(self.coefficients, values["DL_THR"], values["DL_HOLD"])
                 if step:
                     self.apply_step(slot, step)
