@@ -855,3 +855,10 @@ misses of r19 (-1.77 ns, the coefficient store) moved with the placement
 from run to run (-0.21 ns after repair in r18); and the size bar follows
 from the canceller's datapath as specified (section 2.1). A later change to the RTL needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Two changes have followed the freeze, each with a failing bench run as its
+reason: the delay loop holds until the coefficients have settled after a
+clear (section 5.1; run test=power_cycle with 400 more samples before
+power-down), and the residual estimator adds the adaptation term (section
+7.2; run test=residual). No layout has run with them yet, so the freeze is
+declared again only with the routed run that takes them.

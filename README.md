@@ -67,8 +67,8 @@ of it has reached routing yet:
 |---|---|
 | Specification, interface, review table | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model and cases | model/, tests/cases/ (generated, checked by `make model`) |
-| RTL | every unit of the specification, LANES = 2; frozen at 1cca910 |
-| Testbench | tb/pcc_demap_tb.sv, 12 runs; 10 pass and 2 fail, listed in signoff/pending (sign-off of r21, on the earlier bench: 16 of 16) |
+| RTL | every unit of the specification, LANES = 2; frozen at 1cca910, then the delay loop and residual estimator changed with failing bench runs as their reason (specification, section 15) |
+| Testbench | tb/pcc_demap_tb.sv, 12 runs; 11 pass and test=residual fails, listed in signoff/pending (sign-off of r21, on the earlier bench: 16 of 16) |
 | Coverage, in CI | lines and branches above 90% (coverage passes in r21) |
 | Constraints | constraints/ for func_on, func_off and shift; constraints/pcc_demap_func_tree.sdc adds the bounds that count from the built tree |
 | Flow | synthesis to GDS by make, ECO stage in the chain; r19 and r21 route with no marker |
@@ -133,24 +133,29 @@ Each figure names the run that gave it. Runs are recorded in runs/.
   that doc/interface.rst gives where requests meet (coefficient store,
   pointer changes at a boundary, status read after a clear) come from the
   RTL and have no bench run, except the residual table's.
-- Delay loop after power-up: the bench run test=power_cycle,extra_samples=400
-  fails. After power-up the loop retreats at slot 102 while the coefficients
-  still converge from zero, and never steps back, because it compares only
-  taps 0 and 7; the echo left in dem_smp stays at -8.8 dB against the -15 dB
-  that the same run meets before power-down. The model does the same (case
-  power_up), so the fault is in the specification's loop (section 5.1). The
-  RTL's samples equal the model's in all 1,959 samples of that epoch; the
-  earlier reading of a 1 to 3 LSB difference came from a comparison against
-  a model that did not know that the replica window's first three reads find
-  their symbols missing. The run stays in, listed in signoff/pending.
-- Residual estimator: the bench run test=residual fails. With a reflection
-  12 symbols late and 15 dB down, beyond the filter's reach, RHO reads
-  -17.2 dB from the injected ratio against +/-3 dB (the specification gives
-  no accuracy yet). The estimator's slope of error power against echo power
-  does not see a residual that does not follow the current echo's power.
+- Delay loop after power-up: fixed in the specification (section 5.1), the
+  model and the RTL. After power-up the loop used to retreat while the
+  coefficients still converged from zero, and never stepped back (-8.8 dB
+  of echo left against -15 dB). It now holds until a settling sum of MU
+  reaches 8,192 after every coefficient clear (four adaptation time
+  constants); the run test=power_cycle,extra_samples=400 passes, bit for bit
+  against the model. An earlier reading of a 1 to 3 LSB difference after the
+  step came from a model that did not know that the replica window's first
+  three reads find their symbols missing; there is none. The loop still
+  cannot undo a genuine wrong step.
+- Residual estimator: it now adds an adaptation term, MU x error power /
+  (512 x echo power), to its slope of error power against echo power; the
+  model's cases read -3.5 to +2.2 dB of the true residual, and the
+  specification (section 7.2) states +/-4 dB from 2,048 slots after the echo
+  is valid. The bench run test=residual still fails (-8.9 dB against
+  +/-3 dB): its reflection lies beyond the filter's 8 taps, which the
+  specification now places outside the estimator's reach (the noise
+  tracker's sigma2 takes it). The run stays in, listed in signoff/pending.
+- Both changes follow the RTL freeze of 1cca910 (specification, section 15);
+  they add 2,311 synthesized cells (110,848) and have not run through layout.
 - Mutants and coverage: both checks run only when every bench run passes,
-  so both are open while the two runs above fail (coverage passed 5 of 5 on
-  the earlier bench in r21's sign-off). On the bench without them, 28 of 30 and 18
+  so both are open while test=residual fails (coverage passed 5 of 5 on the
+  earlier bench in r21's sign-off). On the bench without them, 28 of 30 and 18
   of 20 are caught; the canceller's clk_ring reset released one cycle early
   is now caught by the node's rejoin edge. Four survive, each with an
   argument and not a proof in doc/design_review.rst, section 3: the two
@@ -194,7 +199,7 @@ copy, and the four-state runs A and B on the synthesized netlist
 (`make fourstate`).
 On a clean checkout of commit a4f19b6, with an empty HOME, CI passed in
 about 25 minutes beside a layout run (14 minutes on an idle machine for
-commit 251e3e2). With the two failing bench runs, signoff-fast ends
+commit 251e3e2). With the failing bench run, signoff-fast ends
 SIGNOFF PARTIAL with bench, coverage and mutants open on their pending rows. `make signoff` rebuilds every result through the GDS, then runs
 `make final-checks` (the own checks of the routed design: structure, scan
 shift and the four-state runs on the routed netlist), the whole sign-off with
