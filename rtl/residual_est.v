@@ -443,21 +443,34 @@ module residual_est (
         end
     end
 
-    always @(posedge clk) begin
-        digit       <= fits;
-        digit_first <= divide_first;
-        if (step_boundary[1]) begin
-            adaptation_dividend <= mean_e * mu;
-            adaptation_divisor  <= mean_y;
-        end
-        if (latch) begin
-            divisor   <= cov_yy;
-            remainder <= {6'd0, cov_ey[60:0]};
-        end else if (second_start) begin
-            divisor   <= {23'd0, adaptation_divisor, 9'd0};
-            remainder <= {30'd0, adaptation_dividend};
-        end else if (dividing) begin
-            remainder <= reduced;
+    // Reset, although no result reads these registers before a latch loads
+    // them: the gate netlist's divider feeds the remainder's sign back into
+    // its own load, so an unknown sign left by power-up would survive the
+    // load in a four-state run.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            digit               <= 1'b0;
+            digit_first         <= 1'b0;
+            adaptation_dividend <= 37'd0;
+            adaptation_divisor  <= 33'd0;
+            divisor             <= 65'd0;
+            remainder           <= 67'd0;
+        end else begin
+            digit       <= fits;
+            digit_first <= divide_first;
+            if (step_boundary[1]) begin
+                adaptation_dividend <= mean_e * mu;
+                adaptation_divisor  <= mean_y;
+            end
+            if (latch) begin
+                divisor   <= cov_yy;
+                remainder <= {6'd0, cov_ey[60:0]};
+            end else if (second_start) begin
+                divisor   <= {23'd0, adaptation_divisor, 9'd0};
+                remainder <= {30'd0, adaptation_dividend};
+            end else if (dividing) begin
+                remainder <= reduced;
+            end
         end
     end
 
