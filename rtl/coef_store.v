@@ -138,7 +138,9 @@ module coef_store #(
 
     // Probe of one coefficient, registered from the select of the next
     // cycle. A write or clear of that coefficient at the same edge is
-    // forwarded, so the probe always equals the coefficient register.
+    // forwarded from the lanes' write registers, so the probe always equals
+    // the coefficient register. A sum still in a lane is not seen, so a
+    // coefficient must not be probed in the cycle after its sum.
     wire [2:0]       probe_next_slot;
     wire [3:0]       probe_next_index;
     wire [LANES-1:0] probe_lane_hit;

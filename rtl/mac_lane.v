@@ -32,10 +32,10 @@ module mac_lane #(
     output reg  [23:0]  acc_re,
     output reg  [23:0]  acc_im,
 
-    output wire         write_enable,
-    output wire         write_phase,
-    output wire [2:0]   write_slot,
-    output wire [39:0]  write_value
+    output reg          write_enable,
+    output reg          write_phase,
+    output reg  [2:0]   write_slot,
+    output reg  [39:0]  write_value
 );
 
     localparam [3:0] LANE_NUMBER = LANE;
@@ -214,7 +214,7 @@ module mac_lane #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage C: accumulation and coefficient write
+    // Stage C: accumulation and coefficient sum
     // ------------------------------------------------------------------------
 
     wire clk_accumulate;
@@ -264,9 +264,40 @@ module mac_lane #(
     assign limited_re = (new_re[24:19] == {6{new_re[19]}}) ? new_re[19:0] : {new_re[24], {19{~new_re[24]}}};
     assign limited_im = (new_im[24:19] == {6{new_im[19]}}) ? new_im[19:0] : {new_im[24], {19{~new_im[24]}}};
 
-    assign write_enable = b_valid & b_write;
-    assign write_phase  = b_phase;
-    assign write_slot   = b_slot;
-    assign write_value  = {limited_re, limited_im};
+    // ------------------------------------------------------------------------
+    // Stage D: coefficient write register
+    // ------------------------------------------------------------------------
+
+    // The new value is registered here and reaches the store a cycle later,
+    // because the sum and the store's write and probe multiplexers do not fit
+    // in one cycle across the canceller. With four lanes the last lane's write
+    // of tap 7 is still in stage C at a step edge, so an advance drops it here.
+    wire write_killed;
+    wire write_next;
+    wire clk_write;
+
+    assign write_killed = (LANES == 4) && (LANE == LANES - 1) && kill_enable && (kill_tap == 3'd7);
+    assign write_next   = b_valid & b_write & ~write_killed;
+
+    clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (write_next),
+        .test_enable (scan_en),
+        .gated_clk   (clk_write)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 1'b0;
+        end else begin
+            write_enable <= write_next;
+        end
+    end
+
+    always @(posedge clk_write) begin
+        write_phase <= b_phase;
+        write_slot  <= b_slot;
+        write_value <= {limited_re, limited_im};
+    end
 
 endmodule
