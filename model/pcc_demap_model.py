@@ -628,7 +628,10 @@ class Canceller:
             pd = phase_detector(error_derotated, echo) if self.symbol_valid else None
             self.in_flight[number + UPDATE_DELAY] = Update(phase, self.offset, deltas, pd)
 
-        # Delayed update, after this slot's filter read
+        # Delayed update, after this slot's filter read. The lanes' writes
+        # land during the next slot, some after a step at this boundary, but
+        # each on its own coefficient and before the next read of it, so the
+        # whole update is applied here.
         update = self.in_flight.pop(number, None)
         if update is not None:
             shift = self.offset - update.offset
