@@ -170,6 +170,62 @@ more for a pointer step, and it feeds both the filter and the update. Each bank
 sees at most one read and one write every 32 cycles, so a write never waits
 long. Reads are captured in a register at the macro pins.
 
+3.4 Coefficient writes
+----------------------
+
+A lane reads its coefficient in tap cycle c, forms the update products in the
+next cycle and their sum with the coefficient, saturated, in the cycle after.
+The new value then waits one cycle in the lane's write register before the
+coefficient store takes it, because the sum and the store's write and probe
+multiplexers do not fit in one cycle across the canceller. The table gives
+the cycle in which each register or step holds the value, counted from st0,
+the cycle in which the sample is taken. N is the cycle of the sum.
+
+====================================  ==============  ======
+Step                                  Cycle           Count
+====================================  ==============  ======
+Coefficient read for filter, update   st(1 + c)       N - 2
+Update products, sum and saturation   st(3 + c)       N
+Write register                        st(4 + c)       N + 1
+Coefficient register                  from st(5 + c)  N + 2
+====================================  ==============  ======
+
+A read of the coefficient register in cycle N + 1 returns the value before
+the update. The probe register that serves the delay loop is loaded at the
+end of the cycle before its read, and a write that lands at that edge is
+forwarded from the lane's write register. A probe read in cycle N + 1 also
+returns the value before the update, and from N + 2 it returns the new value.
+
+Every later access to a written coefficient comes in cycle N + 2 or later, as
+the following table shows for LANES = 2 at the closest sample spacing of 4
+cycles. Cycles are counted from st0 of a symbol's phase-1 sample, whose writes
+meet the symbol boundary. The writes of the phase-0 sample come 4 or more
+cycles earlier against the same reads.
+
+====================================  ===============  =========  =========  ================
+Access                                Coefficient      Write, N   Access     Distance
+====================================  ===============  =========  =========  ================
+Filter read of the same phase         w[p][k]          st(3 + c)  st(9 + c)  N + 6
+E7 probe of the next symbol           w[1][7]          st6        st8        N + 2, forwarded
+E0 probe of the next symbol           w[1][0]          st3        st9        N + 6
+Search metric after a pass            taps 2c, 2c + 1  st(3 + c)  st(7 + c)  N + 4
+Coefficient clear after a search      all              st6        st12       N + 6
+====================================  ===============  =========  =========  ================
+
+The E0 and E7 probes of phase 0 (st2 and st3 of the next phase-0 sample)
+come before that sample's own sums of taps 0 and 7 (its st3 and st6), and the
+probes of phase 1 (st8 and st9 above) come before the next phase-1 sample's
+sums of those taps (st11 and st14 at the earliest). Every probe therefore
+reads a coefficient after all earlier updates and before the next symbol's
+update, which the delay loop adds itself (5.1).
+
+A pointer step clears its slot at the end of st4 of the phase-1 sample, while
+the writes of taps 2 to 7 are still in flight. Each lands on its own slot,
+which now holds the shifted tap. On an advance the write of tap 7 is dropped
+in the lane, and on a retreat the write of tap 0 lands at the same edge as the
+clear, which takes priority. With four lanes every write lands by the end of
+st5, and the write of tap 7 is dropped at the input of the write register.
+
 4 Canceller arithmetic
 ======================
 
