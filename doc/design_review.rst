@@ -234,3 +234,23 @@ bench runs that cover them are listed in the following table.
      - bench runs test=apsk16 (demodulator gain 2, RES_GAIN 0x28) and
        test=workload, LLRs against the model
      - built, covering run passes
+
+3 Changes after RTL freeze
+==========================
+
+The coefficient update gained one register stage after the RTL freeze. The
+routed layout of run r21 misses setup at the slow corner (clk_core, 7.299 ns)
+by 1.36 ns at sign-off on 786 endpoints, all from the update registers of MAC
+lane 0 (b_coef and update_common_low) into the coefficient store's
+probe_value and coefficient registers. These paths are 29 to 36 cell stages
+deep through the five-operand sum, its saturation and the store's write and
+probe multiplexers, about 5.2 to 5.5 ns of logic before the 7 to 15 buffers
+that repair inserted. Each lane now holds the saturated value in its write
+register (write_enable, write_phase, write_slot and write_value), and the store
+takes it one cycle later. The schedule in section 3.4 of the specification
+shows that every later access to a written coefficient comes two or more
+cycles after its sum. The E7 probe of the next symbol is the one access at
+exactly two cycles, and the probe register takes the value from the lane's
+write register at the same edge as the coefficient register. The sample
+outputs are therefore unchanged, and every bench run still matches the
+model's cases bit for bit.
