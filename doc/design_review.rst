@@ -254,3 +254,117 @@ exactly two cycles, and the probe register takes the value from the lane's
 write register at the same edge as the coefficient register. The sample
 outputs are therefore unchanged, and every bench run still matches the
 model's cases bit for bit.
+
+4 Review of the coefficient write stage
+=======================================
+
+The change of section 3 (commits 0b6e1ec to 0a9db82) was checked against
+rtl/mac_lane.v, rtl/coef_store.v, the parts of rtl/canceller.v and
+rtl/delay_loop.v that drive the lanes, probes, steps, search metrics and
+clears, the reference model's canceller, section 3.4 of the specification and
+the record of run r21. The schedule was worked through cycle by cycle for two
+and four lanes at the closest sample spacing. Every lane read, probe, search
+metric read and clear falls as the table in section 3.4 gives, and a step or
+search edge leaves no write pending on a cleared coefficient. write_enable is
+reset with the canceller's reset, which pwr_sw_rst_n, rst_ring_n and
+rst_core_n all reach, and the store uses the held phase, slot and value only
+while write_enable is high, so no write survives a reset or a power-up. The write register's clock gate is held
+open by scan_en in shift.
+
+These checks were run on commit 0a9db82:
+
+- ``signoff run --only lock,design,bench`` passed lock (2 of 2), design
+  (14 of 14) and bench (16 of 16), with 4 cycles per sample. The echo path
+  is not changed, and the bench's latency assertion holds at 12 cycles.
+- ``model/gen_cases.py --check`` passes, so the cases are unchanged.
+- A monitor bound into the canceller, kept outside the repository, checked in
+  all 12 bench tests that no lane read, probe or metric read meets a pending
+  write of the same coefficient, and that no write lands after a clear that
+  it was in flight at. It found none with two lanes, nor in a copy built with
+  four lanes, which also passed all 12 tests. In delay_step the probe took
+  3,981 values from a write register.
+- In a copy whose step clear loses to a write at the same edge, delay_step
+  fails, so the bench sees that case.
+
+Coverage, mutants, gatesim, the scan shift and four-state simulations,
+synthesis, timing and layout were not run. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 36 8 30
+
+   * - No.
+     - Place
+     - Wrong or at risk
+     - Severity
+     - Settled by
+   * - 1
+     - Section 3 above
+     - At r21's sign-off 786 endpoints miss setup in func_on. The coefficient
+       store holds 689 register bits and 16 clock-gate enables, so at least 81
+       of them end outside it, and the record's path split lists only the 20
+       worst. The cut is not shown to remove the others. The statement that
+       every bench run matches the model bit for bit also holds only for the
+       six tests that replay the model's cases (workload, apsk16, canc_off,
+       delay_step, doppler, search).
+     - serious
+     - Every failing endpoint of r21 listed by start and end unit, with each
+       group assigned to the cut or to another fix, and section 3 reworded
+       to what the runs show.
+   * - 2
+     - rtl/mac_lane.v, stage C into the write register
+     - The update registers now reach write_value through the five-operand
+       sum and saturation with +1.453 ns on the synthesized netlist with
+       ideal clocks (commit 0b6e1ec). The path it replaces had +0.246 ns on
+       the same estimate and -1.355 ns at r21's sign-off, a loss of 1.60 ns
+       to skew, derate and repair buffers across lanes spread over 1.7 mm.
+       The same loss would leave the new path about 0.15 ns short. Run r22
+       does not carry the cut, so no placed figure exists.
+     - serious
+     - A layout run with the cut through sign-off timing, with the lanes'
+       placement spread and the new path's slack reported.
+   * - 3
+     - Specification, section 15, and README
+     - Both still say that the RTL is frozen at 1cca910, but
+       rtl/mac_lane.v and rtl/coef_store.v now differ from it, and no run
+       record covers the new RTL with layout, gatesim, equivalence or scan. The
+       requirements keep the frozen RTL as it is where a change goes in as an
+       ECO, with the change as a patch in eco/ under its own sign-off
+       configuration.
+     - serious
+     - A new freeze commit named in section 15 with a full rebuild and
+       sign-off on it, or the cut moved to an ECO patch, and the README
+       changed to match.
+   * - 4
+     - rtl/mac_lane.v (write_killed), specification 3.4, last sentence
+     - pcc_demap.v fixes LANES at 2, so write_killed is constant 0 in the
+       built design, and no bench run of the project builds the four-lane
+       case that it serves. The four-lane copy above is not part of the
+       project.
+     - minor
+     - A four-lane bench build kept in the project, or the four-lane
+       branch and its text removed.
+   * - 5
+     - tests/cases/delay_step and the testbench
+     - The 12 bench tests take one advance and one retreat in all, and the
+       retreat's write of tap 0 meets the clear once. The README lists a
+       power_cycle variant in which the RTL's samples differ from the model's
+       by 1 to 3 LSB after a step, and no run covers it. The schedule rules of
+       section 3.4 have no assertion in the testbench.
+     - minor
+     - A case with several advances and retreats at 4-cycle spacing, the
+       power_cycle variant as a model case, and assertions for the rules of
+       section 3.4.
+   * - 6
+     - rtl/delay_loop.v, comment of the search sequence, and specification
+       3.1 and 5.1
+     - The comment says that the last writes land in st6, and they now land
+       at the end of st7. Sections 3.1 and 5.1 place every update write of a
+       slot within that slot and before the step, while in cycles the writes
+       of taps 2 to 7 now land in the next slot and after the step edge (taps
+       4 to 7 did so before the cut). The order holds for each coefficient,
+       as 3.4 shows.
+     - minor
+     - The comment and those sentences reworded to the order of each
+       coefficient, with a reference to section 3.4.
