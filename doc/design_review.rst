@@ -468,3 +468,36 @@ following table.
      - minor
      - The comment and those sentences reworded to the order of each
        coefficient, with a reference to section 3.5 of the specification.
+
+5.1 Failing endpoints of r21 by unit
+------------------------------------
+
+Finding 1 is answered from the sign-off timing of run r21 (func_on, slow
+corner). The 786 failing endpoints group by start and end unit as the
+following table gives, with the worst slack of each group and the change
+that is meant to remove it.
+
+==========================================  =========  ==========  ===================================
+Start, end                                  Endpoints  Worst (ns)  Assigned to
+==========================================  =========  ==========  ===================================
+MAC lanes, coefficient values               625        -1.355      write register (section 4)
+MAC lanes, probe register                   40         -1.355      write register (section 4)
+Delay loop product_apply, tap_value         23         -0.825      clock tree and repair
+Delay loop tap_value, energy_held           9          -0.376      clock tree and repair
+Delay loop path_valid, products             16         -0.161      clock tree and repair
+Port dem_sym_valid, demapper symbol regs    25         -0.418      clock tree and repair
+Port pwr_iso_en, dem_smp_data               24         -0.311      clock tree and repair
+Demapper distance_group, slot_point         3          -0.147      clock tree and repair
+Lanes, lanes and lane inputs                13         -0.122      clock tree and repair
+Replica window and residual estimator       7          -0.103      clock tree and repair
+==========================================  =========  ==========  ===================================
+
+The write register removes the first two groups, 665 endpoints. The other
+121 endpoints run through no logic that the cut touches. Their worst slack
+is -0.825 ns on the delay loop's probe sum, which adds four products and the
+probe in carry-save rows and a prefix adder. In r21 these paths carried the
+same clock-tree faults as the coefficient paths (0.3 to 0.6 ns of skew
+against the path, canceller tree buffers outside the region) and received
+little repair, because the repair stage spent its passes on the worst
+endpoints. The flow of commit e5c974a corrects the tree. Run r23 shows
+whether that and repair are enough.

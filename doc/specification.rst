@@ -900,8 +900,7 @@ block's taps, and the chip's drop up to the taps is budgeted at the chip level.
 15 RTL freeze
 =============
 
-The RTL is frozen at commit 1cca910: the files that design.json lists under
-rtl/ are those of that commit. The first full passes (runs r16, r18 and r19)
+The RTL was first frozen at commit 1cca910. The first full passes (runs r16, r18 and r19)
 took it to a routed GDS and through the whole sign-off. None of their misses
 called for a change of the RTL's function: the bench passes on the RTL and
 on the final netlist (gatesim); the router's markers, the antenna and grid
@@ -909,12 +908,23 @@ findings come from the floorplan, the grid and the routing; the rtl check's
 differences run through registers whose names synthesis lost; the setup
 misses of r19 (-1.77 ns, the coefficient store) moved with the placement
 from run to run (-0.21 ns after repair in r18); and the size bar follows
-from the canceller's datapath as specified (section 2.1). A later change to the RTL needs a reason from a
-report, a review or a failing test, named in its commit.
+from the canceller's datapath as specified (section 2.1). A later change to
+the RTL needs a reason from a report, a review or a failing test, named in
+its commit.
 
-Two changes have followed the freeze, each with a failing bench run as its
-reason: the delay loop holds until the coefficients have settled after a
-clear (section 5.1; run test=power_cycle with 400 more samples before
-power-down), and the residual estimator adds the adaptation term (section
-7.2; run test=residual). No layout has run with them yet, so the freeze is
-declared again only with the routed run that takes them.
+Three changes followed that freeze, each with its reason named in its
+commit:
+
+- the delay loop holds until the coefficients have settled after a clear
+  (section 5.1; the failing run test=power_cycle with 400 more samples
+  before power-down);
+- the residual estimator adds the adaptation term (section 7.2; the failing
+  run test=residual), with its divider and operand registers reset so that
+  the gate netlist's four-state run after power-up stays known;
+- each MAC lane registers its coefficient update before the store (section
+  3.5; setup at the slow corner missed by 1.355 ns into the coefficient
+  store in run r21).
+
+The RTL is frozen again at commit 8739bc1, which carries all three: the
+files that design.json lists under rtl/ are those of that commit. Run r23
+takes it from synthesis to sign-off.
