@@ -485,7 +485,7 @@ MAC lanes, probe register                   40         -1.355      write registe
 Delay loop product_apply, tap_value         23         -0.825      clock tree and repair
 Delay loop tap_value, energy_held           9          -0.376      clock tree and repair
 Delay loop path_valid, products             16         -0.161      clock tree and repair
-Port dem_sym_valid, demapper symbol regs    25         -0.418      clock tree and repair
+Port dem_sym_valid, demapper symbol regs    26         -0.418      clock tree and repair
 Port pwr_iso_en, dem_smp_data               24         -0.311      clock tree and repair
 Demapper distance_group, slot_point         3          -0.147      clock tree and repair
 Lanes, lanes and lane inputs                13         -0.122      clock tree and repair
