@@ -44,8 +44,8 @@ at 1, and of rst_core_n.
 
 The figures below come from run r21, the last routed design. A later run will
 move the outline, since r21's die of 4.59 mm2 lies below the specification's
-4.77 to 4.95 mm2. Every table marked as printed is
-written by ``make views`` (flow/views.tcl and flow/views_tables.py) into
+4.77 to 4.95 mm2. Every table marked as printed is written by ``make views``
+(flow/views.tcl and flow/views_tables.py) into
 build/views/integration_tables.rst and is regenerated with the layout. The
 outline of r21 is printed as follows.
 
@@ -109,8 +109,8 @@ VSS     TopMetal1  20.00       123
 ======  =========  ==========  ========
 
 In the GDS and the abstract each net is one pin, with every tap as a shape of
-it. The chip connects every tap of a net, because the static drop of section
-10 was measured with all of them fed.
+it. The chip must connect every tap of a net, because the static drop of
+section 10 was measured with all of them fed.
 
 3 Power sequence
 ================
@@ -124,9 +124,9 @@ order given below (*pcc_demap interface*, section 4.3).
 Step  Event                  Condition
 ====  =====================  =====================================================
 1     ring idle              no frame in the block
-2     pwr_iso_en rises       the clamps hold at once. The canceller's clk_core
-                             gate closes 1 clk_core cycle later, its clk_ring
-                             gate within 3 clk_ring cycles
+2     pwr_iso_en rises       the clamps hold at once, the canceller's clk_core
+                             gate closes 1 clk_core cycle later and its
+                             clk_ring gate within 3 clk_ring cycles
 3     pwr_sw_rst_n falls     at least 1 clk_core cycle after step 2
 4     VDD_SW off             after step 3
 ====  =====================  =====================================================
@@ -147,8 +147,8 @@ Step  Event                  Condition
 5     ring traffic           at least 4 clk_ring cycles after step 4
 ====  =====================  =====================================================
 
-The 8 clk_core cycles of step 4 are the release path of the canceller reset
-in power_control.v: the request catch and the request synchronizer take two
+The 8 clk_core cycles of step 4 cover the release path of the canceller reset
+in power_control.v. The request catch and the request synchronizer take two
 stages each, the hold and delay registers one each, and the canceller's
 clk_core reset synchronizer two more. The release then reaches clk_ring,
 where two synchronizer stages, the hold register and the canceller's clk_ring
@@ -347,7 +347,7 @@ stage2  144        2881.0 to 2975.0  277.8 to 565.1
 ======  =========  ================  ==============
 
 In r21 both stages stand at the east end, and not at one and two thirds of the
-width as *pcc_demap specification*, section 11.2 plans. The latency is the
+width as *pcc_demap specification*, section 11.2 places them. The latency is the
 same, but the input segment then crosses almost the whole width within its
 inside share of 4.48 ns. In scan the bus registers belong to the always-on
 clk_core chains.

@@ -20,9 +20,9 @@ after a rising edge.
 1.1 Port list
 -------------
 
-The table lists every port. The budget is the external delay at the port: the
-arrival time of an input after the clock edge, or the time before the edge at
-which an output is required. Every input is driven by sg13g2_buf_4 and every
+The table lists every port. The budget is the external delay at the port,
+which is the arrival time of an input after the clock edge or the time before
+the edge at which an output is required. Every input is driven by sg13g2_buf_4 and every
 output is loaded with 20 fF. In shift every port has 16 ns each way.
 
 =====================  =====  ===  =========  =====  ============
@@ -68,8 +68,8 @@ scan_in                8      in   by chain   south  16 (shift)
 scan_out               8      out  by chain   south  16 (shift)
 =====================  =====  ===  =========  =====  ============
 
-The block has 503 signal pins. Along the west edge they run from the south:
-bus_in, rx, rep. Along the east edge: bus_out, llr, dem_sym, dem_smp. The
+The block has 503 signal pins. From the south, the west edge holds bus_in, rx
+and rep, and the east edge holds bus_out, llr, dem_sym and dem_smp. The
 south edge holds the clocks in the middle, then the resets, power control, ring
 and test ports. Every output leaves from a register on VDD, except scan_out,
 which is held at 0 while test_mode is 0.
@@ -88,11 +88,12 @@ dem_smp_data     as rx_data
 dem_sym_data     as rx_data, at unit gain relative to the sum of the
                  symbol's two samples
 rep_data         [15:8] I, [7:0] Q, full scale +/-127 (-128 is used as is)
-llr_data         32APSK: five LLRs in [29:0], label bit b in [6b+5:6b].
-                 16APSK: four LLRs in [23:0]. Unused bits are 0.
+llr_data         five LLRs in [29:0] for 32APSK and four in [23:0] for
+                 16APSK, label bit b in [6b+5:6b], unused bits 0
 bus_in_side      sideband, carried unchanged
-scan_in,         chains 0 to 2: canceller, clk_core. 3: canceller, clk_ring.
-scan_out         4 to 6: always-on, clk_core. 7: always-on, clk_ring.
+scan_in,         chains 0 to 2 canceller clk_core, chain 3 canceller
+scan_out         clk_ring, chains 4 to 6 always-on clk_core, chain 7
+                 always-on clk_ring
 ===============  ===========================================================
 
 An LLR is a 6-bit two's complement value, positive when the bit is more likely
@@ -186,9 +187,10 @@ handed over 16 cycles after its last symbol is accepted, and dem_sym_ready is a
 register, so a handed-over bank must be released within 4087 cycles of its
 hand-over for the demodulator never to see dem_sym_ready held low by a full
 buffer. A decoder that reads at one word a cycle may pause for up to 3575
-cycles after the hand-over. This holds for frames of 512 symbols or more. With
-shorter frames the bound is 8 cycles for each symbol of the next frame, less 9. A longer pause stalls the demodulator, which is
-allowed as long as the return lag stays within 448 symbols.
+cycles after the hand-over. This holds for frames of 512 symbols or more.
+With shorter frames the bound is 8 cycles for each symbol of the next frame,
+less 9. A longer pause stalls the demodulator, which is allowed as long as the
+return lag stays within 448 symbols.
 
 2.6 Through bus
 ---------------
@@ -302,8 +304,8 @@ with the data held. The core copy changes within 4 clk_core cycles after the
 clk_ring edge at which the node takes the data word, and writes take effect in
 the order they passed the node. The commands of a write (SEARCH, the pointer
 reload of PTR_INIT and the W1C clears) act one clk_core cycle after the core
-copy changes, within 5 cycles of that edge. The shortest frame spacing (2 clk_ring cycles)
-leaves every transfer time to complete.
+copy changes, within 5 cycles of that edge. The shortest frame spacing
+(2 clk_ring cycles) leaves every transfer time to complete.
 
 A value wider than one word is written to a shadow and committed with its last
 word, so the core copy changes once, from the old value to the whole new one.
@@ -383,9 +385,9 @@ reference model.
 ---------------
 
 The through bus shares no register, memory or clock gate with any other
-interface, and it has no reset. Each beat occupies one register of each stage for one cycle, with
-no handshake and no stall, so no two requests meet on it and the order of any
-other traffic is free. The bus keeps its latency of 2 cycles (2.6) whatever
+interface, and it has no reset. Each beat occupies one register of each
+stage for one cycle, with no handshake and no stall. No two requests meet on
+it, and the order of any other traffic is free. The bus keeps its latency of 2 cycles (2.6) whatever
 the rest of the block does.
 
 4 Resets and power
@@ -399,8 +401,9 @@ each clock in which it is used. In test_mode the synchronizers are bypassed. A
 reset ends for a port at the third rising edge of its clock after the reset
 input rises, which is the first edge at which a transfer can be taken. No port
 accepts a transfer while the logic behind it is in reset. A canceller reset by
-pwr_sw_rst_n or rst_ring_n ends later, because its release passes the request synchronizer, the handshake
-with the canceller's clk_ring side and its reset synchronizer. The canceller
+pwr_sw_rst_n or rst_ring_n ends later, because its release passes the request
+synchronizer, the handshake with the canceller's clk_ring side and its reset
+synchronizer. The canceller
 counts rx samples from the one taken at the eighth rising clk_core edge after
 the reset input rises, and rep_ready is low until at least that edge. A reset
 pulse shorter than a clk_core cycle is caught and has the full effect. The
@@ -452,8 +455,8 @@ The canceller's rail is switched off in this order:
 
 1. The ring is idle, with no frame sent and not yet returned.
 2. pwr_iso_en rises. The clamps hold at once. The canceller's clk_core gate
-   closes one cycle later and its clk_ring gate within 3 clk_ring cycles. Ring traffic may resume when CANC_ON reads 0, at most 4 clk_ring
-   cycles later.
+   closes one cycle later and its clk_ring gate within 3 clk_ring cycles. Ring
+   traffic may resume when CANC_ON reads 0, at most 4 clk_ring cycles later.
 3. pwr_sw_rst_n falls, at least one clk_core cycle after pwr_iso_en rises.
 4. The rail is switched off.
 
@@ -461,10 +464,9 @@ Power-up is the reverse. The rail is switched on and settles, pwr_sw_rst_n
 rises, the ring is made idle, and pwr_iso_en falls. The canceller's clocks then
 run, after which rep_ready may rise and ring_skip restores the node (CANC_ON
 reads 1). pwr_iso_en falls at least 8 clk_core cycles after pwr_sw_rst_n
-rises. The canceller
-starts from its reset values, which are an operating configuration, and any
-other setting must be written again. pwr_iso_en changes only while the ring is
-idle.
+rises. The canceller starts from its reset values, which are an operating
+configuration, and any other setting must be written again. pwr_iso_en
+changes only while the ring is idle.
 
 A symbol returned on dem_sym after pwr_iso_en has risen sees r = 0, whatever
 the residual table holds. In shift the resets stay high, since rst_core_n,
@@ -509,7 +511,7 @@ a committed set at the next dem_sym_last.
 ====  ============  =====  ======  ======  ====================================
 Addr  Register      Bits   Access  Reset   Field
 ====  ============  =====  ======  ======  ====================================
-0x00  MODE          0      RW      0       APSK32: 0 16APSK, 1 32APSK, commits R1 to R3
+0x00  MODE          0      RW      0       APSK32 (0 16APSK, 1 32APSK), commits R1 to R3
 0x01  R1            11:0   RW      360     inner ring radius (shadowed)
 0x02  R2            11:0   RW      1026    middle ring radius (shadowed)
 0x03  R3            11:0   RW      1897    outer ring radius, 32APSK (shadowed)
