@@ -45,7 +45,8 @@ them is 59% in the region and 57% in the band.
 Placed timing
 =============
 
-Slow corner, func_on, ideal clocks, placement parasitics::
+Timing at the slow corner in func_on, with ideal clocks and placement
+parasitics, read as follows::
 
    before repair_timing    WNS -15.32 ns   TNS -10,098 ns   3,415 endpoints
    after repair_timing     WNS  -5.80 ns   TNS  -6,920 ns   3,226 endpoints

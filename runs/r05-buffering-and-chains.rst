@@ -43,19 +43,20 @@ Changes between the runs
   loads before placement.
 - Always-on cells that global placement leaves inside the region move to the
   rows just below it before legalization (48 in r07).
-- RTL: the delay loop and the residual estimator share their once-a-slot
-  arithmetic (delay loop 13,322 to 10,795 cells alone, cycle-exact against the
-  previous RTL in co-simulation and in the canceller's own harness); the ring
-  write decode is registered in clk_core; the sample path selects the
-  subtracted sample with the clamped echo valid; llr_last has a reset.
+- In the RTL, the delay loop and the residual estimator share their
+  once-a-slot arithmetic (delay loop 13,322 to 10,795 cells alone,
+  cycle-exact against the previous RTL in co-simulation and in the
+  canceller's own harness). The ring write decode is registered in clk_core,
+  the sample path selects the subtracted sample with the clamped echo valid,
+  and llr_last has a reset.
 
 r07
 ===
 
-After repair, r07's worst paths are the delay loop's product registers (-4.63 ns), fed through
-the canceller's six-way select of the in-flight products; its crossings and
-reset-synchronizer releases miss by up to 0.75 ns, on the buffer tree of
-pwr_iso_en (0.45 pF on one buffer). Hold at the fast corner is -0.37 ns before
+After repair, r07's worst paths are the delay loop's product registers
+(-4.63 ns), fed through the canceller's six-way select of the in-flight
+products. Its crossings and reset-synchronizer releases miss by up to 0.75 ns,
+on the buffer tree of pwr_iso_en (0.45 pF on one buffer). Hold at the fast corner is -0.37 ns before
 the clock tree.
 
 Scan stitching (flow/scan_chains.tcl) built 8 chains by supply and clock, in
@@ -93,8 +94,8 @@ at the same edge, and registers the products' operands. It matched the
 previous RTL in 96 co-simulation runs (48 million cycles, every canceller
 output every cycle, with mid-traffic resets), and five broken copies of it
 failed there. Timed with no wires, the worst path into the product registers
-went from -1.56 to +0.74 ns; the worst path of the canceller is then a MAC
-lane's conjugate difference at -1.02 ns.
+went from -1.56 to +0.74 ns, and the worst path of the canceller became a
+MAC lane's conjugate difference at -1.02 ns.
 
 r09
 ===

@@ -34,6 +34,6 @@ Result
 Setup is far worse than before the tree. The worst endpoints are a MAC lane's
 update registers, with arrivals of 21 to 23.5 ns. The insertion delay of 3 to
 6 ns across the 2,979 um core and the unbuffered LLR bank clocks explain part
-of it; the paths were not read further in this session. The tree needs a
+of it. The paths were not read further in this session. The tree needs a
 latency and skew target of its own, and the LLR bank clocks need buffering,
 before the stage is judged again.

@@ -10,8 +10,8 @@ sign-off: its RTL and placement are older than the flow's.
 Changes against r10
 ===================
 
-- Rebuffer chains of four or more (258 cells) were removed before the tree:
-  WNS -4.47 to -4.79 ns, TNS -775 to -714 ns.
+- Rebuffer chains of four or more (258 cells) were removed before the tree,
+  which moved WNS from -4.47 to -4.79 ns and TNS from -775 to -714 ns.
 - Hold delay cells join the region's group like buffers, so the legalizer no
   longer moves those inside the canceller below the region (r10's worst paths
   ran through such cells at 2 ns each).
@@ -34,7 +34,7 @@ pwr_iso_en (-4.32 ns), the delay loop's tap value (-4.27 ns, RTL since
 changed), the power control (-3.96 ns) and the canceller's domain clock gate
 (-3.37 ns). The last has its enable straight from the pwr_iso_en port, whose
 budget counts from the registers' mean clock arrival (3.8 ns) while the
-gate's clock pin sits at 0.7 ns; commit 16fe2a3 takes the enable from a
+gate's clock pin sits at 0.7 ns. Commit 16fe2a3 takes the enable from a
 register. The pwr_iso_en paths into clk_ring registers are bounded by the
 one-period crossing delay, to which the tool adds the port's reference
 latency once the tree is built (record below, open).
@@ -42,16 +42,15 @@ latency once the tree is built (record below, open).
 Global routing
 ==============
 
-Layer adjustments 0.65 (Metal2), 0.5 (Metal3), 0.15 (Metal4, Metal5). The
-router ended after 50 extra iterations with a total overflow of 330, all of it
+The layer adjustments were 0.65 (Metal2), 0.5 (Metal3) and 0.15 (Metal4,
+Metal5). The router ended after 50 extra iterations with a total overflow of 330, all of it
 around the LLR SRAM block in the south-east corner (x 2,000 to 3,000 um,
 y 0 to 500 um), where several gcells along the SRAM edges have no horizontal
 capacity. Usage was 40% overall (Metal2 55%, Metal3 63%). Global routing took
 25 minutes. With global-route parasitics, setup read -7.27 ns and hold
 -0.25 ns.
 
-Antenna repair took over 16 minutes a round at this size.
-The first round of antenna repair had not ended after 3 hours 25 minutes
-(profile: the antenna checker rebuilding each net's wire polygons), and the
-run was stopped there, before fill and detailed routing. Routing, GDS and the
+Antenna repair took over 16 minutes a round at this size. The first round
+had not ended after 3 hours 25 minutes, with the profile showing the antenna
+checker rebuilding each net's wire polygons, and the run was stopped there, before fill and detailed routing. Routing, GDS and the
 full sign-off were therefore not reached in this session.

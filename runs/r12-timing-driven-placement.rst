@@ -33,17 +33,17 @@ u_canceller.g_lane[*]            -0.97       -0.41
 u_demapper                       -0.90       -0.30
 ===============================  ==========  ==========
 
-Global placement took 17 minutes against 8. Timing at the slow corner in
-func_on, ideal clocks, placement parasitics. The flow's global placement is
-timing-driven from commit 8cfa10c.
+Global placement took 17 minutes against 8. Timing is at the slow corner in
+func_on, with ideal clocks and placement parasitics. The flow's global
+placement is timing-driven from commit 8cfa10c.
 
 Legalization
 ============
 
 Each detailed_placement call took 10 to 25 minutes. A profile of the running
 placer showed 99% of the time in the annealing of group members
-(``Opendp::placeGroups``, ``Opendp::anneal``), not in legalization itself;
-``-incremental`` did not change it (945 s). flow/place_procs.tcl now
+(``Opendp::placeGroups``, ``Opendp::anneal``), not in legalization itself.
+The ``-incremental`` option did not change it (945 s). flow/place_procs.tcl now
 legalizes in two passes without the group: first the always-on cells with the
 switched ones held and the region blocked, then the switched cells with the
 others held and the always-on band blocked, after which the group is rebuilt.
@@ -69,6 +69,6 @@ Other findings
   paths ran through such cells (2 ns each). They now join the group like
   buffers.
 - The dem_sym and dem_smp pins stood on the east edge beside the region,
-  800 um above the always-on logic they serve; dem_sym_valid reached its
+  800 um above the always-on logic they serve, and dem_sym_valid reached its
   registers through 15 buffers. The floorplan now keeps the always-on side
   interfaces within the always-on band.

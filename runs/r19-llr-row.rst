@@ -28,16 +28,17 @@ GDS                0.5 min   final.gds
 
 Repair's worst endpoints are the coefficient store's probe and coefficient
 registers in the canceller (-1.89 ns), the same logic that read -0.21 ns in
-r18 and -1.18 ns in r17: the canceller's placement differs from run to run
+r18 and -1.18 ns in r17. The canceller's placement differs from run to run
 with the thread count and the LLR block, and these paths follow it. The
 tree stage made 1,031 tie-high and 136 tie-low cells, 1,840 scan_en buffers
 in 5 levels and 1,345 hold buffers.
 
-Global routing: overflow 0 on every layer (r18: 3,644). Detailed routing:
-35,606 markers after the first round, 9,351 after the second, 0 at the end.
-Wire 7.87 m, 1,037,235 vias. check_antennas: 68 nets, 69 pins over the
-ratio (r18: 109). The route stage's timing on its extracted wires: setup
-WNS -1.641 ns, TNS -688 ns (coefficient store), hold -0.068 ns.
+Global routing left an overflow of 0 on every layer (r18: 3,644). Detailed
+routing had 35,606 markers after the first round, 9,351 after the second and
+0 at the end. The wiring is 7.87 m with 1,037,235 vias. check_antennas found
+68 nets and 69 pins over the ratio (r18: 109). On its extracted wires the
+route stage read setup WNS -1.641 ns and TNS -688 ns (coefficient store), and
+hold -0.068 ns.
 
 The south pins span 30 to 70% of the die's width, so those east of
 x = 1,196 um (clocks, resets, scan) stand below the LLR row and reach the
@@ -47,31 +48,32 @@ Sign-off
 ========
 
 ``make signoff`` ran the own checks of the routed design (structure, scan
-shift with the canceller on and off, four-state runs A and B: all pass),
-then ``signoff run signoff/pcc_demap.toml -j 8 --record`` (01:42 to 02:47;
-drc 62 minutes), then the figures script. The pending rows in force were
-r16's. Verdict: SIGNOFF FAIL, 19 checks passed; failed rtl and ir, and lvs
-and parasitics only because their r16 rows no longer matched anything (both
-checks find nothing); open (pending) size, grid, antenna, slack, clocks and
-electrical. routing and drc pass.
+shift with the canceller on and off, and four-state runs A and B, all of
+which pass), then ``signoff run signoff/pcc_demap.toml -j 8 --record``
+(01:42 to 02:47, drc 62 minutes), then the figures script. The pending rows
+in force were r16's. The verdict was SIGNOFF FAIL with 19 checks passed. rtl
+and ir failed, and so did lvs and parasitics, only because their r16 rows no
+longer matched anything (both checks find nothing). size, grid, antenna,
+slack, clocks and electrical were open (pending). routing and drc pass.
 
 - slack: setup -1.77 ns at the slow corner (792 endpoints, MAC-lane update
-  products into the coefficient store), none at typical; hold -0.041 ns at
-  the fast corner (8 endpoints, replica-window SRAM data inputs); shift mode
-  meets setup; recovery passes.
-- clocks: clock-pin slew up to 243 ps at typical on 8 pins; port registers
+  products into the coefficient store) and none at typical, hold -0.041 ns at
+  the fast corner (8 endpoints, replica-window SRAM data inputs). Shift mode
+  meets setup, and recovery passes.
+- clocks: clock-pin slew up to 243 ps at typical on 8 pins. Port registers
   pass.
 - electrical: 13 pins over slew (residual SRAM data inputs, 0.867 ns against
   0.595 ns) and 13 over capacitance (LLR SRAM outputs, 81.4 fF against
   64 fF) at the slow corner.
-- ir: VDD 1.20% (14.4 mV), VDD_SW 1.89% (22.7 mV) against 1.6%; VSS not
-  measured.
+- ir: VDD 1.20% (14.4 mV) and VDD_SW 1.89% (22.7 mV) against 1.6%. VSS was
+  not measured.
 - grid: 2,000 VSS pins and shapes within 20 um of the core's west edge in
   the VDD_SW region read as cut off.
 - rtl: 590 registers differ, through 20 RTL registers of g_lane[0]'s window
   and 9 unnamed NLMS-norm registers (as r18).
-- antenna 68 nets; size 101,080 logic cells.
+- antenna 68 nets, size 101,080 logic cells.
 
-Power at the workload 183.79 mW; utilization 56.2% (placement check).
-Check lines: runs/r19/signoff.txt. runs/signoff.csv holds this run's
-recorded figures. The pending rows committed with this record are r19's.
+Power at the workload was 183.79 mW, and utilization 56.2% (placement check).
+The check lines are in runs/r19/signoff.txt, and runs/signoff.csv holds this
+run's recorded figures. The pending rows committed with this record are
+r19's.

@@ -21,7 +21,7 @@ Check              r19                                   r21
 size               101,080 cells against 90,000          pass (bar now 110,000)
 antenna            68 nets over the ratio                pass
 grid               2,000 VSS pins cut off                pass
-ir                 VDD_SW 1.89%, VSS not measured        pass: VDD 0.57%, VDD_SW 0.81%, VSS 1.18%
+ir                 VDD_SW 1.89%, VSS not measured        pass (VDD 0.57%, VDD_SW 0.81%, VSS 1.18%)
 rtl                590 registers without a partner       pass
 electrical         13 pins over slew, 13 over cap        4 over slew (0.619 ns against 0.595 ns), 13 over cap (79.3 fF against 64 fF)
 slack, setup       -1.770 ns, 792 endpoints, -752 ns     -1.355 ns, 786 endpoints, -588 ns
@@ -66,9 +66,9 @@ registers. Three causes add up:
   up to 1.1 mm apart. The lanes' cells spread over 1.7 mm in x
   (r21/unit_spread excerpt below), and their clock gates sit 600 um from
   their registers on average.
-- Depth. 29 to 36 cell stages: without its repair buffers a path holds 5.2 to
-  5.5 ns of logic, against 6.67 ns left of the period after clock-to-output
-  budget, setup and uncertainty.
+- Depth. The paths have 29 to 36 cell stages. Without its repair buffers a
+  path holds 5.2 to 5.5 ns of logic, against 6.67 ns left of the period after
+  clock-to-output budget, setup and uncertainty.
 
 .. code-block:: text
 
@@ -82,7 +82,7 @@ Clock tree
 
 r21/clock_sinks.txt gives the arrival at every register and SRAM clock pin
 per clock, region and clock gate. clk_core arrives between 0.86 and 4.26 ns
-(mean 3.77 ns); the canceller's sinks between 2.11 and 3.98 ns.
+(mean 3.77 ns), and the canceller's sinks between 2.11 and 3.98 ns.
 
 The clock-pin slew miss (174 ps at typical, u_canceller.active_ge_sum
 registers) has its cause in the region's groups. The net clknet_7_111_0 is
@@ -100,25 +100,25 @@ Fixes in the next run
 Commits e5c974a and after carry every fix that these figures justify, for
 run r22:
 
-- Outline: a first sizing for 53% routed (growth of 1.31 from synthesis to
+- Outline. A first sizing for 53% routed (growth of 1.31 from synthesis to
   routing, r21) gave a 3,069.6 x 1,534.7 um core, whose stitched placement
   filled only 44.8% (about 51% routed at r21's growth of 1.131 from there).
   The core is now fixed at 3,024 x 1,512 um, the smallest 2:1 core on the
   row grid whose die (4.772e6 um2) meets the goal. Its stitched placement
   fills 48.4% (about 55% routed at r21's growth): the same netlist placed
   1.743 mm2 of cells on the first outline and 1.846 mm2 on this one.
-- Grid: on both outlines pdngen stopped with PDN-0179, first where a core
+- Grid. On both outlines pdngen stopped with PDN-0179, first where a core
   ground strap crossed the region's edge, then where a region strap lay on
   a replica SRAM's own Metal5 stripe. Both grids now choose their strap rows
   clear of these.
-- Clock: the tree's dummy loads join the group with their driver, and tree
+- Clock. The tree's dummy loads join the group with their driver, and tree
   buffers whose other loads lie in the group join it, so that the
-  canceller's tree grows inside the region; a repeater inside the region
-  takes any remaining far loads of a buffer on VDD; every functional clock
-  gate stands at the centre of its sinks; trunk buffers every 200 um in
-  place of 100 um.
-- Electrical: a buffer beside each residual-table data input and each LLR
-  data output.
+  canceller's tree grows inside the region. A repeater inside the region
+  takes any remaining far loads of a buffer on VDD. Every functional clock
+  gate stands at the centre of its sinks, and trunk buffers are placed every
+  200 um in place of 100 um.
+- Electrical. A buffer is placed beside each residual-table data input and
+  each LLR data output.
 
 The pipeline cut of the coefficient update (one register stage) is
 prepared apart from this run and is not in r22.

@@ -41,15 +41,27 @@ r21   r20 with the scan_en tree       eco        -1.234    -540      +0.044  \- 
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
-synthesized count. Timing is at the slow corner in func_on after repair_timing,
-with ideal clocks and placement parasitics; hold is at the fast corner before
-the clock tree, except r10, r11 and r14's cts rows, which are after the tree
-(r11's overflow is global routing's). r12's figure is before setup repair.
-r15's area is the synthesized area. r16's route row gives the sign-off's
-slack on the routed and extracted layout (setup at the slow corner, hold at
-the fast corner, func_on) and the router's markers; r16t's and r16's
-overflow is global routing's. r17 (branch r17-flow) had reached the clock
-tree stage when this table was written; its area is the synthesized area. r02 reached global
-placement only. Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers r19, record r20 covers r20 and r21. r20's droute row gives the global route's timing on estimated wires and the detailed router's markers; the run was stopped in its antenna check. r21's route and eco rows give the stages' own extraction (setup at the slow corner, hold at the fast corner). r18's and r19's route rows give the sign-off's slack (setup at the slow corner, hold at the fast corner, func_on; r19's TNS is the sign-off's sum of misses). The synthesis report
-of r07 was overwritten by a later synthesis in the same folder, so r07, r08
-and r10 have no cell count of their own.
+synthesized count. r15's area is the synthesized area, and so is r17's.
+
+Timing is at the slow corner in func_on after repair_timing, with ideal
+clocks and placement parasitics, and r12's figure is before setup repair. Hold
+is at the fast corner before the clock tree, except in the cts rows of r10,
+r11 and r14, which are after the tree. r11's overflow and the overflow of r16t
+and r16 are global routing's.
+
+The route rows of r16, r18 and r19 give the sign-off's slack on the routed and
+extracted layout (setup at the slow corner, hold at the fast corner, func_on)
+and the router's markers. r19's TNS in that row is the sign-off's sum of
+misses. r20's droute row gives the global route's timing on estimated wires
+and the detailed router's markers, and the run was stopped in its antenna
+check. The route and eco rows of r21 give the stages' own extraction (setup at
+the slow corner, hold at the fast corner).
+
+r02 reached global placement only. r17 (branch r17-flow) had reached the
+clock tree stage when this table was written. The synthesis report of r07 was
+overwritten by a later synthesis in the same folder, so r07, r08 and r10 have
+no cell count of their own.
+
+Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
+covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
+r19, and record r20 covers r20 and r21.
