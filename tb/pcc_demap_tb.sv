@@ -226,7 +226,7 @@ module pcc_demap_tb;
     endfunction
 
     // ========================================================================
-    // Arithmetic helpers
+    // Arithmetic functions
     // ========================================================================
 
     function automatic logic [31:0] scramble(input logic [31:0] value);
@@ -1744,7 +1744,7 @@ module pcc_demap_tb;
     endfunction
 
     // ========================================================================
-    // Sequence helpers
+    // Sequence tasks
     // ========================================================================
 
     task automatic wait_core(input int count);
@@ -2595,9 +2595,8 @@ module pcc_demap_tb;
         if (demap_zero_checked < 100)
             fail($sformatf("only %0d symbols read the cleared residual table", demap_zero_checked));
 
-        // Neither the requirements nor the specification give a depth, so
-        // cancellation has resumed when it meets the bound it meets before
-        // power-down.
+        // No cancellation depth is specified, so cancellation has resumed
+        // when it meets the bound it meets before power-down.
         wait_settled();
         measure_depth("after power-up", 800);
         check_no_step("after power-up");

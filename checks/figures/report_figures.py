@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # report_figures.py
-# Utilization of the placed design and static IR drop per rail, read from
-# a sign-off run's report.json
+# Utilization and IR drop per rail from a sign-off report
 # ============================================================================
 """usage: report_figures.py REPORT_JSON
 

@@ -1,8 +1,7 @@
 #!/bin/sh
 # ============================================================================
 # run_figures.sh
-# Utilization and IR drop per rail from a sign-off report, and the same
-# script seen to fail on a copy of the report without its ir check
+# Figure check on a sign-off report and a faulty copy
 # ============================================================================
 # usage: run_figures.sh REPORT_JSON SCRATCH
 set -eu

@@ -40,7 +40,7 @@ def split_terms(expression):
 
 
 def bit_key(term):
-    # An escaped name keeps its brackets; only a select after it is an index.
+    # An escaped name keeps its brackets, and only a select after it is an index.
     if term.startswith("\\"):
         name, _, select = term.partition(" ")
         index = re.fullmatch(r"\[(\d+)\]", select.strip())

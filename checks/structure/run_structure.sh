@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run_structure.sh
-# Structure check on the placed design and a faulty copy
+# Structure check on the placed design and faulty copy
 # ============================================================================
 
 set -u
