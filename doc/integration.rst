@@ -168,7 +168,8 @@ power-up.
 ========
 
 Both clocks enter on the south edge and are asynchronous to each other. Every
-crossing between them passes a synchronizer or a qualified transfer.
+crossing between them passes a synchronizer or a qualified transfer. The table
+gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
 Clock     Period                      Pin (x, um)  Registers (r21)

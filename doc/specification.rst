@@ -604,7 +604,7 @@ is expected at unit gain against the sum of the symbol's two samples.
 16APSK has rings of 4 and 12 points and 32APSK rings of 4, 12 and 16, with
 radii R1, R2 and R3 (12-bit registers). The label of a point is its index in
 binary. The index runs ring by ring from the inner ring, and within a ring by
-increasing angle from the first point.
+increasing angle from the first point, as the table shows.
 
 ======  ======  ========  ======================
 Ring    Points  Indices   Angle of point i

@@ -5,7 +5,7 @@ r04 to r07 Buffering, RTL paths and chains
 Four runs followed r03, each through ``make place`` and the repair stage
 (flow/repair.tcl with repair_timing only) at the slow corner, func_on, ideal
 clocks and placement parasitics. r07 also went through scan stitching and the
-project's placed checks.
+project's placed checks. The table gives each run's change and timing.
 
 ====  ====================================================  ========  ========  =========
 Run   Change                                                WNS (ns)  TNS (ns)  Endpoints

@@ -18,6 +18,8 @@ overflow points and weights the critical nets.
    placed, before setup repair     WNS -1.82 ns   TNS -403 ns   1,019 endpoints
    r09, after setup repair         WNS -4.47 ns   TNS -775 ns   1,279 endpoints
 
+The worst endpoint of each unit is compared below.
+
 ===============================  ==========  ==========
 Worst endpoint by unit (ns)      r09         r12
 ===============================  ==========  ==========

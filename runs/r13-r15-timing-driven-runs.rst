@@ -6,7 +6,7 @@ Three runs from scratch through ``make`` with the flow of commit 8cfa10c and
 later (timing-driven global placement, legalization by band, side pins in
 their band, rebuffer chains removed after setup repair), 8 threads. Timing is
 at the slow corner in func_on with placement parasitics and ideal clocks
-before the tree, and hold is at the fast corner.
+before the tree, and hold is at the fast corner. The table lists the runs.
 
 ====  ========  ==========================================  ===========  ==========  ==========
 Run   Commit    RTL                                         Stage        WNS (ns)    TNS (ns)

@@ -35,7 +35,8 @@ B pass on the new netlist, and the run was started again as r18.
 Stages
 ======
 
-Times are wall-clock on 14 threads, from the stage stamps.
+The table gives each stage's time and result. Times are wall-clock on 14
+threads, from the stage stamps.
 
 =================  ========  ================================================
 Stage              Time      Result

@@ -14,6 +14,8 @@ sign-off, so its stage times are longer than on an idle machine.
 Stages
 ======
 
+The table gives each stage's time and result.
+
 =================  ========  ================================================
 Stage              Time      Result
 =================  ========  ================================================

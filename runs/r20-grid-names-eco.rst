@@ -41,7 +41,8 @@ Drop along the rows
 The drop was estimated with OpenROAD's analyze_power_grid, one activity
 (0.2) on every net, slow corner, fed at the taps, on placed databases
 without fill or tree. Only the ratios between databases count, since
-sign-off's figures come from the workload.
+sign-off's figures come from the workload. The table gives the estimated drop
+of each net.
 
 =========  ==========  ================================  ================
 Net        r19 placed  wide straps, no Metal5 (trial)    r20, with Metal5
