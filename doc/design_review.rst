@@ -335,6 +335,7 @@ proof.
        before the clk_ring side samples the acknowledge. In a four-state
        simulation the stage is unknown after power-up. The bench runs in
        Verilator, which is two-state, so no bench run can see it.
+
 4 Changes after RTL freeze
 ==========================
 

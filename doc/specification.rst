@@ -196,7 +196,8 @@ Stage      Event
 1 to 4     tap multiplexers, one slot cycle each
 2          frequency correction of sample n - 6
 3          NCO phase advanced for the next sample
-3 to 6     coefficient write-backs, each after its own filter read
+4 to 7     coefficient write-backs through the lane's write register, each
+           after its own filter read (section 3.5)
 4          pointer step, coefficient shift and window edge (phase 1)
 7          lane sum and y16
 8          rotator takes y16
@@ -209,7 +210,7 @@ Stage      Event
 21         residual table write request (phase 1)
 =========  ==================================================================
 
-Write-backs of stages 5 and 6 that follow a step in stage 4 still land on the
+Write-backs of stages 5 to 7 that follow a step in stage 4 still land on the
 coefficients that their filter reads took, because the coefficient store moves
 its tap offset rather than its contents. The divider of the residual estimator
 takes its operands in stages 17 and 27 of the phase-1 sample that closes every
