@@ -636,9 +636,9 @@ RES_GAIN an 8-bit Q4.4 register, and r = 0 while the canceller is off. The
 noise tracker uses the same r_scaled.
 
 A symbol must return within 448 tags of its samples, so that its residual entry
-has not been overwritten. When dem_sym is taken, the tag of the latest accepted
-rx sample minus dem_sym_tag, modulo 512, is compared with 448, and a larger
-value sets the sticky status LAG_ERR. The 64 tags left of the 512 cover the
+has not been overwritten. When dem_sym is taken, the tag of the last sample sent
+on dem_smp minus dem_sym_tag, modulo 512, is the return lag. A lag of 0, 1 or
+above 448 sets the sticky status LAG_ERR. The 64 tags left of the 512 cover the
 residual write and the demapper's read.
 
 9 Noise tracker
@@ -805,7 +805,8 @@ replica SRAMs) and VSS, continuous across the boundary. VDD and VDD_SW are 1.2
 V nominal, with 1.08 V at the slow corner and 1.32 V at the fast corner. Every
 signal leaving the region passes a clamp on VDD, enabled by pwr_iso_en directly
 so that the clamps hold with the clocks stopped. A clamp output reaches a VDD
-register before any port. The clamp values are listed below.
+register before any port, except the canceller's scan outputs, which pass their
+clamp and the test_mode gate to scan_out. The clamp values are listed below.
 
 ==========================================================  =====
 Crossing                                                    Value
