@@ -12,6 +12,7 @@ is missing, when a check did not run to a verdict, or when the utilization
 lies outside 53% +/- 1.
 """
 import json
+import re
 import sys
 
 RAILS = ("VDD", "VDD_SW", "VSS")
@@ -63,6 +64,15 @@ def main():
     for rail in RAILS:
         item = found[rail]
         print(f"IR drop {rail:<8} {item.get('text', '')} ({item.get('status')})")
+
+    # Drop is linear in current, so 1.25 x the workload scales each figure
+    print("rail      drop at 1.0 x  limit   drop at 1.25 x  limit")
+    for rail in RAILS:
+        match = re.match(r"\s*([0-9.]+) %", found[rail].get("text", ""))
+        if not match:
+            fail(f"cannot read the drop of {rail} from '{found[rail].get('text', '')}'")
+        drop = float(match.group(1))
+        print(f"{rail:<8}  {drop:9.3f} %    1.6 %   {1.25 * drop:10.3f} %    2.0 %")
     unmeasured = [rail for rail in RAILS if found[rail].get("status") not in ("pass", "fail")]
     if unmeasured:
         fail(f"the ir check measured no drop on {', '.join(unmeasured)}")
