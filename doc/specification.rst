@@ -512,7 +512,9 @@ and cey averages (Z - me) (X - my), with the deviations taken from my and me
 before the update. The averages are kept exactly, without saturation.
 
 At every 32nd symbol slot the averages and MU are latched, and a sequential
-divider forms rho from them as below. Q(a, b) = (65536 x a) / b, floored and
+divider forms rho from them as below. The product MU x me is formed by shift
+and add over eight cycles after the latch, one bit of MU a cycle, and is
+complete before the divider takes it. Q(a, b) = (65536 x a) / b, floored and
 limited to 65,535, and Q(a, b) = 0 when b is not positive. ::
 
     rho = min(65535, Q(cey, cyy) + Q(MU x me, 512 x my))

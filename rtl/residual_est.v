@@ -382,6 +382,8 @@ module residual_est (
     // because the next symbol's step 1 can move them before the latch.
     reg  [36:0] adaptation_dividend;
     reg  [32:0] adaptation_divisor;
+    reg  [36:0] multiplicand;
+    reg  [7:0]  multiplier;
     reg         second_pending;
     reg  [15:0] slope_quotient;
 
@@ -453,14 +455,27 @@ module residual_est (
             digit_first         <= 1'b0;
             adaptation_dividend <= 37'd0;
             adaptation_divisor  <= 33'd0;
+            multiplicand        <= 37'd0;
+            multiplier          <= 8'd0;
             divisor             <= 65'd0;
             remainder           <= 67'd0;
         end else begin
             digit       <= fits;
             digit_first <= divide_first;
+            // MU x me by shift and add in steps 3 to 10, long before the
+            // second division takes it. A one-cycle product missed setup by
+            // 1.6 ns at placement.
             if (step_boundary[1]) begin
-                adaptation_dividend <= mean_e * mu;
+                adaptation_dividend <= 37'd0;
                 adaptation_divisor  <= mean_y;
+                multiplicand        <= {8'd0, mean_e};
+                multiplier          <= mu;
+            end else if (|step_boundary[9:2]) begin
+                if (multiplier[0]) begin
+                    adaptation_dividend <= adaptation_dividend + multiplicand;
+                end
+                multiplicand <= {multiplicand[35:0], 1'b0};
+                multiplier   <= {1'b0, multiplier[7:1]};
             end
             if (latch) begin
                 divisor   <= cov_yy;
