@@ -382,8 +382,8 @@ module residual_est (
     // because the next symbol's step 1 can move them before the latch.
     reg  [36:0] adaptation_dividend;
     reg  [32:0] adaptation_divisor;
-    reg  [36:0] multiplicand;
-    reg  [7:0]  multiplier;
+    reg  [36:0] mu_multiplicand;
+    reg  [7:0]  mu_bits;
     reg         second_pending;
     reg  [15:0] slope_quotient;
 
@@ -455,8 +455,8 @@ module residual_est (
             digit_first         <= 1'b0;
             adaptation_dividend <= 37'd0;
             adaptation_divisor  <= 33'd0;
-            multiplicand        <= 37'd0;
-            multiplier          <= 8'd0;
+            mu_multiplicand     <= 37'd0;
+            mu_bits             <= 8'd0;
             divisor             <= 65'd0;
             remainder           <= 67'd0;
         end else begin
@@ -468,14 +468,14 @@ module residual_est (
             if (step_boundary[1]) begin
                 adaptation_dividend <= 37'd0;
                 adaptation_divisor  <= mean_y;
-                multiplicand        <= {8'd0, mean_e};
-                multiplier          <= mu;
+                mu_multiplicand     <= {8'd0, mean_e};
+                mu_bits             <= mu;
             end else if (|step_boundary[9:2]) begin
-                if (multiplier[0]) begin
-                    adaptation_dividend <= adaptation_dividend + multiplicand;
+                if (mu_bits[0]) begin
+                    adaptation_dividend <= adaptation_dividend + mu_multiplicand;
                 end
-                multiplicand <= {multiplicand[35:0], 1'b0};
-                multiplier   <= {1'b0, multiplier[7:1]};
+                mu_multiplicand <= {mu_multiplicand[35:0], 1'b0};
+                mu_bits         <= {1'b0, mu_bits[7:1]};
             end
             if (latch) begin
                 divisor   <= cov_yy;
