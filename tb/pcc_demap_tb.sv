@@ -574,6 +574,12 @@ module pcc_demap_tb;
     real          case_out_power [0:3];
     real          case_rx_power  [0:3];
 
+    // per-sample powers of a clean epoch for the RHO check
+    int           judged_last      = -1;
+    bit           power_known    [0:MAX_SAMPLES-1];
+    longint       power_residual [0:MAX_SAMPLES-1];
+    longint       power_estimate [0:MAX_SAMPLES-1];
+
     // canceller epochs: a run of samples from one canceller reset to the next
     int           epoch_count      = 0;
     int           epoch_current    = -1;
@@ -834,6 +840,7 @@ module pcc_demap_tb;
         logic [32:0] expected;
         string       where;
         where = $sformatf("sample %0d (rx at edge %0d, tag %h)", sample, sample_edge[sample], sample_tag[sample]);
+        judged_last = sample;
         if (tag !== sample_tag[sample]) fail($sformatf("dem_smp_tag %h for %s", tag, where));
 
         case (sample_class[sample])
@@ -883,6 +890,11 @@ module pcc_demap_tb;
                     end
                     if (sample_class[sample] == CLASS_EPOCH) begin
                         clean_checked++;
+                        power_known[sample]    = 1'b1;
+                        power_residual[sample] = power_of(part_i(data) - part_i(sample_wanted[sample]),
+                                                          part_q(data) - part_q(sample_wanted[sample]));
+                        power_estimate[sample] = power_of(part_i(sample_rx[sample]) - part_i(data),
+                                                          part_q(sample_rx[sample]) - part_q(data));
                         if (!well_cancelled(data, sample))
                             fail($sformatf("dem_smp_data %h leaves echo (rx_data %h, wanted %h), %s",
                                            data, sample_rx[sample], sample_wanted[sample], where));
@@ -2338,6 +2350,87 @@ module pcc_demap_tb;
                            error, RESIDUAL_TOLERANCE_DB));
     endtask
 
+    // ========================================================================
+    // Residual estimator within its stated accuracy
+    // ========================================================================
+
+    // The echo is valid 15 slots after the canceller's reset at the latest.
+    // dem_smp less the wanted carrier is the echo left by y_rot, and rx less
+    // dem_smp is y_rot, both exact while nothing saturates.
+    localparam int  RHO_GATE_SLOTS   = 15;
+    localparam int  RHO_SETTLE_SLOTS = 2048;
+    localparam int  RHO_WINDOW_SLOTS = 1024;
+    localparam real RHO_BOUND_DB     = 4.0;
+
+    task automatic check_rho(input string label);
+        logic [15:0] status;
+        logic [15:0] value;
+        int          epoch;
+        int          last;
+        int          first;
+        int          slot;
+        int          missing;
+        real         residual;
+        real         estimate;
+        real         truth;
+        real         error;
+
+        // conditions of the bound
+        epoch = epoch_current;
+        if (epoch < 0 || judged_last < epoch_first[epoch]) begin
+            fail($sformatf("%s: RHO read without a running canceller epoch", label));
+            return;
+        end
+        reg_read(1, 'h10, status);
+        if (status[3] !== 1'b0) begin
+            fail($sformatf("%s: RHO read after a pointer step (STATUS %h)", label, status));
+            return;
+        end
+
+        // read, and the 1,024 slots that left dem_smp before it
+        slot = ((judged_last - epoch_first[epoch] + 1) >> 1) - 1;
+        reg_read(1, 'h12, value);
+        if (slot + 1 - RHO_GATE_SLOTS < RHO_SETTLE_SLOTS) begin
+            fail($sformatf("%s: RHO read at slot %0d, within %0d slots of the echo becoming valid", label,
+                           slot + 1, RHO_SETTLE_SLOTS));
+            return;
+        end
+        first    = epoch_first[epoch] + 2 * (slot - RHO_WINDOW_SLOTS + 1);
+        last     = epoch_first[epoch] + 2 * slot + 1;
+        residual = 0.0;
+        estimate = 0.0;
+        missing  = 0;
+        for (int s = first; s <= last; s++) begin
+            if (!power_known[s] || sample_epoch[s] != epoch) begin
+                missing++;
+                continue;
+            end
+            residual += real'(power_residual[s]);
+            estimate += real'(power_estimate[s]);
+        end
+        if (missing > 0) begin
+            fail($sformatf("%s: %0d samples of slots %0d to %0d without a checked echo", label, missing,
+                           slot - RHO_WINDOW_SLOTS + 1, slot));
+            return;
+        end
+
+        // RHO against the true ratio
+        truth = residual / estimate;
+        error = value == 16'h0000 ? -99.0 : decibels(real'(value) / 65536.0, truth);
+        note($sformatf("%s: RHO %0d at slot %0d, true ratio %0.1f (x 65536) over slots %0d to %0d, %s%0.2f dB",
+                       label, value, slot + 1, truth * 65536.0, slot - RHO_WINDOW_SLOTS + 1, slot,
+                       error < 0.0 ? "" : "+", error));
+        if (error > RHO_BOUND_DB || error < -RHO_BOUND_DB)
+            fail($sformatf("%s: RHO %0d is %0.2f dB from the true ratio, allowed +/-%0.1f dB", label, value,
+                           error, RHO_BOUND_DB));
+    endtask
+
+    task automatic wait_rho_settled();
+        while (epoch_current < 0 || judged_last < epoch_first[epoch_current]
+               || ((judged_last - epoch_first[epoch_current] + 1) >> 1) - RHO_GATE_SLOTS < RHO_SETTLE_SLOTS)
+            @(core_done);
+    endtask
+
     // SEARCH_LAG is the best lag from the pointer at the start, and the
     // pointer then sits at PTR_INIT + slots + SEARCH_LAG + 3.
     task automatic check_search_result();
@@ -2602,6 +2695,15 @@ module pcc_demap_tb;
         measure_depth("after power-up", 800);
         check_no_step("after power-up");
         check_flags("after power-up", 1'b1, 1'b0);
+
+        // The epoch runs on past the model case until RHO may be read
+        if (extra_samples == 400) begin
+            wait_rho_settled();
+            check_rho("after power-up, read 0");
+            wait_samples(2 * 64);
+            check_rho("after power-up, read 1");
+        end
+
         if (extra_samples == 0) residual_same_cycle();
         drain_outputs();
         if (extra_samples == 400) begin
@@ -3360,6 +3462,7 @@ module pcc_demap_tb;
         reg_write(0, 'h10, 16'h0001);
         lag_error_state = 0;
         check_flags("LAG_ERR after writing 1", 1'b0, 1'b0);
+        check_rho("after the backlog drain");
 
         // a decoder pause past the bound fills both banks
         note("phase: decoder pause past the bound");
@@ -3377,6 +3480,12 @@ module pcc_demap_tb;
         check_flags("DEM_STALL after writing 0", 1'b1, 1'b1);
         reg_write(0, 'h10, 16'h0040);
         check_flags("DEM_STALL after writing 1", 1'b1, 1'b0);
+
+        // RHO 64 slots apart, before the replica gap ends the clean span
+        for (int read = 0; read < 4; read++) begin
+            if (read > 0) wait_samples(2 * 64);
+            check_rho($sformatf("before the replica gap, read %0d", read));
+        end
 
         // replica pause of 240 cycles while the source runs just ahead
         note("phase: replica gap");
@@ -3416,6 +3525,7 @@ module pcc_demap_tb;
         foreach (replica_accept_edge[i]) replica_accept_edge[i] = NEVER;
         foreach (tag_mark_edge[i]) tag_mark_edge[i] = NEVER;
         foreach (tag_zero[i]) tag_zero[i] = 1'b0;
+        foreach (power_known[i]) power_known[i] = 1'b0;
         foreach (bus_history[i]) bus_history[i] = '0;
         model_reset(0);
         model_reset(1);
