@@ -501,3 +501,54 @@ against the path, canceller tree buffers outside the region) and received
 little repair, because the repair stage spent its passes on the worst
 endpoints. The flow of commit e5c974a corrects the tree. Run r23 shows
 whether that and repair are enough.
+
+5.2 Residual estimator check
+----------------------------
+
+Two bench runs hold RHO to the accuracy of section 7.2 of the
+specification. Their echo is the testbench's 8-tap filter of its own
+replica symbols, with no Doppler offset and no pointer step, so the true
+ratio is known. For every cancelled sample of the epoch the testbench keeps
+the power of dem_smp less its wanted carrier, which is the echo that y_rot
+leaves, and the power of rx less dem_smp, which is y_rot. Both are exact
+while nothing saturates. RHO is read through the canceller's node only
+where the read lies 2,048 slots or more after slot 15 of the epoch, the
+latest at which the echo becomes valid, and DL_STEP reads 0. Every sample
+of the 1,024 slots before the read must carry a checked echo. A read fails
+the run when RHO / 65536 lies more than 4 dB from the ratio of the two sums
+over those slots, and so does a read that misses one of these conditions.
+
+test=backpressure reads RHO once after the backlog drain and four times, 64
+slots apart, before the replica gap. test=power_cycle,extra_samples=400
+reads it twice, 64 slots apart, in the epoch after power-up, which now runs
+on past the model case power_up to slot 2,136 (about 12,000 more clk_core
+cycles). The reads of these runs, on the testbench of commit e29c405 and the
+RTL of commit 8739bc1, are given below with the true ratio in units of RHO.
+
+==================================  =====  ===  ==========  ==========
+Run                                 Slot   RHO  True ratio  Error (dB)
+==================================  =====  ===  ==========  ==========
+test=backpressure                   2,583  35   28.1        +0.96
+test=backpressure                   4,507  24   27.6        -0.61
+test=backpressure                   4,578  22   27.9        -1.04
+test=backpressure                   4,648  25   27.5        -0.41
+test=backpressure                   4,719  22   28.0        -1.04
+test=power_cycle,extra_samples=400  2,065  28   31.0        -0.44
+test=power_cycle,extra_samples=400  2,136  24   31.3        -1.15
+==================================  =====  ===  ==========  ==========
+
+The residual lies about 33.7 dB below the echo at the reset value of MU
+(0x40), so RHO reads in the twenties and one LSB is worth 0.12 to 0.2 dB. A
+doubled RHO would read +1.86 to +3.97 dB on these figures, so an error of one
+bit is not caught. Other values of MU, a frequency offset and the model's
+cases are not covered by the check.
+
+Both runs fail on two altered copies of rtl/residual_est.v, built outside
+the repository in place of the file, as the following table shows.
+
+====================================  ===================================  ==================================
+Altered copy                          test=backpressure                    test=power_cycle,extra_samples=400
+====================================  ===================================  ==================================
+Adaptation term removed (dividend 0)  RHO 11, 0, 0, 2, 0 (-4.07 dB first)  RHO 4, 1 (-8.89, -14.95 dB)
+RHO shifted left by two bits          +4.98 to +6.98 dB                    +4.87, +5.58 dB
+====================================  ===================================  ==================================
