@@ -255,15 +255,19 @@ listed in the following table.
      - State
    * - Delay loop after power-up, with 1,200 samples before power-down
      - test=power_cycle,extra_samples=400
-     - Fails. The loop retreats at slot 102 and the echo left in dem_smp
-       stays at -8.8 dB against the -15 dB that the run meets before
-       power-down. The epoch after power-up equals the model case power_up
-       in all 1,959 samples.
+     - Failed on the RTL of 1cca910: the loop retreated at slot 102 and
+       the echo left in dem_smp stayed at -8.8 dB against the -15 dB that
+       the run meets before power-down. Passes since the settling sum of
+       section 5.1 of the specification, at -33.4 dB and bit for bit
+       against the regenerated model case power_up.
    * - Residual estimator against a reflection 12 symbols after the echo
        and 15 dB below it
      - test=residual
-     - Fails. RHO reads 17.2 dB below the reflection's ratio, where
-       +/-3 dB is allowed because the specification gives no accuracy.
+     - Fails. RHO read 17.2 dB below the reflection's ratio on the RTL of
+       1cca910 and reads 8.9 dB below it with the adaptation term, against
+       +/-3 dB. Section 7.2 of the specification places a reflection
+       beyond the 8 taps outside the estimator's reach, and the run stays a
+       listed miss. Section 5.2 gives the check within that reach.
    * - test_mode high, each reset alone
      - test=resets
      - Passes. rx, the ring and the canceller take their first transfer at
@@ -296,7 +300,7 @@ fail with its figure moved by one cycle.
 ---------------------
 
 The mutants check runs only when every run passes, so it cannot run while
-test=power_cycle,extra_samples=400 and test=residual fail. A mutants run on
+test=residual fails. A mutants run on
 the bench of commit 554fd27 without those two runs (signoff, design, bench
 and mutants only) caught 28 of 30 mutants over all modules and 18 of 20 in
 control logic. The stage 1 of the canceller's clk_ring reset synchronizer

@@ -935,6 +935,9 @@ commit:
   3.5; setup at the slow corner missed by 1.355 ns into the coefficient
   store in run r21).
 
-The RTL is frozen again at commit 8739bc1, which carries all three: the
-files that design.json lists under rtl/ are those of that commit. Run r23
-takes it from synthesis to sign-off.
+Run r23 took these to placement, where the adaptation term's one-cycle
+product MU x me missed setup by 1.59 ns. Commit 8be8716 forms that product
+by shift and add over eight cycles (section 7.1), with the same value at the
+divider. The RTL is frozen again at commit 8957f53, which carries all of
+these: the files that design.json lists under rtl/ are those of that commit.
+Run r24 takes it from synthesis to sign-off.

@@ -82,7 +82,7 @@ module pcc_demap_tb;
     localparam int  OPT_STEP        = 64;
     localparam int  OPT_RESIDUAL    = 128;
 
-    // The specification gives no accuracy for the residual estimator
+    // Reflection beyond the taps, a tighter bar than the in-reach +/-4 dB
     localparam real RESIDUAL_TOLERANCE_DB = 3.0;
     localparam int  RESIDUAL_READS        = 8;
 

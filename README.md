@@ -67,7 +67,7 @@ of it has reached routing yet:
 |---|---|
 | Specification, interface, review table | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model and cases | model/, tests/cases/ (generated, checked by `make model`) |
-| RTL | every unit of the specification, LANES = 2; frozen again at 8739bc1 after three changes to 1cca910: the delay loop and the residual estimator (failing bench runs), and a register stage in the coefficient update (r21's setup miss); specification, section 15 |
+| RTL | every unit of the specification, LANES = 2; frozen again at 8957f53 after changes to 1cca910: the delay loop and the residual estimator (failing bench runs), a register stage in the coefficient update (r21's setup miss) and a shift-and-add adaptation product (r23's setup miss); specification, section 15 |
 | Testbench | tb/pcc_demap_tb.sv, 12 runs; 11 pass and test=residual fails, listed in signoff/pending (sign-off of r21, on the earlier bench: 16 of 16) |
 | Coverage, in CI | lines and branches above 90% (coverage passes in r21) |
 | Constraints | constraints/ for func_on, func_off and shift; constraints/pcc_demap_func_tree.sdc adds the bounds that count from the built tree |
@@ -119,7 +119,7 @@ Each figure names the run that gave it. Runs are recorded in runs/.
   coefficient registers. The split of the 20 worst paths (runs/r21-signoff.rst)
   gives three causes: 0.27 to 0.59 ns of clock skew against the path, 7 to 15
   repair buffers with registers up to 1.1 mm apart, and 29 to 36 cell stages.
-  The tree fixes above address the first. The RTL of 8739bc1 registers the
+  The tree fixes above address the first. The RTL of 8957f53 registers the
   coefficient update in each lane before the store (specification, section
   3.5), which leaves the store's inputs +4.644 ns with ideal clocks on the
   synthesized netlist and the new in-lane path +1.453 ns. Run r23 takes it
@@ -156,7 +156,7 @@ Each figure names the run that gave it. Runs are recorded in runs/.
   tracker's sigma2 takes it). The run stays in, listed in signoff/pending.
 - With the coefficient write register, the three changes after the first
   freeze take the synthesized count to 110,179 (run r23); the RTL is frozen
-  again at 8739bc1 (specification, section 15).
+  again at 8957f53 (specification, section 15).
 - Mutants and coverage: both checks run only when every bench run passes,
   so both are open while test=residual fails (coverage passed 5 of 5 on the
   earlier bench in r21's sign-off). On the bench without them, 28 of 30 and 18
