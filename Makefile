@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: path-split all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures views clean
+.PHONY: floorplan-table path-split all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures views clean
 
 all: place
 
@@ -154,6 +154,11 @@ early: chains
 
 # Worst setup paths split into clock and data parts, clock latency per clock,
 # region and gate, and cell spread per unit, on the repaired routed design
+# Outline, region, macro and pin coordinates of the routed block, as
+# section 11 of the specification gives them
+floorplan-table: final
+	env $(FLOW_ENV) IN_DB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/floorplan_table.log flow/floorplan_table.tcl
+
 path-split: eco
 	env $(FLOW_ENV) IN_DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco_after.spef OUT_DIR=$(BUILD)/path_split \
 	    $(OPENROAD) -log $(BUILD)/path_split.log flow/path_split.tcl
