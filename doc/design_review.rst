@@ -529,6 +529,7 @@ reads it twice, 64 slots apart, in the epoch after power-up, which now runs
 on past the model case power_up to slot 2,136 (about 12,000 more clk_core
 cycles). The reads of these runs, on the testbench of commit e29c405 and the
 RTL of commit 8739bc1, are given below with the true ratio in units of RHO.
+The RTL of commit 8957f53 gave the same seven reads (CI of commit b2e8698).
 
 ==================================  =====  ===  ==========  ==========
 Run                                 Slot   RHO  True ratio  Error (dB)
