@@ -753,8 +753,43 @@ South  clocks in the middle, then resets, power control, ring and test
 North  VDD_SW taps only
 =====  ================================================================
 
-The through bus has two register stages at about one third and two thirds of
-the width, in VDD rows only, and no reset.
+The through bus has two register stages in VDD rows only, with no reset. The
+plan put them at one third and two thirds of the width. The flow leaves their
+place to the placer, which puts both near the east edge (section 11.3), so the
+input segment crosses almost the whole width within its share of the period.
+
+11.3 Final floorplan
+--------------------
+
+The routed block of run r24 has the outline, region and macros below, in um
+from the die's south-west corner, as ``make floorplan-table``
+(flow/floorplan_table.tcl) prints them from the final database.
+
+==========================  =======================================  ===========
+Item                        Box (x0, y0, x1, y1)                     Orientation
+==========================  =======================================  ===========
+Die                         0.00, 0.00, 3,064.32, 1,557.36
+Core                        20.16, 22.68, 3,044.16, 1,534.68
+VDD_SW region               20.16, 597.24, 3,044.16, 1,534.68
+Replica bank 0              20.58, 1,415.90, 257.38, 1,534.68        R0
+Replica bank 1              297.06, 1,415.90, 533.86, 1,534.68       R0
+Replica bank 2              574.02, 1,415.90, 810.82, 1,534.68       R0
+Replica bank 3              850.98, 1,415.90, 1,087.78, 1,534.68     R0
+Residual table bank 0       250.02, 378.46, 486.82, 497.24           R0
+Residual table bank 1       526.98, 378.46, 763.78, 497.24           R0
+LLR bank 0, high word       1,257.06, 22.68, 1,673.70, 141.46        MX
+LLR bank 0, low word        1,713.54, 22.68, 2,130.18, 141.46        MX
+LLR bank 1, high word       2,170.02, 22.68, 2,586.66, 141.46        MX
+LLR bank 1, low word        2,626.98, 22.68, 3,043.62, 141.46        MX
+==========================  =======================================  ===========
+
+The die measures 4.772 mm2, inside the outline goal of 4.77 to 4.95 mm2. The
+core of 3,024 x 1,512 um is the smallest 2:1 core on the row grid whose die
+meets that goal. The region holds the north 248 rows (937.44 um). In r24 the
+coefficient store's 5,168 cells spread over x 1,526 to 2,338 um and y 1,130
+to 1,527 um, and the through bus's two stages over x 2,668 to 3,027 um. The
+domain clock gate of clk_core stands at (1,534.6, 574.6), just below the
+region.
 
 12 Clocking, resets and test
 ============================
