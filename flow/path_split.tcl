@@ -28,7 +28,11 @@ set block [ord::get_db_block]
 set group [$block findGroup VDD_SW]
 
 proc inst_center {inst} {
-  set box [$inst getBBox]
+  if {[string first dbBTerm $inst] >= 0} {
+    set box [[lindex [$inst getBPins] 0] getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
   return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
@@ -70,10 +74,11 @@ puts $out "Worst $path_count clk_core setup endpoints, slow corner, wires $wires
 puts $out "Delays in ns; launch and capture are the clock network delays at the two registers;"
 puts $out "cells counts clock-to-output and every cell arc, wires every net arc; buffers is the"
 puts $out "number of buffers that repair inserted on the path (names place*, wire*, rebuffer*,"
-puts $out "split*); distance is the Manhattan distance between the two registers in um."
+puts $out "split*); distance is the Manhattan distance between the two registers in um;"
+puts $out "port is the input or output external delay where a path starts or ends at a port."
 puts $out ""
-puts $out [format "%3s %8s %7s %7s %6s %6s %6s %6s %4s %4s %8s  %s -> %s" \
-  "#" slack launch capture skew crpr cells wires bufs stages distance start end]
+puts $out [format "%3s %8s %7s %7s %6s %6s %6s %6s %6s %4s %4s %8s  %s -> %s" \
+  "#" slack launch capture skew crpr port cells wires bufs stages distance start end]
 
 set rank 0
 set state idle
@@ -83,7 +88,7 @@ foreach line $lines {
     set state launch
     set launch_lat ""; set capture_lat ""; set crpr 0.0
     set cells 0.0; set wires_d 0.0; set buffers 0; set stages 0
-    set first_pin ""; set last_pin ""
+    set first_pin ""; set last_pin ""; set external 0.0
     continue
   }
   if {$state eq "idle"} {
@@ -101,13 +106,26 @@ foreach line $lines {
     set crpr $d
     continue
   }
+  if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]?\s*(input|output) external delay} $line -> d t]} {
+    set external [expr {$external + $d}]
+    continue
+  }
   if {[regexp {data arrival time} $line] && $state eq "launch"} {
     set state capture
     continue
   }
   if {$state eq "launch" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> d t pin cell]} {
     if {$cell in {in out}} {
-      error "path from or to a port in clk_core's group: $line"
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "port $pin of the report is not in the database"
+      }
+      if {$first_pin eq ""} {
+        set first_pin $bterm
+      }
+      set last_pin $bterm
+      set wires_d [expr {$wires_d + $d}]
+      continue
     }
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
@@ -145,8 +163,8 @@ foreach line $lines {
     lassign [inst_center $first_pin] x0 y0
     lassign [inst_center $last_pin]  x1 y1
     set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    puts $out [format "%3d %8.3f %7.3f %7.3f %6.3f %6.3f %6.3f %6.3f %4d %4d %8.1f  %s -> %s" \
-      $rank $slack $launch_lat $capture_net [expr {$capture_net - $launch_lat}] $crpr \
+    puts $out [format "%3d %8.3f %7.3f %7.3f %6.3f %6.3f %6.3f %6.3f %6.3f %4d %4d %8.1f  %s -> %s" \
+      $rank $slack $launch_lat $capture_net [expr {$capture_net - $launch_lat}] $crpr $external \
       $cells $wires_d $buffers $stages $distance [$first_pin getName] [$last_pin getName]]
     set state idle
     incr parsed
