@@ -34,17 +34,20 @@ foreach port [get_ports {scan_en test_mode scan_out*}] {
 # Drivers beside SRAM data pins
 # ------------------------------------------------------------------------------
 
-# Routed wires broke two SRAM pin limits that the estimate kept (r19, r21):
-# residual-table data inputs (0.619 ns against 0.595 ns) and LLR data outputs
-# (79 fF against 64 fF). Each such pin gets its own buffer at the pin, so that
-# the long wire hangs on a standard cell instead of the macro pin.
+# Routed wires broke SRAM pin limits that the estimate kept: residual-table
+# data inputs (0.619 ns against 0.595 ns, r21) and address inputs (0.873 ns,
+# r24), and data outputs of all three SRAM kinds (up to 86.9 fF against 64 fF,
+# r21 and r24). Each such pin gets its own buffer at the pin, so that the long
+# wire hangs on a standard cell instead of the macro pin. A buffer beside a
+# replica SRAM joins the VDD_SW group with it.
 set sram_pin_buffers 0
+set sw_group [$block findGroup VDD_SW]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match u_residual_table.* $name]} {
-    set pattern A_DIN*
-  } elseif {[string match u_llr_buffer.* $name]} {
-    set pattern A_DOUT*
+    set patterns {A_DIN* A_ADDR* A_DOUT*}
+  } elseif {[string match u_llr_buffer.* $name] || [string match u_canceller.u_replica_window.* $name]} {
+    set patterns {A_DOUT*}
   } else {
     continue
   }
@@ -53,7 +56,13 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![string match $pattern $pin] || [$iterm getNet] eq "NULL"} {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
@@ -66,14 +75,26 @@ foreach inst [$block getInsts] {
     }
     set location [list [to_microns $x] [to_microns $y]]
     set label    sram_pin_buffer_[string map {\\ "" [ _ ] _ . _ / _} "${name}_$pin"]
-    if {[string match A_DIN* $pin]} {
+    if {[string match A_DOUT* $pin]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location -buffer_name $label
+    } else {
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "$name/$pin"]] \
         -location $location -buffer_name $label
-    } else {
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location -buffer_name $label
     }
     incr sram_pin_buffers
   }
+}
+
+# insert_buffer appends a number to each name
+set sw_buffers 0
+foreach buffer [$block getInsts] {
+  if {[string match sram_pin_buffer_u_canceller_* [$buffer getName]]} {
+    $sw_group addInst $buffer
+    incr sw_buffers
+  }
+}
+if {$sw_buffers == 0} {
+  error "no replica SRAM pin buffer found for the VDD_SW group"
 }
 puts "SRAM pin buffers: $sram_pin_buffers"
 if {$sram_pin_buffers == 0} {
