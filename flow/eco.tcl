@@ -130,11 +130,16 @@ proc finish_round {round} {
 }
 
 # A diode beside each gate that the routed check found over the antenna
-# ratio, on the gate's own net.
+# ratio, on the gate's own net. A gate on VDD whose net comes from VDD_SW is
+# a clamp input, so its diode goes into the region's lowest row at the same
+# x: a VDD_SW net reaches no VDD cell but its clamp (r24 put one beside a
+# clamp, and the structure check failed).
 proc antenna_diodes {report_file round} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set group [$block findGroup VDD_SW]
+  set region [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+  set into_region 0
   set pins  {}
   set net   ""
   set pin   ""
@@ -165,10 +170,14 @@ proc antenna_diodes {report_file round} {
     $cell setPlacementStatus PLACED
     if {[$inst getGroup] eq $group} {
       $group addInst $cell
+    } elseif {[in_group_driver $cell $group]} {
+      $cell setLocation [lindex [$inst getLocation] 0] [$region yMin]
+      $group addInst $cell
+      incr into_region
     }
     incr count
   }
-  puts "Round $round: antenna diodes: $count"
+  puts "Round $round: antenna diodes: $count ($into_region into VDD_SW beside a clamp)"
   return $count
 }
 
