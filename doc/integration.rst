@@ -42,19 +42,19 @@ clock ports, so that no arc counts a driver's delay. The func_off models
 differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
 at 1, and of rst_core_n.
 
-The figures below come from run r21, the last routed design. A later run will
-move the outline, since r21's die of 4.59 mm2 lies below the specification's
-4.77 to 4.95 mm2. Every table marked as printed is written by ``make views``
-(flow/views.tcl and flow/views_tables.py) into
-build/views/integration_tables.rst and is regenerated with the layout. The
-outline of r21 is printed as follows.
+The figures below come from run r24, the routed block of RTL commit 8957f53,
+except the static drop of section 10. r24 is on the final outline, and its
+die of 4.772 mm2 lies inside the specification's goal of 4.77 to 4.95 mm2.
+Every table marked as printed is written by ``make views`` (flow/views.tcl and
+flow/views_tables.py) into build/views/integration_tables.rst and is
+regenerated with the layout. The outline of r24 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
 =============  ===============================  ==========
-Die            0.00 0.00 to 3003.84 1527.12     4587224
-Core           20.16 22.68 to 2983.68 1504.44   4391225
-VDD_SW region  20.16 597.24 to 2983.68 1504.44  2688505
+Die            0.00 0.00 to 3064.32 1557.36     4772249
+Core           20.16 22.68 to 3044.16 1534.68   4572288
+VDD_SW region  20.16 597.24 to 3044.16 1534.68  2834819
 =============  ===============================  ==========
 
 2 Supplies and taps
@@ -69,43 +69,43 @@ the canceller's outputs sit on VDD.
 Each supply enters on TopMetal2 taps, which are the only TopMetal2 shapes of
 the block. VDD and VSS have six taps each along the south edge and VDD_SW four
 along the north edge, each tap over one TopMetal1 strap of its net. Their
-centres in r21 are printed below, numbered from the west.
+centres in r24 are printed below, numbered from the west.
 
 ======  ===  =========  =======  =======  ===========
 Net     Tap  Layer      X        Y        Size (um)
 ======  ===  =========  =======  =======  ===========
 VDD     0    TopMetal2  266.96   24.68    30.0 x 12.0
-VDD     1    TopMetal2  720.56   24.68    30.0 x 12.0
+VDD     1    TopMetal2  796.16   24.68    30.0 x 12.0
 VDD     2    TopMetal2  1249.76  24.68    30.0 x 12.0
-VDD     3    TopMetal2  1703.36  24.68    30.0 x 12.0
-VDD     4    TopMetal2  2232.56  24.68    30.0 x 12.0
-VDD     5    TopMetal2  2686.16  24.68    30.0 x 12.0
+VDD     3    TopMetal2  1778.96  24.68    30.0 x 12.0
+VDD     4    TopMetal2  2308.16  24.68    30.0 x 12.0
+VDD     5    TopMetal2  2761.76  24.68    30.0 x 12.0
 VSS     0    TopMetal2  304.76   40.68    30.0 x 12.0
-VSS     1    TopMetal2  758.36   40.68    30.0 x 12.0
+VSS     1    TopMetal2  833.96   40.68    30.0 x 12.0
 VSS     2    TopMetal2  1287.56  40.68    30.0 x 12.0
-VSS     3    TopMetal2  1741.16  40.68    30.0 x 12.0
-VSS     4    TopMetal2  2270.36  40.68    30.0 x 12.0
-VSS     5    TopMetal2  2723.96  40.68    30.0 x 12.0
-VDD_SW  0    TopMetal2  484.31   1474.22  30.0 x 12.0
-VDD_SW  1    TopMetal2  1089.11  1474.22  30.0 x 12.0
-VDD_SW  2    TopMetal2  1845.11  1474.22  30.0 x 12.0
-VDD_SW  3    TopMetal2  2601.11  1474.22  30.0 x 12.0
+VSS     3    TopMetal2  1816.76  40.68    30.0 x 12.0
+VSS     4    TopMetal2  2345.96  40.68    30.0 x 12.0
+VSS     5    TopMetal2  2799.56  40.68    30.0 x 12.0
+VDD_SW  0    TopMetal2  484.31   1504.46  30.0 x 12.0
+VDD_SW  1    TopMetal2  1089.11  1504.46  30.0 x 12.0
+VDD_SW  2    TopMetal2  1845.11  1504.46  30.0 x 12.0
+VDD_SW  3    TopMetal2  2601.11  1504.46  30.0 x 12.0
 ======  ===  =========  =======  =======  ===========
 
 Below the taps the grid (flow/pdn.tcl) has Metal1 rails along the rows, and
 Metal5 and TopMetal1 straps of each net over its own domain. Strap widths,
 pitches and offsets are given in *pcc_demap specification*, section 14.2. The
-widths found in the database are printed below.
+widths found in r24's database are printed below.
 
 ======  =========  ==========  ========
 Net     Layer      Width (um)  Segments
 ======  =========  ==========  ========
 VDD     Metal5     2.20        55
-VDD     TopMetal1  12.00       39
-VDD_SW  Metal5     2.20        48
+VDD     TopMetal1  12.00       40
+VDD_SW  Metal5     2.20        49
 VDD_SW  TopMetal1  12.00       41
-VSS     Metal5     2.20        113
-VSS     TopMetal1  20.00       123
+VSS     Metal5     2.20        114
+VSS     TopMetal1  20.00       126
 ======  =========  ==========  ========
 
 In the GDS and the abstract each net is one pin, with every tap as a shape of
@@ -172,27 +172,27 @@ crossing between them passes a synchronizer or a qualified transfer. The table
 gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
-Clock     Period                      Pin (x, um)  Registers (r21)
+Clock     Period                      Pin (x, um)  Registers (r24)
 ========  ==========================  ===========  ================
-clk_core  7.299 ns (137 MHz), 40 ns   964.80       8,715
+clk_core  7.299 ns (137 MHz), 40 ns   1008.96      8,951
           in shift
-clk_ring  40 ns (25 MHz)              983.04       500
+clk_ring  40 ns (25 MHz)              1029.12      500
 ========  ==========================  ===========  ================
 
 The insertion delay from each clock port to the register clock pins is
-printed below for r21, with a sharp edge at the port, on the extracted
+printed below for r24, with a sharp edge at the port, on the extracted
 parasitics of each corner and without derates. The timing models carry the
 same figures as their minimum and maximum clock tree paths.
 
 =======  ========  =========  =====  =====  =====
 Corner   Clock     Registers  Min    Mean   Max
 =======  ========  =========  =====  =====  =====
-slow     clk_core  8715       3.119  3.469  3.946
-slow     clk_ring  500        1.070  1.233  1.298
-typical  clk_core  8715       2.005  2.238  2.548
-typical  clk_ring  500        0.689  0.805  0.854
-fast     clk_core  8715       1.388  1.557  1.810
-fast     clk_ring  500        0.484  0.566  0.607
+slow     clk_core  8951       2.993  3.339  3.734
+slow     clk_ring  500        1.108  1.537  1.836
+typical  clk_core  8951       1.905  2.141  2.426
+typical  clk_ring  500        0.719  0.982  1.164
+fast     clk_core  8951       1.289  1.472  1.726
+fast     clk_ring  500        0.508  0.667  0.772
 =======  ========  =========  =====  =====  =====
 
 The canceller's registers sit behind domain clock gates on VDD at the region
@@ -234,11 +234,16 @@ larger.
 The budgets count from the mean arrival of the port's clock at the block's
 registers, not from the clock port. The SDCs under constraints/ set each
 input and output delay with a reference pin at the register whose clock
-arrival lies nearest that mean at every corner. In r21 the mean arrival of
-clk_core at the slow corner is 3.65 ns with the sg13g2_buf_4 driver at the
+arrival lies nearest that mean at every corner. In r24 the mean arrival of
+clk_core at the slow corner is 3.48 ns with the sg13g2_buf_4 driver at the
 clock port, which is the figure of section 4 with the driver's delay added. A
 chip timed with the block's timing models needs no such reference, since the
 models carry the insertion delay in their arcs.
+
+In r24 the paths from pwr_iso_en miss their budget. On the extracted wires
+of r24's ECO stage at the slow corner, the 20 worst clk_core setup endpoints
+are dem_smp_data registers reached from pwr_iso_en, at slacks of -0.599 to
+-0.843 ns, with 6 to 9 repair buffers on each path.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
@@ -251,7 +256,7 @@ at the slow corner, where they are tightest.
 
 Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
 south edge, each 0.72 um deep from the edge and 0.2 um wide, at a pitch of
-0.84 um or more. The north edge carries no signal pin. The ports of r21 are
+0.84 um or more. The north edge carries no signal pin. The ports of r24 are
 printed below by edge, from the south end of the west and east edges and from
 the west end of the south edge.
 
@@ -264,9 +269,9 @@ west   bus_in_valid    1     Metal3  420.84   420.84
 west   rx_data         24    Metal3  559.44   586.32
 west   rx_tag          9     Metal3  561.96   587.16
 west   rx_valid        1     Metal3  573.72   573.72
-west   rep_data        16    Metal3  756.84   771.12
-west   rep_valid       1     Metal3  757.68   757.68
-west   rep_ready       1     Metal3  760.20   760.20
+west   rep_data        16    Metal3  771.96   786.24
+west   rep_valid       1     Metal3  772.80   772.80
+west   rep_ready       1     Metal3  775.32   775.32
 east   bus_out_data    128   Metal3  288.96   409.08
 east   bus_out_side    15    Metal3  289.80   301.56
 east   bus_out_valid   1     Metal3  335.16   335.16
@@ -282,34 +287,34 @@ east   dem_sym_last    1     Metal3  509.88   509.88
 east   dem_smp_data    24    Metal3  559.44   587.16
 east   dem_smp_tag     9     Metal3  560.28   567.00
 east   dem_smp_valid   1     Metal3  567.84   567.84
-south  ring_in_data    16    Metal2  893.76   925.44
-south  ring_out_valid  1     Metal2  894.72   894.72
-south  ring_out_data   16    Metal2  895.68   910.08
-south  ring_in_valid   1     Metal2  911.04   911.04
-south  pwr_iso_en      1     Metal2  943.68   943.68
-south  pwr_sw_rst_n    1     Metal2  944.64   944.64
-south  rst_core_n      1     Metal2  962.88   962.88
-south  rst_ring_n      1     Metal2  963.84   963.84
-south  clk_core        1     Metal2  964.80   964.80
-south  clk_ring        1     Metal2  983.04   983.04
-south  scan_in         8     Metal2  984.00   990.72
-south  scan_out        8     Metal2  991.68   1155.84
-south  test_mode       1     Metal2  1152.00  1152.00
-south  scan_en         1     Metal2  1152.96  1152.96
+south  ring_in_data    16    Metal2  935.04   966.72
+south  ring_out_valid  1     Metal2  936.00   936.00
+south  ring_out_data   16    Metal2  936.96   951.36
+south  ring_in_valid   1     Metal2  952.32   952.32
+south  pwr_iso_en      1     Metal2  985.92   985.92
+south  pwr_sw_rst_n    1     Metal2  986.88   986.88
+south  rst_core_n      1     Metal2  1007.04  1007.04
+south  rst_ring_n      1     Metal2  1008.00  1008.00
+south  clk_core        1     Metal2  1008.96  1008.96
+south  clk_ring        1     Metal2  1029.12  1029.12
+south  scan_in         8     Metal2  1030.08  1036.80
+south  scan_out        8     Metal2  1037.76  1216.32
+south  test_mode       1     Metal2  1212.48  1212.48
+south  scan_en         1     Metal2  1213.44  1213.44
 =====  ==============  ====  ======  =======  =======
 
 8 Scan and test mode
 ====================
 
 Scan is full, with 8 chains, each in one supply and one clock. The chains of
-r21, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
+r24, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
 
 =====  =========  ========  ======
 Chain  Supply     Clock     Length
 =====  =========  ========  ======
-0      VDD_SW     clk_core  1804
-1      VDD_SW     clk_core  1803
-2      VDD_SW     clk_core  1803
+0      VDD_SW     clk_core  1882
+1      VDD_SW     clk_core  1882
+2      VDD_SW     clk_core  1882
 3      VDD_SW     clk_ring  241
 4      VDD        clk_core  1099
 5      VDD        clk_core  1098
@@ -338,20 +343,19 @@ bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
 and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
 handshake and no reset, and no reset, change of pwr_iso_en or power state of
 the canceller interrupts it. Its registers sit in VDD rows and run on the
-ungated clk_core. Their positions in r21 are printed below.
+ungated clk_core. Their cell centres in r24 are printed below, in um.
 
 ======  =========  ================  ==============
 Stage   Registers  X                 Y
 ======  =========  ================  ==============
-stage1  144        2849.0 to 2971.0  292.9 to 568.9
-stage2  144        2881.0 to 2975.0  277.8 to 565.1
+stage1  144        2677.0 to 3031.9  292.9 to 595.4
+stage2  144        2829.6 to 3035.5  289.2 to 595.4
 ======  =========  ================  ==============
 
-In r21 both stages stand at the east end, and not at one and two thirds of the
-width as *pcc_demap specification*, section 11.2 places them. The latency is the
-same, but the input segment then crosses almost the whole width within its
-inside share of 4.48 ns. In scan the bus registers belong to the always-on
-clk_core chains.
+In r24 the placer puts both stages at the east end (*pcc_demap
+specification*, section 11.2). The latency stays at two cycles, but the input
+segment crosses almost the whole width within its inside share of 4.48 ns. In
+scan the bus registers belong to the always-on clk_core chains.
 
 10 Static IR drop
 =================
@@ -371,26 +375,28 @@ VDD_SW  9.72       0.81%    1.01%
 VSS     14.2       1.18%    1.48%
 ======  =========  =======  =====================
 
-The drop was computed with every tap fed at the rail's voltage.
+The drop was computed with every tap fed at the rail's voltage. These are
+r21's figures, measured on its narrower outline of 3,003.84 x 1,527.12 um and
+its own tap positions.
 
 11 Keep-outs
 ============
 
 The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
 area that the block's shapes cover. These obstructions are printed below for
-r21. They end 21.7 um below the north edge of the die, where the block has no
+r24. They end 22.05 um below the north edge of the die, where the block has no
 shape.
 
-=========  ====================
+=========  ===================
 Layer      Box (um)
-=========  ====================
-Metal1     0 0 3003.84 1505.425
-Metal2     0 0 3003.84 1505.425
-Metal3     0 0 3003.84 1505.425
-Metal4     0 0 3003.84 1505.425
-Metal5     0 0 3003.84 1505.425
-TopMetal1  0 0 3003.84 1505.425
-=========  ====================
+=========  ===================
+Metal1     0 0 3064.32 1535.31
+Metal2     0 0 3064.32 1535.31
+Metal3     0 0 3064.32 1535.31
+Metal4     0 0 3064.32 1535.31
+Metal5     0 0 3064.32 1535.31
+TopMetal1  0 0 3064.32 1535.31
+=========  ===================
 
 TopMetal2 carries only the taps, so the abstract leaves it open. Chip wiring
 on TopMetal2 may cross the block, clear of the taps by the layer's spacing,
