@@ -41,11 +41,16 @@ r21   r20 with the scan_en tree       eco        -1.234    -540      +0.044  \- 
 r22   3,024 um core, tree fixes       repair     -1.180    -577      -0.322  \-        \-     \-           108,537
 r22   3,024 um core, tree fixes       cts        -1.547    -803      \-      \-        \-     \-           \-
 r23   RTL of 8739bc1                  chains     -1.593    \-        \-      \-        \-     \-           110,179
-r24   RTL of 8957f53, release run     repair     -0.594    -13.9     -0.278  \-        \-     \-           109,947
-r24   RTL of 8957f53, release run     cts        -1.239    -35.4     +0.062  \-        \-     \-           \-
-r24   RTL of 8957f53, release run     groute     -1.321    -196      -0.091  0         \-     \-           \-
-r24   RTL of 8957f53, release run     route      -1.002    -33.7     -0.098  0         0      \-           \-
-r24   RTL of 8957f53, release run     eco        -0.843    -26.2     +0.051  \-        0      \-           \-
+r24   RTL of 8957f53, cut off         repair     -0.594    -13.9     -0.278  \-        \-     \-           109,947
+r24   RTL of 8957f53, cut off         cts        -1.239    -35.4     +0.062  \-        \-     \-           \-
+r24   RTL of 8957f53, cut off         groute     -1.321    -196      -0.091  0         \-     \-           \-
+r24   RTL of 8957f53, cut off         route      -1.002    -33.7     -0.098  0         0      \-           \-
+r24   RTL of 8957f53, cut off         eco        -0.843    -26.2     +0.051  \-        0      \-           \-
+r25   release 1.0, commit 739695b     repair     -0.694    -27.3     -0.341  \-        \-     \-           109,947
+r25   release 1.0, commit 739695b     cts        -0.953    -58.9     +0.075  \-        \-     \-           \-
+r25   release 1.0, commit 739695b     groute     -1.801    -264      -0.121  0         \-     \-           \-
+r25   release 1.0, commit 739695b     route      -1.589    -89.0     -0.101  0         0      \-           \-
+r25   release 1.0, commit 739695b     eco        -0.995    -54.5     +0.043  \-        0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -75,9 +80,11 @@ move, and the run ended there. r23's row is an OpenSTA session on the chains
 stage's database with placement parasitics. r24's rows are the stages' own
 reports (setup at the slow corner, hold at the fast corner, func_on), its
 route and eco rows on the stages' own extraction, its groute overflow that of
-global routing. The sign-off's figures of r24 are in its record.
+global routing. The sign-off's figures of r24 are in its record. r25's rows
+are read the same way, and its groute row is the stage's estimate on the
+global route.
 
 Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
-r19, record r20 covers r20 and r21, and records r22, r23 and r24 their own
+r19, record r20 covers r20 and r21, and records r22, r23, r24 and r25 their own
 runs.
