@@ -42,12 +42,15 @@ clock ports, so that no arc counts a driver's delay. The func_off models
 differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
 at 1, and of rst_core_n.
 
-The figures below come from run r24, the routed block of RTL commit 8957f53,
-except the static drop of section 10. r24 is on the final outline, and its
-die of 4.772 mm2 lies inside the specification's goal of 4.77 to 4.95 mm2.
-Every table marked as printed is written by ``make views`` (flow/views.tcl and
-flow/views_tables.py) into build/views/integration_tables.rst and is
-regenerated with the layout. The outline of r24 is printed as follows.
+The figures below come from run r25, the routed block of RTL commit 8957f53
+built by ``make signoff`` from a clean checkout of commit 739695b. The
+exceptions name their own run: the mean clock arrival of section 6, the scan
+chains of section 8 and the static drop of section 10. r25 is on the final
+outline, and its die of 4.772 mm2 lies inside the specification's goal of 4.77
+to 4.95 mm2. Every table marked as printed is written by ``make views``
+(flow/views.tcl and flow/views_tables.py) into
+build/views/integration_tables.rst and is regenerated with the layout. The
+outline of r25 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
@@ -69,7 +72,7 @@ the canceller's outputs sit on VDD.
 Each supply enters on TopMetal2 taps, which are the only TopMetal2 shapes of
 the block. VDD and VSS have six taps each along the south edge and VDD_SW four
 along the north edge, each tap over one TopMetal1 strap of its net. Their
-centres in r24 are printed below, numbered from the west.
+centres in r25 are printed below, numbered from the west.
 
 ======  ===  =========  =======  =======  ===========
 Net     Tap  Layer      X        Y        Size (um)
@@ -95,7 +98,7 @@ VDD_SW  3    TopMetal2  2601.11  1504.46  30.0 x 12.0
 Below the taps the grid (flow/pdn.tcl) has Metal1 rails along the rows, and
 Metal5 and TopMetal1 straps of each net over its own domain. Strap widths,
 pitches and offsets are given in *pcc_demap specification*, section 14.2. The
-widths found in r24's database are printed below.
+widths found in r25's database are printed below.
 
 ======  =========  ==========  ========
 Net     Layer      Width (um)  Segments
@@ -172,7 +175,7 @@ crossing between them passes a synchronizer or a qualified transfer. The table
 gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
-Clock     Period                      Pin (x, um)  Registers (r24)
+Clock     Period                      Pin (x, um)  Registers (r25)
 ========  ==========================  ===========  ================
 clk_core  7.299 ns (137 MHz), 40 ns   1008.96      8,951
           in shift
@@ -180,19 +183,19 @@ clk_ring  40 ns (25 MHz)              1029.12      500
 ========  ==========================  ===========  ================
 
 The insertion delay from each clock port to the register clock pins is
-printed below for r24, with a sharp edge at the port, on the extracted
+printed below for r25, with a sharp edge at the port, on the extracted
 parasitics of each corner and without derates. The timing models carry the
 same figures as their minimum and maximum clock tree paths.
 
 =======  ========  =========  =====  =====  =====
 Corner   Clock     Registers  Min    Mean   Max
 =======  ========  =========  =====  =====  =====
-slow     clk_core  8951       2.993  3.339  3.734
-slow     clk_ring  500        1.108  1.537  1.836
-typical  clk_core  8951       1.905  2.141  2.426
-typical  clk_ring  500        0.719  0.982  1.164
-fast     clk_core  8951       1.289  1.472  1.726
-fast     clk_ring  500        0.508  0.667  0.772
+slow     clk_core  8951       2.787  3.221  3.664
+slow     clk_ring  500        1.110  1.368  1.520
+typical  clk_core  8951       1.798  2.059  2.330
+typical  clk_ring  500        0.711  0.874  0.973
+fast     clk_core  8951       1.254  1.410  1.632
+fast     clk_ring  500        0.496  0.597  0.656
 =======  ========  =========  =====  =====  =====
 
 The canceller's registers sit behind domain clock gates on VDD at the region
@@ -235,15 +238,18 @@ The budgets count from the mean arrival of the port's clock at the block's
 registers, not from the clock port. The SDCs under constraints/ set each
 input and output delay with a reference pin at the register whose clock
 arrival lies nearest that mean at every corner. In r24 the mean arrival of
-clk_core at the slow corner is 3.48 ns with the sg13g2_buf_4 driver at the
-clock port, which is the figure of section 4 with the driver's delay added. A
-chip timed with the block's timing models needs no such reference, since the
-models carry the insertion delay in their arcs.
+clk_core at the slow corner was 3.48 ns with the sg13g2_buf_4 driver at the
+clock port, which is r24's slow-corner mean from the port (3.339 ns) with the
+driver's delay added. A chip timed with the block's timing models needs no
+such reference, since the models carry the insertion delay in their arcs.
 
-In r24 the paths from pwr_iso_en miss their budget. On the extracted wires
-of r24's ECO stage at the slow corner, the 20 worst clk_core setup endpoints
-are dem_smp_data registers reached from pwr_iso_en, at slacks of -0.599 to
--0.843 ns, with 6 to 9 repair buffers on each path.
+In r25 the paths from pwr_iso_en miss their budget. On the extracted wires
+of r25's ECO stage at the slow corner, 11 of the 20 worst clk_core setup
+endpoints are dem_smp_data registers reached from pwr_iso_en, at slacks of
+-0.666 to -0.745 ns, with 8 to 10 repair buffers on each path. The other 9,
+at -0.657 to -0.995 ns, are product_rr_low registers of the canceller's delay
+loop and touch no port. These slacks are the ECO stage's extraction, not the
+sign-off's.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
@@ -256,7 +262,7 @@ at the slow corner, where they are tightest.
 
 Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
 south edge, each 0.72 um deep from the edge and 0.2 um wide, at a pitch of
-0.84 um or more. The north edge carries no signal pin. The ports of r24 are
+0.84 um or more. The north edge carries no signal pin. The ports of r25 are
 printed below by edge, from the south end of the west and east edges and from
 the west end of the south edge.
 
@@ -343,16 +349,16 @@ bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
 and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
 handshake and no reset, and no reset, change of pwr_iso_en or power state of
 the canceller interrupts it. Its registers sit in VDD rows and run on the
-ungated clk_core. Their cell centres in r24 are printed below, in um.
+ungated clk_core. Their cell centres in r25 are printed below, in um.
 
 ======  =========  ================  ==============
 Stage   Registers  X                 Y
 ======  =========  ================  ==============
-stage1  144        2677.0 to 3031.9  292.9 to 595.4
-stage2  144        2829.6 to 3035.5  289.2 to 595.4
+stage1  144        2752.6 to 3023.3  285.4 to 576.5
+stage2  144        2780.2 to 3035.5  285.4 to 568.9
 ======  =========  ================  ==============
 
-In r24 the placer puts both stages at the east end (*pcc_demap
+In r25 the placer puts both stages at the east end (*pcc_demap
 specification*, section 11.2). The latency stays at two cycles, but the input
 segment crosses almost the whole width within its inside share of 4.48 ns. In
 scan the bus registers belong to the always-on clk_core chains.
@@ -384,19 +390,19 @@ its own tap positions.
 
 The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
 area that the block's shapes cover. These obstructions are printed below for
-r24. They end 22.05 um below the north edge of the die, where the block has no
-shape.
+r25. They end 20.855 um below the north edge of the die, where the block has
+no shape.
 
-=========  ===================
+=========  ====================
 Layer      Box (um)
-=========  ===================
-Metal1     0 0 3064.32 1535.31
-Metal2     0 0 3064.32 1535.31
-Metal3     0 0 3064.32 1535.31
-Metal4     0 0 3064.32 1535.31
-Metal5     0 0 3064.32 1535.31
-TopMetal1  0 0 3064.32 1535.31
-=========  ===================
+=========  ====================
+Metal1     0 0 3064.32 1536.505
+Metal2     0 0 3064.32 1536.505
+Metal3     0 0 3064.32 1536.505
+Metal4     0 0 3064.32 1536.505
+Metal5     0 0 3064.32 1536.505
+TopMetal1  0 0 3064.32 1536.505
+=========  ====================
 
 TopMetal2 carries only the taps, so the abstract leaves it open. Chip wiring
 on TopMetal2 may cross the block, clear of the taps by the layer's spacing,

@@ -761,7 +761,7 @@ input segment crosses almost the whole width within its share of the period.
 11.3 Final floorplan
 --------------------
 
-The routed block of run r24 has the outline, region and macros below, in um
+The routed block of run r25 has the outline, region and macros below, in um
 from the die's south-west corner, as ``make floorplan-table``
 (flow/floorplan_table.tcl) prints them from the final database.
 
@@ -785,11 +785,11 @@ LLR bank 1, low word        2,626.98, 22.68, 3,043.62, 141.46        MX
 
 The die measures 4.772 mm2, inside the outline goal of 4.77 to 4.95 mm2. The
 core of 3,024 x 1,512 um is the smallest 2:1 core on the row grid whose die
-meets that goal. The region holds the north 248 rows (937.44 um). In r24 the
-coefficient store's 5,168 cells spread over x 1,526 to 2,338 um and y 1,130
-to 1,527 um, and the through bus's two stages over x 2,668 to 3,027 um. The
-domain clock gate of clk_core stands at (1,534.6, 574.6), just below the
-region.
+meets that goal. The region holds the north 248 rows (937.44 um). In r24,
+which has the same outline and macro boxes, the coefficient store's 5,168
+cells spread over x 1,526 to 2,338 um and y 1,130 to 1,527 um, the through
+bus's two stages over x 2,668 to 3,027 um, and the domain clock gate of
+clk_core stood at (1,534.6, 574.6), just below the region.
 
 12 Clocking, resets and test
 ============================
