@@ -942,6 +942,20 @@ linear in current, so the limit is 1.6% at the workload's own power, which is
 19.2 mV at 1.2 V and is how sign-off measures it. The limit counts from the
 block's taps, and the chip's drop up to the taps is budgeted at the chip level.
 
+The workload is the testbench run test=workload on the final netlist. It
+replays the model's workload case: 3,000 32APSK symbols at full rate with
+the canceller tracking a paired carrier 14 dB above the wanted one, and
+adaptation and the delay loop enabled, so that every sample updates the
+coefficients. The through bus carries scrambled data with a scrambled valid
+in every cycle, and clk_core runs at its 7.299 ns period. Sign-off annotates
+the switching activity of every pin from this run, computes each instance's
+power at the typical corner in func_on, and draws each instance's current
+from the rail of its supply pins. VDD is fed at its six south taps, VDD_SW
+at its four north taps, and VSS, which returns the current of both domains,
+at its six south taps. Each rail's drop is the largest difference from its
+taps' voltage on that rail's wires and pins. In run r25 the workload run
+annotated all 455,545 pins.
+
 15 RTL freeze
 =============
 
@@ -975,4 +989,5 @@ product MU x me missed setup by 1.59 ns. Commit 8be8716 forms that product
 by shift and add over eight cycles (section 7.1), with the same value at the
 divider. The RTL is frozen again at commit 8957f53, which carries all of
 these: the files that design.json lists under rtl/ are those of that commit.
-Run r24 takes it from synthesis to sign-off.
+Run r24 took it from synthesis into sign-off and was cut off before the
+verdict. Run r25, the release run of commit 739695b, builds the same RTL.

@@ -1,0 +1,256 @@
+# ==============================================================================
+# skew_probe.tcl
+# Later clock at the sample path's output registers, a probe
+# ==============================================================================
+
+# Run on a copy of the ECO stage's database, from the repository's root:
+#   env IN_DB=eco.odb IN_SPEF=eco_after.spef OUT_DIR=probe THREADS=4 \
+#       SDC=constraints/pcc_demap_func.sdc TREE_SDC=constraints/pcc_demap_func_tree.sdc \
+#       DELAY_CELL=sg13g2_dlygate4sd3_1 openroad -exit -no_init runs/r25/skew_probe.tcl
+# The rounds are those of flow/eco.tcl, with the diode rounds replaced by the
+# delay cells.
+
+set flow_dir [file normalize [file dirname [info script]]/../../flow]
+source $flow_dir/common.tcl
+read_checkpoint $::env(IN_DB)
+source $flow_dir/place_procs.tcl
+
+set ::MODE func_on
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_sdc $::env(TREE_SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the session's database, so the
+# routed parasitics come from the route stage's SPEF, and the repaired wires
+# are extracted only after the checkpoint is written.
+proc extract_routed {name} {
+  global platform_dir out_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  read_spef $out_dir/$name.spef
+}
+
+proc timing_summary {file} {
+  close [open $file w]
+  foreach corner {slow fast} {
+    set handle [open $file a]
+    puts $handle "$corner corner"
+    close $handle
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1 >> $file
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 >> $file
+  }
+  report_worst_slack -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -max -digits 3 >> $file
+  puts [read [open $file]]
+}
+
+read_spef $::env(IN_SPEF)
+timing_summary $out_dir/eco_before_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Procedures of each round
+# ------------------------------------------------------------------------------
+
+# A net whose pins change or whose cells move is rerouted; every other net
+# keeps its detailed wires.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$inst getMaster] getName]:[[$iterm getMTerm] getName]:[$inst getLocation]:[$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+# Every cell that exists now is held where it is, so that detailed placement
+# moves only what the round adds or resizes. Left free, legalization shifted
+# cells all over the block and undid the clock-tree stage's mirroring (a
+# trial on r18's tree: 100,977 nets changed).
+proc start_round {} {
+  global before held_at
+  set block [ord::get_db_block]
+  array unset before
+  array unset held_at
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      set before([$net getName]) [net_pins $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set held_at([$inst getName]) "[[$inst getMaster] getName] [$inst getLocation]"
+    }
+  }
+  global_route -start_incremental
+}
+
+proc finish_round {round} {
+  global before held_at out_dir
+  set block [ord::get_db_block]
+  group_inserted_cells
+  set locked {}
+  foreach name [array names held_at] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && "[[$inst getMaster] getName] [$inst getLocation]" eq $held_at($name)} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize_bands -max_displacement {1000 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  connect_band_supplies
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists before($name)] && $before($name) eq [net_pins $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "Round $round: nets to reroute: $rerouted"
+
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion_$round.rpt -allow_congestion
+  detailed_route \
+    -output_drc $out_dir/eco_drc_$round.rpt \
+    -droute_end_iter 12 \
+    -save_guide_updates \
+    -verbose 1
+}
+
+# A diode beside each gate that the routed check found over the antenna
+# ratio, on the gate's own net. A gate on VDD whose net comes from VDD_SW is
+# a clamp input, so its diode goes into the region's lowest row at the same
+# x: a VDD_SW net reaches no VDD cell but its clamp (r24 put one beside a
+# clamp, and the structure check failed).
+proc antenna_diodes {report_file round} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set group [$block findGroup VDD_SW]
+  set region [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+  set into_region 0
+  set pins  {}
+  set net   ""
+  set pin   ""
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  close $report
+  set count 0
+  foreach pin [dict keys $pins] {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna report names an unknown instance in $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set cell  [odb::dbInst_create $block $diode "antenna_diode_${round}_$count"]
+    [$cell findITerm A] connect [$iterm getNet]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    if {[$inst getGroup] eq $group} {
+      $group addInst $cell
+    } elseif {[in_group_driver $cell $group]} {
+      $cell setLocation [lindex [$inst getLocation] 0] [$region yMin]
+      $group addInst $cell
+      incr into_region
+    }
+    incr count
+  }
+  puts "Round $round: antenna diodes: $count ($into_region into VDD_SW beside a clamp)"
+  return $count
+}
+
+
+# ------------------------------------------------------------------------------
+# Skew probe: a later clock at the sample path's output registers
+# ------------------------------------------------------------------------------
+
+set delay_cell [[ord::get_db] findMaster $::env(DELAY_CELL)]
+set drive_cell [[ord::get_db] findMaster sg13g2_buf_4]
+set by_net [dict create]
+foreach inst [$block getInsts] {
+  if {![string match {u_sample_path.dem_smp_*_reg} [$inst getName]]} {
+    continue
+  }
+  set clk [$inst findITerm CLK]
+  dict lappend by_net [[$clk getNet] getName] $clk
+}
+puts "skew: [dict size $by_net] leaf nets"
+
+remove_fillers
+start_round
+set count 0
+dict for {net_name pins} $by_net {
+  set leaf [$block findNet $net_name]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set mid  [odb::dbNet_create $block skew_mid_$count]
+  set late [odb::dbNet_create $block skew_clk_$count]
+  $mid setSigType CLOCK
+  $late setSigType CLOCK
+  set delay [odb::dbInst_create $block $delay_cell skew_delay_$count]
+  set drive [odb::dbInst_create $block $drive_cell skew_drive_$count]
+  [$delay findITerm A] connect $leaf
+  [$delay findITerm X] connect $mid
+  [$drive findITerm A] connect $mid
+  [$drive findITerm X] connect $late
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $late
+  }
+  foreach cell [list $delay $drive] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr count
+}
+puts "skew: $count delay pairs"
+
+set_max_transition 0.6 [current_design]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+finish_round 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_band_supplies
+write_checkpoint skew
+extract_routed skew_after
+timing_summary $out_dir/skew_timing.rpt
+foreach path_delay {max min} corner {slow fast} {
+  report_checks -path_delay $path_delay -corner $corner -to [get_cells u_sample_path.dem_smp_data*_reg] -format end -group_path_count 5 >> $out_dir/skew_regs.rpt
+}
+report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $out_dir/skew_regs.rpt
