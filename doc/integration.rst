@@ -43,11 +43,10 @@ differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
 at 1, and of rst_core_n.
 
 The figures below come from run r25, the routed block of RTL commit 8957f53
-built by ``make signoff`` from a clean checkout of commit 739695b. The
-exceptions name their own run: the mean clock arrival of section 6, the scan
-chains of section 8 and the static drop of section 10. r25 is on the final
-outline, and its die of 4.772 mm2 lies inside the specification's goal of 4.77
-to 4.95 mm2. Every table marked as printed is written by ``make views``
+built by ``make signoff`` from a clean checkout of commit 739695b. The mean
+clock arrival with the port's driver in section 6 is r24's. r25 is on the
+final outline, and its die of 4.772 mm2 lies inside the specification's goal
+of 4.77 to 4.95 mm2. Every table marked as printed is written by ``make views``
 (flow/views.tcl and flow/views_tables.py) into
 build/views/integration_tables.rst and is regenerated with the layout. The
 outline of r25 is printed as follows.
@@ -313,7 +312,7 @@ south  scan_en         1     Metal2  1213.44  1213.44
 ====================
 
 Scan is full, with 8 chains, each in one supply and one clock. The chains of
-r24, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
+r25, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
 
 =====  =========  ========  ======
 Chain  Supply     Clock     Length
@@ -370,20 +369,20 @@ The block's limit is a static drop of 2% per rail at 1.25 times the peak
 workload, which is 1.6% (19.2 mV at 1.2 V) at the workload's own power. The
 limit counts from the block's taps. The chip's drop from its supply to these
 taps adds to it, so the chip must hold its own drop within its total budget
-less the block's 2%. In the sign-off of r21 the block drew 188.5 mW at the
-workload, and the drop per rail was as follows.
+less the block's 2%. In the sign-off of r25 the block drew 179.66 mW at the
+workload (*pcc_demap specification*, section 14.2), and the drop per rail was
+as follows.
 
 ======  =========  =======  =====================
 Rail    Drop (mV)  Drop     At 1.25 x the workload
 ======  =========  =======  =====================
-VDD     6.88       0.57%    0.72%
-VDD_SW  9.72       0.81%    1.01%
-VSS     14.2       1.18%    1.48%
+VDD     4.97       0.41%    0.52%
+VDD_SW  11.3       0.94%    1.18%
+VSS     16.8       1.40%    1.75%
 ======  =========  =======  =====================
 
-The drop was computed with every tap fed at the rail's voltage. These are
-r21's figures, measured on its narrower outline of 3,003.84 x 1,527.12 um and
-its own tap positions.
+The drop was computed with every tap fed at the rail's voltage, and the
+1.25 x column scales the drop with the current.
 
 11 Keep-outs
 ============
