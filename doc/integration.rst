@@ -247,8 +247,9 @@ of r25's ECO stage at the slow corner, 11 of the 20 worst clk_core setup
 endpoints are dem_smp_data registers reached from pwr_iso_en, at slacks of
 -0.666 to -0.745 ns, with 8 to 10 repair buffers on each path. The other 9,
 at -0.657 to -0.995 ns, are product_rr_low registers of the canceller's delay
-loop and touch no port. These slacks are the ECO stage's extraction, not the
-sign-off's.
+loop and touch no port. These slacks are the ECO stage's extraction. The
+sign-off of r25 reads -1.081 ns at the slow corner in func_on and func_off,
+on the same delay-loop path, with 156 and 132 endpoints missing.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
