@@ -13,6 +13,8 @@ read_sdc $::env(SDC)
 read_sdc $::env(TREE_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
+# The repair stage's SRAM pin buffers are neither removed nor resized (flow/repair.tcl).
+set_dont_touch [get_cells sram_pin_buffer_*]
 
 set block [ord::get_db_block]
 
@@ -182,12 +184,71 @@ proc antenna_diodes {report_file round} {
 }
 
 # ------------------------------------------------------------------------------
-# Round 1: antennas of the route stage, slew, setup and hold
+# Later clock at the sample path's output registers
+# ------------------------------------------------------------------------------
+
+# The sample path's output registers take paths from pwr_iso_en and drive the
+# dem_smp ports, whose budgets count from the mean clock arrival. The tree
+# clocked them 0.5 ns before that mean in r25, and pwr_iso_en missed them by
+# up to 0.745 ns, while their output paths kept 1.32 ns. A delay gate and a
+# buffer on each of their leaf nets move them to about the mean: a probe on
+# r25's ECO database took the worst of them to -0.04 ns with hold met
+# (runs/r25/skew_probe.txt). Only these registers move onto the later net;
+# the other sinks of each leaf keep theirs.
+proc later_clock {pattern} {
+  set block [ord::get_db_block]
+  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set drive_cell [[ord::get_db] findMaster sg13g2_buf_4]
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set clk [$inst findITerm CLK]
+      dict lappend by_net [[$clk getNet] getName] $clk
+    }
+  }
+  if {[dict size $by_net] == 0} {
+    error "no register matches $pattern for the later clock"
+  }
+  set count 0
+  dict for {net_name pins} $by_net {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set mid  [odb::dbNet_create $block skew_mid_$count]
+    set late [odb::dbNet_create $block skew_clk_$count]
+    $mid setSigType CLOCK
+    $late setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_cell skew_delay_$count]
+    set drive [odb::dbInst_create $block $drive_cell skew_drive_$count]
+    [$delay findITerm A] connect [$block findNet $net_name]
+    [$delay findITerm X] connect $mid
+    [$drive findITerm A] connect $mid
+    [$drive findITerm X] connect $late
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $late
+    }
+    foreach cell [list $delay $drive] {
+      $cell setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+      $cell setPlacementStatus PLACED
+    }
+    incr count
+  }
+  puts "Later clock: [llength [concat {*}[dict values $by_net]]] registers of $pattern on $count leaf nets"
+}
+
+# ------------------------------------------------------------------------------
+# Round 1: antennas of the route stage, later clock, slew, setup and hold
 # ------------------------------------------------------------------------------
 
 remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
+later_clock {u_sample_path.dem_smp_*_reg}
 
 # Pin swaps are left out: a swapped net no longer matches its SPEF, and the
 # repair then read it without wire load and overstated its gain.
@@ -216,3 +277,4 @@ write_checkpoint eco
 extract_routed eco_after
 timing_summary $out_dir/eco_timing.rpt
 check_antennas -report_file $out_dir/eco_antenna.rpt
+puts "SRAM pin buffers after the ECO stage: [llength [get_cells sram_pin_buffer_*]]"

@@ -19,6 +19,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 group_inserted_cells
+clamps_beside_region
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
 optimize_mirroring

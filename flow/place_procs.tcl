@@ -144,6 +144,47 @@ proc group_inserted_cells {} {
 }
 
 
+# Each clamp (an always-on gate with an input driven from the region) moves
+# to the row below the region at its driver's x, so that the switched net
+# into its gate stays short and the long wire, if any, hangs on the clamp's
+# always-on output. In r25 the scan-output clamps sat beside their port,
+# 570 um below the region, and one clamp input broke the Metal4 antenna
+# ratio (215.6 against 200) with a diode that the region's rows kept away
+# from the gate.
+proc clamps_beside_region {} {
+  set block  [ord::get_db_block]
+  set region [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+  set group  [$block findGroup VDD_SW]
+  set row    [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$row yMax] - [$row yMin]}]
+  set moved  0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set driver_x ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
+          set driver_x [lindex [[$driver getInst] getLocation] 0]
+        }
+      }
+    }
+    if {$driver_x eq ""} {
+      continue
+    }
+    $inst setLocation $driver_x [expr {[$region yMin] - $height}]
+    incr moved
+  }
+  puts "Clamps moved beside VDD_SW: $moved"
+  if {$moved == 0} {
+    error "no clamp found on a net from the VDD_SW region"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Legalization by band
 # ------------------------------------------------------------------------------

@@ -36,17 +36,21 @@ foreach port [get_ports {scan_en test_mode scan_out*}] {
 
 # Routed wires broke SRAM pin limits that the estimate kept: residual-table
 # data inputs (0.619 ns against 0.595 ns, r21) and address inputs (0.873 ns,
-# r24), and data outputs of all three SRAM kinds (up to 86.9 fF against 64 fF,
-# r21 and r24). Each such pin gets its own buffer at the pin, so that the long
-# wire hangs on a standard cell instead of the macro pin. A buffer beside a
-# replica SRAM joins the VDD_SW group with it.
+# r24), data outputs of all three SRAM kinds (up to 86.9 fF against 64 fF,
+# r21 and r24) and LLR data inputs (0.659 ns, r25). Each such pin gets its
+# own buffer at the pin, so that the long wire hangs on a standard cell
+# instead of the macro pin. A buffer beside a replica SRAM joins the VDD_SW
+# group with it. The buffers are dont_touch: in r25 later repair passes
+# removed 12 of the 272, and the limits that they served were broken again.
 set sram_pin_buffers 0
 set sw_group [$block findGroup VDD_SW]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match u_residual_table.* $name]} {
     set patterns {A_DIN* A_ADDR* A_DOUT*}
-  } elseif {[string match u_llr_buffer.* $name] || [string match u_canceller.u_replica_window.* $name]} {
+  } elseif {[string match u_llr_buffer.* $name]} {
+    set patterns {A_DIN* A_DOUT*}
+  } elseif {[string match u_canceller.u_replica_window.* $name]} {
     set patterns {A_DOUT*}
   } else {
     continue
@@ -100,6 +104,7 @@ puts "SRAM pin buffers: $sram_pin_buffers"
 if {$sram_pin_buffers == 0} {
   error "no SRAM data pin found for its buffer"
 }
+set_dont_touch [get_cells sram_pin_buffer_*]
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
 
