@@ -988,6 +988,9 @@ Run r23 took these to placement, where the adaptation term's one-cycle
 product MU x me missed setup by 1.59 ns. Commit 8be8716 forms that product
 by shift and add over eight cycles (section 7.1), with the same value at the
 divider. The RTL is frozen again at commit 8957f53, which carries all of
-these: the files that design.json lists under rtl/ are those of that commit.
-Run r24 took it from synthesis into sign-off and was cut off before the
+these: the logic of the files that design.json lists under rtl/ is that of
+that commit. The banners of seven of them (clock_gate.v, iso_clamp.v,
+reset_sync.v, sram_256x16.v, sram_256x32.v, sync_2ff.v and through_bus.v)
+were later rewritten to the single ruled banner of the other sources, with
+no other change. Run r24 took it from synthesis into sign-off and was cut off before the
 verdict. Run r25, the release run of commit 739695b, builds the same RTL.

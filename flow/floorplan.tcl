@@ -1,5 +1,6 @@
 # ==============================================================================
-# floorplan.tcl : outline, VDD_SW region, macros and pins of pcc_demap
+# floorplan.tcl
+# Outline, VDD_SW region, macros and pins of pcc_demap
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl

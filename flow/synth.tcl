@@ -1,5 +1,6 @@
 # ==============================================================================
-# synth.tcl : Yosys synthesis of pcc_demap to SG13G2 cells
+# synth.tcl
+# Yosys synthesis of pcc_demap to SG13G2 cells
 # ==============================================================================
 
 yosys -import
