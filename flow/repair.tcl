@@ -104,9 +104,12 @@ puts "SRAM pin buffers: $sram_pin_buffers"
 if {$sram_pin_buffers == 0} {
   error "no SRAM data pin found for its buffer"
 }
-set_dont_touch [get_cells sram_pin_buffer_*]
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
+
+# After their supply pins are joined, since a dont_touch cell takes no new
+# connection
+set_dont_touch [get_cells sram_pin_buffer_*]
 
 # ------------------------------------------------------------------------------
 # Setup repair at the slow corner
