@@ -13,8 +13,6 @@ read_sdc $::env(SDC)
 read_sdc $::env(TREE_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_buf_1}
-# The repair stage's SRAM pin buffers are neither removed nor resized (flow/repair.tcl).
-set_dont_touch [get_cells sram_pin_buffer_*]
 
 set block [ord::get_db_block]
 

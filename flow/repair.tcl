@@ -40,8 +40,8 @@ foreach port [get_ports {scan_en test_mode scan_out*}] {
 # r21 and r24) and LLR data inputs (0.659 ns, r25). Each such pin gets its
 # own buffer at the pin, so that the long wire hangs on a standard cell
 # instead of the macro pin. A buffer beside a replica SRAM joins the VDD_SW
-# group with it. The buffers are dont_touch: in r25 later repair passes
-# removed 12 of the 272, and the limits that they served were broken again.
+# group with it. Later repair passes may remove some (12 of 272 in r25), and
+# the ECO stage puts them back.
 set sram_pin_buffers 0
 set sw_group [$block findGroup VDD_SW]
 foreach inst [$block getInsts] {
@@ -106,10 +106,6 @@ if {$sram_pin_buffers == 0} {
 }
 legalize_bands -max_displacement {1000 600}
 connect_band_supplies
-
-# After their supply pins are joined, since a dont_touch cell takes no new
-# connection
-set_dont_touch [get_cells sram_pin_buffer_*]
 
 # ------------------------------------------------------------------------------
 # Setup repair at the slow corner
