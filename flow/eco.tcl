@@ -240,6 +240,84 @@ proc later_clock {pattern} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM pin buffers removed by later repair
+# ------------------------------------------------------------------------------
+
+# The repair stage's buffer at each SRAM pin (flow/repair.tcl) may be removed
+# by the clock-tree stage's setup repair, which left 260 of 272 in r25 and
+# broke an LLR data output's load limit again. Each pin of the same kinds
+# whose net holds neither such a buffer nor another buffer or delay cell
+# within 60 um (the SRAM's halo is 20 um) gets one back.
+proc restore_pin_buffers {} {
+  set block    [ord::get_db_block]
+  set group    [$block findGroup VDD_SW]
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match u_residual_table.* $name]} {
+      set patterns {A_DIN* A_ADDR* A_DOUT*}
+    } elseif {[string match u_llr_buffer.* $name]} {
+      set patterns {A_DIN* A_DOUT*}
+    } elseif {[string match u_canceller.u_replica_window.* $name]} {
+      set patterns {A_DOUT*}
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $pin]} {
+          set matched 1
+        }
+      }
+      if {!$matched || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] < 2} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no shape for SRAM pin $name/$pin"
+      }
+      set buffered 0
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        lassign [$cell getLocation] cell_x cell_y
+        if {[string match sram_pin_buffer_* [$cell getName]]
+            || ([regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]
+                && abs($cell_x - $x) + abs($cell_y - $y) < [to_dbu 60])} {
+          set buffered 1
+        }
+      }
+      if {$buffered} {
+        continue
+      }
+      set location [list [to_microns $x] [to_microns $y]]
+      set label    sram_pin_buffer_[string map {\\ "" [ _ ] _ . _ / _} "${name}_$pin"]
+      if {[string match A_DOUT* $pin]} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location -buffer_name $label
+      } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "$name/$pin"]] \
+          -location $location -buffer_name $label
+      }
+      incr restored
+    }
+  }
+  foreach buffer [$block getInsts] {
+    if {[string match sram_pin_buffer_u_canceller_* [$buffer getName]] && [$buffer getGroup] eq "NULL"} {
+      $group addInst $buffer
+    }
+  }
+  puts "SRAM pin buffers restored: $restored, now [llength [get_cells sram_pin_buffer_*]]"
+}
+
+# ------------------------------------------------------------------------------
 # Round 1: antennas of the route stage, later clock, slew, setup and hold
 # ------------------------------------------------------------------------------
 
@@ -247,6 +325,7 @@ remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
 later_clock {u_sample_path.dem_smp_*_reg}
+restore_pin_buffers
 
 # Pin swaps are left out: a swapped net no longer matches its SPEF, and the
 # repair then read it without wire load and overstated its gain.
