@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -37,6 +38,29 @@ for layer in view.each_layer():
     text = layer.source
     keep = any(key in text for key in ("OUTLINE", "Metal4", "TopMetal1", "TopMetal2", "PIN"))
     layer.visible = keep
+
+# Region outlines from the DEF, drawn as frames
+with open(def_file) as handle:
+    text = handle.read()
+regions = re.findall(r"^\s*-\s+(\S+)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\+\s+TYPE\s+FENCE",
+                     text, re.MULTILINE)
+units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE).group(1))
+if not regions:
+    sys.exit("no fence region in " + def_file)
+cellview = view.cellview(0)
+layout = cellview.layout()
+region_layer = layout.layer(db.LayerInfo(1000, 0))
+for name, x1, y1, x2, y2 in regions:
+    box = db.DBox(int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units)
+    cellview.cell.shapes(region_layer).insert(box)
+    print("region", name, box)
+frame = lay.LayerPropertiesNode()
+frame.source = "1000/0@1"
+frame.frame_color = 0xD00000
+frame.fill_color = 0xD00000
+frame.dither_pattern = 1
+frame.width = 3
+view.insert_layer(view.end_layers(), frame)
 
 view.zoom_fit()
 view.save_image(png_file, 1400, 720)
