@@ -761,35 +761,36 @@ input segment crosses almost the whole width within its share of the period.
 11.3 Final floorplan
 --------------------
 
-The routed block of run r25 has the outline, region and macros below, in um
+The routed block of run r26 has the outline, region and macros below, in um
 from the die's south-west corner, as ``make floorplan-table``
 (flow/floorplan_table.tcl) prints them from the final database.
 
 ==========================  =======================================  ===========
 Item                        Box (x0, y0, x1, y1)                     Orientation
 ==========================  =======================================  ===========
-Die                         0.00, 0.00, 3,064.32, 1,557.36
-Core                        20.16, 22.68, 3,044.16, 1,534.68
-VDD_SW region               20.16, 597.24, 3,044.16, 1,534.68
-Replica bank 0              20.58, 1,415.90, 257.38, 1,534.68        R0
-Replica bank 1              297.06, 1,415.90, 533.86, 1,534.68       R0
-Replica bank 2              574.02, 1,415.90, 810.82, 1,534.68       R0
-Replica bank 3              850.98, 1,415.90, 1,087.78, 1,534.68     R0
+Die                         0.00, 0.00, 3,094.56, 1,572.48
+Core                        20.16, 22.68, 3,074.40, 1,549.80
+VDD_SW region               20.16, 597.24, 3,074.40, 1,549.80
+Replica bank 0              20.58, 1,431.02, 257.38, 1,549.80        R0
+Replica bank 1              297.06, 1,431.02, 533.86, 1,549.80       R0
+Replica bank 2              574.02, 1,431.02, 810.82, 1,549.80       R0
+Replica bank 3              850.98, 1,431.02, 1,087.78, 1,549.80     R0
 Residual table bank 0       250.02, 378.46, 486.82, 497.24           R0
 Residual table bank 1       526.98, 378.46, 763.78, 497.24           R0
-LLR bank 0, high word       1,257.06, 22.68, 1,673.70, 141.46        MX
-LLR bank 0, low word        1,713.54, 22.68, 2,130.18, 141.46        MX
-LLR bank 1, high word       2,170.02, 22.68, 2,586.66, 141.46        MX
-LLR bank 1, low word        2,626.98, 22.68, 3,043.62, 141.46        MX
+LLR bank 0, high word       1,287.30, 22.68, 1,703.94, 141.46        MX
+LLR bank 0, low word        1,743.78, 22.68, 2,160.42, 141.46        MX
+LLR bank 1, high word       2,200.26, 22.68, 2,616.90, 141.46        MX
+LLR bank 1, low word        2,657.22, 22.68, 3,073.86, 141.46        MX
 ==========================  =======================================  ===========
 
-The die measures 4.772 mm2, inside the outline goal of 4.77 to 4.95 mm2. The
-core of 3,024 x 1,512 um is the smallest 2:1 core on the row grid whose die
-meets that goal. The region holds the north 248 rows (937.44 um). In r24,
-which has the same outline and macro boxes, the coefficient store's 5,168
-cells spread over x 1,526 to 2,338 um and y 1,130 to 1,527 um, the through
-bus's two stages over x 2,668 to 3,027 um, and the domain clock gate of
-clk_core stood at (1,534.6, 574.6), just below the region.
+The die measures 4.866 mm2, inside the outline goal of 4.77 to 4.95 mm2. The
+core of 3,054.24 x 1,527.12 um (404 rows) is sized from the routed occupancy
+of run r25, whose 3,024 x 1,512 um core held 54.3% of cells, taps and
+macros, so that the same occupancy fills about 53%. The region holds the
+north 252 rows (952.56 um). In r26 the coefficient store's 5,168 cells spread
+over x 1,801 to 2,137 um and y 1,053 to 1,469 um (10th to 90th percentile),
+the delay loop's 10,765 cells over x 713 to 2,057 um, and the through bus's
+two stages over x 2,555 to 3,066 um.
 
 12 Clocking, resets and test
 ============================
@@ -993,4 +994,5 @@ that commit. The banners of seven of them (clock_gate.v, iso_clamp.v,
 reset_sync.v, sram_256x16.v, sram_256x32.v, sync_2ff.v and through_bus.v)
 were later rewritten to the single ruled banner of the other sources, with
 no other change. Run r24 took it from synthesis into sign-off and was cut off before the
-verdict. Run r25, the release run of commit 739695b, builds the same RTL.
+verdict. Run r25, the release run of commit 739695b, and run r26 build the same
+RTL.

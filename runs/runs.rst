@@ -51,6 +51,11 @@ r25   release 1.0, commit 739695b     cts        -0.953    -58.9     +0.075  \- 
 r25   release 1.0, commit 739695b     groute     -1.801    -264      -0.121  0         \-     \-           \-
 r25   release 1.0, commit 739695b     route      -1.589    -89.0     -0.101  0         0      \-           \-
 r25   release 1.0, commit 739695b     eco        -0.995    -54.5     +0.043  \-        0      \-           \-
+r26   3,054 um core, commit 5c853b5   repair     -0.843    -21.6     -0.296  \-        \-     \-           109,947
+r26   3,054 um core, commit 5c853b5   cts        -1.227    -64.2     +0.070  \-        \-     \-           \-
+r26   3,054 um core, commit 5c853b5   groute     -1.044    -210      -0.048  0         \-     \-           \-
+r26   3,054 um core, commit 5c853b5   route      -0.794    -49.7     -0.126  0         0      \-           \-
+r26   3,054 um core, commit 5c853b5   eco        -0.762    -30.0     +0.035  \-        0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -81,10 +86,9 @@ stage's database with placement parasitics. r24's rows are the stages' own
 reports (setup at the slow corner, hold at the fast corner, func_on), its
 route and eco rows on the stages' own extraction, its groute overflow that of
 global routing. The sign-off's figures of r24 are in its record. r25's rows
-are read the same way, and its groute row is the stage's estimate on the
-global route.
+and r26's are read the same way, and their groute rows are the stages'
+estimates on the global route.
 
 Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
-r19, record r20 covers r20 and r21, and records r22, r23, r24 and r25 their own
-runs.
+r19, record r20 covers r20 and r21, and records r22 to r26 their own runs.
