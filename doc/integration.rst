@@ -42,21 +42,21 @@ clock ports, so that no arc counts a driver's delay. The func_off models
 differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
 at 1, and of rst_core_n.
 
-The figures below come from run r25, the routed block of RTL commit 8957f53
-built by ``make signoff`` from a clean checkout of commit 739695b. The mean
-clock arrival with the port's driver in section 6 is r24's. r25 is on the
-final outline, and its die of 4.772 mm2 lies inside the specification's goal
+The figures below come from run r26, the routed block of RTL commit 8957f53
+built by ``make signoff`` on commit 5c853b5 (runs/r26-signoff.rst). The mean
+clock arrival with the port's driver in section 6 is r24's. r26 is on the
+final outline, and its die of 4.866 mm2 lies inside the specification's goal
 of 4.77 to 4.95 mm2. Every table marked as printed is written by ``make views``
 (flow/views.tcl and flow/views_tables.py) into
 build/views/integration_tables.rst and is regenerated with the layout. The
-outline of r25 is printed as follows.
+outline of r26 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
 =============  ===============================  ==========
-Die            0.00 0.00 to 3064.32 1557.36     4772249
-Core           20.16 22.68 to 3044.16 1534.68   4572288
-VDD_SW region  20.16 597.24 to 3044.16 1534.68  2834819
+Die            0.00 0.00 to 3094.56 1572.48     4866134
+Core           20.16 22.68 to 3074.40 1549.80   4664191
+VDD_SW region  20.16 597.24 to 3074.40 1549.80  2909347
 =============  ===============================  ==========
 
 2 Supplies and taps
@@ -71,43 +71,43 @@ the canceller's outputs sit on VDD.
 Each supply enters on TopMetal2 taps, which are the only TopMetal2 shapes of
 the block. VDD and VSS have six taps each along the south edge and VDD_SW four
 along the north edge, each tap over one TopMetal1 strap of its net. Their
-centres in r25 are printed below, numbered from the west.
+centres in r26 are printed below, numbered from the west.
 
 ======  ===  =========  =======  =======  ===========
 Net     Tap  Layer      X        Y        Size (um)
 ======  ===  =========  =======  =======  ===========
 VDD     0    TopMetal2  266.96   24.68    30.0 x 12.0
 VDD     1    TopMetal2  796.16   24.68    30.0 x 12.0
-VDD     2    TopMetal2  1249.76  24.68    30.0 x 12.0
+VDD     2    TopMetal2  1325.36  24.68    30.0 x 12.0
 VDD     3    TopMetal2  1778.96  24.68    30.0 x 12.0
 VDD     4    TopMetal2  2308.16  24.68    30.0 x 12.0
-VDD     5    TopMetal2  2761.76  24.68    30.0 x 12.0
+VDD     5    TopMetal2  2837.36  24.68    30.0 x 12.0
 VSS     0    TopMetal2  304.76   40.68    30.0 x 12.0
 VSS     1    TopMetal2  833.96   40.68    30.0 x 12.0
 VSS     2    TopMetal2  1287.56  40.68    30.0 x 12.0
 VSS     3    TopMetal2  1816.76  40.68    30.0 x 12.0
 VSS     4    TopMetal2  2345.96  40.68    30.0 x 12.0
 VSS     5    TopMetal2  2799.56  40.68    30.0 x 12.0
-VDD_SW  0    TopMetal2  484.31   1504.46  30.0 x 12.0
-VDD_SW  1    TopMetal2  1089.11  1504.46  30.0 x 12.0
-VDD_SW  2    TopMetal2  1845.11  1504.46  30.0 x 12.0
-VDD_SW  3    TopMetal2  2601.11  1504.46  30.0 x 12.0
+VDD_SW  0    TopMetal2  484.31   1519.58  30.0 x 12.0
+VDD_SW  1    TopMetal2  1089.11  1519.58  30.0 x 12.0
+VDD_SW  2    TopMetal2  1920.71  1519.58  30.0 x 12.0
+VDD_SW  3    TopMetal2  2676.71  1519.58  30.0 x 12.0
 ======  ===  =========  =======  =======  ===========
 
 Below the taps the grid (flow/pdn.tcl) has Metal1 rails along the rows, and
 Metal5 and TopMetal1 straps of each net over its own domain. Strap widths,
 pitches and offsets are given in *pcc_demap specification*, section 14.2. The
-widths found in r25's database are printed below.
+widths found in r26's database are printed below.
 
 ======  =========  ==========  ========
 Net     Layer      Width (um)  Segments
 ======  =========  ==========  ========
-VDD     Metal5     2.20        55
-VDD     TopMetal1  12.00       40
-VDD_SW  Metal5     2.20        49
-VDD_SW  TopMetal1  12.00       41
+VDD     Metal5     2.20        63
+VDD     TopMetal1  12.00       41
+VDD_SW  Metal5     2.20        50
+VDD_SW  TopMetal1  12.00       42
 VSS     Metal5     2.20        114
-VSS     TopMetal1  20.00       126
+VSS     TopMetal1  20.00       123
 ======  =========  ==========  ========
 
 In the GDS and the abstract each net is one pin, with every tap as a shape of
@@ -174,27 +174,27 @@ crossing between them passes a synchronizer or a qualified transfer. The table
 gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
-Clock     Period                      Pin (x, um)  Registers (r25)
+Clock     Period                      Pin (x, um)  Registers (r26)
 ========  ==========================  ===========  ================
-clk_core  7.299 ns (137 MHz), 40 ns   1008.96      8,951
+clk_core  7.299 ns (137 MHz), 40 ns   1031.04      8,951
           in shift
-clk_ring  40 ns (25 MHz)              1029.12      500
+clk_ring  40 ns (25 MHz)              1051.20      500
 ========  ==========================  ===========  ================
 
 The insertion delay from each clock port to the register clock pins is
-printed below for r25, with a sharp edge at the port, on the extracted
+printed below for r26, with a sharp edge at the port, on the extracted
 parasitics of each corner and without derates. The timing models carry the
 same figures as their minimum and maximum clock tree paths.
 
 =======  ========  =========  =====  =====  =====
 Corner   Clock     Registers  Min    Mean   Max
 =======  ========  =========  =====  =====  =====
-slow     clk_core  8951       2.787  3.221  3.664
-slow     clk_ring  500        1.110  1.368  1.520
-typical  clk_core  8951       1.798  2.059  2.330
-typical  clk_ring  500        0.711  0.874  0.973
-fast     clk_core  8951       1.254  1.410  1.632
-fast     clk_ring  500        0.496  0.597  0.656
+slow     clk_core  8951       2.622  3.055  4.233
+slow     clk_ring  500        1.191  1.469  1.653
+typical  clk_core  8951       1.693  1.977  2.717
+typical  clk_ring  500        0.764  0.941  1.058
+fast     clk_core  8951       1.157  1.376  1.905
+fast     clk_ring  500        0.538  0.647  0.719
 =======  ========  =========  =====  =====  =====
 
 The canceller's registers sit behind domain clock gates on VDD at the region
@@ -242,14 +242,16 @@ clock port, which is r24's slow-corner mean from the port (3.339 ns) with the
 driver's delay added. A chip timed with the block's timing models needs no
 such reference, since the models carry the insertion delay in their arcs.
 
-In r25 the paths from pwr_iso_en miss their budget. On the extracted wires
-of r25's ECO stage at the slow corner, 11 of the 20 worst clk_core setup
-endpoints are dem_smp_data registers reached from pwr_iso_en, at slacks of
--0.666 to -0.745 ns, with 8 to 10 repair buffers on each path. The other 9,
-at -0.657 to -0.995 ns, are product_rr_low registers of the canceller's delay
-loop and touch no port. These slacks are the ECO stage's extraction. The
-sign-off of r25 reads -1.081 ns at the slow corner in func_on and func_off,
-on the same delay-loop path, with 156 and 132 endpoints missing.
+In r25 the paths from pwr_iso_en into the sample path's output registers
+missed their budget by up to 0.745 ns on the ECO stage's extraction. In r26
+the ECO stage clocks those 34 registers later through a delay gate and a
+buffer on each clock leaf, and the paths from pwr_iso_en meet setup (+0.151 ns
+at dem_smp_data[0] on that extraction). The registers then sit 1.147 ns after
+the mean clk_core arrival at the slow corner in the sign-off, against the
+0.5 ns that port registers may stray from it, so the clocks check fails on
+them. The sign-off of r26 reads -0.834 ns at the slow corner in func_on and
+func_off, on the canceller's delay-loop products (115 endpoints, 31.73 ns in
+all), which touch no port.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
@@ -262,7 +264,7 @@ at the slow corner, where they are tightest.
 
 Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
 south edge, each 0.72 um deep from the edge and 0.2 um wide, at a pitch of
-0.84 um or more. The north edge carries no signal pin. The ports of r25 are
+0.84 um or more. The north edge carries no signal pin. The ports of r26 are
 printed below by edge, from the south end of the west and east edges and from
 the west end of the south edge.
 
@@ -275,9 +277,9 @@ west   bus_in_valid    1     Metal3  420.84   420.84
 west   rx_data         24    Metal3  559.44   586.32
 west   rx_tag          9     Metal3  561.96   587.16
 west   rx_valid        1     Metal3  573.72   573.72
-west   rep_data        16    Metal3  771.96   786.24
-west   rep_valid       1     Metal3  772.80   772.80
-west   rep_ready       1     Metal3  775.32   775.32
+west   rep_data        16    Metal3  779.52   793.80
+west   rep_valid       1     Metal3  780.36   780.36
+west   rep_ready       1     Metal3  782.88   782.88
 east   bus_out_data    128   Metal3  288.96   409.08
 east   bus_out_side    15    Metal3  289.80   301.56
 east   bus_out_valid   1     Metal3  335.16   335.16
@@ -293,27 +295,27 @@ east   dem_sym_last    1     Metal3  509.88   509.88
 east   dem_smp_data    24    Metal3  559.44   587.16
 east   dem_smp_tag     9     Metal3  560.28   567.00
 east   dem_smp_valid   1     Metal3  567.84   567.84
-south  ring_in_data    16    Metal2  935.04   966.72
-south  ring_out_valid  1     Metal2  936.00   936.00
-south  ring_out_data   16    Metal2  936.96   951.36
-south  ring_in_valid   1     Metal2  952.32   952.32
-south  pwr_iso_en      1     Metal2  985.92   985.92
-south  pwr_sw_rst_n    1     Metal2  986.88   986.88
-south  rst_core_n      1     Metal2  1007.04  1007.04
-south  rst_ring_n      1     Metal2  1008.00  1008.00
-south  clk_core        1     Metal2  1008.96  1008.96
-south  clk_ring        1     Metal2  1029.12  1029.12
-south  scan_in         8     Metal2  1030.08  1036.80
-south  scan_out        8     Metal2  1037.76  1216.32
-south  test_mode       1     Metal2  1212.48  1212.48
-south  scan_en         1     Metal2  1213.44  1213.44
+south  ring_in_data    16    Metal2  955.20   986.88
+south  ring_out_valid  1     Metal2  956.16   956.16
+south  ring_out_data   16    Metal2  957.12   971.52
+south  ring_in_valid   1     Metal2  972.48   972.48
+south  pwr_iso_en      1     Metal2  1007.04  1007.04
+south  pwr_sw_rst_n    1     Metal2  1008.00  1008.00
+south  rst_core_n      1     Metal2  1029.12  1029.12
+south  rst_ring_n      1     Metal2  1030.08  1030.08
+south  clk_core        1     Metal2  1031.04  1031.04
+south  clk_ring        1     Metal2  1051.20  1051.20
+south  scan_in         8     Metal2  1052.16  1058.88
+south  scan_out        8     Metal2  1059.84  1246.08
+south  test_mode       1     Metal2  1242.24  1242.24
+south  scan_en         1     Metal2  1243.20  1243.20
 =====  ==============  ====  ======  =======  =======
 
 8 Scan and test mode
 ====================
 
 Scan is full, with 8 chains, each in one supply and one clock. The chains of
-r25, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
+r26, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
 
 =====  =========  ========  ======
 Chain  Supply     Clock     Length
@@ -349,16 +351,16 @@ bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
 and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
 handshake and no reset, and no reset, change of pwr_iso_en or power state of
 the canceller interrupts it. Its registers sit in VDD rows and run on the
-ungated clk_core. Their cell centres in r25 are printed below, in um.
+ungated clk_core. Their cell centres in r26 are printed below, in um.
 
 ======  =========  ================  ==============
 Stage   Registers  X                 Y
 ======  =========  ================  ==============
-stage1  144        2752.6 to 3023.3  285.4 to 576.5
-stage2  144        2780.2 to 3035.5  285.4 to 568.9
+stage1  144        2555.3 to 3057.8  281.6 to 553.8
+stage2  144        2861.8 to 3065.8  277.8 to 546.2
 ======  =========  ================  ==============
 
-In r25 the placer puts both stages at the east end (*pcc_demap
+In r26 the placer puts both stages at the east end (*pcc_demap
 specification*, section 11.2). The latency stays at two cycles, but the input
 segment crosses almost the whole width within its inside share of 4.48 ns. In
 scan the bus registers belong to the always-on clk_core chains.
@@ -370,16 +372,16 @@ The block's limit is a static drop of 2% per rail at 1.25 times the peak
 workload, which is 1.6% (19.2 mV at 1.2 V) at the workload's own power. The
 limit counts from the block's taps. The chip's drop from its supply to these
 taps adds to it, so the chip must hold its own drop within its total budget
-less the block's 2%. In the sign-off of r25 the block drew 179.66 mW at the
+less the block's 2%. In the sign-off of r26 the block drew 179.56 mW at the
 workload (*pcc_demap specification*, section 14.2), and the drop per rail was
 as follows.
 
 ======  =========  =======  =====================
 Rail    Drop (mV)  Drop     At 1.25 x the workload
 ======  =========  =======  =====================
-VDD     4.97       0.41%    0.52%
+VDD     4.59       0.38%    0.48%
 VDD_SW  11.3       0.94%    1.18%
-VSS     16.8       1.40%    1.75%
+VSS     16.0       1.33%    1.66%
 ======  =========  =======  =====================
 
 The drop was computed with every tap fed at the rail's voltage, and the
@@ -390,19 +392,19 @@ The drop was computed with every tap fed at the rail's voltage, and the
 
 The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
 area that the block's shapes cover. These obstructions are printed below for
-r25. They end 20.855 um below the north edge of the die, where the block has
+r26. They end 22.05 um below the north edge of the die, where the block has
 no shape.
 
-=========  ====================
+=========  ===================
 Layer      Box (um)
-=========  ====================
-Metal1     0 0 3064.32 1536.505
-Metal2     0 0 3064.32 1536.505
-Metal3     0 0 3064.32 1536.505
-Metal4     0 0 3064.32 1536.505
-Metal5     0 0 3064.32 1536.505
-TopMetal1  0 0 3064.32 1536.505
-=========  ====================
+=========  ===================
+Metal1     0 0 3094.56 1550.43
+Metal2     0 0 3094.56 1550.43
+Metal3     0 0 3094.56 1550.43
+Metal4     0 0 3094.56 1550.43
+Metal5     0 0 3094.56 1550.43
+TopMetal1  0 0 3094.56 1550.43
+=========  ===================
 
 TopMetal2 carries only the taps, so the abstract leaves it open. Chip wiring
 on TopMetal2 may cross the block, clear of the taps by the layer's spacing,

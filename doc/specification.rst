@@ -954,8 +954,8 @@ power at the typical corner in func_on, and draws each instance's current
 from the rail of its supply pins. VDD is fed at its six south taps, VDD_SW
 at its four north taps, and VSS, which returns the current of both domains,
 at its six south taps. Each rail's drop is the largest difference from its
-taps' voltage on that rail's wires and pins. In run r25 the workload run
-annotated all 455,545 pins.
+taps' voltage on that rail's wires and pins. In run r26 the workload run
+annotated all 456,610 pins.
 
 15 RTL freeze
 =============
