@@ -40,10 +40,14 @@ all: place
 # ----------------------------------------------------------------------------
 # Every stage's stamp holds the hash of its scripts and of the stamp before it.
 
+# Synthesis must repeat exactly, or no later stage does (a second run of
+# r26's commit had 1,526 fewer cells after global placement). Yosys runs ABC
+# in one thread here, so that no result depends on which of several runs
+# ends first, and flow/synth.tcl sorts the design where its order varied.
 synth:
 	@mkdir -p $(BUILD)
 	@$(STAGE) $(BUILD)/synth.stamp $(BUILD)/synth.v "$(RTL_FILES) flow/synth.tcl flow/settings.mk design.json" \
-	    env RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT_DIR=$(BUILD) ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	    env YOSYS_MAX_THREADS=1 RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT_DIR=$(BUILD) ABC_DELAY_PS=$(ABC_DELAY_PS) \
 	    yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
 floorplan: synth

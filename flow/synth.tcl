@@ -74,8 +74,15 @@ synth -top $top -run fine:check
 # Flip-flops keep the names of their registers, for timing reports and proofs
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*} {t:sg13g2_dfrbpq_1}
+
+# splitnets leaves the new wires in an order that differs from run to run,
+# and every later number (dfflibmap's and ABC's cells, the enumerated names)
+# follows that order, so the design is sorted by name before each step that
+# numbers new objects.
+yosys sort
 dfflibmap -liberty $stdcell_lib
 opt
+yosys sort
 
 # Delay-driven mapping with gate sizing in ABC. The stock script keeps the
 # adders as ripple carry (a registered 40-bit add took 6.0 ns), so the logic is
@@ -102,6 +109,7 @@ puts $script_file [join {
 } "\n"]
 close $script_file
 abc -script $abc_script -liberty $stdcell_lib -D $delay_ps
+yosys sort
 
 tee -q -o $out_dir/synth_stat.txt stat {*}$area_libs -top $top
 
