@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: floorplan-table path-split all ci synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures views clean
+.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures views clean
 
 all: place
 
@@ -118,6 +118,12 @@ scan-shift: chains
 fourstate: synth
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh a
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh b
+
+# Induction proof that the delay loop's conjugate operand register follows
+# the window
+formal:
+	@mkdir -p build/formal_conj
+	env SCRATCH=build/formal_conj checks/formal_conj/run.sh
 
 picture: place
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def doc/pcc_demap_placed.png
@@ -229,7 +235,7 @@ figures:
 	checks/figures/run_figures.sh build/signoff/full/report.json build/figures
 
 # Sign-off of the sources beside the flow to the stitched placement and its checks
-ci: model signoff-fast early check check-faulty structure scan-shift fourstate
+ci: model signoff-fast early check check-faulty structure scan-shift fourstate formal
 
 clean:
 	rm -rf $(BUILD) build/signoff build/bench

@@ -335,6 +335,8 @@ module canceller #(
     // ========================================================================
 
     wire [191:0] window;
+    wire [15:0]  window_next_low;
+    wire [15:0]  window_next_high;
     wire         read_issue;
     wire [9:0]   read_top;
     wire [1:0]   read_count;
@@ -369,6 +371,8 @@ module canceller #(
         .fix_delta      (fix_delta),
         .ready_hold     (fix_pending),
         .window         (window),
+        .window_next_low  (window_next_low),
+        .window_next_high (window_next_high),
         .window_full    (window_full),
         .ptr            (ptr)
     );
@@ -456,8 +460,8 @@ module canceller #(
         .path_ge_im       (path_ge_im),
         .path_ok          (path_ok),
         .path_origin      (path_origin),
-        .path_symbol_low  (window[3*16 +: 16]),
-        .path_symbol_high (window[10*16 +: 16]),
+        .path_symbol_low_next  (window_next_low),
+        .path_symbol_high_next (window_next_high),
         .probe_next_phase (probe_next_phase),
         .probe_next_tap   (probe_next_tap),
         .probe_value      (probe_value),

@@ -56,8 +56,8 @@ module delay_loop (
     input  wire [29:0]  path_ge_im,
     input  wire         path_ok,
     input  wire [2:0]   path_origin,
-    input  wire [15:0]  path_symbol_low,
-    input  wire [15:0]  path_symbol_high,
+    input  wire [15:0]  path_symbol_low_next,
+    input  wire [15:0]  path_symbol_high_next,
     output wire         probe_next_phase,
     output wire [2:0]   probe_next_tap,
     input  wire [39:0]  probe_value,
@@ -138,6 +138,26 @@ module delay_loop (
     assign path_shift    = step_count - operand_origin;
     assign path_in_range = issue_high ? ~path_shift[2] : (path_shift[2] | (path_shift == 3'sd0));
 
+    // Conjugate operand of the products, selected one cycle ahead from the
+    // window's contents after this edge (path_symbol_*_next: the symbols
+    // that window positions 3 and 10 hold in the next cycle), so that the
+    // products start from a register and not from the path_valid select.
+    // issue_high_next is the next value of issue_high, as path_valid shifts,
+    // so in every cycle after reset issue_conj equals
+    // issue_high ? position 10 : position 3 of the window (all zero at reset).
+    wire        issue_high_next;
+    reg  [15:0] issue_conj;
+
+    assign issue_high_next = path_start | path_valid[0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_conj <= 16'd0;
+        end else begin
+            issue_conj <= issue_high_next ? path_symbol_high_next : path_symbol_low_next;
+        end
+    end
+
     // Stage 1: products
     wire signed [14:0] issue_ge_re_high;
     wire signed [14:0] issue_ge_im_high;
@@ -151,8 +171,8 @@ module delay_loop (
     assign issue_ge_im_high = operand_ge_im[29:15];
     assign issue_ge_re_low  = {1'b0, operand_ge_re[14:0]};
     assign issue_ge_im_low  = {1'b0, operand_ge_im[14:0]};
-    assign issue_conj_re = issue_high ? path_symbol_high[15:8] : path_symbol_low[15:8];
-    assign issue_conj_im = issue_high ? path_symbol_high[7:0] : path_symbol_low[7:0];
+    assign issue_conj_re = issue_conj[15:8];
+    assign issue_conj_im = issue_conj[7:0];
 
     clock_gate u_gate_path (
         .clk         (clk),
@@ -183,6 +203,29 @@ module delay_loop (
         end
     endfunction
 
+    // The products are held already masked by product_apply, so that the
+    // mask leaves the carry-save rows of stage 2; the subtracted products
+    // (ri) are held inverted under the same mask.
+    wire               apply_next;
+    wire        [23:0] booth_rr_high;
+    wire        [23:0] booth_ii_high;
+    wire        [23:0] booth_ir_high;
+    wire        [23:0] booth_ri_high;
+    wire        [23:0] booth_rr_low;
+    wire        [23:0] booth_ii_low;
+    wire        [23:0] booth_ir_low;
+    wire        [23:0] booth_ri_low;
+
+    assign apply_next    = operand_ok & path_in_range;
+    assign booth_rr_high = booth_product({issue_ge_re_high[14], issue_ge_re_high}, issue_conj_re);
+    assign booth_ii_high = booth_product({issue_ge_im_high[14], issue_ge_im_high}, issue_conj_im);
+    assign booth_ir_high = booth_product({issue_ge_im_high[14], issue_ge_im_high}, issue_conj_re);
+    assign booth_ri_high = booth_product({issue_ge_re_high[14], issue_ge_re_high}, issue_conj_im);
+    assign booth_rr_low  = booth_product(issue_ge_re_low, issue_conj_re);
+    assign booth_ii_low  = booth_product(issue_ge_im_low, issue_conj_im);
+    assign booth_ir_low  = booth_product(issue_ge_im_low, issue_conj_re);
+    assign booth_ri_low  = booth_product(issue_ge_re_low, issue_conj_im);
+
     reg               product_apply;
     reg signed [22:0] product_rr_high;
     reg signed [22:0] product_ii_high;
@@ -194,15 +237,15 @@ module delay_loop (
     reg signed [23:0] product_ri_low;
 
     always @(posedge clk_path) begin
-        product_apply <= operand_ok & path_in_range;
-        product_rr_high <= booth_product({issue_ge_re_high[14], issue_ge_re_high}, issue_conj_re);
-        product_ii_high <= booth_product({issue_ge_im_high[14], issue_ge_im_high}, issue_conj_im);
-        product_ir_high <= booth_product({issue_ge_im_high[14], issue_ge_im_high}, issue_conj_re);
-        product_ri_high <= booth_product({issue_ge_re_high[14], issue_ge_re_high}, issue_conj_im);
-        product_rr_low  <= booth_product(issue_ge_re_low, issue_conj_re);
-        product_ii_low  <= booth_product(issue_ge_im_low, issue_conj_im);
-        product_ir_low  <= booth_product(issue_ge_im_low, issue_conj_re);
-        product_ri_low  <= booth_product(issue_ge_re_low, issue_conj_im);
+        product_apply   <= apply_next;
+        product_rr_high <= {23{apply_next}} &  booth_rr_high[22:0];
+        product_ii_high <= {23{apply_next}} &  booth_ii_high[22:0];
+        product_ir_high <= {23{apply_next}} &  booth_ir_high[22:0];
+        product_ri_high <= {23{apply_next}} & ~booth_ri_high[22:0];
+        product_rr_low  <= {24{apply_next}} &  booth_rr_low;
+        product_ii_low  <= {24{apply_next}} &  booth_ii_low;
+        product_ir_low  <= {24{apply_next}} &  booth_ir_low;
+        product_ri_low  <= {24{apply_next}} & ~booth_ri_low;
     end
 
     // Stage 2: sum with the coefficient before the slot's write
@@ -238,7 +281,6 @@ module delay_loop (
     endfunction
 
     wire        [1:0]  probe_step;
-    wire        [38:0] apply_mask;
     wire        [38:0] term_rr;
     wire        [38:0] term_ii;
     wire        [38:0] term_rr_low;
@@ -268,16 +310,17 @@ module delay_loop (
     wire        [11:0] tap_re;
     wire        [11:0] tap_im;
 
-    // Update terms, the subtracted ones inverted with their ones added as carries
-    assign apply_mask  = {39{product_apply}};
-    assign term_rr     = apply_mask & {product_rr_high[22], product_rr_high, 15'd0};
-    assign term_ii     = apply_mask & {product_ii_high[22], product_ii_high, 15'd0};
-    assign term_rr_low = apply_mask & {{15{product_rr_low[23]}}, product_rr_low};
-    assign term_ii_low = apply_mask & {{15{product_ii_low[23]}}, product_ii_low};
-    assign term_ir     = apply_mask & {product_ir_high[22], product_ir_high, 15'd0};
-    assign term_ri     = apply_mask & ~{product_ri_high[22], product_ri_high, 15'd0};
-    assign term_ir_low = apply_mask & {{15{product_ir_low[23]}}, product_ir_low};
-    assign term_ri_low = apply_mask & ~{{15{product_ri_low[23]}}, product_ri_low};
+    // Update terms, the subtracted ones inverted with their ones added as
+    // carries. The products are masked and the ri products inverted at their
+    // registers; the ones below an inverted high product are the mask.
+    assign term_rr     = {product_rr_high[22], product_rr_high, 15'd0};
+    assign term_ii     = {product_ii_high[22], product_ii_high, 15'd0};
+    assign term_rr_low = {{15{product_rr_low[23]}}, product_rr_low};
+    assign term_ii_low = {{15{product_ii_low[23]}}, product_ii_low};
+    assign term_ir     = {product_ir_high[22], product_ir_high, 15'd0};
+    assign term_ri     = {product_ri_high[22], product_ri_high, {15{product_apply}}};
+    assign term_ir_low = {{15{product_ir_low[23]}}, product_ir_low};
+    assign term_ri_low = {{15{product_ri_low[23]}}, product_ri_low};
     assign probe_re    = {{5{probe_value[39]}}, probe_value[39:20], 14'd0};
     assign probe_im    = {{5{probe_value[19]}}, probe_value[19:0], 14'd0};
 

@@ -30,6 +30,8 @@ module replica_window (
     input  wire         ready_hold,
 
     output wire [191:0] window,
+    output wire [15:0]  window_next_low,
+    output wire [15:0]  window_next_high,
     output wire         window_full,
     output reg  [9:0]   ptr
 );
@@ -355,6 +357,7 @@ module replica_window (
 
     reg  [15:0] window_data [0:11];
     reg  [11:0] window_valid;
+    wire [191:0] window_after;
     wire [15:0] insert_data [0:2];
     wire [2:0]  insert_valid;
 
@@ -420,9 +423,15 @@ module replica_window (
                 end
             end
 
-            assign window[position*16 +: 16] = window_data[position];
+            assign window[position*16 +: 16]       = window_data[position];
+            assign window_after[position*16 +: 16] = edge_enable ? next_data : window_data[position];
         end
     endgenerate
+
+    // Positions 3 and 10 as they stand after this clock edge, for the delay
+    // loop's operand register (only these two of window_after are used)
+    assign window_next_low  = window_after[3*16 +: 16];
+    assign window_next_high = window_after[10*16 +: 16];
 
     assign window_full = &window_valid;
 
