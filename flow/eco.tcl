@@ -186,17 +186,80 @@ proc antenna_diodes {report_file round} {
 # ------------------------------------------------------------------------------
 
 # The sample path's output registers take paths from pwr_iso_en and drive the
-# dem_smp ports, whose budgets count from the mean clock arrival. The tree
-# clocked them 0.5 ns before that mean in r25, and pwr_iso_en missed them by
-# up to 0.745 ns, while their output paths kept 1.32 ns. A delay gate and a
-# buffer on each of their leaf nets move them to about the mean: a probe on
-# r25's ECO database took the worst of them to -0.04 ns with hold met
-# (runs/r25/skew_probe.txt). Only these registers move onto the later net;
-# the other sinks of each leaf keep theirs.
-proc later_clock {pattern} {
+# dem_smp ports, whose budgets count from the mean clock arrival; the
+# sign-off holds registers at ports within 0.5 ns of that mean. The tree put
+# them 0.5 ns before the mean in r25 (pwr_iso_en then missed them by up to
+# 0.745 ns) and 0.51 to 0.65 ns after it in r26, where a fixed delay gate on
+# every leaf took them to 1.147 ns after it. Each of their leaf nets is now
+# moved by what its own arrival needs. Its registers' latest clock arrival is
+# timed on the routed parasitics against the mean clock arrival of the SDC's
+# port budgets (mean_clock_arrival, slow corner). A leaf earlier than the
+# mean plus OFFSET less 0.1 ns tries a delay gate and a buffer (each of the
+# three delay gates), one later than the mean plus LIMIT tries a buffer fed
+# from the net one to four levels up the tree; the candidate whose arrival
+# comes nearest the mean plus OFFSET, within LIMIT, is kept, or none. Only
+# these registers move onto the new net; the other sinks of each leaf keep
+# theirs. New nets are timed without wire parasitics here, so LIMIT keeps a
+# margin below 0.5 ns; the stage's own extraction checks them at the end.
+proc clock_mean {clock} {
+  if {[catch {mean_clock_arrival $clock} mean]} {
+    set mean [mean_clock_arrival $clock slow]
+  }
+  return $mean
+}
+
+proc sta_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set pin [sta::find_pin [string map {\\ ""} $name]]
+  }
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "pin $name not found by the timer"
+  }
+  return $pin
+}
+
+proc latest_clock_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set arrival [get_property [sta_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival eq "" || [string match *INF* $arrival]} {
+      error "no clock arrival at [$inst getName]/CLK"
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# The net that feeds the driver of NET (its input net), or NULL
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"
+            && [[$input getNet] getSigType] eq "CLOCK"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc move_clock_pins {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc clock_to_mean {pattern offset limit} {
+  global out_dir
   set block [ord::get_db_block]
-  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-  set drive_cell [[ord::get_db] findMaster sg13g2_buf_4]
   set by_net [dict create]
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
@@ -205,10 +268,20 @@ proc later_clock {pattern} {
     }
   }
   if {[dict size $by_net] == 0} {
-    error "no register matches $pattern for the later clock"
+    error "no register matches $pattern for the clock move"
   }
+  set mean   [clock_mean clk_core]
+  set target [expr {$mean + $offset}]
+  set table  [open $out_dir/eco_clock_move.txt w]
+  puts $table "Clock move of $pattern: slow corner, routed parasitics, new nets without wires"
+  puts $table [format "mean clock arrival of clk_core %.3f ns, target %.3f ns, at most %.3f ns" \
+    $mean $target [expr {$mean + $limit}]]
+  puts $table [format "%-36s %5s %8s %-26s %8s %8s" leaf regs before kept after offset]
   set count 0
+  set moved 0
   dict for {net_name pins} $by_net {
+    set leaf   [$block findNet $net_name]
+    set before [latest_clock_arrival $pins]
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
@@ -216,27 +289,199 @@ proc later_clock {pattern} {
       incr sum_x $x
       incr sum_y $y
     }
-    set mid  [odb::dbNet_create $block skew_mid_$count]
-    set late [odb::dbNet_create $block skew_clk_$count]
-    $mid setSigType CLOCK
-    $late setSigType CLOCK
-    set delay [odb::dbInst_create $block $delay_cell skew_delay_$count]
-    set drive [odb::dbInst_create $block $drive_cell skew_drive_$count]
-    [$delay findITerm A] connect [$block findNet $net_name]
-    [$delay findITerm X] connect $mid
-    [$drive findITerm A] connect $mid
-    [$drive findITerm X] connect $late
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $late
+    set at_x [expr {$sum_x / [llength $pins]}]
+    set at_y [expr {$sum_y / [llength $pins]}]
+    set best         none
+    set best_arrival $before
+    set cells        {}
+    set nets         {}
+    if {$before < $target - 0.1} {
+      # Later: a delay gate and a buffer from the leaf net
+      set mid   [odb::dbNet_create $block skew_mid_$count]
+      set late  [odb::dbNet_create $block skew_clk_$count]
+      $mid setSigType CLOCK
+      $late setSigType CLOCK
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] skew_delay_$count]
+      set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] skew_drive_$count]
+      [$delay findITerm A] connect $leaf
+      [$delay findITerm X] connect $mid
+      [$drive findITerm A] connect $mid
+      [$drive findITerm X] connect $late
+      set cells [list $delay $drive]
+      set nets  [list $mid $late]
+      move_clock_pins $pins $late
+      foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        set arrival [latest_clock_arrival $pins]
+        if {$arrival <= $mean + $limit && abs($arrival - $target) < abs($best_arrival - $target)} {
+          set best $master
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne "none"} {
+        $delay swapMaster [[ord::get_db] findMaster $best]
+      }
+    } elseif {$before > $mean + $limit} {
+      # Earlier: a buffer fed from one or two levels up the tree
+      set early [odb::dbNet_create $block skew_clk_$count]
+      $early setSigType CLOCK
+      set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] skew_drive_$count]
+      [$drive findITerm X] connect $early
+      set cells [list $drive]
+      set nets  [list $early]
+      move_clock_pins $pins $early
+      set source $leaf
+      set best_source NULL
+      foreach level {1 2 3 4} {
+        set source [net_above $source]
+        if {$source eq "NULL"} {
+          break
+        }
+        [$drive findITerm A] connect $source
+        set arrival [latest_clock_arrival $pins]
+        puts $table [format "  %-34s level %d above: %s gives %.3f" $net_name $level [$source getName] $arrival]
+        if {$arrival <= $mean + $limit && abs($arrival - $target) < abs($best_arrival - $target)} {
+          set best "buf_8 from [$source getName]"
+          set best_arrival $arrival
+          set best_source $source
+        }
+        [$drive findITerm A] disconnect
+      }
+      if {$best_source ne "NULL"} {
+        [$drive findITerm A] connect $best_source
+      }
     }
-    foreach cell [list $delay $drive] {
-      $cell setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-      $cell setPlacementStatus PLACED
+    if {$best eq "none"} {
+      if {[llength $cells] > 0} {
+        move_clock_pins $pins $leaf
+        foreach cell $cells {
+          odb::dbInst_destroy $cell
+        }
+        foreach net $nets {
+          odb::dbNet_destroy $net
+        }
+      }
+    } else {
+      foreach cell $cells {
+        $cell setLocation $at_x $at_y
+        $cell setPlacementStatus PLACED
+      }
+      incr count
+      incr moved [llength $pins]
     }
-    incr count
+    set after [latest_clock_arrival $pins]
+    puts $table [format "%-36s %5d %8.3f %-26s %8.3f %8.3f" $net_name [llength $pins] $before \
+      [string range $best 0 25] $after [expr {$after - $mean}]]
   }
-  puts "Later clock: [llength [concat {*}[dict values $by_net]]] registers of $pattern on $count leaf nets"
+  close $table
+  puts [read [open $out_dir/eco_clock_move.txt]]
+  puts "Clock move: $moved registers of $pattern on $count new nets"
+}
+
+# After the repair rounds, the register of the pattern furthest from the
+# mean, on the stage's own extraction, with a warning beyond LIMIT. This is
+# a report for the run record; the sign-off's clocks check judges the bound.
+proc clock_move_report {pattern limit} {
+  global out_dir
+  set block [ord::get_db_block]
+  set mean  [clock_mean clk_core]
+  set table [open $out_dir/eco_clock_move.txt a]
+  puts $table [format "After the ECO stage, extracted: mean %.3f ns" $mean]
+  set worst 0.0
+  set worst_name ""
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set arrival [latest_clock_arrival [list [$inst findITerm CLK]]]
+      if {abs($arrival - $mean) > abs($worst)} {
+        set worst [expr {$arrival - $mean}]
+        set worst_name [$inst getName]
+      }
+    }
+  }
+  puts $table [format "furthest from the mean: %s at %+.3f ns" $worst_name $worst]
+  close $table
+  puts [read [open $out_dir/eco_clock_move.txt]]
+  if {abs($worst) > $limit} {
+    puts [format "WARNING clock move: %s is %+.3f ns from the mean clock arrival, beyond %.3f ns" $worst_name $worst $limit]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Register clock pins on clock-tree trunk nets
+# ------------------------------------------------------------------------------
+
+# The tree left a register's clock pin on a trunk net that also drives leaf
+# buffers, 0.24 pF of wire across 750 um (u_demapper.token_last[1]_reg in
+# r26, 173 ps at typical against 150 ps). Such a pin with a slew above
+# SLEW_LIMIT at the slow corner (this stage times no typical corner) moves
+# to the nearest leaf net of the same tree (the name that clock tree synthesis gives its
+# buffers after the level or leaf number) and of the same supply region.
+proc tree_name {buffer} {
+  return [regsub {^clkbuf_(leaf_[0-9]+_|([0-9]+_)+_?(f_)?)} $buffer ""]
+}
+
+proc leaf_clock_pins {slew_limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        incr buffers
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || $buffers == 0 || [llength $registers] == 0
+        || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set tree [tree_name [$driver getName]]
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set slew [get_property [sta_pin "[$inst getName]/CLK"] slew_max_rise]
+      if {$slew < $slew_limit} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest ""
+      set distance 0
+      foreach leaf $leaves {
+        if {[tree_name [$leaf getName]] ne $tree || [$leaf getGroup] ne [$inst getGroup]} {
+          continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $d < $distance} {
+          set nearest $leaf
+          set distance $d
+        }
+      }
+      if {$nearest eq ""} {
+        error "no leaf buffer of [$driver getName]'s tree for [$inst getName]"
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm X] getNet]
+      puts [format "Clock pin %s/CLK (slew %.3f ns): from trunk net %s to leaf %s, %.1f um away" \
+        [$inst getName] $slew [$net getName] [$nearest getName] [to_microns $distance]]
+      incr moved
+    }
+  }
+  puts "Register clock pins moved from trunk to leaf nets: $moved"
 }
 
 # ------------------------------------------------------------------------------
@@ -324,7 +569,8 @@ proc restore_pin_buffers {} {
 remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
-later_clock {u_sample_path.dem_smp_*_reg}
+clock_to_mean {u_sample_path.dem_smp_*_reg} 0.1 0.35
+leaf_clock_pins 0.15
 restore_pin_buffers
 
 # Pin swaps are left out: a swapped net no longer matches its SPEF, and the
@@ -353,5 +599,6 @@ write_checkpoint eco
 
 extract_routed eco_after
 timing_summary $out_dir/eco_timing.rpt
+clock_move_report {u_sample_path.dem_smp_*_reg} 0.5
 check_antennas -report_file $out_dir/eco_antenna.rpt
 puts "SRAM pin buffers after the ECO stage: [llength [get_cells sram_pin_buffer_*]]"

@@ -431,6 +431,43 @@ for {set index 0} {$index < 2 * $chain_count_per_supply} {incr index} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan-output clamps beside the region
+# ------------------------------------------------------------------------------
+
+# A clamp whose input is now a chain's last flip-flop in VDD_SW moves to the
+# row below the region at that flip-flop's x, as the placement stage moves
+# the other clamps (flow/place_procs.tcl, clamps_beside_region): before
+# stitching their inputs were tied, and in r26 these four stayed at the
+# south edge with their VDD_SW input nets running 550 um through VDD.
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set vdd_sw_group [$block findGroup VDD_SW]
+set clamps_moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_iso_scan.* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set driver_x ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $vdd_sw_group} {
+        set driver_x [lindex [[$driver getInst] getLocation] 0]
+      }
+    }
+  }
+  if {$driver_x eq ""} {
+    continue
+  }
+  $inst setLocation $driver_x [expr {[$region yMin] - $row_height}]
+  lappend inserted [list $inst "scan-output clamp moved below VDD_SW"]
+  incr clamps_moved
+}
+puts "Scan-output clamps moved beside VDD_SW: $clamps_moved"
+
+# ------------------------------------------------------------------------------
 # Legalization of inserted cells
 # ------------------------------------------------------------------------------
 
