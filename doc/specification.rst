@@ -996,3 +996,15 @@ were later rewritten to the single ruled banner of the other sources, with
 no other change. Run r24 took it from synthesis into sign-off and was cut off before the
 verdict. Run r25, the release run of commit 739695b, and run r26 build the same
 RTL.
+
+Run r26 missed setup at the slow corner by 0.834 ns on the delay loop's early
+E0 and E7 products (the operand select from path_valid into the Booth rows)
+and by 0.29 ns from the products' apply mask into the tap sum. Commit 94273f6
+moves both out of those paths without changing any output in any cycle. The
+conjugate operand of the products is a register, loaded one cycle ahead with
+the select of the window's contents after the same edge, and the products are
+held already masked by the apply bit, the subtracted ones inverted. The bench
+gives the same results as before, and the formal check of checks/formal_conj
+(make formal) proves by induction that the operand register equals the select
+of the window in every cycle after reset. The RTL is frozen again at commit
+94273f6.

@@ -194,13 +194,15 @@ proc antenna_diodes {report_file round} {
 # moved by what its own arrival needs. Its registers' latest clock arrival is
 # timed on the routed parasitics against the mean clock arrival of the SDC's
 # port budgets (mean_clock_arrival, slow corner). A leaf earlier than the
-# mean plus OFFSET less 0.1 ns tries a delay gate and a buffer (each of the
-# three delay gates), one later than the mean plus LIMIT tries a buffer fed
-# from the net one to four levels up the tree; the candidate whose arrival
-# comes nearest the mean plus OFFSET, within LIMIT, is kept, or none. Only
-# these registers move onto the new net; the other sinks of each leaf keep
-# theirs. New nets are timed without wire parasitics here, so LIMIT keeps a
-# margin below 0.5 ns; the stage's own extraction checks them at the end.
+# mean plus OFFSET less 0.1 ns gets the delay gate (of three, each with a
+# buffer) that brings it nearest the mean plus OFFSET, within LIMIT. One
+# later than the mean plus LIMIT gets a buffer fed from the lowest level of
+# the tree, of the four above its leaf, that brings it within LIMIT, so that
+# the new wire joins the tree where it is shortest. Otherwise it keeps its
+# leaf. Only these registers move onto the new net, and the other sinks of
+# each leaf keep theirs. New nets are timed without wire parasitics here, so
+# LIMIT keeps a margin below 0.5 ns, and the stage's own extraction reports
+# them at the end.
 proc clock_mean {clock} {
   if {[catch {mean_clock_arrival $clock} mean]} {
     set mean [mean_clock_arrival $clock slow]
@@ -340,12 +342,13 @@ proc clock_to_mean {pattern offset limit} {
         [$drive findITerm A] connect $source
         set arrival [latest_clock_arrival $pins]
         puts $table [format "  %-34s level %d above: %s gives %.3f" $net_name $level [$source getName] $arrival]
-        if {$arrival <= $mean + $limit && abs($arrival - $target) < abs($best_arrival - $target)} {
+        [$drive findITerm A] disconnect
+        if {$arrival <= $mean + $limit} {
           set best "buf_8 from [$source getName]"
           set best_arrival $arrival
           set best_source $source
+          break
         }
-        [$drive findITerm A] disconnect
       }
       if {$best_source ne "NULL"} {
         [$drive findITerm A] connect $best_source
@@ -569,7 +572,7 @@ proc restore_pin_buffers {} {
 remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
-clock_to_mean {u_sample_path.dem_smp_*_reg} 0.1 0.35
+clock_to_mean {u_sample_path.dem_smp_*_reg} 0.1 0.3
 leaf_clock_pins 0.15
 restore_pin_buffers
 
