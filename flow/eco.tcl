@@ -187,7 +187,9 @@ proc antenna_diodes {report_file round} {
 
 # The sample path's output registers take paths from pwr_iso_en and drive the
 # dem_smp ports, whose budgets count from the mean clock arrival; the
-# sign-off holds registers at ports within 0.5 ns of that mean. The tree put
+# sign-off holds registers at ports within 0.5 ns of that mean. The paths
+# from pwr_iso_en (half a period of input delay, then 1.4 mm to the echo's
+# clamps) need them late, so they are aimed at 0.3 ns after the mean. The tree put
 # them 0.5 ns before the mean in r25 (pwr_iso_en then missed them by up to
 # 0.745 ns) and 0.51 to 0.65 ns after it in r26, where a fixed delay gate on
 # every leaf took them to 1.147 ns after it. Each of their leaf nets is now
@@ -572,7 +574,7 @@ proc restore_pin_buffers {} {
 remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
-clock_to_mean {u_sample_path.dem_smp_*_reg} 0.1 0.3
+clock_to_mean {u_sample_path.dem_smp_*_reg} 0.3 0.42
 leaf_clock_pins 0.15
 restore_pin_buffers
 
