@@ -558,3 +558,80 @@ Altered copy                          test=backpressure                    test=
 Adaptation term removed (dividend 0)  RHO 11, 0, 0, 2, 0 (-4.07 dB first)  RHO 4, 1 (-8.89, -14.95 dB)
 RHO shifted left by two bits          +4.98 to +6.98 dB                    +4.87, +5.58 dB
 ====================================  ===================================  ==================================
+
+6 Review of the delay loop's operand register
+=============================================
+
+Commit 94273f6 changes two registers of the delay loop's early E0 and E7
+update (specification, section 15) without changing any output. The change
+was checked against rtl/delay_loop.v, rtl/replica_window.v and rtl/canceller.v
+of that commit and sections 3 and 5 of the specification, for function only.
+These checks were run, outside the repository except for the formal check:
+
+- A SAT miter of the eight update terms of stage 2, old against new, over
+  every value of the eight Booth results and the apply bit: proven.
+- The RTL of commit 87a8ac1 renamed and simulated beside that of commit
+  94273f6 in all 12 bench runs, comparing every output of pcc_demap and of
+  the delay loop, tap_value, path_valid, product_apply and the two sums in
+  each cycle: 870,680 comparisons and no difference. The bench results are
+  those of the older RTL (11 runs pass, test=residual fails at -8.9 dB).
+- A random four-state comparison in Icarus of the old and new replica window
+  and delay loop, wired as in the canceller, in 13 runs of 20,000 cycles
+  (8 seeds), with resets asserted and released inside a cycle, scan_en
+  toggled and the SRAM contents unknown or fixed: 57,849 window edges in an
+  issue cycle, 491 clears and 8 first edges, and no difference.
+- checks/formal_conj (make formal), which passes.
+- Verilator lint with -Wall on both versions.
+
+Timing, layout, gatesim and the scan and four-state simulations of the
+netlists are left to the next full run. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 36 8 30
+
+   * - No.
+     - Place
+     - Wrong or at risk
+     - Severity
+     - Settled by
+   * - 1
+     - rtl/delay_loop.v, stage 2
+     - Every update term, with its sign extension, the 15 low ones of the
+       inverted high product and the two carry-in ones of the imaginary
+       rows, equals the old masked term, since product_apply and the
+       product registers load at the same clk_path edge.
+     - remark
+     - Nothing to change.
+   * - 2
+     - rtl/delay_loop.v and rtl/replica_window.v, operand register
+     - issue_conj equals the select of window positions 3 and 10 in every
+       cycle after reset, including edges that shift, insert or clear the
+       window. The three registers of that rule share the canceller's clock
+       (open in shift) and reset, and their reset values satisfy it. A scan
+       load breaks the rule like any other state, and the next canceller
+       reset restores it.
+     - remark
+     - Nothing to change.
+   * - 3
+     - rtl/delay_loop.v and rtl/replica_window.v, lint
+     - The four unused top bits of the high Booth results replace four
+       truncation warnings, and 160 of the 192 bits of window_after are
+       unused. Synthesis removes them.
+     - remark
+     - Accepted.
+   * - 4
+     - rtl/delay_loop.v, comment above the product registers
+     - The comment says that the mask leaves the carry-save rows of stage 2,
+       but product_apply still gives the 15 low ones of term_ri and the two
+       carry-in ones. Its load in stage 2 falls from 312 gates to 17.
+     - remark
+     - The comment reworded.
+   * - 5
+     - Specification, section 15, and the commit of the change
+     - Both say that no output changes in any cycle. The formal check in the
+       repository covers the operand register, and the term identity was
+       proven only by the miter outside the repository.
+     - remark
+     - Listed here. The term miter is not part of the project's checks.
