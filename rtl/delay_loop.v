@@ -203,9 +203,9 @@ module delay_loop (
         end
     endfunction
 
-    // The products are held already masked by product_apply, so that the
-    // mask leaves the carry-save rows of stage 2; the subtracted products
-    // (ri) are held inverted under the same mask.
+    // The products are held masked by the apply bit (ri inverted under it),
+    // so stage 2 takes the mask only as the low ones of term_ri and the two
+    // carry-ins: 17 loads in place of 312 gates.
     wire               apply_next;
     wire        [23:0] booth_rr_high;
     wire        [23:0] booth_ii_high;
