@@ -1007,4 +1007,5 @@ held already masked by the apply bit, the subtracted ones inverted. The bench
 gives the same results as before, and the formal check of checks/formal_conj
 (make formal) proves by induction that the operand register equals the select
 of the window in every cycle after reset. The RTL is frozen again at commit
-94273f6.
+94273f6. Commit 5a2ee9e later rewords one comment of rtl/delay_loop.v, and
+synthesis gives the same netlist byte for byte.
