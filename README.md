@@ -149,7 +149,9 @@ stitched placement, the placed check (`make check`) and its faulty copy
 edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy, and the four-state runs A and B on the synthesized netlist
-(`make fourstate`).
+(`make fourstate`), and the induction proof of the delay loop's operand
+register (`make formal`, checks/formal_conj, with its faulty copy run once
+by hand).
 On a clean checkout of commit c812fa3, with an empty HOME, CI passed in
 about 30 minutes beside the sign-off of a layout run. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
