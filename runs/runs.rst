@@ -56,6 +56,11 @@ r26   3,054 um core, commit 5c853b5   cts        -1.227    -64.2     +0.070  \- 
 r26   3,054 um core, commit 5c853b5   groute     -1.044    -210      -0.048  0         \-     \-           \-
 r26   3,054 um core, commit 5c853b5   route      -0.794    -49.7     -0.126  0         0      \-           \-
 r26   3,054 um core, commit 5c853b5   eco        -0.762    -30.0     +0.035  \-        0      \-           \-
+r27   delay loop RTL, commit 08454ea  repair     -0.921    -20.1     -0.297  \-        \-     \-           108,384
+r27   delay loop RTL, commit 08454ea  cts        -1.640    -53.8     +0.058  \-        \-     \-           \-
+r27   delay loop RTL, commit 08454ea  groute     -1.321    -219      -0.061  0         \-     \-           \-
+r27   delay loop RTL, commit 08454ea  route      -0.979    -35.1     -0.062  0         0      \-           \-
+r27   delay loop RTL, commit 08454ea  eco        -1.077    -31.9     +0.046  \-        0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -85,10 +90,11 @@ move, and the run ended there. r23's row is an OpenSTA session on the chains
 stage's database with placement parasitics. r24's rows are the stages' own
 reports (setup at the slow corner, hold at the fast corner, func_on), its
 route and eco rows on the stages' own extraction, its groute overflow that of
-global routing. The sign-off's figures of r24 are in its record. r25's rows
-and r26's are read the same way, and their groute rows are the stages'
-estimates on the global route.
+global routing. The sign-off's figures of r24 are in its record. r25's rows,
+r26's and r27's are read the same way, and their groute rows are the stages'
+estimates on the global route. r27's twin r27b (the same commit in another
+checkout) wrote byte-identical databases at every stage.
 
 Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
-r19, record r20 covers r20 and r21, and records r22 to r26 their own runs.
+r19, record r20 covers r20 and r21, and records r22 to r27 their own runs (r27b in r27's).
