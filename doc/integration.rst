@@ -42,14 +42,16 @@ clock ports, so that no arc counts a driver's delay. The func_off models
 differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
 at 1, and of rst_core_n.
 
-The figures below come from run r26, the routed block of RTL commit 8957f53
-built by ``make signoff`` on commit 5c853b5 (runs/r26-signoff.rst). The mean
-clock arrival with the port's driver in section 6 is r24's. r26 is on the
-final outline, and its die of 4.866 mm2 lies inside the specification's goal
-of 4.77 to 4.95 mm2. Every table marked as printed is written by ``make views``
-(flow/views.tcl and flow/views_tables.py) into
-build/views/integration_tables.rst and is regenerated with the layout. The
-outline of r26 is printed as follows.
+The figures below come from run r27, the routed block of the RTL frozen at
+commit 94273f6 (*pcc_demap specification*, section 15), built by ``make
+signoff`` on commit 08454ea (runs/r27-signoff.rst). Commit 5a2ee9e later
+rewords one comment of the RTL, and synthesis gives the same netlist byte for
+byte. The mean clock arrival with the port's driver in section 6 is
+r24's. r27 keeps the final outline of r26, and its die of 4.866 mm2 lies
+inside the specification's goal of 4.77 to 4.95 mm2. Every table marked as
+printed is written by ``make views`` (flow/views.tcl and flow/views_tables.py)
+into build/views/integration_tables.rst and is regenerated with the layout.
+The outline of r27 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
@@ -71,7 +73,7 @@ the canceller's outputs sit on VDD.
 Each supply enters on TopMetal2 taps, which are the only TopMetal2 shapes of
 the block. VDD and VSS have six taps each along the south edge and VDD_SW four
 along the north edge, each tap over one TopMetal1 strap of its net. Their
-centres in r26 are printed below, numbered from the west.
+centres in r27 are printed below, numbered from the west.
 
 ======  ===  =========  =======  =======  ===========
 Net     Tap  Layer      X        Y        Size (um)
@@ -97,7 +99,7 @@ VDD_SW  3    TopMetal2  2676.71  1519.58  30.0 x 12.0
 Below the taps the grid (flow/pdn.tcl) has Metal1 rails along the rows, and
 Metal5 and TopMetal1 straps of each net over its own domain. Strap widths,
 pitches and offsets are given in *pcc_demap specification*, section 14.2. The
-widths found in r26's database are printed below.
+widths found in r27's database are printed below.
 
 ======  =========  ==========  ========
 Net     Layer      Width (um)  Segments
@@ -174,32 +176,37 @@ crossing between them passes a synchronizer or a qualified transfer. The table
 gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
-Clock     Period                      Pin (x, um)  Registers (r26)
+Clock     Period                      Pin (x, um)  Registers (r27)
 ========  ==========================  ===========  ================
-clk_core  7.299 ns (137 MHz), 40 ns   1031.04      8,951
+clk_core  7.299 ns (137 MHz), 40 ns   1031.04      8,967
           in shift
 clk_ring  40 ns (25 MHz)              1051.20      500
 ========  ==========================  ===========  ================
 
 The insertion delay from each clock port to the register clock pins is
-printed below for r26, with a sharp edge at the port, on the extracted
+printed below for r27, with a sharp edge at the port, on the extracted
 parasitics of each corner and without derates. The timing models carry the
 same figures as their minimum and maximum clock tree paths.
 
 =======  ========  =========  =====  =====  =====
 Corner   Clock     Registers  Min    Mean   Max
 =======  ========  =========  =====  =====  =====
-slow     clk_core  8951       2.622  3.055  4.233
-slow     clk_ring  500        1.191  1.469  1.653
-typical  clk_core  8951       1.693  1.977  2.717
-typical  clk_ring  500        0.764  0.941  1.058
-fast     clk_core  8951       1.157  1.376  1.905
-fast     clk_ring  500        0.538  0.647  0.719
+slow     clk_core  8967       2.940  3.250  3.636
+slow     clk_ring  500        1.197  1.415  1.496
+typical  clk_core  8967       1.870  2.079  2.359
+typical  clk_ring  500        0.764  0.911  0.969
+fast     clk_core  8967       1.264  1.426  1.675
+fast     clk_ring  500        0.534  0.632  0.673
 =======  ========  =========  =====  =====  =====
 
 The canceller's registers sit behind domain clock gates on VDD at the region
 boundary, which close while pwr_iso_en is high. Every clock gate is held open
 by scan_en in shift.
+
+In the sign-off of r27 two clock buffers drive more than the fanout limit of
+8, so the electrical check fails. They are
+clkbuf_0_u_canceller.g_lane[0].u_mac_lane.clk_filter/X with 16 loads and
+clkbuf_leaf_170_clk_core_regs/X with 9.
 
 5 Resets
 ========
@@ -242,16 +249,23 @@ clock port, which is r24's slow-corner mean from the port (3.339 ns) with the
 driver's delay added. A chip timed with the block's timing models needs no
 such reference, since the models carry the insertion delay in their arcs.
 
-In r25 the paths from pwr_iso_en into the sample path's output registers
-missed their budget by up to 0.745 ns on the ECO stage's extraction. In r26
-the ECO stage clocks those 34 registers later through a delay gate and a
-buffer on each clock leaf, and the paths from pwr_iso_en meet setup (+0.151 ns
-at dem_smp_data[0] on that extraction). The registers then sit 1.147 ns after
-the mean clk_core arrival at the slow corner in the sign-off, against the
-0.5 ns that port registers may stray from it, so the clocks check fails on
-them. The sign-off of r26 reads -0.834 ns at the slow corner in func_on and
-func_off, on the canceller's delay-loop products (115 endpoints, 31.73 ns in
-all), which touch no port.
+The paths from pwr_iso_en into the sample path's 34 output registers need
+those registers clocked late. In r26 the ECO stage gave each of their clock
+leaves a fixed delay gate, which put them 1.147 ns after the mean clk_core
+arrival at the slow corner in its sign-off, against the 0.5 ns that port
+registers may stray from it. In r27 the ECO stage instead moves each leaf
+toward the mean by what it needs, aiming at 0.3 ns after the mean and at most
+0.42 ns, on its own extraction. After the stage that extraction puts the
+furthest register (dem_smp_tag[4]) 0.500 ns after the mean of 3.296 ns at the
+slow corner. The sign-off of r27 passes all 24 items of the clocks check (port
+skew and clock-pin slew).
+
+With the registers clocked nearer the mean, the paths from pwr_iso_en into
+them miss setup. The sign-off of r27 reads -0.966 ns at the slow corner in
+func_on, from pwr_iso_en to u_sample_path.dem_smp_data[19]_reg/D, with 24 of
+19,272 endpoints failing and -19.23 ns in all. func_off and shift meet setup,
+and hold is met. Until these paths are closed, pwr_iso_en must arrive 0.966 ns
+inside its budget for func_on to meet setup at the slow corner.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
@@ -264,7 +278,7 @@ at the slow corner, where they are tightest.
 
 Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
 south edge, each 0.72 um deep from the edge and 0.2 um wide, at a pitch of
-0.84 um or more. The north edge carries no signal pin. The ports of r26 are
+0.84 um or more. The north edge carries no signal pin. The ports of r27 are
 printed below by edge, from the south end of the west and east edges and from
 the west end of the south edge.
 
@@ -314,15 +328,16 @@ south  scan_en         1     Metal2  1243.20  1243.20
 8 Scan and test mode
 ====================
 
-Scan is full, with 8 chains, each in one supply and one clock. The chains of
-r26, as the scan stage (flow/scan_chains.tcl) reports them, are listed below.
+Scan is full, with 8 chains, each in one supply and one clock. The chains
+of r27, as its scan stage (flow/scan_chains.tcl) reports them, are listed
+below.
 
 =====  =========  ========  ======
 Chain  Supply     Clock     Length
 =====  =========  ========  ======
-0      VDD_SW     clk_core  1882
-1      VDD_SW     clk_core  1882
-2      VDD_SW     clk_core  1882
+0      VDD_SW     clk_core  1888
+1      VDD_SW     clk_core  1887
+2      VDD_SW     clk_core  1887
 3      VDD_SW     clk_ring  241
 4      VDD        clk_core  1099
 5      VDD        clk_core  1098
@@ -351,16 +366,16 @@ bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
 and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
 handshake and no reset, and no reset, change of pwr_iso_en or power state of
 the canceller interrupts it. Its registers sit in VDD rows and run on the
-ungated clk_core. Their cell centres in r26 are printed below, in um.
+ungated clk_core. Their cell centres in r27 are printed below, in um.
 
 ======  =========  ================  ==============
 Stage   Registers  X                 Y
 ======  =========  ================  ==============
-stage1  144        2555.3 to 3057.8  281.6 to 553.8
-stage2  144        2861.8 to 3065.8  277.8 to 546.2
+stage1  144        2887.4 to 3054.0  285.4 to 580.2
+stage2  144        2906.9 to 3065.8  285.4 to 568.9
 ======  =========  ================  ==============
 
-In r26 the placer puts both stages at the east end (*pcc_demap
+In r27, as in r26, the placer puts both stages at the east end (*pcc_demap
 specification*, section 11.2). The latency stays at two cycles, but the input
 segment crosses almost the whole width within its inside share of 4.48 ns. In
 scan the bus registers belong to the always-on clk_core chains.
@@ -372,16 +387,16 @@ The block's limit is a static drop of 2% per rail at 1.25 times the peak
 workload, which is 1.6% (19.2 mV at 1.2 V) at the workload's own power. The
 limit counts from the block's taps. The chip's drop from its supply to these
 taps adds to it, so the chip must hold its own drop within its total budget
-less the block's 2%. In the sign-off of r26 the block drew 179.56 mW at the
-workload (*pcc_demap specification*, section 14.2), and the drop per rail was
-as follows.
+less the block's 2%. In the sign-off of r27 the block drew 173.28 mW at the
+workload (*pcc_demap specification*, section 14.2), and the drop per rail
+was as follows.
 
 ======  =========  =======  =====================
 Rail    Drop (mV)  Drop     At 1.25 x the workload
 ======  =========  =======  =====================
-VDD     4.59       0.38%    0.48%
-VDD_SW  11.3       0.94%    1.18%
-VSS     16.0       1.33%    1.66%
+VDD     4.61       0.38%    0.48%
+VDD_SW  10.5       0.88%    1.10%
+VSS     17.4       1.45%    1.82%
 ======  =========  =======  =====================
 
 The drop was computed with every tap fed at the rail's voltage, and the
@@ -392,7 +407,7 @@ The drop was computed with every tap fed at the rail's voltage, and the
 
 The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
 area that the block's shapes cover. These obstructions are printed below for
-r26. They end 22.05 um below the north edge of the die, where the block has
+r27. They end 22.05 um below the north edge of the die, where the block has
 no shape.
 
 =========  ===================

@@ -761,7 +761,7 @@ input segment crosses almost the whole width within its share of the period.
 11.3 Final floorplan
 --------------------
 
-The routed block of run r26 has the outline, region and macros below, in um
+The routed block of run r27 has the outline, region and macros below, in um
 from the die's south-west corner, as ``make floorplan-table``
 (flow/floorplan_table.tcl) prints them from the final database.
 
@@ -786,11 +786,12 @@ LLR bank 1, low word        2,657.22, 22.68, 3,073.86, 141.46        MX
 The die measures 4.866 mm2, inside the outline goal of 4.77 to 4.95 mm2. The
 core of 3,054.24 x 1,527.12 um (404 rows) is sized from the routed occupancy
 of run r25, whose 3,024 x 1,512 um core held 54.3% of cells, taps and
-macros, so that the same occupancy fills about 53%. The region holds the
-north 252 rows (952.56 um). In r26 the coefficient store's 5,168 cells spread
-over x 1,801 to 2,137 um and y 1,053 to 1,469 um (10th to 90th percentile),
-the delay loop's 10,765 cells over x 713 to 2,057 um, and the through bus's
-two stages over x 2,555 to 3,066 um.
+macros, so that the same occupancy fills about 53%. r26 filled 53.3%, and
+r27, with 1,563 fewer synthesized cells, 51.0%. The region holds the north
+252 rows (952.56 um). In r27 the coefficient store's 5,105 cells spread over
+x 1,598 to 2,287 um and y 1,268 to 1,518 um (10th to 90th percentile), the
+delay loop's 10,374 cells over x 267 to 2,293 um, and the through bus's 288
+cells over x 2,926 to 3,063 um.
 
 12 Clocking, resets and test
 ============================
@@ -954,8 +955,8 @@ power at the typical corner in func_on, and draws each instance's current
 from the rail of its supply pins. VDD is fed at its six south taps, VDD_SW
 at its four north taps, and VSS, which returns the current of both domains,
 at its six south taps. Each rail's drop is the largest difference from its
-taps' voltage on that rail's wires and pins. In run r26 the workload run
-annotated all 456,610 pins.
+taps' voltage on that rail's wires and pins. In run r27 the workload run
+annotated 100% of the 435,324 pins.
 
 15 RTL freeze
 =============
@@ -1008,4 +1009,5 @@ gives the same results as before, and the formal check of checks/formal_conj
 (make formal) proves by induction that the operand register equals the select
 of the window in every cycle after reset. The RTL is frozen again at commit
 94273f6. Commit 5a2ee9e later rewords one comment of rtl/delay_loop.v, and
-synthesis gives the same netlist byte for byte.
+synthesis gives the same netlist byte for byte. Run r27 builds that RTL
+(runs/r27-signoff.rst).
