@@ -29,9 +29,10 @@ layout (record runs/r27-signoff.rst, sign-off excerpt runs/r27/signoff.txt).
 A second checkout of the same commit, r27b, ran beside it to the views, and
 every database, netlist, DEF and view of the two is byte-identical. The
 later commits change records, documents, the committed views (r27's),
-signoff/pending, one comment of rtl/delay_loop.v (the netlist stays the
-same byte for byte) and two procedures of the ECO stage, tried on r27's
-routed database only. Release 1.0 is commit 739695b, built by run r25
+signoff/pending and one comment of rtl/delay_loop.v (the netlist stays the
+same byte for byte). Commit 1842df3 changed two procedures of the ECO stage
+and was tried on r27's routed database only, and 74908e3 reverts it, so that
+the flow of this commit builds r27's layout and views byte for byte. Release 1.0 is commit 739695b, built by run r25
 (runs/release-1.0.rst).
 
 The block is not signed off. r27's sign-off ended SIGNOFF FAIL with 22
@@ -104,10 +105,10 @@ utilization (51.0% against 53% +/- 1), and passed the three rails' drop.
   passes the subtraction, and a shorter clock insertion delay.
 - Electrical: two clock buffers drive more than 8 loads in r27, a root buffer
   of lane 0's filter clock (16, from clock tree synthesis) and one leaf (9,
-  after the ECO stage moved a register pin onto it). The ECO stage now
-  splits clock nets over 8 loads and moves a pin only to a leaf with room,
-  which on r27's routed database leaves no net over 8. No full run has
-  built it yet.
+  after the ECO stage moved a register pin onto it). Commit 1842df3 has the
+  ECO stage split clock nets over 8 loads and move a pin only to a leaf with
+  room, which on r27's routed database leaves no net over 8. It is reverted
+  on main (74908e3) until a full run builds it.
 - Utilization: 51.0% routed in r27 (53.3% in r26) on the same core. The
   sign-off's cell area fell from 2.118e6 to 2.013e6 um2, with 1,563 fewer
   synthesized cells. The
