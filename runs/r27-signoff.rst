@@ -150,7 +150,7 @@ clock net over 8 loads and shares its loads, and moves a pin only above
 0.17 ns and only onto a leaf with room. Run on a copy of r27's routed
 database at 4 threads, that ECO stage left no clock net over 8 loads
 (largest 8), 0 router markers and 0 antenna violations, setup at -1.069 ns
-and hold at +0.046 ns. Commit 74908e3 reverts it on main, so that main's
+and hold at +0.046 ns. Commit be4e61e reverts it on main, so that main's
 flow stays r27's until a full run builds the change.
 
 Clocks

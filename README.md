@@ -31,7 +31,7 @@ every database, netlist, DEF and view of the two is byte-identical. The
 later commits change records, documents, the committed views (r27's),
 signoff/pending and one comment of rtl/delay_loop.v (the netlist stays the
 same byte for byte). Commit 1842df3 changed two procedures of the ECO stage
-and was tried on r27's routed database only, and 74908e3 reverts it, so that
+and was tried on r27's routed database only, and be4e61e reverts it, so that
 the flow of this commit builds r27's layout and views byte for byte. Release 1.0 is commit 739695b, built by run r25
 (runs/release-1.0.rst).
 
@@ -108,7 +108,7 @@ utilization (51.0% against 53% +/- 1), and passed the three rails' drop.
   after the ECO stage moved a register pin onto it). Commit 1842df3 has the
   ECO stage split clock nets over 8 loads and move a pin only to a leaf with
   room, which on r27's routed database leaves no net over 8. It is reverted
-  on main (74908e3) until a full run builds it.
+  on main (be4e61e) until a full run builds it.
 - Utilization: 51.0% routed in r27 (53.3% in r26) on the same core. The
   sign-off's cell area fell from 2.118e6 to 2.013e6 um2, with 1,563 fewer
   synthesized cells. The
