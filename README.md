@@ -27,13 +27,14 @@ specification, section 15). Before its sign-off began, the checkout moved to
 commit 3b4177f, which renews signoff/pending and changes no input of the
 layout (record runs/r27-signoff.rst, sign-off excerpt runs/r27/signoff.txt).
 A second checkout of the same commit, r27b, ran beside it to the views, and
-every database, netlist, DEF and view of the two is byte-identical. The
+every database, netlist, DEF, LEF and Liberty model of the two is
+byte-identical (the SPEF and GDS files differ only in their dates). The
 later commits change records, documents, the committed views (r27's),
 signoff/pending and one comment of rtl/delay_loop.v (the netlist stays the
 same byte for byte). Commit 1842df3 changed two procedures of the ECO stage
 and was tried on r27's routed database only, and be4e61e reverts it, so that
-the flow of this commit builds r27's layout and views byte for byte. Release 1.0 is commit 739695b, built by run r25
-(runs/release-1.0.rst).
+the flow of this commit builds r27's layout and views byte for byte.
+Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
 
 The block is not signed off. r27's sign-off ended SIGNOFF FAIL with 22
 checks passed, drc (79 minutes), lvs and rtl among them. clocks failed only
