@@ -417,15 +417,17 @@ proc clock_move_report {pattern limit} {
 
 # The tree left a register's clock pin on a trunk net that also drives leaf
 # buffers, 0.24 pF of wire across 750 um (u_demapper.token_last[1]_reg in
-# r26, 173 ps at typical against 150 ps). Such a pin with a slew above
-# SLEW_LIMIT at the slow corner (this stage times no typical corner) moves
-# to the nearest leaf net of the same tree (the name that clock tree synthesis gives its
+# r26, 173 ps at typical against 150 ps, 0.204 ns at the slow corner). Such
+# a pin with a slew above SLEW_LIMIT at the slow corner (this stage times no
+# typical corner) moves to the nearest leaf net of the same tree that drives
+# fewer than FANOUT_LIMIT pins (r27's limit of 0.15 ns moved a pin of
+# 0.153 ns onto a leaf that then drove 9) (the name that clock tree synthesis gives its
 # buffers after the level or leaf number) and of the same supply region.
 proc tree_name {buffer} {
   return [regsub {^clkbuf_(leaf_[0-9]+_|([0-9]+_)+_?(f_)?)} $buffer ""]
 }
 
-proc leaf_clock_pins {slew_limit} {
+proc leaf_clock_pins {slew_limit fanout_limit} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
@@ -466,7 +468,8 @@ proc leaf_clock_pins {slew_limit} {
       set nearest ""
       set distance 0
       foreach leaf $leaves {
-        if {[tree_name [$leaf getName]] ne $tree || [$leaf getGroup] ne [$inst getGroup]} {
+        if {[tree_name [$leaf getName]] ne $tree || [$leaf getGroup] ne [$inst getGroup]
+            || [llength [[[$leaf findITerm X] getNet] getITerms]] > $fanout_limit} {
           continue
         }
         lassign [$leaf getLocation] leaf_x leaf_y
@@ -487,6 +490,74 @@ proc leaf_clock_pins {slew_limit} {
     }
   }
   puts "Register clock pins moved from trunk to leaf nets: $moved"
+}
+
+# ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+
+# Liberty allows 8 loads on every IHP cell, clock buffers included, and r27's
+# tree left a root buffer of a lane's filter clock driving 16. A clock buffer
+# with more loads than LIMIT gets copies beside it, fed from its own input
+# net, and its loads are shared out in groups of at most LIMIT by their x.
+# The copies add no level to the tree.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      puts "WARNING clock net [$net getName] drives [llength $loads] loads from [[$buffer getMaster] getName], not split"
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "[$buffer getName]_copy_$group"
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy_$group"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      if {[$buffer getGroup] ne "NULL"} {
+        [$buffer getGroup] addInst $copy
+      }
+    }
+    puts [format "Clock net %s: %d loads shared among %s and %d copies" \
+      [$net getName] [llength $loads] [$buffer getName] [expr {$groups - 1}]]
+    incr split
+  }
+  puts "Clock nets split for fanout: $split"
 }
 
 # ------------------------------------------------------------------------------
@@ -575,7 +646,8 @@ remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
 clock_to_mean {u_sample_path.dem_smp_*_reg} 0.3 0.42
-leaf_clock_pins 0.15
+leaf_clock_pins 0.17 8
+split_clock_fanout 8
 restore_pin_buffers
 
 # Pin swaps are left out: a swapped net no longer matches its SPEF, and the
