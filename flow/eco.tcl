@@ -185,15 +185,15 @@ proc antenna_diodes {report_file round} {
 # Later clock at the sample path's output registers
 # ------------------------------------------------------------------------------
 
-# The sample path's output registers take paths from pwr_iso_en and drive the
-# dem_smp ports, whose budgets count from the mean clock arrival; the
-# sign-off holds registers at ports within 0.5 ns of that mean. The paths
-# from pwr_iso_en (half a period of input delay, then 1.4 mm to the echo's
-# clamps) need them late, so they are aimed at 0.3 ns after the mean. The tree put
-# them 0.5 ns before the mean in r25 (pwr_iso_en then missed them by up to
-# 0.745 ns) and 0.51 to 0.65 ns after it in r26, where a fixed delay gate on
-# every leaf took them to 1.147 ns after it. Each of their leaf nets is now
-# moved by what its own arrival needs. Its registers' latest clock arrival is
+# The sample path's output registers drive the dem_smp ports, whose budgets
+# count from the mean clock arrival; the sign-off holds registers at ports
+# within 0.5 ns of that mean. Up to r27 they also took the paths from
+# pwr_iso_en through the echo's clamps and were aimed at 0.3 ns after the
+# mean; r27 still missed those paths by 0.966 ns. The echo is now registered
+# after its clamps (the sample path's echo register), so these registers
+# take only register paths and are aimed at the mean itself (OFFSET 0). The
+# tree put them 0.5 ns before the mean in r25 and 0.51 to 0.65 ns after it in
+# r26. Each of their leaf nets is moved by what its own arrival needs. Its registers' latest clock arrival is
 # timed on the routed parasitics against the mean clock arrival of the SDC's
 # port budgets (mean_clock_arrival, slow corner). A leaf earlier than the
 # mean plus OFFSET less 0.1 ns gets the delay gate (of three, each with a
@@ -645,7 +645,7 @@ proc restore_pin_buffers {} {
 remove_fillers
 start_round
 antenna_diodes $::env(IN_ANTENNA) 1
-clock_to_mean {u_sample_path.dem_smp_*_reg} 0.3 0.42
+clock_to_mean {u_sample_path.dem_smp_*_reg} 0.0 0.42
 leaf_clock_pins 0.17 8
 split_clock_fanout 8
 restore_pin_buffers

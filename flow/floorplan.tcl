@@ -69,10 +69,12 @@ if {$::env(CORE_W) eq "auto"} {
 puts [format "Core sizing: cells %.0f um2, scan %.0f um2, SRAMs %.0f um2, target %.0f um2, core %.2f x %.2f um" \
   $cell_area $scan_extra $sram_area $core_target $core_width $core_height]
 
-# Margins on the site and row grid, so that the core holds an even number of
-# rows and both edges of the region lie on VSS rails.
-set margin_x    20.16
-set margin_y    22.68
+# Margins on the site and row grid (63 sites, 8 rows), so that the core
+# holds an even number of rows and both edges of the region lie on VSS
+# rails. They are 30.24 um, wider than the 20.16 and 22.68 um up to r27, so
+# that the die meets its outline goal with the core at 53% (flow/settings.mk).
+set margin_x    30.24
+set margin_y    30.24
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -10,15 +10,18 @@ THREADS        := 8
 # {D}, so ABC maps by its own delay model and this value does not reach it.
 ABC_DELAY_PS   := 7299
 
-# Floorplan: a 2:1 core on the row grid (404 rows, 6,363 sites) sized from
-# the routed occupancy of run r25, whose core of 3,024 x 1,512 um held 54.3%
-# of cells, taps and macros before fill: 3,054.24 x 1,527.12 um gives about
-# 53.2% for the same occupancy, and with margins of 20.16 and 22.68 um a die
-# of 4.866e6 um2, inside the outline goal of 4.77e6 to 4.95e6 um2.
+# Floorplan: a 2:1 core on the row grid (398 rows, 6,269 sites). Run r27's
+# core of 3,054.24 x 1,527.12 um (4.664e6 um2) held 51.0% of cells, taps and
+# macros (2.379e6 um2) before fill. A core of 3,009.12 x 1,504.44 um
+# (4.527e6 um2) gives about 52.6% for that occupancy. Its die, with the
+# margins of 30.24 um in flow/floorplan.tcl, is 3,069.60 x 1,564.92 um
+# (4.804e6 um2), inside the outline goal of 4.77e6 to 4.95e6 um2: at 53%
+# the core alone would leave the die below 4.77e6 um2, so the margins take
+# the difference.
 # "auto" sizes the core from (synthesized area with scan x 1.31 + SRAMs)
 # / 0.53 instead.
-CORE_W         := 3054.24
-CORE_H         := 1527.12
+CORE_W         := 3009.12
+CORE_H         := 1504.44
 
 # Placement
 PLACE_DENSITY  := 0.60

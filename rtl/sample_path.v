@@ -24,7 +24,7 @@ module sample_path (
     output reg  [8:0]  dem_smp_tag
 );
 
-    localparam DELAY = 10;
+    localparam DELAY = 11;
 
     // Input register
     reg        in_valid;
@@ -97,13 +97,31 @@ module sample_path (
         end
     end
 
+    // Echo register on VDD
+    // The clamped echo is registered before the subtraction, so the
+    // isolation enable ends at this register and no longer reaches the
+    // output register. The delay line holds one stage more to match it.
+    reg        echo_held_valid;
+    reg [31:0] echo_held_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            echo_held_valid <= 1'b0;
+        end else begin
+            echo_held_valid <= echo_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        echo_held_data <= echo_data;
+    end
+
     // Echo subtraction
-    // The clamped echo arrives late from the isolation control. The limits
-    // are compared against the echo directly, with bounds formed from the
-    // early sample, so only comparators and a 12-bit subtractor sit behind
-    // the clamp.
-    wire signed [15:0] echo_i = echo_data[31:16];
-    wire signed [15:0] echo_q = echo_data[15:0];
+    // The limits are compared against the echo directly, with bounds formed
+    // from the early sample, so only comparators and a 12-bit subtractor sit
+    // behind the echo register.
+    wire signed [15:0] echo_i = echo_held_data[31:16];
+    wire signed [15:0] echo_q = echo_held_data[15:0];
     wire signed [11:0] late_i = delay_data[DELAY-1][23:12];
     wire signed [11:0] late_q = delay_data[DELAY-1][11:0];
     wire signed [16:0] upper_i = {{5{late_i[11]}}, late_i} - 17'sd2047;
@@ -123,8 +141,8 @@ module sample_path (
 
     assign subtracted_i = high_i ? 12'h7ff : low_i ? 12'h800 : diff_i;
     assign subtracted_q = high_q ? 12'h7ff : low_q ? 12'h800 : diff_q;
-    assign clean_i      = echo_valid ? subtracted_i : late_i;
-    assign clean_q      = echo_valid ? subtracted_q : late_q;
+    assign clean_i      = echo_held_valid ? subtracted_i : late_i;
+    assign clean_q      = echo_held_valid ? subtracted_q : late_q;
 
     // Output register
     always @(posedge clk or negedge rst_n) begin
