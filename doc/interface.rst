@@ -138,7 +138,7 @@ the window.
 ------------------------------
 
 dem_smp has no ready. A sample presented on rx in cycle c leaves on dem_smp in
-cycle c + 12, with dem_smp_tag equal to its rx_tag, and dem_smp_valid is low in
+cycle c + 13, with dem_smp_tag equal to its rx_tag, and dem_smp_valid is low in
 every other cycle. The latency is the same with the canceller on, off or in
 reset. The demodulator's budget allows 16 cycles at most.
 
@@ -587,7 +587,7 @@ The figures that verification checks are collected in the table below.
 =======================================  =================================
 Figure                                   Value
 =======================================  =================================
-rx to dem_smp latency                    12 cycles, every state (limit 16)
+rx to dem_smp latency                    13 cycles, every state (limit 16)
 Samples                                  one per 4 cycles at most
 Symbols accepted on dem_sym              one per 4 cycles at most
 Update delay D                           6 samples (3 symbols)

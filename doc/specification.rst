@@ -99,7 +99,7 @@ Total                  113,458     30,000
 2.2 Sample pipeline
 -------------------
 
-The latency from rx to dem_smp is 12 cycles, register to register, with the
+The latency from rx to dem_smp is 13 cycles, register to register, with the
 canceller on, off or in reset. dem_smp_tag is the rx_tag of the same sample.
 The budget for two lanes is given below.
 
@@ -111,13 +111,18 @@ Tap multiplexers from the register window           1
 8 taps over 2 lanes, 2-stage multipliers            5
 Lane sum, scaling                                   1
 Rotator, 2 stages                                   2
-Clamp, subtraction, output register                 1
-Total                                               12
+Clamp, echo register on VDD                         1
+Subtraction, output register                        1
+Total                                               13
 ==================================================  ======
 
 With four lanes the taps take 3 cycles, and the echo is held 2 cycles so that
-the latency stays at 12. The demodulator allows 16 cycles, which leaves 4
+the latency stays at 13. The demodulator allows 16 cycles, which leaves 3
 cycles of margin.
+
+The clamped echo is registered on VDD before the subtraction. pwr_iso_en
+arrives half a period into the cycle, so it must end at a register next to
+the clamps and not also cross the subtraction into dem_smp.
 
 3 Canceller schedule
 ====================
