@@ -11,7 +11,10 @@ module pcc_demap_tb;
     // Fixed figures
     // ========================================================================
 
-    localparam int  SAMPLE_LATENCY   = 12;
+    localparam int  SAMPLE_LATENCY   = 13;
+    // The echo register on VDD takes a sample's clamped echo one edge
+    // before the sample leaves on dem_smp.
+    localparam int  ECHO_LATENCY     = 12;
     localparam int  BUS_LATENCY      = 2;
     localparam int  SAMPLE_SPACING   = 4;
     localparam int  RESET_EDGES      = 3;
@@ -742,7 +745,7 @@ module pcc_demap_tb;
         epoch_current    = -1;
         epoch_armed      = 1'b0;
         generation_until = from_edge + BLOCK_EDGES;
-        for (int s = sample_count - 1; s >= 0 && sample_edge[s] + SAMPLE_LATENCY >= from_edge; s--) begin
+        for (int s = sample_count - 1; s >= 0 && sample_edge[s] + ECHO_LATENCY >= from_edge; s--) begin
             if (sample_class[s] == CLASS_EPOCH) sample_class[s] = CLASS_EDGE;
         end
     endfunction
@@ -776,11 +779,12 @@ module pcc_demap_tb;
     endfunction
 
     // The window reads the pointer's symbol before the slot's first sample
-    // is filtered, so a symbol accepted after that sample left was missing.
+    // is filtered, so a symbol accepted after that sample's echo left the
+    // canceller was missing.
     function automatic bit symbol_missing(input int epoch, input int slot);
         int index;
         index = epoch_base[epoch] + epoch_pointer[epoch] + slot;
-        return replica_accept_edge[index] > sample_edge[slot_sample(epoch, slot)] + SAMPLE_LATENCY;
+        return replica_accept_edge[index] > sample_edge[slot_sample(epoch, slot)] + ECHO_LATENCY;
     endfunction
 
     function automatic bit window_timely(input int epoch, input int slot);
