@@ -14,7 +14,7 @@ module fourstate_tb;
     localparam real CORE_PERIOD_NS  = 7.299;
     localparam real RING_PERIOD_NS  = 40.0;
     localparam real RING_OFFSET_NS  = 3.7;
-    localparam int  SAMPLE_LATENCY  = 12;
+    localparam int  SAMPLE_LATENCY  = 13;
     localparam int  SAMPLE_SPACING  = 4;
     localparam int  BUS_LATENCY     = 2;
     localparam int  POWER_UP_EDGES  = 8;
