@@ -635,3 +635,184 @@ following table.
        proven only by the miter outside the repository.
      - remark
      - Listed here. The term miter is not part of the project's checks.
+
+7 Review of the echo register
+=============================
+
+Commits ea9a8bb and e3916df register the clamped echo on VDD in the sample
+path (echo_held_valid, and echo_held_data without reset), lengthen the sample
+delay line to 11 stages and give the latency from rx to dem_smp as 13 cycles
+in section 2.2 of the specification and sections 2.3 and 6 of the interface.
+The ECO stage now aims the clocks of the dem_smp registers at the mean clock
+arrival, and the core shrinks to 3,009.12 x 1,504.44 um with margins of
+30.24 um. The change was checked against rtl/sample_path.v at ea9a8bb and at
+4182e1c, rtl/pcc_demap.v, rtl/power_control.v, the echo output of
+rtl/canceller.v and rtl/rotator.v, upf/pcc_demap.upf, flow/eco.tcl,
+flow/floorplan.tcl, flow/place_procs.tcl, flow/scan_chains.tcl,
+flow/settings.mk, checks/fourstate, checks/scan_shift, sections 4.1 to 4.4 of
+the interface and the record of run r27.
+
+The old output register took the subtraction of delay stage 9 and the echo at
+each edge. The echo register takes the same echo and valid at that edge, and
+delay stage 10 holds the same sample one cycle later, so the output register
+takes the same word one edge later. core_block is gated into the valid in
+pcc_demap.v ahead of the register, so the block before a canceller reset
+(interface, section 4.2) and the clamp at a change of pwr_iso_en reach dem_smp
+one cycle later on the same samples as before. rst_core_n clears both designs
+at once, so the new stream also loses the word that the old design sent in
+the cycle before the reset, one more sample in flight, as section 4.1 of the
+interface allows. The tap outputs do not change, so the canceller sees the
+same samples. The budget of section 2.2 sums to 13 cycles, 3 below the
+demodulator's 16, and with four lanes the longer echo hold keeps it at 13.
+Elsewhere in doc/, README.md and design.json the latency appears only as a
+record of earlier runs (run r27's 12 cycles in the README, and section 5
+above).
+
+The 32 data outputs of u_iso_echo load only echo_held_data, and the valid
+passes the core_block gate into echo_held_valid, so the echo reaches a VDD
+register before any port. u_sample_path lies in PD_AON of the UPF and outside
+the region's group, so its new flip-flops sit on VDD, and scan_chains.tcl puts
+them in the always-on clk_core chains, whose lengths the scan shift check
+reads from chains.txt. echo_held_data loads in every cycle, also while the
+valid is low, and only echo_held_valid selects it.
+
+These checks were run in the review's own build folder, with every copy kept
+outside the repository:
+
+- A SymbiYosys miter of rtl/sample_path.v at 4182e1c and at ea9a8bb, with the
+  old outputs registered once more under the same asynchronous reset, rx,
+  echo and reset inputs free, and the reset asserted in the first cycle. It
+  proves by k-induction (depth 30) that dem_smp_valid equals the delayed old
+  valid in every cycle, that data and tag are equal whenever it is high, and
+  that tap_valid, tap_data and tap_tag are unchanged. A bounded check to 40
+  cycles passes too. Copies with DELAY 10, with the select taken from the
+  unregistered valid, or with one echo bit inverted in the register fail it.
+- An Icarus comparison of the same two files under random stimulus, 400,000
+  cycles for each of 3 seeds, with the echo valid in 3 cycles of 4, the echo
+  data unknown in half of the cycles in which its valid is low, and a reset
+  pulse inside a cycle about once in 4,096 cycles. About 79,800 words a seed
+  were compared, with no difference and no unknown word. The copy with
+  DELAY 10 gives 214,561 differences.
+- Verilator lint with -Wall on both files, which is clean.
+- make synth (2 min 48 s). The sample path holds 486 flip-flops, 67 more than
+  before: 33 in the echo register and 34 in the added delay stage.
+- checks/fourstate/run_fourstate.sh, runs A and B, on that netlist. As
+  committed, run A fails with 920 errors, one for each sample (320 bypassed,
+  600 cancelled). That is the latency error ("left after 13 cycles, not 12")
+  that every sample gets, so no word differed from the case. No VDD register
+  turns unknown only with the canceller off (16,402 events in both runs), and
+  the echo register never turns unknown. In a copy with SAMPLE_LATENCY = 13,
+  run A passes (5,507 cycles, depth -13.2 dB) and so does run B.
+- The testbench in all 12 runs. As committed, every run fails on the
+  latency assertion ("rx to dem_smp is 12 cycles", 6,000 mismatches in
+  canc_off). In a copy with SAMPLE_LATENCY = 13, 11 runs pass, with 4.000
+  cycles per sample, and test=residual fails at -8.9 dB as before.
+- make floorplan and make pdn with 2 threads. The core has 398 rows of 6,269
+  sites, from 30.24 to 3,039.36 um and from 30.24 to 1,534.68 um, and the die
+  measures 3,069.60 x 1,564.92 um (4,803,678 um2). The region has 246 rows.
+  Its south edge at 604.80 um and the core's north edge both lie on VSS rails,
+  as read back from the rows' orientation in the database. The grid stage
+  makes 6 VDD, 6 VSS and 4 VDD_SW taps, and the scan stage swaps 9,524
+  flip-flops.
+
+Placement, clock tree, routing, timing, equivalence, the scan shift
+simulation and sign-off were not run, so the slack of pwr_iso_en at the echo
+register is not known. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 36 8 30
+
+   * - No.
+     - Place
+     - Wrong or at risk
+     - Severity
+     - Settled by
+   * - 1
+     - checks/fourstate/fourstate_tb.sv and tb/pcc_demap_tb.sv,
+       SAMPLE_LATENCY
+     - Both benches still expect 12 cycles. Four-state run A fails on every
+       sample, so make fourstate and make ci fail on these commits, and exit
+       criterion 3 cannot be shown. All 12 bench runs fail on the latency
+       assertion.
+     - serious
+     - SAMPLE_LATENCY = 13 in both files. Run A and 11 of the 12 bench runs
+       then pass, as the copies above show.
+   * - 2
+     - Specification, section 15, and README
+     - Both still give 94273f6 as the RTL freeze and say that run r27 builds
+       that RTL. rtl/sample_path.v now differs, and no run covers the new
+       RTL with layout, timing, gatesim, equivalence or scan.
+     - minor
+     - A new freeze at ea9a8bb named in section 15, with its reason (r27,
+       -0.966 ns from pwr_iso_en) and this section, and a full run on it.
+   * - 3
+     - Specification, section 2.2, last paragraph, and
+       flow/place_procs.tcl
+     - The text has pwr_iso_en end at a register next to the clamps. The
+       flow moves the clamps to the row below the region at their drivers'
+       x, but leaves the echo register to the placer and gives its clock no
+       offset. The part of r27's 2.35 mm path from the pin to the clamps
+       remains. The residual write path has the same form (pwr_iso_en, clamp,
+       gate, write buffer register) and met setup in r27.
+     - minor
+     - The next full run, with the func_on slack from pwr_iso_en to
+       u_sample_path.echo_held_* in its record. If it misses, the echo
+       register is placed with the clamps.
+   * - 4
+     - flow/settings.mk, floorplan comment, and specification, section 11.3
+     - The comment says that a core at 53% would leave the die below the
+       goal, so the margins take the difference. A 53% core (396 rows,
+       2,993.76 x 1,496.88 um, 53.1% of r27's 2.379e6 um2) with margins of
+       30.24 um still gives a die of 4.757e6 um2, so the goal is met only
+       with the core at 52.6% as well. Section 11.3 still derives the core
+       of 3,054.24 x 1,527.12 um, and no document derives the new core and
+       margins.
+     - minor
+     - The derivation (rows, sites, margins, die and expected utilization)
+       in section 11 of the specification, and the comment reworded.
+   * - 5
+     - Outline and utilization
+     - The estimate of 52.55% lies 0.55 points, about 24,700 um2 of
+       occupancy, above the lower limit of 52%, while r26 to r27 moved 2.3
+       points. The die goal comes from r19's 2.468 mm2. For r27's 2.379 mm2 a
+       53% core reaches it only with margins of about 32 um on every side.
+       The margins grow by 10.08 um west and east and 7.56 um south and
+       north, all of it empty, and the die is 1.962:1 (r27: 1.968:1).
+       Margins of 45.12 um west and east and 22.68 um south and north give
+       the same area at 2:1 (3,099.36 x 1,549.80 um, 4.803e6 um2).
+     - remark
+     - The next run's utilization from checks/figures. The choice of margins
+       is stated in the specification with finding 4.
+   * - 6
+     - flow/eco.tcl, clock move of the output registers
+     - The section title still reads "Later clock at the sample path's
+       output registers", although the registers are now aimed at the mean,
+       and one line of its comment runs past the others.
+     - remark
+     - The title and the paragraph reworded and rewrapped.
+   * - 7
+     - rtl/sample_path.v, comment of the echo subtraction
+     - The comparisons against bounds formed from the "early sample" served
+       an echo that arrived late from the clamp. Both operands now leave
+       registers at the same edge, so the comment's reason no longer holds.
+       The logic itself is proven equal above.
+     - remark
+     - The comment reworded.
+   * - 8
+     - Integration notes, section 6, README and specification, section 2
+     - Section 6 of the integration notes says that the paths from
+       pwr_iso_en into the 34 output registers need them clocked late, and
+       the README lists the echo register as a next step, with r27's 12
+       cycles as the measured latency. Both describe r27 and its views,
+       which stay the hand-off until a run builds ea9a8bb. The unit table of
+       section 2 lists the sample path without its echo register.
+     - minor
+     - Both brought up to date with the record of the next run. The unit
+       table gains the echo register.
+   * - 9
+     - Commit ea9a8bb, message
+     - The message counts 33 flops for the change, which adds 67 (the delay
+       stage holds 34).
+     - remark
+     - Listed here.
