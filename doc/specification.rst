@@ -58,7 +58,8 @@ delay_loop            pointer steps, coarse search                VDD_SW   core
 residual_est          residual-to-echo ratio, table writes        VDD_SW   core
 canceller control     error, lane sum, start-up gate              VDD_SW   core
 ring_node             canceller registers                         VDD_SW   ring, core
-sample_path           input register, delay, subtraction, output  VDD      core
+sample_path           input register, delay, echo register,       VDD      core
+                      subtraction, output
 residual_table        write buffer, clear, demapper read          VDD      core        2 x 256x16
 noise_tracker         noise variance                              VDD      core
 demapper              distances, minima, weight, quantizing       VDD      core
@@ -121,8 +122,8 @@ the latency stays at 13. The demodulator allows 16 cycles, which leaves 3
 cycles of margin.
 
 The clamped echo is registered on VDD before the subtraction. pwr_iso_en
-arrives half a period into the cycle, so it must end at a register next to
-the clamps and not also cross the subtraction into dem_smp.
+arrives half a period into the cycle, so it must end at that register and
+not also cross the subtraction into dem_smp.
 
 3 Canceller schedule
 ====================
@@ -1016,3 +1017,13 @@ of the window in every cycle after reset. The RTL is frozen again at commit
 94273f6. Commit 5a2ee9e later rewords one comment of rtl/delay_loop.v, and
 synthesis gives the same netlist byte for byte. Run r27 builds that RTL
 (runs/r27-signoff.rst).
+
+Run r27 missed setup at the slow corner by 0.966 ns from pwr_iso_en into the
+sample path's output registers. The port's input delay is half a period, and
+the path then ran through the echo's clamp and the subtraction. Commit
+ea9a8bb registers the clamped echo on VDD before the subtraction and
+lengthens the sample delay line by one stage, so the rx to dem_smp latency
+becomes 13 cycles (section 2.2) and the output stream is that of 94273f6 one
+cycle later. The design review, section 7, proves this by induction against
+the previous sample path. The RTL is frozen again at commit ea9a8bb, and run
+r28 builds it.
