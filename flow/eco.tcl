@@ -659,6 +659,25 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 finish_round 1
 
 # ------------------------------------------------------------------------------
+# Round 1b: setup on the routed parasitics, by sizing
+# ------------------------------------------------------------------------------
+
+# Round 1 repairs setup with its new nets unextracted, and r28 left 2
+# endpoints 0.023 ns short at the sign-off (u_residual_table.result_bank_reg
+# into u_demapper.residual_high, with a weak buffer on 0.1 pF). The routed
+# round is extracted again and its setup misses are sized up, with no new
+# buffers and the hold gates kept, so that few nets change.
+extract_routed eco_round1
+start_round
+set hold_gates [get_cells hold*]
+set_dont_touch $hold_gates
+repair_timing -setup -setup_margin 0.05 -max_passes 200 -repair_tns 100 \
+  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_dont_touch $hold_gates
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+finish_round 1b
+
+# ------------------------------------------------------------------------------
 # Round 2: antennas of the new wires
 # ------------------------------------------------------------------------------
 
