@@ -182,7 +182,7 @@ proc antenna_diodes {report_file round} {
 }
 
 # ------------------------------------------------------------------------------
-# Later clock at the sample path's output registers
+# Clock of the sample path's output registers
 # ------------------------------------------------------------------------------
 
 # The sample path's output registers drive the dem_smp ports, whose budgets
@@ -193,9 +193,10 @@ proc antenna_diodes {report_file round} {
 # after its clamps (the sample path's echo register), so these registers
 # take only register paths and are aimed at the mean itself (OFFSET 0). The
 # tree put them 0.5 ns before the mean in r25 and 0.51 to 0.65 ns after it in
-# r26. Each of their leaf nets is moved by what its own arrival needs. Its registers' latest clock arrival is
-# timed on the routed parasitics against the mean clock arrival of the SDC's
-# port budgets (mean_clock_arrival, slow corner). A leaf earlier than the
+# r26. Each of their leaf nets is moved by what its own arrival needs. The
+# registers' latest clock arrival on a leaf is timed on the routed
+# parasitics against the mean clock arrival of the SDC's port budgets
+# (mean_clock_arrival, slow corner). A leaf earlier than the
 # mean plus OFFSET less 0.1 ns gets the delay gate (of three, each with a
 # buffer) that brings it nearest the mean plus OFFSET, within LIMIT. One
 # later than the mean plus LIMIT gets a buffer fed from the lowest level of

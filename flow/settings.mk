@@ -15,9 +15,9 @@ ABC_DELAY_PS   := 7299
 # macros (2.379e6 um2) before fill. A core of 3,009.12 x 1,504.44 um
 # (4.527e6 um2) gives about 52.6% for that occupancy. Its die, with the
 # margins of 30.24 um in flow/floorplan.tcl, is 3,069.60 x 1,564.92 um
-# (4.804e6 um2), inside the outline goal of 4.77e6 to 4.95e6 um2: at 53%
-# the core alone would leave the die below 4.77e6 um2, so the margins take
-# the difference.
+# (4.804e6 um2), inside the outline goal of 4.77e6 to 4.95e6 um2. A core at
+# 53% with the same margins would give a die of 4.757e6 um2, below the
+# goal, so the core stays slightly larger.
 # "auto" sizes the core from (synthesized area with scan x 1.31 + SRAMs)
 # / 0.53 instead.
 CORE_W         := 3009.12

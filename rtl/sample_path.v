@@ -118,8 +118,7 @@ module sample_path (
 
     // Echo subtraction
     // The limits are compared against the echo directly, with bounds formed
-    // from the early sample, so only comparators and a 12-bit subtractor sit
-    // behind the echo register.
+    // from the sample, so no 17-bit difference is formed before saturation.
     wire signed [15:0] echo_i = echo_held_data[31:16];
     wire signed [15:0] echo_q = echo_held_data[15:0];
     wire signed [11:0] late_i = delay_data[DELAY-1][23:12];
