@@ -767,37 +767,51 @@ input segment crosses almost the whole width within its share of the period.
 11.3 Final floorplan
 --------------------
 
-The routed block of run r27 has the outline, region and macros below, in um
+The routed block of run r28 has the outline, region and macros below, in um
 from the die's south-west corner, as ``make floorplan-table``
 (flow/floorplan_table.tcl) prints them from the final database.
 
 ==========================  =======================================  ===========
 Item                        Box (x0, y0, x1, y1)                     Orientation
 ==========================  =======================================  ===========
-Die                         0.00, 0.00, 3,094.56, 1,572.48
-Core                        20.16, 22.68, 3,074.40, 1,549.80
-VDD_SW region               20.16, 597.24, 3,074.40, 1,549.80
-Replica bank 0              20.58, 1,431.02, 257.38, 1,549.80        R0
-Replica bank 1              297.06, 1,431.02, 533.86, 1,549.80       R0
-Replica bank 2              574.02, 1,431.02, 810.82, 1,549.80       R0
-Replica bank 3              850.98, 1,431.02, 1,087.78, 1,549.80     R0
-Residual table bank 0       250.02, 378.46, 486.82, 497.24           R0
-Residual table bank 1       526.98, 378.46, 763.78, 497.24           R0
-LLR bank 0, high word       1,287.30, 22.68, 1,703.94, 141.46        MX
-LLR bank 0, low word        1,743.78, 22.68, 2,160.42, 141.46        MX
-LLR bank 1, high word       2,200.26, 22.68, 2,616.90, 141.46        MX
-LLR bank 1, low word        2,657.22, 22.68, 3,073.86, 141.46        MX
+Die                         0.00, 0.00, 3,069.60, 1,564.92
+Core                        30.24, 30.24, 3,039.36, 1,534.68
+VDD_SW region               30.24, 604.80, 3,039.36, 1,534.68
+Replica bank 0              30.66, 1,415.90, 267.46, 1,534.68        R0
+Replica bank 1              307.14, 1,415.90, 543.94, 1,534.68       R0
+Replica bank 2              584.10, 1,415.90, 820.90, 1,534.68       R0
+Replica bank 3              861.06, 1,415.90, 1,097.86, 1,534.68     R0
+Residual table bank 0       250.02, 386.02, 486.82, 504.80           R0
+Residual table bank 1       526.98, 386.02, 763.78, 504.80           R0
+LLR bank 0, high word       1,252.26, 30.24, 1,668.90, 149.02        MX
+LLR bank 0, low word        1,708.74, 30.24, 2,125.38, 149.02        MX
+LLR bank 1, high word       2,165.22, 30.24, 2,581.86, 149.02        MX
+LLR bank 1, low word        2,622.18, 30.24, 3,038.82, 149.02        MX
 ==========================  =======================================  ===========
 
-The die measures 4.866 mm2, inside the outline goal of 4.77 to 4.95 mm2. The
-core of 3,054.24 x 1,527.12 um (404 rows) is sized from the routed occupancy
-of run r25, whose 3,024 x 1,512 um core held 54.3% of cells, taps and
-macros, so that the same occupancy fills about 53%. r26 filled 53.3%, and
-r27, with 1,563 fewer synthesized cells, 51.0%. The region holds the north
-252 rows (952.56 um). In r27 the coefficient store's 5,105 cells spread over
-x 1,598 to 2,287 um and y 1,268 to 1,518 um (10th to 90th percentile), the
-delay loop's 10,374 cells over x 267 to 2,293 um, and the through bus's 288
-cells over x 2,926 to 3,063 um.
+The core is sized from the routed occupancy of run r27, whose core of
+3,054.24 x 1,527.12 um (4.664e6 um2) held 51.0% of cells, taps and macros
+(2.379e6 um2) before fill. The derivation is given in the table below.
+
+=========================================  ================
+Item                                       Value
+=========================================  ================
+Occupancy of r27, routed, before fill      2.379e6 um2
+Core, 398 rows of 6,269 sites              3,009.12 x 1,504.44 um
+Core area                                  4.527e6 um2
+Expected utilization                       52.6%
+Margins, every side (63 sites, 8 rows)     30.24 um
+Die                                        3,069.60 x 1,564.92 um
+Die area                                   4.804e6 um2
+=========================================  ================
+
+A core at 53% of that occupancy (396 rows, 2,993.76 x 1,496.88 um) would
+give a die of 4.757e6 um2 with the same margins, below the outline goal of
+4.77 to 4.95 mm2, so the core stays slightly larger and the margins grow
+from 20.16 and 22.68 um to 30.24 um. The die is 1.962:1. The region holds
+the north 246 rows (929.88 um), and both of its edges lie on VSS rails. The
+routed utilization of r28 is given in its record (runs/r28-signoff.rst). In
+r28 the through bus's 288 cells stand at x 2,826 to 3,022 um.
 
 12 Clocking, resets and test
 ============================
