@@ -42,23 +42,24 @@ clock ports, so that no arc counts a driver's delay. The func_off models
 differ from the func_on ones in the arcs of pwr_iso_en, which the mode holds
 at 1, and of rst_core_n.
 
-The figures below come from run r27, the routed block of the RTL frozen at
-commit 94273f6 (*pcc_demap specification*, section 15), built by ``make
-signoff`` on commit 08454ea (runs/r27-signoff.rst). Commit 5a2ee9e later
-rewords one comment of the RTL, and synthesis gives the same netlist byte for
-byte. The mean clock arrival with the port's driver in section 6 is
-r24's. r27 keeps the final outline of r26, and its die of 4.866 mm2 lies
-inside the specification's goal of 4.77 to 4.95 mm2. Every table marked as
-printed is written by ``make views`` (flow/views.tcl and flow/views_tables.py)
-into build/views/integration_tables.rst and is regenerated with the layout.
-The outline of r27 is printed as follows.
+The figures below come from run r28, the routed block of the RTL frozen at
+commit ea9a8bb (*pcc_demap specification*, section 15), built by ``make
+signoff`` with the flow of commit 0352a9a. Its slack, electrical and clock
+figures come from an early sign-off of those three checks on the final
+database. The power and static drop of section 10 are still those of run r27
+(runs/r27-signoff.rst). r28 has a new outline, a core of 3,009.12 x
+1,504.44 um with margins of 30.24 um on every side, and its die of 4.804 mm2
+lies inside the specification's goal of 4.77 to 4.95 mm2. Every table marked
+as printed is written by ``make views`` (flow/views.tcl and
+flow/views_tables.py) into build/views/integration_tables.rst and is
+regenerated with the layout. The outline of r28 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
 =============  ===============================  ==========
-Die            0.00 0.00 to 3094.56 1572.48     4866134
-Core           20.16 22.68 to 3074.40 1549.80   4664191
-VDD_SW region  20.16 597.24 to 3074.40 1549.80  2909347
+Die            0.00 0.00 to 3069.60 1564.92     4803678
+Core           30.24 30.24 to 3039.36 1534.68   4527040
+VDD_SW region  30.24 604.80 to 3039.36 1534.68  2798121
 =============  ===============================  ==========
 
 2 Supplies and taps
@@ -73,43 +74,43 @@ the canceller's outputs sit on VDD.
 Each supply enters on TopMetal2 taps, which are the only TopMetal2 shapes of
 the block. VDD and VSS have six taps each along the south edge and VDD_SW four
 along the north edge, each tap over one TopMetal1 strap of its net. Their
-centres in r27 are printed below, numbered from the west.
+centres in r28 are printed below, numbered from the west.
 
 ======  ===  =========  =======  =======  ===========
 Net     Tap  Layer      X        Y        Size (um)
 ======  ===  =========  =======  =======  ===========
-VDD     0    TopMetal2  266.96   24.68    30.0 x 12.0
-VDD     1    TopMetal2  796.16   24.68    30.0 x 12.0
-VDD     2    TopMetal2  1325.36  24.68    30.0 x 12.0
-VDD     3    TopMetal2  1778.96  24.68    30.0 x 12.0
-VDD     4    TopMetal2  2308.16  24.68    30.0 x 12.0
-VDD     5    TopMetal2  2837.36  24.68    30.0 x 12.0
-VSS     0    TopMetal2  304.76   40.68    30.0 x 12.0
-VSS     1    TopMetal2  833.96   40.68    30.0 x 12.0
-VSS     2    TopMetal2  1287.56  40.68    30.0 x 12.0
-VSS     3    TopMetal2  1816.76  40.68    30.0 x 12.0
-VSS     4    TopMetal2  2345.96  40.68    30.0 x 12.0
-VSS     5    TopMetal2  2799.56  40.68    30.0 x 12.0
-VDD_SW  0    TopMetal2  484.31   1519.58  30.0 x 12.0
-VDD_SW  1    TopMetal2  1089.11  1519.58  30.0 x 12.0
-VDD_SW  2    TopMetal2  1920.71  1519.58  30.0 x 12.0
-VDD_SW  3    TopMetal2  2676.71  1519.58  30.0 x 12.0
+VDD     0    TopMetal2  277.04   32.24    30.0 x 12.0
+VDD     1    TopMetal2  806.24   32.24    30.0 x 12.0
+VDD     2    TopMetal2  1259.84  32.24    30.0 x 12.0
+VDD     3    TopMetal2  1789.04  32.24    30.0 x 12.0
+VDD     4    TopMetal2  2318.24  32.24    30.0 x 12.0
+VDD     5    TopMetal2  2771.84  32.24    30.0 x 12.0
+VSS     0    TopMetal2  314.84   48.24    30.0 x 12.0
+VSS     1    TopMetal2  844.04   48.24    30.0 x 12.0
+VSS     2    TopMetal2  1297.64  48.24    30.0 x 12.0
+VSS     3    TopMetal2  1826.84  48.24    30.0 x 12.0
+VSS     4    TopMetal2  2356.04  48.24    30.0 x 12.0
+VSS     5    TopMetal2  2809.64  48.24    30.0 x 12.0
+VDD_SW  0    TopMetal2  494.39   1504.46  30.0 x 12.0
+VDD_SW  1    TopMetal2  1099.19  1504.46  30.0 x 12.0
+VDD_SW  2    TopMetal2  1855.19  1504.46  30.0 x 12.0
+VDD_SW  3    TopMetal2  2611.19  1504.46  30.0 x 12.0
 ======  ===  =========  =======  =======  ===========
 
 Below the taps the grid (flow/pdn.tcl) has Metal1 rails along the rows, and
 Metal5 and TopMetal1 straps of each net over its own domain. Strap widths,
 pitches and offsets are given in *pcc_demap specification*, section 14.2. The
-widths found in r27's database are printed below.
+widths found in r28's database are printed below.
 
 ======  =========  ==========  ========
 Net     Layer      Width (um)  Segments
 ======  =========  ==========  ========
 VDD     Metal5     2.20        63
-VDD     TopMetal1  12.00       41
-VDD_SW  Metal5     2.20        50
-VDD_SW  TopMetal1  12.00       42
-VSS     Metal5     2.20        114
-VSS     TopMetal1  20.00       123
+VDD     TopMetal1  12.00       40
+VDD_SW  Metal5     2.20        49
+VDD_SW  TopMetal1  12.00       41
+VSS     Metal5     2.20        113
+VSS     TopMetal1  20.00       126
 ======  =========  ==========  ========
 
 In the GDS and the abstract each net is one pin, with every tap as a shape of
@@ -176,37 +177,38 @@ crossing between them passes a synchronizer or a qualified transfer. The table
 gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
-Clock     Period                      Pin (x, um)  Registers (r27)
+Clock     Period                      Pin (x, um)  Registers (r28)
 ========  ==========================  ===========  ================
-clk_core  7.299 ns (137 MHz), 40 ns   1031.04      8,967
+clk_core  7.299 ns (137 MHz), 40 ns   1006.08      9,034
           in shift
-clk_ring  40 ns (25 MHz)              1051.20      500
+clk_ring  40 ns (25 MHz)              1026.24      500
 ========  ==========================  ===========  ================
 
 The insertion delay from each clock port to the register clock pins is
-printed below for r27, with a sharp edge at the port, on the extracted
+printed below for r28, with a sharp edge at the port, on the extracted
 parasitics of each corner and without derates. The timing models carry the
 same figures as their minimum and maximum clock tree paths.
 
 =======  ========  =========  =====  =====  =====
 Corner   Clock     Registers  Min    Mean   Max
 =======  ========  =========  =====  =====  =====
-slow     clk_core  8967       2.940  3.250  3.636
-slow     clk_ring  500        1.197  1.415  1.496
-typical  clk_core  8967       1.870  2.079  2.359
-typical  clk_ring  500        0.764  0.911  0.969
-fast     clk_core  8967       1.264  1.426  1.675
-fast     clk_ring  500        0.534  0.632  0.673
+slow     clk_core  9034       2.957  3.293  3.691
+slow     clk_ring  500        1.114  1.389  1.539
+typical  clk_core  9034       1.890  2.114  2.371
+typical  clk_ring  500        0.705  0.890  0.995
+fast     clk_core  9034       1.286  1.458  1.658
+fast     clk_ring  500        0.489  0.614  0.682
 =======  ========  =========  =====  =====  =====
 
 The canceller's registers sit behind domain clock gates on VDD at the region
 boundary, which close while pwr_iso_en is high. Every clock gate is held open
 by scan_en in shift.
 
-In the sign-off of r27 two clock buffers drive more than the fanout limit of
-8, so the electrical check fails. They are
-clkbuf_0_u_canceller.g_lane[0].u_mac_lane.clk_filter/X with 16 loads and
-clkbuf_leaf_170_clk_core_regs/X with 9.
+The ECO stage shares every clock net of more than 8 loads, the fanout limit,
+among copies of its buffer fed from the buffer's input net. In r28 this
+splits one net, the filter clock of MAC lane 0 with 16 loads. The early
+sign-off of r28 passes the electrical check, and no clock buffer drives more
+than 8 loads.
 
 5 Resets
 ========
@@ -243,29 +245,40 @@ larger.
 The budgets count from the mean arrival of the port's clock at the block's
 registers, not from the clock port. The SDCs under constraints/ set each
 input and output delay with a reference pin at the register whose clock
-arrival lies nearest that mean at every corner. In r24 the mean arrival of
-clk_core at the slow corner was 3.48 ns with the sg13g2_buf_4 driver at the
-clock port, which is r24's slow-corner mean from the port (3.339 ns) with the
-driver's delay added. A chip timed with the block's timing models needs no
+arrival lies nearest that mean at every corner. In the early sign-off of r28
+the mean arrival of clk_core at the slow corner is 3.464 ns with the
+sg13g2_buf_4 driver at the clock port, against 3.293 ns from a sharp edge at
+the port (section 4). A chip timed with the block's timing models needs no
 such reference, since the models carry the insertion delay in their arcs.
 
-The paths from pwr_iso_en into the sample path's 34 output registers need
-those registers clocked late. In r26 the ECO stage gave each of their clock
-leaves a fixed delay gate, which put them 1.147 ns after the mean clk_core
-arrival at the slow corner in its sign-off, against the 0.5 ns that port
-registers may stray from it. In r27 the ECO stage instead moves each leaf
-toward the mean by what it needs, aiming at 0.3 ns after the mean and at most
-0.42 ns, on its own extraction. After the stage that extraction puts the
-furthest register (dem_smp_tag[4]) 0.500 ns after the mean of 3.296 ns at the
-slow corner. The sign-off of r27 passes all 24 items of the clocks check (port
-skew and clock-pin slew).
+The sample path registers the clamped echo on VDD before the subtraction
+(*pcc_demap specification*, section 2.2), so rx to dem_smp takes 13 cycles
+(*pcc_demap interface*, section 2.3). In the sample path pwr_iso_en ends at
+that echo register (u_sample_path.echo_held_data and echo_held_valid, 33
+registers), and the 34 dem_smp output registers take only paths from
+registers in both functional modes. The other endpoints of pwr_iso_en lie in
+the residual table's write buffer, ring_skip and the power control.
 
-With the registers clocked nearer the mean, the paths from pwr_iso_en into
-them miss setup. The sign-off of r27 reads -0.966 ns at the slow corner in
-func_on, from pwr_iso_en to u_sample_path.dem_smp_data[19]_reg/D, with 24 of
-19,272 endpoints failing and -19.23 ns in all. func_off and shift meet setup,
-and hold is met. Until these paths are closed, pwr_iso_en must arrive 0.966 ns
-inside its budget for func_on to meet setup at the slow corner.
+The dem_smp registers therefore need no late clock. The ECO stage aims their
+clock leaves at the mean clk_core arrival, with no offset and at most 0.42 ns
+after it, on its own extraction at the slow corner. Every leaf of r28 already
+lies within that bound, so the stage moves none, and after the stage its
+extraction puts the furthest register (dem_smp_data[5]) 0.400 ns after the
+mean of 3.355 ns. The early sign-off of r28 passes all 24 items of the clocks
+check (port skew and clock-pin slew), with no clk_core port register more
+than 0.230 ns from the mean at the slow corner.
+
+The early sign-off of r28 meets setup and hold in all three modes at every
+corner. In func_on the worst path from pwr_iso_en ends at
+u_sample_path.echo_held_data[6]_reg/D, with a setup slack of +0.381 ns at the
+slow corner, +1.547 ns at the typical corner and +2.235 ns at the fast corner.
+At the typical and fast corners these paths head the clk_core group of the
+setup report. At the slow corner they are not among the five paths that the
+report prints for each group, and the figure is taken from the sign-off's
+slack table of every endpoint. func_off holds pwr_iso_en at 1, so no setup
+path starts there. The least setup slack of the block is +0.021 ns, inside
+MAC lane 0 of the canceller at the slow corner in func_on and func_off, and
+the least hold slack is +0.040 ns at the fast corner.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
@@ -278,58 +291,58 @@ at the slow corner, where they are tightest.
 
 Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
 south edge, each 0.72 um deep from the edge and 0.2 um wide, at a pitch of
-0.84 um or more. The north edge carries no signal pin. The ports of r27 are
+0.84 um or more. The north edge carries no signal pin. The ports of r28 are
 printed below by edge, from the south end of the west and east edges and from
 the west end of the south edge.
 
 =====  ==============  ====  ======  =======  =======
 Edge   Port            Bits  Layer   From     To
 =====  ==============  ====  ======  =======  =======
-west   bus_in_data     128   Metal3  360.36   480.48
-west   bus_in_side     15    Metal3  369.60   472.08
-west   bus_in_valid    1     Metal3  420.84   420.84
-west   rx_data         24    Metal3  559.44   586.32
-west   rx_tag          9     Metal3  561.96   587.16
-west   rx_valid        1     Metal3  573.72   573.72
-west   rep_data        16    Metal3  779.52   793.80
-west   rep_valid       1     Metal3  780.36   780.36
-west   rep_ready       1     Metal3  782.88   782.88
-east   bus_out_data    128   Metal3  288.96   409.08
-east   bus_out_side    15    Metal3  289.80   301.56
-east   bus_out_valid   1     Metal3  335.16   335.16
-east   llr_last        1     Metal3  440.16   440.16
-east   llr_data        32    Metal3  441.00   467.04
-east   llr_valid       1     Metal3  467.88   467.88
-east   llr_ready       1     Metal3  468.72   468.72
-east   dem_sym_data    24    Metal3  499.80   529.20
-east   dem_sym_valid   1     Metal3  500.64   500.64
-east   dem_sym_tag     9     Metal3  501.48   508.20
-east   dem_sym_ready   1     Metal3  509.04   509.04
-east   dem_sym_last    1     Metal3  509.88   509.88
-east   dem_smp_data    24    Metal3  559.44   587.16
-east   dem_smp_tag     9     Metal3  560.28   567.00
-east   dem_smp_valid   1     Metal3  567.84   567.84
-south  ring_in_data    16    Metal2  955.20   986.88
-south  ring_out_valid  1     Metal2  956.16   956.16
-south  ring_out_data   16    Metal2  957.12   971.52
-south  ring_in_valid   1     Metal2  972.48   972.48
-south  pwr_iso_en      1     Metal2  1007.04  1007.04
-south  pwr_sw_rst_n    1     Metal2  1008.00  1008.00
-south  rst_core_n      1     Metal2  1029.12  1029.12
-south  rst_ring_n      1     Metal2  1030.08  1030.08
-south  clk_core        1     Metal2  1031.04  1031.04
-south  clk_ring        1     Metal2  1051.20  1051.20
-south  scan_in         8     Metal2  1052.16  1058.88
-south  scan_out        8     Metal2  1059.84  1246.08
-south  test_mode       1     Metal2  1242.24  1242.24
-south  scan_en         1     Metal2  1243.20  1243.20
+west   bus_in_data     128   Metal3  367.92   488.04
+west   bus_in_side     15    Metal3  377.16   479.64
+west   bus_in_valid    1     Metal3  428.40   428.40
+west   rx_data         24    Metal3  567.00   593.88
+west   rx_tag          9     Metal3  569.52   594.72
+west   rx_valid        1     Metal3  581.28   581.28
+west   rep_data        16    Metal3  775.32   789.60
+west   rep_valid       1     Metal3  778.68   778.68
+west   rep_ready       1     Metal3  787.92   787.92
+east   bus_out_data    128   Metal3  296.52   416.64
+east   bus_out_side    15    Metal3  297.36   309.12
+east   bus_out_valid   1     Metal3  342.72   342.72
+east   llr_last        1     Metal3  447.72   447.72
+east   llr_data        32    Metal3  448.56   474.60
+east   llr_valid       1     Metal3  475.44   475.44
+east   llr_ready       1     Metal3  476.28   476.28
+east   dem_sym_data    24    Metal3  507.36   536.76
+east   dem_sym_valid   1     Metal3  508.20   508.20
+east   dem_sym_tag     9     Metal3  509.04   515.76
+east   dem_sym_ready   1     Metal3  516.60   516.60
+east   dem_sym_last    1     Metal3  517.44   517.44
+east   dem_smp_data    24    Metal3  567.00   594.72
+east   dem_smp_tag     9     Metal3  567.84   574.56
+east   dem_smp_valid   1     Metal3  575.40   575.40
+south  ring_in_data    16    Metal2  932.16   963.84
+south  ring_out_valid  1     Metal2  933.12   933.12
+south  ring_out_data   16    Metal2  934.08   948.48
+south  ring_in_valid   1     Metal2  949.44   949.44
+south  pwr_iso_en      1     Metal2  984.00   984.00
+south  pwr_sw_rst_n    1     Metal2  984.96   984.96
+south  rst_core_n      1     Metal2  1004.16  1004.16
+south  rst_ring_n      1     Metal2  1005.12  1005.12
+south  clk_core        1     Metal2  1006.08  1006.08
+south  clk_ring        1     Metal2  1026.24  1026.24
+south  scan_in         8     Metal2  1027.20  1033.92
+south  scan_out        8     Metal2  1034.88  1211.52
+south  test_mode       1     Metal2  1207.68  1207.68
+south  scan_en         1     Metal2  1208.64  1208.64
 =====  ==============  ====  ======  =======  =======
 
 8 Scan and test mode
 ====================
 
 Scan is full, with 8 chains, each in one supply and one clock. The chains
-of r27, as its scan stage (flow/scan_chains.tcl) reports them, are listed
+of r28, as its scan stage (flow/scan_chains.tcl) reports them, are listed
 below.
 
 =====  =========  ========  ======
@@ -339,9 +352,9 @@ Chain  Supply     Clock     Length
 1      VDD_SW     clk_core  1887
 2      VDD_SW     clk_core  1887
 3      VDD_SW     clk_ring  241
-4      VDD        clk_core  1099
-5      VDD        clk_core  1098
-6      VDD        clk_core  1098
+4      VDD        clk_core  1121
+5      VDD        clk_core  1121
+6      VDD        clk_core  1120
 7      VDD        clk_ring  259
 =====  =========  ========  ======
 
@@ -366,19 +379,20 @@ bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
 and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
 handshake and no reset, and no reset, change of pwr_iso_en or power state of
 the canceller interrupts it. Its registers sit in VDD rows and run on the
-ungated clk_core. Their cell centres in r27 are printed below, in um.
+ungated clk_core. Their cell centres in r28 are printed below, in um.
 
 ======  =========  ================  ==============
 Stage   Registers  X                 Y
 ======  =========  ================  ==============
-stage1  144        2887.4 to 3054.0  285.4 to 580.2
-stage2  144        2906.9 to 3065.8  285.4 to 568.9
+stage1  144        2834.6 to 3021.4  289.2 to 550.0
+stage2  144        2853.1 to 3030.7  285.4 to 565.1
 ======  =========  ================  ==============
 
-In r27, as in r26, the placer puts both stages at the east end (*pcc_demap
-specification*, section 11.2). The latency stays at two cycles, but the input
-segment crosses almost the whole width within its inside share of 4.48 ns. In
-scan the bus registers belong to the always-on clk_core chains.
+In r28, as in r26 and r27, the placer puts both stages at the east end
+(*pcc_demap specification*, section 11.2). The latency stays at two cycles,
+but the input segment crosses almost the whole width within its inside share
+of 4.48 ns. In scan the bus registers belong to the always-on clk_core
+chains.
 
 10 Static IR drop
 =================
@@ -407,18 +421,18 @@ The drop was computed with every tap fed at the rail's voltage, and the
 
 The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
 area that the block's shapes cover. These obstructions are printed below for
-r27. They end 22.05 um below the north edge of the die, where the block has
+r28. They end 16.655 um below the north edge of the die, where the block has
 no shape.
 
 =========  ===================
 Layer      Box (um)
 =========  ===================
-Metal1     0 0 3094.56 1550.43
-Metal2     0 0 3094.56 1550.43
-Metal3     0 0 3094.56 1550.43
-Metal4     0 0 3094.56 1550.43
-Metal5     0 0 3094.56 1550.43
-TopMetal1  0 0 3094.56 1550.43
+Metal1     0 0 3069.6 1548.265
+Metal2     0 0 3069.6 1548.265
+Metal3     0 0 3069.6 1548.265
+Metal4     0 0 3069.6 1548.265
+Metal5     0 0 3069.6 1548.265
+TopMetal1  0 0 3069.6 1548.265
 =========  ===================
 
 TopMetal2 carries only the taps, so the abstract leaves it open. Chip wiring
