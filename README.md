@@ -13,7 +13,7 @@ bus run on VDD.
 
 ![Routed pcc_demap](doc/pcc_demap_routed.png)
 
-The picture (flow/picture.py on run r27's final DEF, with fill) shows the
+The picture (flow/picture.py on run r28's final DEF, with fill) shows the
 routed block with the VDD_SW region framed in red: the four replica SRAMs at
 the north-west, the residual table at the west and the four LLR SRAMs in one
 row along the south edge at its east end. doc/pcc_demap_placed.png is r15's
@@ -21,111 +21,97 @@ detailed placement.
 
 ## Status
 
-The latest full run is r27: one `make signoff` at 8 threads in a clean
-checkout, on commit 08454ea for every layout stage (RTL frozen at 94273f6,
-specification, section 15). Before its sign-off began, the checkout moved to
-commit 3b4177f, which renews signoff/pending and changes no input of the
-layout (record runs/r27-signoff.rst, sign-off excerpt runs/r27/signoff.txt).
-A second checkout of the same commit, r27b, ran beside it to the views, and
-every database, netlist, DEF, LEF and Liberty model of the two is
-byte-identical (the SPEF and GDS files differ only in their dates). The
-later commits change records, documents, the committed views (r27's),
-signoff/pending and one comment of rtl/delay_loop.v (the netlist stays the
-same byte for byte). Commit 1842df3 changed two procedures of the ECO stage
-and was tried on r27's routed database only, and be4e61e reverts it, so that
-the flow of this commit builds r27's layout and views byte for byte.
+The latest full run is r28 (record runs/r28-signoff.rst, sign-off excerpt
+runs/r28/signoff.txt). It builds the RTL frozen at ea9a8bb (specification,
+section 15), in which the sample path registers the clamped echo on VDD, so
+that rx to dem_smp takes 13 cycles of the 16 allowed. A clean checkout of
+e3916df ran every stage to the final database at 8 threads. A second
+checkout of 0352a9a, which adds the ECO stage's round 1b, reused its stages
+up to route and reran the ECO and final stages. On commit 368f9e3, which
+adds the views of that database and the renewed signoff/pending, the steps
+of `make signoff` after the views ran in the same build folder. The later
+commits change records and documents, and comments of flow/settings.mk,
+flow/eco.tcl and rtl/sample_path.v, after which synthesis gives r28's
+netlist byte for byte. No single clean checkout of this commit's flow has
+been run to the end. r27 and its twin r27b showed that the flow repeats
+byte for byte at a fixed thread count.
 Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
 
-The block is not signed off. r27's sign-off ended SIGNOFF FAIL with 22
-checks passed, drc (79 minutes), lvs and rtl among them. clocks failed only
-on its pending row, which nothing failed under (removed since). rebuilt
-failed on the views committed at 3b4177f, which were r26's; with r27's views
-committed, it passes 7 of 7 on r27b's build. electrical failed on two clock
-buffers over the fanout limit, and slack, bench, coverage, mutants and
-gatesim stayed open on their pending rows. checks/figures failed on
-utilization (51.0% against 53% +/- 1), and passed the three rails' drop.
+The block is not signed off. r28's sign-off ended SIGNOFF OPEN with 26
+checks passed and none failed. drc, lvs, slack, electrical, clocks, rebuilt
+and ir are among them. bench, gatesim, mutants and coverage stay open on the
+listed miss test=residual alone (see Open). checks/figures passed on
+utilization (52.4%), power and the three rails' drop.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 108,384 synthesized (record r01 gives the causes) | r27 |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 108,271 synthesized, 108,261 as the sign-off counts them (record r01 gives the causes) | r28 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Setup, slow corner | met in func_on, func_off, shift | -0.966 ns in func_on (24 endpoints, TNS -19.23 ns), pwr_iso_en into the sample path's output registers; func_off and shift met | r27 sign-off |
-| Hold | met | met in every mode and corner (+0.039 ns) | r27 sign-off |
-| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r27 sign-off |
-| Port register clock arrival | within 0.5 ns of the mean | met | r27 sign-off |
-| SRAM pin slew and load | Liberty limits | met | r27 sign-off |
-| Fanout | 8 | two clock buffers over: 16 and 9 loads | r27 sign-off |
-| Antennas | none | none | r27 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r27 sign-off |
-| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r27 sign-off (bench) |
-| rx to dem_smp latency | 16 cycles at most | 12, checked in every bench run | r27 sign-off (bench) |
-| Die area | 4.77e6 to 4.95e6 um2 | 4.866e6 um2 (3,094.56 x 1,572.48 um) | r27 |
-| Utilization | 53% +/- 1 routed | 51.0% routed (cells, taps and macros), outside the target | r27 sign-off (checks/figures) |
-| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.38%, VDD_SW 0.88%, VSS 1.45% | r27 sign-off |
-| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.48%, VDD_SW 1.10%, VSS 1.82% | r27 sign-off (checks/figures) |
-| Power at the workload | none stated | 173.28 mW | r27 sign-off |
-| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 7 reads (test=backpressure, test=power_cycle) | r27 sign-off (bench) |
+| Setup, slow corner | met in func_on, func_off, shift | met, +0.021 ns (func_on and func_off) | r28 sign-off |
+| Hold | met | met in every mode and corner (+0.040 ns) | r28 sign-off |
+| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r28 sign-off |
+| Port register clock arrival | within 0.5 ns of the mean | met | r28 sign-off |
+| SRAM pin slew and load | Liberty limits | met | r28 sign-off |
+| Fanout | 8 | met | r28 sign-off |
+| Antennas | none | none | r28 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r28 sign-off |
+| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r28 sign-off (bench) |
+| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r28 sign-off (bench) |
+| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r28 |
+| Utilization | 53% +/- 1 routed | 52.4% routed (cells, taps and macros) | r28 sign-off (checks/figures) |
+| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.39%, VDD_SW 0.86%, VSS 1.42% | r28 sign-off |
+| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.49%, VDD_SW 1.08%, VSS 1.77% | r28 sign-off (checks/figures) |
+| Power at the workload | none stated | 173.00 mW | r28 sign-off |
+| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 7 reads (test=backpressure, test=power_cycle) | r28 sign-off (bench) |
 
 ## Closed
 
-- Delay loop setup (r26: -0.834 ns on the Booth products): the conjugate
-  operand comes from a register and the products are held masked
-  (commit 94273f6, design review section 6, formal check
-  checks/formal_conj). In r27 these paths meet.
-- Repeatable runs: synthesis sorts the design and runs ABC in one thread, so
-  two checkouts of one commit give the same layout byte for byte (r27 and
-  r27b), and `signoff run --only rebuilt` passes 7 of 7 on r27b's build with
-  r27's views committed (runs/r27/rebuilt.txt).
-- Clocks (r26: sample-path registers 1.147 ns after the mean, one clock pin
-  at 173 ps): the ECO stage moves each leaf of those registers by what it
-  needs, and a register pin on a trunk net moves to a leaf. clocks passes 24
-  of 24 items in r27.
-- Scan-output clamps below the region: the chains stage moves them once
-  their inputs come from the chains.
-- Coefficient-store setup (r21), the adaptation term's product (r23),
-  electrical misses at the SRAM pins (r21 to r25), antennas, utilization and
+- Setup (r27: -0.966 ns from pwr_iso_en into the sample path's output
+  registers): the clamped echo is registered on VDD before the subtraction
+  (commit ea9a8bb; design review, section 7, with an induction proof that
+  the new output stream is the old one a cycle later). In r28 pwr_iso_en
+  meets the echo register at +0.381 ns, and the ECO stage's round 1b sized
+  the last two misses (0.023 ns) up.
+- Electrical (r27: two clock buffers over 8 loads): the ECO stage splits
+  clock nets over 8 loads and moves a register pin only onto a leaf with
+  room.
+- Utilization (r27: 51.0%): the core shrinks to 3,009.12 x 1,504.44 um with
+  30.24 um margins (specification, section 11.3).
+- Rebuilt: the views of r28 are committed, and the sign-off rebuilds them
+  (7 of 7).
+- Delay loop setup (commit 94273f6, formal check checks/formal_conj),
+  repeatable runs (synthesis sorts the design and runs ABC in one thread;
+  r27 and its twin r27b were byte-identical), clocks, scan-output clamps
+  below the region, coefficient-store setup (r21), the adaptation term's
+  product (r23), electrical misses at the SRAM pins (r21 to r25), antennas,
   the die-area goal; grid, ir (three rails), rtl, size, lvs, routing, equiv,
   crossings, structure.
 - Delay loop after power-up (settling sum, specification 5.1).
-- Own checks on r27's routed design (`make final-checks`): structure, scan
+- Own checks on r28's routed design (`make final-checks`): structure, scan
   shift with the canceller on and off, four-state runs A and B.
-- Hand-off views built by `make views` from r27's final database; LEF and
+- Hand-off views built by `make views` from r28's final database; LEF and
   Liberty committed in views/.
 
 ## Open
 
-- Setup in func_on, -0.966 ns (r27): the paths from pwr_iso_en into the
-  sample path's output registers. The port has half a period of input delay,
-  and its path runs 2.35 mm through 19 stages (the echo's clamp, then the
-  24-bit subtraction of the echo from the sample) with the capture clocked
-  0.44 ns before the port's reference after derates. r26 met these paths
-  only with those registers 1.147 ns after the mean clock arrival, which
-  the port budgets forbid. The ECO stage's extraction also read -0.69 ns
-  into u_ring_skip.stage_data. The next steps are in the record: the echo's
-  register moved behind its clamp on VDD, so that pwr_iso_en no longer
-  passes the subtraction, and a shorter clock insertion delay.
-- Electrical: two clock buffers drive more than 8 loads in r27, a root buffer
-  of lane 0's filter clock (16, from clock tree synthesis) and one leaf (9,
-  after the ECO stage moved a register pin onto it). Commit 1842df3 has the
-  ECO stage split clock nets over 8 loads and move a pin only to a leaf with
-  room, which on r27's routed database leaves no net over 8. It is reverted
-  on main (be4e61e) until a full run builds it.
-- Utilization: 51.0% routed in r27 (53.3% in r26) on the same core. The
-  sign-off's cell area fell from 2.118e6 to 2.013e6 um2, with 1,563 fewer
-  synthesized cells. The
-  die-area goal (4.77e6 to 4.95e6 um2) leaves room for a core of about
-  3,024 x 1,512 um (die 4.772e6 um2), which would read about 52.0%, at the
-  edge of 53% +/- 1. Not yet run.
-- Clock insertion delay: 3.25 ns mean from the port at the slow corner
-  without derates (r27), not below 3 ns.
 - Bench: test=residual (a reflection beyond the 8 taps) fails at -8.9 dB
   against +/-3 dB, out of the estimator's stated reach, and stays a listed
   miss in signoff/pending, for bench and gatesim. Mutants and coverage run
   only when every bench run passes, so both stay open (28 of 30 and 18 of
   20 caught, coverage 5 of 5, on the earlier bench). Four surviving mutants
-  have arguments, not proofs (doc/design_review.rst, section 3.1).
+  have arguments, not proofs (doc/design_review.rst, section 3.1). Until
+  this run passes, the block cannot reach SIGNOFF PASS.
+- Setup margin is thin: r28 meets by +0.021 ns, and the path split's 20
+  worst endpoints lie within +0.07 ns on the ECO stage's extraction. Twelve
+  of them are demapper paths whose launch registers are clocked about
+  0.58 ns after their captures.
+- Clock insertion delay: 3.558 ns mean at the slow corner (r28), not below
+  3 ns. The ungated core registers sit behind a chain of 17 delay buffers
+  that balances them against the gated branches.
 - No placement guide for the MAC lanes and the coefficient store.
 - Through-bus stages stand at the east end, not at one and two thirds.
+- The four-state runs' faulty copies (a bypassed clamp, a cut reset) fail
+  as they must when run by hand, but no make target runs them.
 
 | Item | Where |
 |---|---|
@@ -166,8 +152,8 @@ copy, and the four-state runs A and B on the synthesized netlist
 (`make fourstate`), and the induction proof of the delay loop's operand
 register (`make formal`, checks/formal_conj, with its faulty copy run once
 by hand).
-On a clean checkout of commit 5ac7797, with an empty HOME, CI passed in
-19 minutes beside two layout runs. With the failing bench run, the
+On a clean checkout of commit 73afdb8, with an empty HOME, CI passed in
+14 minutes beside the sign-off of r28. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
 their pending rows.
 
@@ -178,6 +164,5 @@ whole sign-off with `--record` (runs/signoff.csv) and checks/figures
 (utilization and IR drop per rail from the sign-off's report). Each stage
 redoes only when the content of its inputs changed, and a run repeats byte
 for byte at the same thread count. From a clean checkout at 8 threads
-(flow/settings.mk), r27 wrote its final database after 1 h 58 min beside its
-twin r27b, and its sign-off started 23 minutes later. The sign-off took
-1 h 19 min at 8 checks at a time.
+(flow/settings.mk), r28 wrote its final database after 2 h 05 min. Its
+views took 12 minutes and its sign-off 1 h 04 min at 8 checks at a time.
