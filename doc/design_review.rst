@@ -816,3 +816,15 @@ register is not known. The findings are listed in the following table.
        stage holds 34).
      - remark
      - Listed here.
+
+The findings were settled as follows. Finding 1 by commits 2c36859 (the
+testbench, SAMPLE_LATENCY 13, with the canceller's own timing kept at 12 as
+ECHO_LATENCY) and 69e2f40 (the four-state testbench), after which make ci
+passes. Finding 2 by section 15 of the specification, which freezes the RTL
+at ea9a8bb, and by run r28, which builds it. Finding 3 by rewording section
+2.2, and the slack from pwr_iso_en to the echo register is given in the
+record of r28. Finding 4 by section 11.3 of the specification and the
+reworded comment of flow/settings.mk, finding 5 by r28's utilization in its
+record, and findings 6 and 7 by the reworded comments, after which synthesis
+gives r28's netlist byte for byte. Finding 8 by the README and the
+integration notes on r28. Finding 9 stands as listed.

@@ -44,10 +44,10 @@ at 1, and of rst_core_n.
 
 The figures below come from run r28, the routed block of the RTL frozen at
 commit ea9a8bb (*pcc_demap specification*, section 15), built by ``make
-signoff`` with the flow of commit 0352a9a. Its slack, electrical and clock
-figures come from an early sign-off of those three checks on the final
-database. The power and static drop of section 10 are still those of run r27
-(runs/r27-signoff.rst). r28 has a new outline, a core of 3,009.12 x
+signoff`` steps with the flow of commit 0352a9a (runs/r28-signoff.rst). Its
+slack, electrical and clock figures come from an early sign-off of those
+three checks on the final database, which the full sign-off confirmed
+(setup +0.021 ns, hold +0.040 ns). r28 has a new outline, a core of 3,009.12 x
 1,504.44 um with margins of 30.24 um on every side, and its die of 4.804 mm2
 lies inside the specification's goal of 4.77 to 4.95 mm2. Every table marked
 as printed is written by ``make views`` (flow/views.tcl and
@@ -401,16 +401,16 @@ The block's limit is a static drop of 2% per rail at 1.25 times the peak
 workload, which is 1.6% (19.2 mV at 1.2 V) at the workload's own power. The
 limit counts from the block's taps. The chip's drop from its supply to these
 taps adds to it, so the chip must hold its own drop within its total budget
-less the block's 2%. In the sign-off of r27 the block drew 173.28 mW at the
+less the block's 2%. In the sign-off of r28 the block drew 173.00 mW at the
 workload (*pcc_demap specification*, section 14.2), and the drop per rail
 was as follows.
 
 ======  =========  =======  =====================
 Rail    Drop (mV)  Drop     At 1.25 x the workload
 ======  =========  =======  =====================
-VDD     4.61       0.38%    0.48%
-VDD_SW  10.5       0.88%    1.10%
-VSS     17.4       1.45%    1.82%
+VDD     4.65       0.39%    0.49%
+VDD_SW  10.4       0.86%    1.08%
+VSS     17.0       1.42%    1.77%
 ======  =========  =======  =====================
 
 The drop was computed with every tap fed at the rail's voltage, and the

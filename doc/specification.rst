@@ -975,8 +975,8 @@ power at the typical corner in func_on, and draws each instance's current
 from the rail of its supply pins. VDD is fed at its six south taps, VDD_SW
 at its four north taps, and VSS, which returns the current of both domains,
 at its six south taps. Each rail's drop is the largest difference from its
-taps' voltage on that rail's wires and pins. In run r27 the workload run
-annotated 100% of the 435,324 pins.
+taps' voltage on that rail's wires and pins. In run r28 the workload run
+annotated every one of the 433,343 pins.
 
 15 RTL freeze
 =============
