@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate early bench model signoff-fast picture signoff final-checks figures views clean
+.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate fourstate-faulty early bench model signoff-fast picture signoff final-checks figures views clean
 
 all: place
 
@@ -119,6 +119,27 @@ fourstate: synth
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh a
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh b
 
+# Run A must fail on a copy with one echo clamp bypassed, and run B on a copy
+# whose registers on the core reset have none.
+ECHO_CLAMP = $$(awk '/^  sg13g2_/ { name = $$2 } /[.]A[(]pwr_iso_en[)]/ && name ~ /^[\\]?u_iso_echo[.]/ \
+                 { sub(/^[\\]/, "", name); print name; exit }' $(BUILD)/synth.v)
+
+fourstate-faulty: synth
+	@clamp=$(ECHO_CLAMP); [ -n "$$clamp" ] || { echo "no echo clamp found in $(BUILD)/synth.v"; exit 1; }; \
+	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate_faulty checks/fourstate/run_fourstate.sh a --bypass $$clamp \
+	    > $(BUILD)/fourstate_faulty_a.log 2>&1; \
+	status=$$?; grep -E "^bypassed|only with the canceller off|canceller-caused" $(BUILD)/fourstate_faulty_a.log | head -4; \
+	if [ $$status -ne 1 ] || ! grep -q "only with the canceller off [1-9]" $(BUILD)/fourstate_faulty_a.log; then \
+	    echo "run A passed with clamp $$clamp bypassed, or did not run (exit $$status)"; exit 1; \
+	fi
+	@env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate_faulty checks/fourstate/run_fourstate.sh b --cut-reset core_rst_n \
+	    > $(BUILD)/fourstate_faulty_b.log 2>&1; \
+	status=$$?; grep -E "registers on|^ERROR" $(BUILD)/fourstate_faulty_b.log | head -3; \
+	if [ $$status -ne 1 ] || ! grep -q "^ERROR .*control output unknown" $(BUILD)/fourstate_faulty_b.log; then \
+	    echo "run B passed with core_rst_n cut, or did not run (exit $$status)"; exit 1; \
+	fi
+	@echo "four-state runs A and B fail on their faulty copies, as they must"
+
 # Induction proof that the delay loop's conjugate operand register follows
 # the window
 formal:
@@ -152,9 +173,14 @@ bench:
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/bench/obj --top-module pcc_demap_tb \
 	    tb/pcc_demap_tb.sv $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+	@status=0; \
 	for run in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
-	    build/bench/obj/Vpcc_demap_tb $${run//,/ } +period_ns=7.299 | tail -n 2; \
-	done
+	    build/bench/obj/Vpcc_demap_tb $${run//,/ } +period_ns=7.299 > build/bench/run.log 2>&1; \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" build/bench/run.log | tail -n 1); \
+	    echo "$${run//,/ }: $${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || { grep -E "^MISMATCH|mismatches" build/bench/run.log | head -n 3; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-fast:
 	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/fast
@@ -174,7 +200,7 @@ path-split: eco
 	    $(OPENROAD) -log $(BUILD)/path_split.log flow/path_split.tcl
 
 # Own checks of the routed design: structure, scan shift and four-state runs
-final-checks: final path-split
+final-checks: final path-split fourstate-faulty
 	env BUILD=$(BUILD) IN_DB=$(BUILD)/final.odb SCRATCH=$(BUILD)/final_structure checks/structure/run_structure.sh
 	env CHAINS_DIR=$(BUILD) CHAINS_DB=$(BUILD)/final.odb WORK_DIR=$(BUILD)/final_scan_shift checks/scan_shift/run_scan_shift.sh
 	yosys -q -p "$(foreach lib,$(NETLIST_LIBS),read_liberty -lib $(lib);) read_verilog $(BUILD)/final.v; \
@@ -235,7 +261,7 @@ figures:
 	checks/figures/run_figures.sh build/signoff/full/report.json build/figures
 
 # Sign-off of the sources beside the flow to the stitched placement and its checks
-ci: model signoff-fast early check check-faulty structure scan-shift fourstate formal
+ci: model signoff-fast early check check-faulty structure scan-shift fourstate fourstate-faulty formal
 
 clean:
 	rm -rf $(BUILD) build/signoff build/bench

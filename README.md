@@ -89,6 +89,9 @@ utilization (52.4%), power and the three rails' drop.
 - Delay loop after power-up (settling sum, specification 5.1).
 - Own checks on r28's routed design (`make final-checks`): structure, scan
   shift with the canceller on and off, four-state runs A and B.
+- The four-state runs' faulty copies run in make (`make fourstate-faulty`,
+  in CI and in `make final-checks`), and `make bench` fails when a bench
+  run fails.
 - Hand-off views built by `make views` from r28's final database; LEF and
   Liberty committed in views/.
 
@@ -96,7 +99,14 @@ utilization (52.4%), power and the three rails' drop.
 
 - Bench: test=residual (a reflection beyond the 8 taps) fails at -8.9 dB
   against +/-3 dB, out of the estimator's stated reach, and stays a listed
-  miss in signoff/pending, for bench and gatesim. Mutants and coverage run
+  miss in signoff/pending, for bench and gatesim. Three estimators were
+  tried (runs/residual-beyond-taps.rst): the slope term alone (-17.2 dB),
+  the slope and adaptation terms (-8.9 dB), and, in a model trial, the
+  slope or correlation of the error at every lag outside the taps. The
+  last reads the reflection within 2 dB but needs 10,000 to 70,000 more
+  cells, beyond the outline's area goal, and a form that fits reads false
+  residuals. The noise tracker's sigma^2 takes up what r leaves out
+  (specification, section 9), so the demapper's weight counts it. Mutants and coverage run
   only when every bench run passes, so both stay open (28 of 30 and 18 of
   20 caught, coverage 5 of 5, on the earlier bench). Four surviving mutants
   have arguments, not proofs (doc/design_review.rst, section 3.1). Until
@@ -110,8 +120,6 @@ utilization (52.4%), power and the three rails' drop.
   that balances them against the gated branches.
 - No placement guide for the MAC lanes and the coefficient store.
 - Through-bus stages stand at the east end, not at one and two thirds.
-- The four-state runs' faulty copies (a bypassed clamp, a cut reset) fail
-  as they must when run by hand, but no make target runs them.
 
 | Item | Where |
 |---|---|
@@ -149,7 +157,9 @@ stitched placement, the placed check (`make check`) and its faulty copy
 edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy, and the four-state runs A and B on the synthesized netlist
-(`make fourstate`), and the induction proof of the delay loop's operand
+(`make fourstate`) with their faulty copies (`make fourstate-faulty`: an
+echo clamp bypassed in run A, the core reset cut in run B), and the
+induction proof of the delay loop's operand
 register (`make formal`, checks/formal_conj, with its faulty copy run once
 by hand).
 On a clean checkout of commit 73afdb8, with an empty HOME, CI passed in
