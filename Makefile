@@ -120,10 +120,22 @@ fourstate: synth
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh b
 
 # Induction proof that the delay loop's conjugate operand register follows
-# the window
+# the window, and equivalence proofs of two surviving residual estimator
+# mutants
 formal:
 	@mkdir -p build/formal_conj
 	env SCRATCH=build/formal_conj checks/formal_conj/run.sh
+	env SCRATCH=build/formal_mutants checks/formal_mutants/run.sh power_first
+	env SCRATCH=build/formal_mutants checks/formal_mutants/run.sh event_x
+
+# Each bad input of the mutant proofs must end in a counterexample
+.PHONY: formal-mutants-faulty
+formal-mutants-faulty:
+	@mkdir -p build/formal_mutants
+	for mutant in power_first event_x; do \
+	    env SCRATCH=build/formal_mutants checks/formal_mutants/run.sh $$mutant faulty | tee build/formal_mutants/$$mutant.faulty.txt; \
+	    grep -q "^FORMAL MUTANTS FAIL: $$mutant: counterexample from reset" build/formal_mutants/$$mutant.faulty.txt || exit 1; \
+	done
 
 picture: place
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def doc/pcc_demap_placed.png

@@ -305,8 +305,23 @@ the bench of commit 554fd27 without those two runs (signoff, design, bench
 and mutants only) caught 28 of 30 mutants over all modules and 18 of 20 in
 control logic. The stage 1 of the canceller's clk_ring reset synchronizer
 stuck at 1 is now caught by the rejoin check of test=resets. The four
-mutants below survive it. For each, the reason is an argument and not a
-proof.
+mutants below survive it.
+
+The first two are proven equivalent to the original RTL by
+checks/formal_mutants, which make formal runs. Each proof places
+residual_est beside a mutant copy, made from it at run time, on the same
+inputs and from a common reset and power-up state. It shows by induction
+from reset that every register of the copy except the changed one, the
+outputs among them, equals the original's in every cycle, and it holds the
+changed register to the relation given in the table. The inputs follow the
+sample schedule of the specification (sections 3.1 and 3.4): samples at
+least 4 cycles apart with gaps of any length, phases alternating from 0
+after each reset, and the estimator taking the echo in stage 8, the error in
+stage 13 and the symbol event in stage 15 of every phase-1 sample. rst_n,
+the sample values, the symbol fields and mu are free in every cycle. make
+formal-mutants-faulty gives each proof a bad input, on which it must find a
+counterexample from reset. For the other two mutants the reason is an
+argument and not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -316,16 +331,17 @@ proof.
      - Reason
    * - residual_est.v:184, error_power_first also written by the phase-1
        sample
-     - The phase-1 write lands at the end of the cycle in which the symbol
-       event takes the sum, so the event still reads the phase-0 power. The
-       next phase-0 sample writes the register again before the next event,
-       and nothing else reads it. This holds for any sample spacing.
+     - Proven equivalent (checks/formal_mutants, power_first, induction
+       length 1). error_power_first may differ only while the next sample
+       to reach stage 15 has phase 0, and that sample writes it in both
+       copies before the next symbol event reads it. A copy that writes it
+       on the phase-1 sample only gives a counterexample.
    * - residual_est.v:215, event_x loaded in every cycle
-     - event_x is read in the four cycles after the event. symbol_x changes
-       next with the following phase-1 sample, at least 8 cycles later,
-       which reaches event_x no earlier than the seventh cycle after the
-       event. At the shortest legal spacing of 4 cycles the last read is 3
-       cycles ahead of the change.
+     - Proven equivalent (checks/formal_mutants, event_x, induction length
+       2). event_x is equal in the four cycles after each symbol event,
+       which are the cycles that read it. With samples 3 cycles apart, one
+       below the limit, the check gives a counterexample in which the
+       copy's event_x differs in one of those cycles.
    * - clock_gate.v:13, inverted clock at the gate of coefficient 6
      - The register takes each write half a cycle early, at the falling
        edge, with the data of the next rising edge. Only a read at that
