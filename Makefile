@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate fourstate-faulty early bench model signoff-fast picture signoff final-checks figures views clean
+.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate fourstate-faulty formal-mutants-faulty early bench model signoff-fast picture signoff final-checks figures views clean
 
 all: place
 
@@ -150,7 +150,6 @@ formal:
 	env SCRATCH=build/formal_mutants checks/formal_mutants/run.sh event_x
 
 # Each bad input of the mutant proofs must end in a counterexample
-.PHONY: formal-mutants-faulty
 formal-mutants-faulty:
 	@mkdir -p build/formal_mutants
 	for mutant in power_first event_x; do \

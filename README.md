@@ -106,11 +106,13 @@ utilization (52.4%), power and the three rails' drop.
   last reads the reflection within 2 dB but needs 10,000 to 70,000 more
   cells, beyond the outline's area goal, and a form that fits reads false
   residuals. The noise tracker's sigma^2 takes up what r leaves out
-  (specification, section 9), so the demapper's weight counts it. Mutants and coverage run
-  only when every bench run passes, so both stay open (28 of 30 and 18 of
-  20 caught, coverage 5 of 5, on the earlier bench). Four surviving mutants
-  have arguments, not proofs (doc/design_review.rst, section 3.1). Until
-  this run passes, the block cannot reach SIGNOFF PASS.
+  (specification, section 9), so the demapper's weight counts it. Mutants
+  and coverage run only when every bench run passes, so both stay open (28
+  of 30 and 18 of 20 caught, coverage 5 of 5, on the earlier bench). Of the
+  four surviving mutants, two are proven equal to the RTL
+  (checks/formal_mutants) and two have arguments, not proofs
+  (doc/design_review.rst, section 3.1). Until test=residual passes, the
+  block cannot reach SIGNOFF PASS.
 - Setup margin is thin: r28 meets by +0.021 ns, and the path split's 20
   worst endpoints lie within +0.07 ns on the ECO stage's extraction. Twelve
   of them are demapper paths whose launch registers are clocked about
@@ -161,7 +163,10 @@ copy, and the four-state runs A and B on the synthesized netlist
 echo clamp bypassed in run A, the core reset cut in run B), and the
 induction proof of the delay loop's operand
 register (`make formal`, checks/formal_conj, with its faulty copy run once
-by hand).
+by hand). `make formal` also proves two surviving mutants of the residual
+estimator equal to the original RTL (checks/formal_mutants), and `make
+formal-mutants-faulty` gives each proof a bad input on which it must find a
+counterexample.
 On a clean checkout of commit 73afdb8, with an empty HOME, CI passed in
 14 minutes beside the sign-off of r28. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
