@@ -305,8 +305,9 @@ the bench of commit 554fd27 without those two runs (signoff, design, bench
 and mutants only) caught 28 of 30 mutants over all modules and 18 of 20 in
 control logic. The stage 1 of the canceller's clk_ring reset synchronizer
 stuck at 1 is now caught by the rejoin check of test=resets. The four
-mutants below survive it. For each, the reason is an argument and not a
-proof.
+mutants below survive it. The reasons for the first two are arguments and
+not proofs. The premises of the other two are checked by the project's own
+runs, which the mutants check does not run.
 
 .. list-table::
    :header-rows: 1
@@ -327,18 +328,42 @@ proof.
        event. At the shortest legal spacing of 4 cycles the last read is 3
        cycles ahead of the change.
    * - clock_gate.v:13, inverted clock at the gate of coefficient 6
-     - The register takes each write half a cycle early, at the falling
-       edge, with the data of the next rising edge. Only a read at that
-       rising edge would differ, and by the schedule of the specification
-       (section 3.1) no read of a coefficient falls in its write cycle.
+     - The register takes each write or clear half a cycle early, at the
+       falling edge, with the data of the next rising edge. Only a read at
+       that rising edge would differ. The testbench checks the schedule in
+       every run of make bench with three assertions on the coefficient
+       store. coef_write_read holds that no lane or search metric read
+       falls in the cycle of a write-back of its coefficient, and
+       probe_forward that the probe equals the coefficient that it
+       selected, also where a write-back lands at its edge (the E7 probe).
+       coef_clear_read allows a clear to meet a read only where the read
+       has no write-back: at an advance the stepping phase-1 sample's read
+       of tap 7, whose product is still used, and after a search a sample
+       whose echo is invalid. So the argument holds for coefficient 6,
+       which is of phase 0, but not for a coefficient of phase 1. All 12
+       runs hold the assertions. In them a clear meets a read 17 times, once
+       at the advance of test=delay_step and 16 times after searches, and
+       never at coefficient 6. Copies of
+       the RTL fail them: with the metric taps read in reverse order,
+       coef_write_read in test=search, with the probe not forwarded,
+       probe_forward in test=workload, and with the tap-7 update not killed
+       at an advance, coef_clear_read in test=delay_step. Sign-off builds
+       the bench without the assertions, since it allows no reference inside
+       the design, so the mutant survives there.
    * - sync_2ff.v:18, the canceller node's status-request synchronizer
        stage 2 without reset
-     - In a two-state simulation the stage keeps its last value only while
-       its clock is stopped in reset, and within three clk_core cycles
-       after the clock starts the handshake settles with a fresh snapshot,
-       before the clk_ring side samples the acknowledge. In a four-state
-       simulation the stage is unknown after power-up. The bench runs in
-       Verilator, which is two-state, so no bench run can see it.
+     - Four-state run B (checks/fourstate) holds every register of the
+       twelve two-flop and six reset synchronizers known from the third
+       rising edge of its clock after the resets rise, the first edge at
+       which a port can take a transfer, to the end of the run. On a copy
+       of r28's synthesized netlist with this register's reset removed
+       (run_fourstate.sh b --unreset-instance), run B fails: the stage is
+       unknown 2 and 3 clk_core edges after the resets rise, because the
+       canceller's clock starts at the fourth, and no other check of run B
+       fails. The bench runs in Verilator, which is two-state, and the
+       mutants check does not run the four-state runs, so the mutant
+       survives there. That the handshake settles before the clk_ring side
+       samples the acknowledge in a two-state run stays an argument.
 
 4 Changes after RTL freeze
 ==========================

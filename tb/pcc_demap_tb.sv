@@ -1581,6 +1581,116 @@ module pcc_demap_tb;
                             dem_smp_valid, dem_smp_tag, expect_smp, expect_smp_tag, SAMPLE_LATENCY));
 
     // ========================================================================
+    // Coefficient schedule
+    // ========================================================================
+
+`ifndef FUNCTIONAL
+    // Sign-off builds this bench with FUNCTIONAL, on the RTL and on the
+    // netlists, and allows it no reference inside dut, so these checks are
+    // compiled by make bench alone.
+    localparam int COEF_LANES = 2;
+
+    wire        coef_clk       = dut.u_canceller.u_coef_store.clk;
+    wire        coef_rst_n     = dut.u_canceller.u_coef_store.rst_n;
+    wire        coef_phase     = dut.u_canceller.u_coef_store.read_phase;
+    wire [5:0]  coef_slots     = dut.u_canceller.u_coef_store.lane_slot;
+    wire        search_clear   = dut.u_canceller.u_coef_store.clear_all;
+    wire [2:0]  metric_low     = dut.u_canceller.u_coef_store.metric_slot_low;
+    wire [2:0]  metric_high    = dut.u_canceller.u_coef_store.metric_slot_high;
+    wire        metric_taken   = dut.u_canceller.u_delay_loop.record_metrics
+                               & |dut.u_canceller.u_delay_loop.search_step[5:2];
+    wire [3:0]  probe_select   = {dut.u_canceller.u_coef_store.probe_next_phase,
+                                  dut.u_canceller.u_coef_store.probe_next_slot};
+    wire [39:0] probe_held     = dut.u_canceller.u_coef_store.probe_value;
+    wire        reader_echo_ok = dut.u_canceller.stage_valid[1] ? dut.u_canceller.echo_ok
+                                                                : dut.u_canceller.b_echo_ok;
+
+    wire [15:0] coef_written;
+    wire [15:0] coef_cleared;
+    wire [39:0] coef_value [0:15];
+    wire [1:0]  lane_taken;
+    wire [1:0]  lane_writes_back;
+
+    for (genvar index = 0; index < 16; index++) begin : g_coef_check
+        assign coef_written[index] = dut.u_canceller.u_coef_store.g_coef[index].write_hit;
+        assign coef_cleared[index] = dut.u_canceller.u_coef_store.g_coef[index].clear_hit;
+        assign coef_value[index]   = dut.u_canceller.u_coef_store.g_coef[index].value;
+    end
+
+    // A lane's read is followed by its write-back when its next a_write is set
+    for (genvar lane = 0; lane < COEF_LANES; lane++) begin : g_lane_check
+        assign lane_taken[lane]       = dut.u_canceller.g_lane[lane].u_mac_lane.tap_enable;
+        assign lane_writes_back[lane] = dut.u_canceller.g_lane[lane].u_mac_lane.update_apply
+                                      & dut.u_canceller.g_lane[lane].u_mac_lane.source_in_range
+                                      & ~dut.u_canceller.g_lane[lane].u_mac_lane.tap_killed;
+    end
+
+    // Coefficients that the lanes and the search metric take at the next edge
+    logic [15:0] lane_read;
+    logic [15:0] metric_read;
+    logic [1:0]  lane_cleared;
+
+    always_comb begin
+        lane_read    = '0;
+        metric_read  = '0;
+        lane_cleared = '0;
+        for (int lane = 0; lane < COEF_LANES; lane++) begin
+            if (lane_taken[lane]) begin
+                lane_read[{coef_phase, coef_slots[lane*3 +: 3]}] = 1'b1;
+                lane_cleared[lane] = coef_cleared[{coef_phase, coef_slots[lane*3 +: 3]}];
+            end
+        end
+        if (metric_taken) begin
+            metric_read[{1'b0, metric_low}]  = 1'b1;
+            metric_read[{1'b1, metric_low}]  = 1'b1;
+            metric_read[{1'b0, metric_high}] = 1'b1;
+            metric_read[{1'b1, metric_high}] = 1'b1;
+        end
+    end
+
+    function automatic string clear_source(input logic search);
+        if (search) return "search";
+        return "step";
+    endfunction
+
+    function automatic string coef_names(input logic [15:0] set);
+        string text = "";
+        for (int index = 0; index < 16; index++)
+            if (set[index]) text = {text, $sformatf(" w[%0d] slot %0d", index / 8, index % 8)};
+        return text;
+    endfunction
+
+    // A write-back never lands in the cycle of a read of its coefficient
+    coef_write_read: assert property (@(posedge coef_clk) disable iff (!coef_rst_n)
+        ((lane_read | metric_read) & coef_written) == '0)
+        else fail($sformatf("coefficient read in the cycle of its write-back:%s",
+                            coef_names((lane_read | metric_read) & coef_written)));
+
+    // A clear may meet a lane read whose write-back is dropped. At a step
+    // that is the stepping phase-1 sample's read of tap 7, whose product is
+    // still used, so no phase-0 coefficient may meet it. After a search it
+    // is a sample whose echo is invalid.
+    coef_clear_read: assert property (@(posedge coef_clk) disable iff (!coef_rst_n)
+        (metric_read & coef_cleared) == '0
+        && (lane_cleared & lane_writes_back) == '0
+        && (lane_cleared == '0 || (search_clear ? !reader_echo_ok : coef_phase)))
+        else fail($sformatf("coefficient read in the cycle of its %s clear:%s (lanes %b writing back %b, echo %b)",
+                            clear_source(search_clear), coef_names((lane_read | metric_read) & coef_cleared),
+                            lane_cleared, lane_writes_back, reader_echo_ok));
+
+    // The probe register equals the coefficient that it selected, also when
+    // a write-back or clear lands at its edge
+    logic [3:0] probe_register = '0;
+
+    always @(posedge coef_clk) probe_register <= probe_select;
+
+    probe_forward: assert property (@(posedge coef_clk) disable iff (!coef_rst_n)
+        probe_held == coef_value[probe_register])
+        else fail($sformatf("probe of w[%0d] slot %0d holds %h, the coefficient %h",
+                            probe_register[3], probe_register[2:0], probe_held, coef_value[probe_register]));
+`endif
+
+    // ========================================================================
     // Register ring
     // ========================================================================
 

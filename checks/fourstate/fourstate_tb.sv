@@ -121,6 +121,7 @@ module fourstate_tb;
     `include "vdd_registers.vh"
     `include "vdd_memories.vh"
     `include "clamp_outputs.vh"
+    `include "synchronizers.vh"
 
     always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
 
@@ -141,9 +142,9 @@ module fourstate_tb;
         return (^value) === 1'bx;
     endfunction
 
-    localparam int KINDS  = 10;
+    localparam int KINDS  = 11;
     localparam int PHASES = 10;
-    string kind_name  [0:KINDS-1]  = '{"control", "data", "bus", "ring", "register", "sample", "llr", "replica", "other", "none"};
+    string kind_name  [0:KINDS-1]  = '{"control", "data", "bus", "ring", "register", "sample", "llr", "replica", "synchronizer", "other", "none"};
     string phase_name [0:PHASES-1] = '{"start", "reset", "power-down", "off", "power-up", "on", "unknown", "after reset", "other", "none"};
     int    kind_count [0:KINDS-1];
     int    kind_phase [0:KINDS-1][0:PHASES-1];
@@ -285,6 +286,36 @@ module fourstate_tb;
             if (unknown(ring_out_valid)) fail("ring", "ring_out_valid unknown");
             if (ring_out_valid === 1'b1 && unknown(ring_out_data)) fail("ring", $sformatf("ring_out_data unknown: %h", ring_out_data));
         end
+    end
+
+    // Synchronizers after reset. Every register of a two-flop or reset
+    // synchronizer has a reset, so it must be known by the third rising edge
+    // of its clock after the resets rise, the first edge at which a port can
+    // take a transfer, and stay known. The canceller's synchronizers are held
+    // to the same edge, although its sample count starts later.
+    localparam int SYNC_EDGES = 3;
+
+    bit sync_watch       = 1'b0;
+    int core_edges_after = 0;
+    int ring_edges_after = 0;
+
+    always @(posedge clk_core) if (sync_watch) core_edges_after++;
+    always @(posedge clk_ring) if (sync_watch) ring_edges_after++;
+
+    always @(negedge clk_core) begin
+        if (sync_watch && core_edges_after >= SYNC_EDGES - 1)
+            for (int i = 0; i < SYNC_CLK_CORE; i++)
+                if (sync_clk_core[i] !== 1'b0 && sync_clk_core[i] !== 1'b1)
+                    fail("synchronizer", $sformatf("%s unknown %0d clk_core edges after the resets rose",
+                                                   sync_clk_core_name(i), core_edges_after));
+    end
+
+    always @(negedge clk_ring) begin
+        if (sync_watch && ring_edges_after >= SYNC_EDGES - 1)
+            for (int i = 0; i < SYNC_CLK_RING; i++)
+                if (sync_clk_ring[i] !== 1'b0 && sync_clk_ring[i] !== 1'b1)
+                    fail("synchronizer", $sformatf("%s unknown %0d clk_ring edges after the resets rose",
+                                                   sync_clk_ring_name(i), ring_edges_after));
     end
 
     // ========================================================================
@@ -679,6 +710,7 @@ module fourstate_tb;
         rst_core_n   = 1'b1;
         rst_ring_n   = 1'b1;
         pwr_sw_rst_n = 1'b1;
+        sync_watch   = 1'b1;
         phase = "after reset";
         core_cycles(TABLE_CLEAR);
         expect_read(AON_R1, 16'hffff, 16'd360, "R1 reset value");

@@ -11,6 +11,8 @@ OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 FLOP_PREFIXES = ("sg13g2_dfrbp", "sg13g2_sdfrbp", "sg13g2_slgcp", "sg13g2_dlh", "sg13g2_dll")
 SWITCHED = "u_canceller."
 SWITCHED_NAMES = None
+SYNCHRONIZER = re.compile(r"\.sync_stage[12]_reg$")
+CLOCKS = ("clk_core", "clk_ring")
 
 INSTANCE = re.compile(r"^  (sg13g2_\w+|RM_\w+) (\\\S+|\w+)\s+\($")
 PIN = re.compile(r"^    \.(\w+)\((.*)\),?$")
@@ -151,6 +153,50 @@ def crossing_nets(instances, assigns, widths, ports):
 
 
 # ----------------------------------------------------------------------------
+# Clock of a register
+# ----------------------------------------------------------------------------
+
+
+def clock_roots(instances, assigns, widths):
+    """Clock port behind each register's CLK pin, through buffers and gates."""
+    alias = {}
+    for left, right in assigns:
+        lhs = [bit for term in split_terms(left) for bit in expand(term, widths)]
+        rhs = [bit for term in split_terms(right) for bit in expand(term, widths)]
+        for target, source in zip(lhs, rhs):
+            alias[target] = source
+
+    # Each driven bit maps to the input that carries the clock through
+    source = {}
+    for inst in instances:
+        master = inst["master"]
+        if master.startswith("sg13g2_slgcp"):
+            through = "CLK"
+        elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            through = "A"
+        else:
+            continue
+        for pin, expression in inst["pins"].items():
+            if pin in OUTPUT_PINS:
+                for bit in [bit for term in split_terms(expression) for bit in expand(term, widths)]:
+                    source[bit] = bit_key(inst["pins"][through])
+
+    def root(bit):
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            if bit in alias:
+                bit = alias[bit]
+            elif bit in source:
+                bit = source[bit]
+            else:
+                break
+        return bit[0]
+
+    return {inst["name"]: root(bit_key(inst["pins"]["CLK"])) for inst in instances if "CLK" in inst["pins"]}
+
+
+# ----------------------------------------------------------------------------
 # Include files
 # ----------------------------------------------------------------------------
 
@@ -160,7 +206,9 @@ def write_includes(instances, assigns, widths, ports, out_dir):
     switched_state = [i for i in instances if switched(i["name"]) and i["master"].startswith(FLOP_PREFIXES)]
     switched_memories = [i for i in instances if switched(i["name"]) and i["master"].startswith("RM_")]
     vdd_registers = [i for i in instances if not switched(i["name"]) and i["master"].startswith(FLOP_PREFIXES[:2])]
-    reset_nets = sorted({bit_key(i["pins"]["RESET_B"]) for i in switched_state if "RESET_B" in i["pins"]})
+    # A register whose reset is tied off has no net to settle
+    reset_nets = sorted({bit_key(i["pins"]["RESET_B"]) for i in switched_state
+                         if "RESET_B" in i["pins"] and not re.match(r"\d+'", i["pins"]["RESET_B"].strip())})
 
     with open(f"{out_dir}/crossings.vh", "w") as out:
         out.write(f"localparam int CROSSING_BITS = {len(crossings)};\n\n")
@@ -234,10 +282,34 @@ def write_includes(instances, assigns, widths, ports, out_dir):
             out.write(f"        {index}: return \"{inst['name']}\";\n")
         out.write("        default: return \"?\";\n    endcase\nendfunction\n")
 
+    # Registers of the two-flop and reset synchronizers, by clock
+    roots = clock_roots(instances, assigns, widths)
+    synchronizers = {clock: [] for clock in CLOCKS}
+    for inst in instances:
+        if SYNCHRONIZER.search(inst["name"]) and inst["master"].startswith(FLOP_PREFIXES[:2]):
+            clock = roots.get(inst["name"])
+            if clock not in synchronizers:
+                sys.exit(f"netlist_lists: {inst['name']} is clocked from {clock}, not from a clock port")
+            synchronizers[clock].append(inst)
+
+    with open(f"{out_dir}/synchronizers.vh", "w") as out:
+        for clock in CLOCKS:
+            width = len(synchronizers[clock])
+            out.write(f"localparam int SYNC_{clock.upper()} = {width};\n\n")
+            out.write(f"wire [SYNC_{clock.upper()}-1:0] sync_{clock} = {{\n")
+            refs = ["    dut." + verilog_ref((inst["name"], None)) + ".Q" for inst in reversed(synchronizers[clock])]
+            out.write(",\n".join(refs))
+            out.write("\n};\n\n")
+            out.write(f"function automatic string sync_{clock}_name(int index);\n    case (index)\n")
+            for index, inst in enumerate(synchronizers[clock]):
+                out.write(f"        {index}: return \"{inst['name']}\";\n")
+            out.write("        default: return \"?\";\n    endcase\nendfunction\n\n")
+
     print(f"crossing bits {len(crossings)}, canceller state cells {len(switched_state)}, "
           f"canceller SRAMs {len(switched_memories)}, VDD registers {len(vdd_registers)}, "
-          f"canceller reset nets {len(reset_nets)}, VDD SRAMs {len(vdd_memories)}, clamp cells {len(clamps)}")
-    if not crossings or not switched_state or not vdd_registers:
+          f"canceller reset nets {len(reset_nets)}, VDD SRAMs {len(vdd_memories)}, clamp cells {len(clamps)}, "
+          f"synchronizer registers {len(synchronizers['clk_core'])} on clk_core and {len(synchronizers['clk_ring'])} on clk_ring")
+    if not crossings or not switched_state or not vdd_registers or not all(synchronizers.values()):
         sys.exit("netlist_lists: empty list, the netlist was not read")
 
 
@@ -280,6 +352,26 @@ def unreset_port(netlist, port, out_path):
     sys.exit(f"netlist_lists: no register drives {port}")
 
 
+def unreset_instance(netlist, name, out_path):
+    """Copy of the netlist in which one named register has no reset."""
+    lines = open(netlist).read().split("\n")
+    for number, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if match and match.group(2).lstrip("\\") == name:
+            end = number + 1
+            while lines[end].strip() != ");":
+                pin = PIN.match(lines[end])
+                if pin and pin.group(1) == "RESET_B":
+                    comma = "," if lines[end].rstrip().endswith(",") else ""
+                    lines[end] = f"    .RESET_B(1'b1){comma}"
+                    open(out_path, "w").write("\n".join(lines))
+                    print(f"{name} has lost its reset ({pin.group(2).strip()})")
+                    return
+                end += 1
+            sys.exit(f"netlist_lists: {name} has no reset pin")
+    sys.exit(f"netlist_lists: no instance {name}")
+
+
 def cut_reset(netlist, net, out_path):
     """Copy of the netlist whose registers on one reset net have no reset."""
     text = open(netlist).read()
@@ -298,6 +390,7 @@ def main():
     parser.add_argument("--bypass", help="clamp instance to replace by a buffer")
     parser.add_argument("--unreset", help="output port whose register loses its reset")
     parser.add_argument("--cut-reset", help="reset net whose registers lose their reset")
+    parser.add_argument("--unreset-instance", help="register instance that loses its reset")
     parser.add_argument("--faulty", help="path of the faulty netlist copy")
     parser.add_argument("--switched", help="file of the instances on VDD_SW, one a line")
     args = parser.parse_args()
@@ -315,6 +408,9 @@ def main():
         return
     if args.cut_reset:
         cut_reset(args.netlist, args.cut_reset, args.faulty)
+        return
+    if args.unreset_instance:
+        unreset_instance(args.netlist, args.unreset_instance, args.faulty)
         return
     write_includes(*read_netlist(args.netlist), args.out_dir)
 

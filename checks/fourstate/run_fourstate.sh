@@ -23,7 +23,7 @@ abort() {
 
 case "$run" in
     a|b) ;;
-    *) abort "run is a or b, then optionally --bypass CLAMP_CELL, --unreset OUTPUT_PORT or --cut-reset RESET_NET" ;;
+    *) abort "run is a or b, then optionally --bypass CLAMP_CELL, --unreset OUTPUT_PORT, --unreset-instance REGISTER or --cut-reset RESET_NET" ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,7 @@ esac
 mkdir -p "$work"
 cp "$netlist" "$work/netlist.v" || abort "no netlist $netlist"
 case "$fault" in
-    --bypass|--unreset|--cut-reset)
+    --bypass|--unreset|--unreset-instance|--cut-reset)
         python3 "$here/netlist_lists.py" "$work/netlist.v" "$fault" "$fault_target" --faulty "$work/faulty.v" || abort "faulty copy not made"
         mv "$work/faulty.v" "$work/netlist.v" ;;
     "") ;;
