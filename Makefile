@@ -120,7 +120,8 @@ fourstate: synth
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh b
 
 # Run A must fail on a copy with one echo clamp bypassed, and run B on a copy
-# whose registers on the core reset have none.
+# whose registers on the core reset have none, and on one whose canceller
+# status-request synchronizer has no reset at stage 2.
 ECHO_CLAMP = $$(awk '/^  sg13g2_/ { name = $$2 } /[.]A[(]pwr_iso_en[)]/ && name ~ /^[\\]?u_iso_echo[.]/ \
                  { sub(/^[\\]/, "", name); print name; exit }' $(BUILD)/synth.v)
 
@@ -137,6 +138,12 @@ fourstate-faulty: synth
 	status=$$?; grep -E "registers on|^ERROR" $(BUILD)/fourstate_faulty_b.log | head -3; \
 	if [ $$status -ne 1 ] || ! grep -q "^ERROR .*control output unknown" $(BUILD)/fourstate_faulty_b.log; then \
 	    echo "run B passed with core_rst_n cut, or did not run (exit $$status)"; exit 1; \
+	fi
+	@env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate_faulty checks/fourstate/run_fourstate.sh b \
+	    --unreset-instance u_canceller.u_registers.u_request_sync.sync_stage2_reg > $(BUILD)/fourstate_faulty_sync.log 2>&1; \
+	status=$$?; grep -E "lost its reset|^ERROR" $(BUILD)/fourstate_faulty_sync.log | head -3; \
+	if [ $$status -ne 1 ] || ! grep -q "^ERROR .*sync_stage2_reg unknown" $(BUILD)/fourstate_faulty_sync.log; then \
+	    echo "run B passed with the status-request synchronizer's stage 2 unreset, or did not run (exit $$status)"; exit 1; \
 	fi
 	@echo "four-state runs A and B fail on their faulty copies, as they must"
 

@@ -110,8 +110,10 @@ utilization (52.4%), power and the three rails' drop.
   and coverage run only when every bench run passes, so both stay open (28
   of 30 and 18 of 20 caught, coverage 5 of 5, on the earlier bench). Of the
   four surviving mutants, two are proven equal to the RTL
-  (checks/formal_mutants) and two have arguments, not proofs
-  (doc/design_review.rst, section 3.1). Until test=residual passes, the
+  (checks/formal_mutants). The premises of the other two are checked by
+  assertions that `make bench` compiles and by four-state run B, which the
+  sign-off's mutants check does not run (doc/design_review.rst, section
+  3.1). Until test=residual passes, the
   block cannot reach SIGNOFF PASS.
 - Setup margin is thin: r28 meets by +0.021 ns, and the path split's 20
   worst endpoints lie within +0.07 ns on the ECO stage's extraction. Twelve
@@ -160,7 +162,8 @@ edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
 copy, and the four-state runs A and B on the synthesized netlist
 (`make fourstate`) with their faulty copies (`make fourstate-faulty`: an
-echo clamp bypassed in run A, the core reset cut in run B), and the
+echo clamp bypassed in run A, the core reset cut in run B, and in run B
+a synchronizer stage without reset), and the
 induction proof of the delay loop's operand
 register (`make formal`, checks/formal_conj, with its faulty copy run once
 by hand). `make formal` also proves two surviving mutants of the residual
