@@ -66,6 +66,11 @@ r28   echo register, commit 0352a9a   cts        -0.214    -3.40     +0.076  \- 
 r28   echo register, commit 0352a9a   groute     -1.075    -209      -0.034  0         \-     \-           \-
 r28   echo register, commit 0352a9a   route      -0.654    -9.66     -0.055  0         0      \-           \-
 r28   echo register, commit 0352a9a   eco        -0.067    -0.125    +0.051  \-        0      \-           \-
+r29   clean rebuild, commit 73e911c  repair     -0.154    -1.81     -0.343  \-        \-     \-           108,271
+r29   clean rebuild, commit 73e911c  cts        -0.214    -3.40     +0.076  \-        \-     \-           \-
+r29   clean rebuild, commit 73e911c  groute     -1.075    -209      -0.034  0         \-     \-           \-
+r29   clean rebuild, commit 73e911c  route      -0.654    -9.66     -0.055  0         0      \-           \-
+r29   clean rebuild, commit 73e911c  eco        -0.067    -0.125    +0.051  \-        0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -98,9 +103,13 @@ route and eco rows on the stages' own extraction, its groute overflow that of
 global routing. The sign-off's figures of r24 are in its record. r25's rows,
 r26's, r27's and r28's are read the same way, and their groute rows are the
 stages' estimates on the global route. r28's rows up to route come from its
-first checkout (commit e3916df, the same flow up to that stage). r27's twin r27b (the same commit in another
-checkout) wrote byte-identical databases at every stage.
+first checkout (commit e3916df, the same flow up to that stage). r27's twin
+r27b (the same commit in another checkout) wrote byte-identical databases at
+every stage. r29 ran the whole of ``make signoff`` in one clean checkout, and
+its databases equal r28's byte for byte, so its rows are r28's.
 
 Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
-r19, record r20 covers r20 and r21, and records r22 to r28 their own runs (r27b in r27's).
+r19, record r20 covers r20 and r21, and records r22 to r29 their own runs (r27b in r27's). The record
+residual-beyond-taps covers the three estimators tried on the bench run
+test=residual, the last of them in a model trial.

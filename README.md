@@ -13,7 +13,8 @@ bus run on VDD.
 
 ![Routed pcc_demap](doc/pcc_demap_routed.png)
 
-The picture (flow/picture.py on run r28's final DEF, with fill) shows the
+The picture (flow/picture.py on the final DEF of runs r28 and r29, which are
+byte for byte the same, with fill) shows the
 routed block with the VDD_SW region framed in red: the four replica SRAMs at
 the north-west, the residual table at the west and the four LLR SRAMs in one
 row along the south edge at its east end. doc/pcc_demap_placed.png is r15's
@@ -21,23 +22,18 @@ detailed placement.
 
 ## Status
 
-The latest full run is r28 (record runs/r28-signoff.rst, sign-off excerpt
-runs/r28/signoff.txt). It builds the RTL frozen at ea9a8bb (specification,
-section 15), in which the sample path registers the clamped echo on VDD, so
-that rx to dem_smp takes 13 cycles of the 16 allowed. A clean checkout of
-e3916df ran every stage to the final database at 8 threads. A second
-checkout of 0352a9a, which adds the ECO stage's round 1b, reused its stages
-up to route and reran the ECO and final stages. On commit 368f9e3, which
-adds the views of that database and the renewed signoff/pending, the steps
-of `make signoff` after the views ran in the same build folder. The later
-commits change records and documents, and comments of flow/settings.mk,
-flow/eco.tcl and rtl/sample_path.v, after which synthesis gives r28's
-netlist byte for byte. No single clean checkout of this commit's flow has
-been run to the end. r27 and its twin r27b showed that the flow repeats
-byte for byte at a fixed thread count.
-Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
+The latest full run is r29 (record runs/r29-signoff.rst, sign-off excerpt
+runs/r29/signoff.txt). It ran `make signoff` once, in a clean checkout of
+commit 73e911c at 8 threads: the RTL frozen at ea9a8bb (specification,
+section 15), in which the sample path registers the clamped echo on VDD so
+that rx to dem_smp takes 13 cycles of the 16 allowed, and the flow of
+0352a9a. Every database from synthesis to the final one is byte for byte
+that of r28 (runs/r28-signoff.rst), which had been built in two checkouts.
+The commits after 73e911c add checks, records and documents, and change no
+RTL or flow script. Release 1.0 is commit 739695b, built by run r25
+(runs/release-1.0.rst).
 
-The block is not signed off. r28's sign-off ended SIGNOFF OPEN with 26
+The block is not signed off. r29's sign-off ended SIGNOFF OPEN with 26
 checks passed and none failed. drc, lvs, slack, electrical, clocks, rebuilt
 and ir are among them. bench, gatesim, mutants and coverage stay open on the
 listed miss test=residual alone (see Open). checks/figures passed on
@@ -45,24 +41,24 @@ utilization (52.4%), power and the three rails' drop.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 108,271 synthesized, 108,261 as the sign-off counts them (record r01 gives the causes) | r28 |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 108,271 synthesized, 108,261 as the sign-off counts them (record r01 gives the causes) | r29 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Setup, slow corner | met in func_on, func_off, shift | met, +0.021 ns (func_on and func_off) | r28 sign-off |
-| Hold | met | met in every mode and corner (+0.040 ns) | r28 sign-off |
-| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r28 sign-off |
-| Port register clock arrival | within 0.5 ns of the mean | met | r28 sign-off |
-| SRAM pin slew and load | Liberty limits | met | r28 sign-off |
-| Fanout | 8 | met | r28 sign-off |
-| Antennas | none | none | r28 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r28 sign-off |
-| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r28 sign-off (bench) |
-| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r28 sign-off (bench) |
-| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r28 |
-| Utilization | 53% +/- 1 routed | 52.4% routed (cells, taps and macros) | r28 sign-off (checks/figures) |
-| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.39%, VDD_SW 0.86%, VSS 1.42% | r28 sign-off |
-| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.49%, VDD_SW 1.08%, VSS 1.77% | r28 sign-off (checks/figures) |
-| Power at the workload | none stated | 173.00 mW | r28 sign-off |
-| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 7 reads (test=backpressure, test=power_cycle) | r28 sign-off (bench) |
+| Setup, slow corner | met in func_on, func_off, shift | met, +0.021 ns (func_on and func_off) | r29 sign-off |
+| Hold | met | met in every mode and corner (+0.040 ns) | r29 sign-off |
+| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r29 sign-off |
+| Port register clock arrival | within 0.5 ns of the mean | met | r29 sign-off |
+| SRAM pin slew and load | Liberty limits | met | r29 sign-off |
+| Fanout | 8 | met | r29 sign-off |
+| Antennas | none | none | r29 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r29 sign-off |
+| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r29 sign-off (bench) |
+| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r29 sign-off (bench) |
+| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r29 |
+| Utilization | 53% +/- 1 routed | 52.4% routed (cells, taps and macros) | r29 sign-off (checks/figures) |
+| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.39%, VDD_SW 0.86%, VSS 1.42% | r29 sign-off |
+| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.49%, VDD_SW 1.08%, VSS 1.77% | r29 sign-off (checks/figures) |
+| Power at the workload | none stated | 173.00 mW | r29 sign-off |
+| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 7 reads (test=backpressure, test=power_cycle) | r29 sign-off (bench) |
 
 ## Closed
 
@@ -77,8 +73,8 @@ utilization (52.4%), power and the three rails' drop.
   room.
 - Utilization (r27: 51.0%): the core shrinks to 3,009.12 x 1,504.44 um with
   30.24 um margins (specification, section 11.3).
-- Rebuilt: the views of r28 are committed, and the sign-off rebuilds them
-  (7 of 7).
+- Rebuilt: the views of r28 are committed, and the sign-off of r29 rebuilds
+  them (7 of 7).
 - Delay loop setup (commit 94273f6, formal check checks/formal_conj),
   repeatable runs (synthesis sorts the design and runs ABC in one thread;
   r27 and its twin r27b were byte-identical), clocks, scan-output clamps
@@ -87,8 +83,10 @@ utilization (52.4%), power and the three rails' drop.
   the die-area goal; grid, ir (three rails), rtl, size, lvs, routing, equiv,
   crossings, structure.
 - Delay loop after power-up (settling sum, specification 5.1).
-- Own checks on r28's routed design (`make final-checks`): structure, scan
+- Own checks on r29's routed design (`make final-checks`): structure, scan
   shift with the canceller on and off, four-state runs A and B.
+- One clean checkout (r29) ran `make signoff` to the end and gave r28's
+  databases and sign-off byte for byte.
 - The four-state runs' faulty copies run in make (`make fourstate-faulty`,
   in CI and in `make final-checks`), and `make bench` fails when a bench
   run fails.
@@ -115,7 +113,7 @@ utilization (52.4%), power and the three rails' drop.
   sign-off's mutants check does not run (doc/design_review.rst, section
   3.1). Until test=residual passes, the
   block cannot reach SIGNOFF PASS.
-- Setup margin is thin: r28 meets by +0.021 ns, and the path split's 20
+- Setup margin is thin: r29 meets by +0.021 ns, and the path split's 20
   worst endpoints lie within +0.07 ns on the ECO stage's extraction. Twelve
   of them are demapper paths whose launch registers are clocked about
   0.58 ns after their captures.
@@ -170,8 +168,8 @@ by hand). `make formal` also proves two surviving mutants of the residual
 estimator equal to the original RTL (checks/formal_mutants), and `make
 formal-mutants-faulty` gives each proof a bad input on which it must find a
 counterexample.
-On a clean checkout of commit 73afdb8, with an empty HOME, CI passed in
-14 minutes beside the sign-off of r28. With the failing bench run, the
+On a clean checkout of commit da0da20, with an empty HOME, CI passed in
+12 minutes beside the sign-off of r29. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
 their pending rows.
 
@@ -182,5 +180,6 @@ whole sign-off with `--record` (runs/signoff.csv) and checks/figures
 (utilization and IR drop per rail from the sign-off's report). Each stage
 redoes only when the content of its inputs changed, and a run repeats byte
 for byte at the same thread count. From a clean checkout at 8 threads
-(flow/settings.mk), r28 wrote its final database after 2 h 05 min. Its
-views took 12 minutes and its sign-off 1 h 04 min at 8 checks at a time.
+(flow/settings.mk), r29 wrote its final database after 1 h 47 min. Its own
+checks took 7 minutes, its views 9 and its sign-off 1 h 01 min at 8 checks
+at a time, 3 h 04 min in all.
