@@ -117,9 +117,16 @@ utilization (52.4%), power and the three rails' drop.
   worst endpoints lie within +0.07 ns on the ECO stage's extraction. Twelve
   of them are demapper paths whose launch registers are clocked about
   0.58 ns after their captures.
-- Clock insertion delay: 3.558 ns mean at the slow corner (r28), not below
-  3 ns. The ungated core registers sit behind a chain of 17 delay buffers
-  that balances them against the gated branches.
+- Clock insertion delay: 3.558 ns mean at the slow corner (r28 and r29),
+  not below 3 ns. The ungated core registers sit behind a chain of 17 delay
+  buffers that balances them against the gated branches. The clock path of
+  a coefficient register on r29's database (runs/r29/clock_path.txt, 3.45
+  ns) holds 8 of the tree builder's 75 delay buffers (about 0.85 ns), and
+  the canceller's domain gate (sg13g2_slgcp_1) drives 0.106 pF with a
+  0.669 ns slew (0.579 ns). The tree step's -balance_levels is obsolete in
+  this OpenROAD (CTS-0132): a tree stage without it inserted the same 75
+  delay buffers and began its repair at the same -0.433 ns on 182
+  endpoints, so the flag was left in place.
 - No placement guide for the MAC lanes and the coefficient store.
 - Through-bus stages stand at the east end, not at one and two thirds.
 
