@@ -47,7 +47,9 @@ commit ea9a8bb (*pcc_demap specification*, section 15), built by ``make
 signoff`` steps with the flow of commit 0352a9a (runs/r28-signoff.rst). Its
 slack, electrical and clock figures come from an early sign-off of those
 three checks on the final database, which the full sign-off confirmed
-(setup +0.021 ns, hold +0.040 ns). r28 has a new outline, a core of 3,009.12 x
+(setup +0.021 ns, hold +0.040 ns). Run r29, one clean checkout of commit
+73e911c through the whole of ``make signoff``, built the same databases byte
+for byte and gave the same sign-off (runs/r29-signoff.rst). r28 has a new outline, a core of 3,009.12 x
 1,504.44 um with margins of 30.24 um on every side, and its die of 4.804 mm2
 lies inside the specification's goal of 4.77 to 4.95 mm2. Every table marked
 as printed is written by ``make views`` (flow/views.tcl and
