@@ -29,8 +29,9 @@ section 15), in which the sample path registers the clamped echo on VDD so
 that rx to dem_smp takes 13 cycles of the 16 allowed, and the flow of
 0352a9a. Every database from synthesis to the final one is byte for byte
 that of r28 (runs/r28-signoff.rst), which had been built in two checkouts.
-The commits after 73e911c add checks, records and documents, and change no
-RTL or flow script. Release 1.0 is commit 739695b, built by run r25
+The commits after 73e911c add own checks and make targets, testbench
+assertions that only `make bench` compiles, records and documents. They
+change no RTL, stage script or flow setting. Release 1.0 is commit 739695b, built by run r25
 (runs/release-1.0.rst).
 
 The block is not signed off. r29's sign-off ended SIGNOFF OPEN with 26
