@@ -49,18 +49,20 @@ set ring [at_mean_arrival clk_ring]
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
+# Chains 3 and 7 shift on clk_ring, so their scan ports are timed on it,
+# setup and hold, as the ring ports are.
 set reset_ports [get_ports {rst_core_n rst_ring_n pwr_sw_rst_n}]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[3] scan_in[7]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[3] scan_out[7]}]
 set core_inputs  {}
 set core_outputs {}
 foreach port [all_inputs] {
-    if {![regexp {^(clk_core|clk_ring|rst_core_n|rst_ring_n|pwr_sw_rst_n|ring_in_.*)$} [get_full_name $port]]} {
+    if {![regexp {^(clk_core|clk_ring|rst_core_n|rst_ring_n|pwr_sw_rst_n|ring_in_.*|scan_in\[[37]\])$} [get_full_name $port]]} {
         lappend core_inputs $port
     }
 }
 foreach port [all_outputs] {
-    if {![regexp {^ring_out_} [get_full_name $port]]} {
+    if {![regexp {^(ring_out_.*|scan_out\[[37]\])$} [get_full_name $port]]} {
         lappend core_outputs $port
     }
 }
@@ -74,12 +76,11 @@ set_input_delay  {*}$ring -min 0.0  $ring_inputs
 set_output_delay {*}$ring -max 16.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0  $ring_outputs
 
-# A clk_ring chain's scan_in and scan_out, and pwr_iso_en, which reaches the
-# clk_ring resets through pwr_sw_rst_n's assertion, are core-side ports whose
-# budgets count from clk_core's mean arrival. Their crossing into or out of
-# clk_ring registers is bounded to one shift period from the launching edge,
-# counted from that arrival as the input delay is: the quarter period of the
-# register crossings lies below the ports' own 16 ns budgets.
+# Core-side ports that reach clk_ring registers (pwr_iso_en and scan_en)
+# and core-side outputs driven from clk_ring are bounded to one shift period
+# from the launching edge, counted from clk_core's mean arrival as the input
+# delay is, since the quarter period of the register crossings lies below
+# the ports' own 16 ns budgets.
 if {[catch {mean_clock_arrival clk_core} core_arrival]} {
     set core_arrival [mean_clock_arrival clk_core slow]
 }

@@ -688,7 +688,7 @@ module delay_loop (
     assign edge_consume     = edge_strobe & ((plan_kind == KIND_NORMAL) | (plan_kind == KIND_START) | (plan_kind == KIND_LOAD));
     assign edge_step        = normal_edge & (pending_advance | pending_retreat);
     assign normal_increment = pending_advance ? 4'd2 : pending_retreat ? 4'd0 : 4'd1;
-    assign start_increment  = normal_increment + 4'd3;
+    assign start_increment  = 4'd4;
 
     always @(*) begin
         increment    = 16'd1;
@@ -809,7 +809,7 @@ module delay_loop (
         if (!rst_n) begin
             step_taken <= 1'b0;
         end else begin
-            step_taken <= edge_consume & (pending_advance | pending_retreat);
+            step_taken <= edge_step;
         end
     end
 

@@ -17,6 +17,7 @@ module power_control (
     output wire core_rst_n,
     output wire copy_rst_n,
     output wire ring_rst_n,
+    output wire tag_rst_n,
 
     // Canceller clocks and resets
     output wire canceller_clk,
@@ -59,6 +60,9 @@ module power_control (
         .test_mode   (test_mode),
         .reset_n_out (ring_rst_n)
     );
+
+    // Asserted only while both clk_core resets are, as at power-up
+    assign tag_rst_n = core_rst_n | copy_rst_n;
 
     // ========================================================================
     // Canceller reset in clk_core
@@ -142,13 +146,33 @@ module power_control (
     wire core_released;
     wire ring_reset_n;
 
-    // rst_ring_n resets the always-on ring side too, so it acts at once.
-    assign ring_force_n = rst_ring_n & (pwr_sw_rst_n | (~pwr_iso_en & ~test_mode));
+    // The clk_ring side enters reset at once, since a clk_ring cycle is
+    // longer than the whole clk_core release. The same reset asserts
+    // ring_block, and the node's ring stage stays on VDD.
+    assign ring_force_n = rst_ring_n & pwr_sw_rst_n;
+
+    // The release flag falls with the request itself and rises only after
+    // the clk_core side has been in reset, so a pulse that ends before the
+    // clk_core handshake never releases the clk_ring side early.
+    reg release_pending;
+    reg core_release_n;
+
+    always @(posedge clk_core or negedge request_caught_n) begin
+        if (!request_caught_n) begin
+            release_pending <= 1'b1;
+            core_release_n  <= 1'b0;
+        end else begin
+            if (!core_delay_n) begin
+                release_pending <= 1'b0;
+            end
+            core_release_n <= core_delay_n & ~release_pending;
+        end
+    end
 
     sync_2ff u_release_sync (
         .clk      (clk_ring),
         .reset_n  (ring_force_n),
-        .data_in  (core_delay_n),
+        .data_in  (core_release_n),
         .data_out (core_released)
     );
 
@@ -177,13 +201,11 @@ module power_control (
     wire ring_clock_enable;
 
     // The enable leaves a register, since a port that gated the clock at the
-    // tree's root would have to arrive 3 ns before the registers' edge.
-    always @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            core_clock_enable <= 1'b0;
-        end else begin
-            core_clock_enable <= ~pwr_iso_en;
-        end
+    // tree's root would have to arrive 3 ns before the registers' edge. It
+    // has no reset, because rst_core_n must leave the canceller's clocks
+    // and its ring node running. It is loaded at every edge.
+    always @(posedge clk_core) begin
+        core_clock_enable <= ~pwr_iso_en;
     end
 
     sync_2ff u_ring_enable_sync (
@@ -218,12 +240,18 @@ module power_control (
     // Blocks from the synchronized request until the datapath reset ends
     assign core_block = ~(request_core_n & core_hold_n & canceller_rst_n);
 
-    // Blocks one clk_ring cycle before the node's reset and until the release
+    // Blocks from the clk_ring side's reset until its release
     assign ring_block = ~(core_released & ring_hold_n);
 
     // Replica port ready
-    always @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    // The caught request clears it at once, because core_block rises only
+    // after the request synchronizer and a short pulse ends before that.
+    wire rep_ready_rst_n;
+
+    assign rep_ready_rst_n = core_rst_n & request_caught_n;
+
+    always @(posedge clk_core or negedge rep_ready_rst_n) begin
+        if (!rep_ready_rst_n) begin
             rep_ready <= 1'b0;
         end else begin
             rep_ready <= window_ready & ~core_block;

@@ -61,9 +61,7 @@ module ring_skip (
     wire node_active;
     reg  stage_valid;
 
-    // The ready is held low until the node's gated clock has run one edge
-    // after isolation, so a claim left from before the clock stopped is
-    // never taken.
+    // Ready passes two stages on VDD
     assign node_ready_open = node_ready & ~ring_isolated;
 
     sync_2ff u_ready_sync (
@@ -73,7 +71,20 @@ module ring_skip (
         .data_out (node_ready_seen)
     );
 
-    assign node_wanted = node_ready_seen & ~ring_isolated & ~ring_block;
+    // A claim made before an isolated cycle stays in the node until its
+    // gated clock has run again, so the node also sits out the cycle after
+    // every isolated cycle and never replaces a word on a stale claim.
+    reg isolated_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            isolated_last <= 1'b1;
+        end else begin
+            isolated_last <= ring_isolated;
+        end
+    end
+
+    assign node_wanted = node_ready_seen & ~ring_isolated & ~isolated_last & ~ring_block;
     assign slot_empty  = ~ring_in_valid & ~stage_valid;
 
     // Switch register, read back as CANC_ON

@@ -6,6 +6,7 @@
 module sample_path (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        tag_rst_n,
 
     input  wire        rx_valid,
     input  wire [23:0] rx_data,
@@ -45,12 +46,16 @@ module sample_path (
     end
 
     // First sample of a symbol: its tag differs from the sample before it
+    // last_tag follows every sample presented, in reset or not, so tag_seen
+    // keeps its value under rst_core_n alone and a reset inside a symbol
+    // leaves the phases in place. Its reset needs rst_ring_n as well, as at
+    // power-up.
     reg        tag_seen;
     reg [8:0]  last_tag;
     reg        in_first;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge tag_rst_n) begin
+        if (!tag_rst_n) begin
             tag_seen <= 1'b0;
         end else if (rx_valid) begin
             tag_seen <= 1'b1;
