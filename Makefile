@@ -118,10 +118,11 @@ scan-shift: chains
 fourstate: synth
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh a
 	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh b
+	env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate checks/fourstate/run_fourstate.sh c
 
-# Run A must fail on a copy with one echo clamp bypassed, and run B on a copy
-# whose registers on the core reset have none, and on one whose canceller
-# status-request synchronizer has no reset at stage 2.
+# Run A must fail on a copy with one echo clamp bypassed, run B on a copy
+# whose registers on the core reset have none, and run C on one whose
+# canceller status-request synchronizer has no reset at stage 2.
 ECHO_CLAMP = $$(awk '/^  sg13g2_/ { name = $$2 } /[.]A[(]pwr_iso_en[)]/ && name ~ /^[\\]?u_iso_echo[.]/ \
                  { sub(/^[\\]/, "", name); print name; exit }' $(BUILD)/synth.v)
 
@@ -139,13 +140,13 @@ fourstate-faulty: synth
 	if [ $$status -ne 1 ] || ! grep -q "^ERROR .*control output unknown" $(BUILD)/fourstate_faulty_b.log; then \
 	    echo "run B passed with core_rst_n cut, or did not run (exit $$status)"; exit 1; \
 	fi
-	@env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate_faulty checks/fourstate/run_fourstate.sh b \
+	@env NETLIST=$(BUILD)/synth.v SCRATCH=$(BUILD)/fourstate_faulty checks/fourstate/run_fourstate.sh c \
 	    --unreset-instance u_canceller.u_registers.u_request_sync.sync_stage2_reg > $(BUILD)/fourstate_faulty_sync.log 2>&1; \
 	status=$$?; grep -E "lost its reset|^ERROR" $(BUILD)/fourstate_faulty_sync.log | head -3; \
 	if [ $$status -ne 1 ] || ! grep -q "^ERROR .*sync_stage2_reg unknown" $(BUILD)/fourstate_faulty_sync.log; then \
-	    echo "run B passed with the status-request synchronizer's stage 2 unreset, or did not run (exit $$status)"; exit 1; \
+	    echo "run C passed with the status-request synchronizer's stage 2 unreset, or did not run (exit $$status)"; exit 1; \
 	fi
-	@echo "four-state runs A and B fail on their faulty copies, as they must"
+	@echo "four-state runs A, B and C fail on their faulty copies, as they must"
 
 # Induction proof that the delay loop's conjugate operand register follows
 # the window, and equivalence proofs of two surviving residual estimator
@@ -225,6 +226,7 @@ final-checks: final path-split fourstate-faulty
 	    hierarchy -top $(TOP); write_verilog -noattr -noexpr -nohex -nodec $(BUILD)/final_yosys.v"
 	env NETLIST=$(BUILD)/final_yosys.v SWITCHED_LIST=$(BUILD)/final_switched.txt SCRATCH=$(BUILD)/final_fourstate checks/fourstate/run_fourstate.sh a
 	env NETLIST=$(BUILD)/final_yosys.v SWITCHED_LIST=$(BUILD)/final_switched.txt SCRATCH=$(BUILD)/final_fourstate checks/fourstate/run_fourstate.sh b
+	env NETLIST=$(BUILD)/final_yosys.v SWITCHED_LIST=$(BUILD)/final_switched.txt SCRATCH=$(BUILD)/final_fourstate checks/fourstate/run_fourstate.sh c
 
 # Every result from the sources, the own checks, then the whole sign-off.
 # Both run whatever the other finds; a failure of either fails the target.

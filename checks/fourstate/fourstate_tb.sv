@@ -690,10 +690,14 @@ module fourstate_tb;
     endtask
 
     // ========================================================================
-    // Run B, resets from an all-unknown start
+    // Runs B and C, resets from an all-unknown start
     // ========================================================================
 
-    task automatic run_reset();
+    // Run C holds the canceller isolated through the reset and for
+    // POWER_UP_EDGES after it, as at power-up. Its clocks then start only
+    // after the synchronizers are checked, so a synchronizer register
+    // without a reset stays unknown there.
+    task automatic run_reset(input bit isolated);
         logic [15:0] result;
         phase = "unknown";
         core_cycles(5);
@@ -702,7 +706,7 @@ module fourstate_tb;
         rst_core_n   = 1'b0;
         rst_ring_n   = 1'b0;
         pwr_sw_rst_n = 1'b0;
-        pwr_iso_en   = 1'b0;
+        pwr_iso_en   = isolated;
         core_cycles(BUS_LATENCY + 2);
         phase = "reset";
         monitor_on = 1'b1;
@@ -712,6 +716,10 @@ module fourstate_tb;
         pwr_sw_rst_n = 1'b1;
         sync_watch   = 1'b1;
         phase = "after reset";
+        if (isolated) begin
+            core_cycles(POWER_UP_EDGES);
+            pwr_iso_en = 1'b0;
+        end
         core_cycles(TABLE_CLEAR);
         expect_read(AON_R1, 16'hffff, 16'd360, "R1 reset value");
         expect_read(AON_STATUS, 16'h0030, 16'h0010, "CANC_ON set, table clear done");
@@ -731,7 +739,7 @@ module fourstate_tb;
         reference = $test$plusargs("reference");
         if ($value$plusargs("events=%s", events)) events_file = $fopen(events, "w");
         if (run == "a") run_power();
-        else run_reset();
+        else run_reset(run == "c");
         summary();
         $display("VDD register turns from known to unknown: %0d", lost_count);
         if (events_file != 0) $fclose(events_file);

@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run_fourstate.sh
-# Four-state netlist runs A and B in Icarus
+# Four-state netlist runs A, B and C in Icarus
 # ============================================================================
 
 set -u
@@ -22,8 +22,8 @@ abort() {
 }
 
 case "$run" in
-    a|b) ;;
-    *) abort "run is a or b, then optionally --bypass CLAMP_CELL, --unreset OUTPUT_PORT, --unreset-instance REGISTER or --cut-reset RESET_NET" ;;
+    a|b|c) ;;
+    *) abort "run is a, b or c, then optionally --bypass CLAMP_CELL, --unreset OUTPUT_PORT, --unreset-instance REGISTER or --cut-reset RESET_NET" ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -79,7 +79,7 @@ if [ "$run" = a ]; then
     status=$?
     wait $reference_run
 else
-    vvp -n "$work/sim.vvp" +run=b +cases="$root/tests/cases" > "$work/sim.log" 2>&1
+    vvp -n "$work/sim.vvp" +run=$run +cases="$root/tests/cases" > "$work/sim.log" 2>&1
     status=$?
 fi
 grep -E "^(ERROR|NOTE|RUN|off:|on:|VDD register|errors of kind|    never known)" "$work/sim.log" | head -60
