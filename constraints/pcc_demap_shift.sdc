@@ -77,17 +77,15 @@ set_output_delay {*}$ring -max 16.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0  $ring_outputs
 
 # Core-side ports that reach clk_ring registers (pwr_iso_en and scan_en)
-# and core-side outputs driven from clk_ring are bounded to one shift period
-# from the launching edge, counted from clk_core's mean arrival as the input
-# delay is, since the quarter period of the register crossings lies below
-# the ports' own 16 ns budgets.
+# are bounded to one shift period from the launching edge, counted from
+# clk_core's mean arrival as the input delay is, since the quarter period of
+# the register crossings lies below the ports' own 16 ns budgets. No
+# clk_ring register drives a core-side output.
 if {[catch {mean_clock_arrival clk_core} core_arrival]} {
     set core_arrival [mean_clock_arrival clk_core slow]
 }
 set_max_delay [expr {40.0 + $core_arrival}] -ignore_clock_latency \
     -from $core_inputs -to [get_clocks clk_ring]
-set_max_delay 40.0 -ignore_clock_latency \
-    -from [get_clocks clk_ring] -to $core_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
