@@ -212,6 +212,7 @@ module pcc_demap_tb;
     string test_name  = "workload";
     int    errors     = 0;
     int    core_edge  = 0;
+    real   core_edge_time = 0.0;
     int    ring_edge  = 0;
     int    edge_limit = 400000;
     int    report_limit = MAX_REPORTS;
@@ -574,6 +575,9 @@ module pcc_demap_tb;
     real          depth_echo       = 0.0;
     int           depth_samples    = 0;
     int           depth_from       = NEVER;
+    real          depth_phase_residual [0:1];
+    real          depth_phase_echo     [0:1];
+    int           depth_phase_samples  [0:1];
     real          case_out_power [0:3];
     real          case_rx_power  [0:3];
 
@@ -841,6 +845,7 @@ module pcc_demap_tb;
     function automatic void judge_output(input int sample, input logic [8:0] tag, input logic [23:0] data);
         int          epoch;
         int          slot;
+        int          phase;
         logic [32:0] expected;
         string       where;
         where = $sformatf("sample %0d (rx at edge %0d, tag %h)", sample, sample_edge[sample], sample_tag[sample]);
@@ -891,6 +896,12 @@ module pcc_demap_tb;
                         depth_echo     += real'(power_of(part_i(sample_rx[sample]) - part_i(sample_wanted[sample]),
                                                          part_q(sample_rx[sample]) - part_q(sample_wanted[sample])));
                         depth_samples++;
+                        phase = (sample - epoch_first[epoch]) & 1;
+                        depth_phase_residual[phase] += real'(power_of(part_i(data) - part_i(sample_wanted[sample]),
+                                                                      part_q(data) - part_q(sample_wanted[sample])));
+                        depth_phase_echo[phase]     += real'(power_of(part_i(sample_rx[sample]) - part_i(sample_wanted[sample]),
+                                                                      part_q(sample_rx[sample]) - part_q(sample_wanted[sample])));
+                        depth_phase_samples[phase]++;
                     end
                     if (sample_class[sample] == CLASS_EPOCH) begin
                         clean_checked++;
@@ -1158,6 +1169,7 @@ module pcc_demap_tb;
 
     always @(posedge clk_core) begin
         core_edge++;
+        core_edge_time = $realtime;
         s_rx_valid   = rx_valid;
         s_rep_valid  = rep_valid;
         s_rep_ready  = rep_ready;
@@ -1900,6 +1912,10 @@ module pcc_demap_tb;
 
     task automatic apply_reset(input int which, input bit level);
         between_edges();
+        reset_change(which, level);
+    endtask
+
+    task automatic reset_change(input int which, input bit level);
         case (which)
             RESET_CORE: rst_core_n   = level;
             RESET_RING: rst_ring_n   = level;
@@ -2134,6 +2150,11 @@ module pcc_demap_tb;
         depth_echo     = 0.0;
         depth_samples  = 0;
         depth_from     = sample_count;
+        foreach (depth_phase_samples[phase]) begin
+            depth_phase_residual[phase] = 0.0;
+            depth_phase_echo[phase]     = 0.0;
+            depth_phase_samples[phase]  = 0;
+        end
     endtask
 
     task automatic depth_end(input string label, input bit expect_deep);
@@ -3631,6 +3652,418 @@ module pcc_demap_tb;
     endtask
 
     // ========================================================================
+    // Reset pulses at a chosen phase
+    // ========================================================================
+
+    int random_seed  = 1;
+    int random_count = 0;
+
+    function automatic real random_between(input real low, input real high);
+        logic [31:0] r;
+        r = scramble(32'(random_count) ^ (32'(random_seed) << 20) ^ 32'h0c5a_0000);
+        random_count++;
+        return low + (high - low) * real'(r[23:0]) / 16777216.0;
+    endfunction
+
+    // A reset input that changes within 1 ns of a rising clk_ring edge
+    // leaves the order of the two to the simulator
+    function automatic bit clear_of_ring(input real at);
+        real phase;
+        phase = at - RING_OFFSET_NS;
+        phase = phase - RING_PERIOD_NS * $floor(phase / RING_PERIOD_NS);
+        return phase >= 1.0 && phase <= RING_PERIOD_NS - 1.0;
+    endfunction
+
+    // One pulse, 'delay' ns from now and 'width' ns long
+    task automatic reset_pulse(input int which, input real delay, input real width);
+        #(delay);
+        reset_change(which, 1'b0);
+        #(width);
+        reset_change(which, 1'b1);
+    endtask
+
+    // Edge of the first counted sample for a canceller reset that rises
+    // after the sample of edge 'rise_edge + 1' is driven. A phase-0 sample
+    // due before the count starts waits for it.
+    function automatic int first_count_edge(input int rise_edge);
+        int edge_at;
+        int index;
+        edge_at = rx_next_edge;
+        index   = synth_index;
+        while (edge_at <= rise_edge + 1) begin
+            edge_at = edge_at + SAMPLE_SPACING + rx_gap;
+            index++;
+        end
+        if (index % 2 == 1) edge_at = edge_at + SAMPLE_SPACING + rx_gap;
+        return edge_at < rise_edge + CANCELLER_EDGES ? rise_edge + CANCELLER_EDGES : edge_at;
+    endfunction
+
+    // Stops the samples after one of the given phase
+    task automatic pause_samples(input int phase);
+        while (synth_index % 2 != (phase + 1) % 2) @(core_done);
+        rx_enable = 1'b0;
+        wait_core(SAMPLE_LATENCY + 24);
+    endtask
+
+    task automatic resume_samples();
+        rx_next_edge = core_edge + 2;
+        rx_enable    = 1'b1;
+    endtask
+
+    function automatic int epoch_slot();
+        return (sample_count - epoch_first[epoch_current]) / 2;
+    endfunction
+
+    // Samples stop after a phase-0 sample, so the pointer is that of the
+    // slot in progress, ptr_j = offset + j, with no boundary to straddle
+    task automatic check_pointer(input string label, input int offset);
+        logic [15:0] value;
+        int          expected;
+        if (epoch_current < 0) begin
+            fail($sformatf("bench: %s: no canceller epoch for the pointer check", label));
+            return;
+        end
+        pause_samples(0);
+        expected = (offset + epoch_slot()) % 1024;
+        status_settle();
+        reg_read(1, 'h11, value);
+        if (value !== 16'(expected))
+            fail($sformatf("%s: PTR reads %0d in slot %0d, expected %0d (offset %0d)", label, value, epoch_slot(),
+                           expected, offset));
+        resume_samples();
+    endtask
+
+    // A swapped phase pair leaves one phase uncancelled, which the mean of
+    // both can hide
+    task automatic measure_depth_phases(input string label, input int samples);
+        real depth;
+        depth_begin();
+        wait_samples(samples);
+        depth_end(label, 1'b1);
+        for (int phase = 0; phase < 2; phase++) begin
+            depth = decibels(depth_phase_residual[phase], depth_phase_echo[phase]);
+            note($sformatf("%s, phase %0d: echo left %0.1f dB over %0d samples", label, phase, depth,
+                           depth_phase_samples[phase]));
+            if (depth_phase_samples[phase] < 50)
+                fail($sformatf("%s, phase %0d: only %0d samples to measure cancellation", label, phase,
+                               depth_phase_samples[phase]));
+            else if (depth > DEPTH_LIMIT_DB)
+                fail($sformatf("%s, phase %0d: cancellation %0.1f dB, required below %0.1f dB", label, phase, depth,
+                               DEPTH_LIMIT_DB));
+        end
+    endtask
+
+    // ========================================================================
+    // Core reset under ring traffic
+    // ========================================================================
+
+    // EPS holds a write header to RES_GAIN and every data word is 5a5a, so
+    // a canceller read value put on the wrong word writes the always-on
+    // node.
+    localparam int RING_PULSES = 200;
+
+    task automatic run_core_reset_ring();
+        int          first;
+        int          id;
+        int          node;
+        int          address;
+        int          pulses;
+        logic [31:0] pick;
+        logic [15:0] expected;
+
+        edge_limit = 60000;
+        start_block(1'b1);
+        reg_write(1, 'h02, 16'h8006);
+        reg_write(1, 'h01, 16'h0030);
+        reg_write(0, 'h05, 16'd5);
+        check_all_rw("before the rst_core_n pulses");
+
+        // reads of both nodes for the whole run, back to back
+        first = frame_count;
+        for (int i = 0; i < 16 * RING_PULSES; i++) begin
+            pick = scramble(32'(i) ^ (32'(random_seed) << 20) ^ 32'h7a11_0000);
+            case (pick[1:0])
+                2'd0:    frame_post(1'b0, 1, 'h02, 16'h5a5a, id);
+                2'd1:    frame_post(1'b0, 1, 'h10, 16'h5a5a, id);
+                2'd2:    frame_post(1'b0, 0, 'h04, 16'h5a5a, id);
+                default: frame_post(1'b0, 0, 'h05, 16'h5a5a, id);
+            endcase
+        end
+
+        // pulses of 1 to 80 ns about every 1.2 us, at random phases
+        pulses = 0;
+        while (pulses < RING_PULSES && ring_queue.size() > 16) begin
+            reset_pulse(RESET_CORE, random_between(1000.0, 1400.0), random_between(1.0, 80.0));
+            pulses++;
+        end
+        ring_quiet();
+        note($sformatf("%0d rst_core_n pulses over %0d read frames", pulses, frame_count - first));
+
+        // every read returns its own register, every header unchanged
+        for (int i = first; i < frame_count; i++) begin
+            if (frame_state[i] != FRAME_RETURNED) continue;
+            node     = int'(frame_header[i][14:12]);
+            address  = int'(frame_header[i][7:0]);
+            expected = reg_value[node][address];
+            if (node == 1 && address == 'h10) expected = 16'h0000;
+            if (frame_result[i] !== expected)
+                fail($sformatf("read %h sent at ring edge %0d returned %h, expected %h", frame_header[i],
+                               frame_sent_edge[i], frame_result[i], expected));
+        end
+
+        check_flags("after the rst_core_n pulses", 1'b1, 1'b0);
+        check_all_rw("after the rst_core_n pulses");
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Short canceller reset pulses
+    // ========================================================================
+
+    // The pulse is placed so that its rise falls between two clk_core edges,
+    // after the sample of the next edge is driven, and so that the first
+    // counted sample is due exactly at the eighth edge after the rise.
+    // rep_valid is held high into the pulse with room in the window.
+    task automatic canceller_pulse(input string label, input int which, input real width);
+        string name;
+        real   offset;
+        real   span;
+        real   rise_phase;
+        int    rise_edge;
+        int    attempts;
+        bit    placed;
+
+        name = which == RESET_RING ? "rst_ring_n" : "pwr_sw_rst_n";
+        ring_quiet();
+        reg_write(1, 'h08, 16'd80);
+        reg_write(0, 'h05, 16'd5);
+        replica_mode = REPLICA_FREE;
+        wait_core(16);
+
+        // placement
+        span     = width < period_ns - 2.0 ? period_ns - 0.4 - width : period_ns - 0.4;
+        placed   = 1'b0;
+        attempts = 0;
+        while (!placed) begin
+            @(core_done);
+            for (int draw = 0; draw < 8 && !placed; draw++) begin
+                offset      = random_between(1.2, span);
+                rise_edge   = core_edge + int'($floor((offset + width) / period_ns));
+                rise_phase  = offset + width - period_ns * (rise_edge - core_edge);
+                placed      = rise_phase >= 1.5 && rise_phase <= period_ns - 0.4
+                           && clear_of_ring(core_edge_time + offset)
+                           && clear_of_ring(core_edge_time + offset + width)
+                           && first_count_edge(rise_edge) == rise_edge + CANCELLER_EDGES;
+            end
+            attempts++;
+            if (attempts > 64) begin
+                fail($sformatf("bench: %s: no placement for a %0.1f ns pulse", label, width));
+                return;
+            end
+        end
+        reset_pulse(which, offset - TICK_NS, width);
+        if (core_edge != rise_edge)
+            fail($sformatf("bench: %s: rose after edge %0d, planned after %0d", label, core_edge, rise_edge));
+
+        // closed from the rise to the eighth edge after it
+        for (int k = 1; k <= CANCELLER_EDGES; k++) begin
+            @(core_done);
+            if (s_rep_ready === 1'b1)
+                fail($sformatf("%s: rep_ready high at the clk_core edge %0d after %s rises%s", label, k, name,
+                               s_rep_valid === 1'b1 ? ", replica symbol taken" : ""));
+        end
+        if (epoch_current < 0 || sample_edge[epoch_first[epoch_current]] != rise_edge + CANCELLER_EDGES)
+            fail($sformatf("bench: %s: first counted sample not at the eighth edge after the rise", label));
+        note($sformatf("%s: %s low for %0.2f ns, rising %0.2f ns after edge %0d", label, name, width, rise_phase,
+                       rise_edge));
+
+        // paced replica source again
+        wait_core(32);
+        replica_mode = REPLICA_PACED;
+        wait_canceller_node(1'b1);
+        check_all_rw(label);
+        wait_settled();
+        measure_depth_phases(label, 300);
+        check_pointer(label, epoch_pointer[epoch_current]);
+        check_no_step(label);
+    endtask
+
+    task automatic run_reset_pulse();
+        real width;
+        edge_limit = 140000;
+        start_synthetic(REPLICA_PACED);
+        wait_settled();
+        measure_depth("before the pulses", 300);
+
+        for (int i = 0; i < 4; i++) begin
+            width = random_between(0.5, 4.5);
+            canceller_pulse($sformatf("short rst_ring_n %0d", i), RESET_RING, width);
+        end
+        for (int i = 0; i < 4; i++) begin
+            width = random_between(0.5, 4.5);
+            canceller_pulse($sformatf("short pwr_sw_rst_n %0d", i), RESET_SW, width);
+        end
+        canceller_pulse("pwr_sw_rst_n of 1 to 5 ns", RESET_SW, random_between(1.0, 5.0));
+        canceller_pulse("pwr_sw_rst_n of 20 ns", RESET_SW, random_between(19.0, 21.0));
+        canceller_pulse("pwr_sw_rst_n of 40 ns", RESET_SW, random_between(39.0, 41.0));
+        canceller_pulse("pwr_sw_rst_n of 60 ns", RESET_SW, random_between(59.0, 61.0));
+        canceller_pulse("pwr_sw_rst_n of 100 ns", RESET_SW, random_between(99.0, 100.0));
+        canceller_pulse("pwr_sw_rst_n of 1 to 100 ns", RESET_SW, random_between(1.0, 100.0));
+
+        // longer than the request synchronizer and the clk_ring handshake
+        canceller_pulse("pwr_sw_rst_n of 150 ns", RESET_SW, random_between(149.0, 151.0));
+        canceller_pulse("rst_ring_n of 150 ns", RESET_RING, random_between(149.0, 151.0));
+        check_flags("after the pulses", 1'b0, 1'b0);
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Core reset within a symbol
+    // ========================================================================
+
+    // rst_core_n falls about two cycles before the first sample of a symbol
+    // and rises 1 1/3 cycles later. That sample meets the reset and the
+    // second one of the same tag is the first the block takes, so the count
+    // must start with the next tag.
+    task automatic core_reset_mid_symbol(input string label, input real offset);
+        int fall_edge;
+        int sample;
+
+        ring_quiet();
+        @(core_done);
+        while (!(rx_next_edge == core_edge + 2 && synth_index % 2 == 0)) @(core_done);
+        fall_edge = core_edge;
+        sample    = sample_count;
+        reset_pulse(RESET_CORE, offset - TICK_NS, 4.0 * period_ns / 3.0);
+        if (reset_rise_core[RESET_CORE] != fall_edge + 1)
+            fail($sformatf("bench: %s: rst_core_n rose after edge %0d", label, reset_rise_core[RESET_CORE]));
+        wait_core(16);
+        if (sample_edge[sample] != fall_edge + 2 || sample_edge[sample + 1] != fall_edge + 6
+            || sample_tag[sample + 1] != sample_tag[sample]
+            || epoch_current < 0 || epoch_first[epoch_current] != sample + 2)
+            fail($sformatf("bench: %s: samples not placed around the reset", label));
+        note($sformatf("%s: tag %h at edges %0d (in reset) and %0d, count from tag %h at edge %0d", label,
+                       sample_tag[sample], sample_edge[sample], sample_edge[sample + 1], sample_tag[sample + 2],
+                       sample_edge[sample + 2]));
+
+        wait_settled();
+        measure_depth_phases(label, 600);
+        check_pointer(label, epoch_pointer[epoch_current]);
+        check_no_step(label);
+        check_all_rw(label);
+    endtask
+
+    task automatic run_core_reset_phase();
+        edge_limit = 60000;
+        start_synthetic(REPLICA_FREE);
+        wait_settled();
+        measure_depth_phases("converged", 400);
+        core_reset_mid_symbol("rst_core_n from 1.5 ns after an edge", 1.5);
+        core_reset_mid_symbol("rst_core_n from mid-cycle", period_ns / 2.0);
+        run_summary();
+    endtask
+
+    // ========================================================================
+    // Delay-loop step at a search start or reload
+    // ========================================================================
+
+    // PTR_INIT two below the echo stand-in's pointer puts the echo's taps
+    // 2 to 7 on the filter's taps 0 to 5, so E0 leads E7 by about 13,500,
+    // well above DL_THR. The delay loop is held off by DL_EN, and the
+    // samples pause at a boundary while DL_EN is set, so the step is
+    // pending at the first boundary after they resume and at no earlier
+    // one.
+    localparam int STEP_OFFSET    = 2;
+    localparam int STEP_THRESHOLD = 4000;
+    localparam int STEP_SYMBOLS   = 400;
+
+    task automatic misaligned(input int pointer);
+        override_class = CLASS_FREE;
+        reg_write(1, 'h06, 16'(pointer - STEP_OFFSET));
+        wait_samples(2 * STEP_SYMBOLS);
+    endtask
+
+    task automatic aligned_again(input string label);
+        override_class = -1;
+        epoch_clean[epoch_current] = sample_count + SETTLE_SAMPLES;
+        wait_settled();
+        measure_depth_phases(label, 400);
+    endtask
+
+    task automatic run_step_drop();
+        int          pointer;
+        logic [15:0] value;
+
+        edge_limit = 90000;
+        start_synthetic(REPLICA_FREE);
+        wait_settled();
+        measure_depth("converged", 400);
+        pointer = epoch_pointer[epoch_current];
+        reg_write(1, 'h00, 16'h0001);
+        reg_write(1, 'h08, 16'd0);
+        reg_write(1, 'h07, 16'(STEP_THRESHOLD));
+        reg_write(1, 'h09, 16'd1);
+
+        // the loop steps as soon as DL_EN is set
+        misaligned(pointer);
+        pause_samples(1);
+        reg_write(1, 'h00, 16'h0003);
+        wait_core(20);
+        resume_samples();
+        wait_samples(8);
+        reg_write(1, 'h00, 16'h0001);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0008, 16'h0008, "DL_STEP after DL_EN is set with E0 ahead");
+        reg_write(1, 'h10, 16'h0008);
+
+        // A: SEARCH with the step pending
+        misaligned(pointer);
+        pause_samples(1);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0000, 16'h0008, "A: DL_STEP before the search");
+        reg_write(1, 'h00, 16'h0007);
+        wait_core(20);
+        resume_samples();
+        wait_samples(8);
+        reg_write(1, 'h00, 16'h0001);
+        wait_samples(2 * (268 + 12));
+        pause_samples(0);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0004, 16'h000e, "A: SEARCH_DONE and DL_STEP after the search");
+        reg_expect(1, 'h15, 16'(STEP_OFFSET - 3) & 16'h07ff, 16'hffff, "A: SEARCH_LAG from O before the step");
+        reg_read(1, 'h11, value);
+        if (value !== 16'((pointer + epoch_slot()) % 1024))
+            fail($sformatf("A: PTR reads %0d after the search, expected %0d with the echo's tap 3 on tap 3", value,
+                           (pointer + epoch_slot()) % 1024));
+        resume_samples();
+        reg_write(1, 'h10, 16'h000c);
+        aligned_again("A: after the search");
+
+        // B: PTR_INIT reload with the step pending
+        misaligned(pointer);
+        pause_samples(1);
+        reg_write(1, 'h10, 16'h0008);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0000, 16'h0008, "B: DL_STEP before the reload");
+        reg_write(1, 'h00, 16'h0003);
+        reg_write(1, 'h06, 16'(pointer));
+        wait_core(20);
+        resume_samples();
+        wait_samples(8);
+        reg_write(1, 'h00, 16'h0001);
+        pause_samples(0);
+        status_settle();
+        reg_expect(1, 'h10, 16'h0000, 16'h0008, "B: DL_STEP after the reload");
+        reg_read(1, 'h11, value);
+        if (value !== 16'((pointer + epoch_slot()) % 1024))
+            fail($sformatf("B: PTR reads %0d after the reload, expected %0d", value, (pointer + epoch_slot()) % 1024));
+        resume_samples();
+        aligned_again("B: after the reload");
+        check_all_rw("step_drop");
+        run_summary();
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -3644,6 +4077,7 @@ module pcc_demap_tb;
         model_reset(1);
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("reports=%d", report_limit));
+        void'($value$plusargs("seed=%d", random_seed));
 
         // Power-on reset
         // The resets start released and are then asserted, so that every
@@ -3669,6 +4103,10 @@ module pcc_demap_tb;
             "doppler":      run_case("doppler", 1'b1, OPT_DEPTH);
             "search":       run_case("search", 1'b1, OPT_SEARCH);
             "residual":     run_case("residual", 1'b1, OPT_RESIDUAL);
+            "core_reset_ring":  run_core_reset_ring();
+            "reset_pulse":      run_reset_pulse();
+            "core_reset_phase": run_core_reset_phase();
+            "step_drop":        run_step_drop();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
