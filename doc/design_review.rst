@@ -71,9 +71,11 @@ the revision that the README names.
      - pwr_sw_rst_n alone reset the canceller's ring node while the ring still
        ran through it. A lost header turned a data word into a false write.
      - serious
-     - ring_skip follows pwr_iso_en or the canceller reset in clk_ring and
-       switches only on an empty slot. The node has its own clk_ring reset
-       synchronizer.
+     - ring_skip follows pwr_iso_en and the canceller reset by pwr_sw_rst_n
+       or rst_ring_n in clk_ring, and switches only on an empty slot. The
+       node sits out the cycle after every isolated cycle, so a claim made
+       before its clock stopped is never served. The node has its own
+       clk_ring reset synchronizer.
      - bench run test=rst_sw (frames return whole or not at all)
      - built, covering run passes
    * - 6
@@ -199,9 +201,10 @@ bench runs that cover them are listed in the following table.
        running.
      - serious
      - While the canceller is not isolated, the assertion of pwr_sw_rst_n and
-       rst_ring_n also passes a synchronizer into clk_core. rep_ready is
-       dropped and the crossings are blocked on VDD before the reset takes
-       effect.
+       rst_ring_n also passes a synchronizer into clk_core, and the clk_core
+       crossings are blocked on VDD before the canceller's clk_core logic
+       enters reset. rep_ready is cleared at once by the caught request, and
+       the canceller's clk_ring side enters reset at once.
      - bench runs test=rst_sw and test=rst_ring
      - built, covering run passes
    * - 3
@@ -367,18 +370,22 @@ project's own runs, which the mutants check does not run.
        the design, so the mutant survives there.
    * - sync_2ff.v:18, the canceller node's status-request synchronizer
        stage 2 without reset
-     - Four-state run B (checks/fourstate) holds every register of the
-       twelve two-flop and six reset synchronizers known from the third
-       rising edge of its clock after the resets rise, the first edge at
-       which a port can take a transfer, to the end of the run. On a copy
-       of r28's synthesized netlist with this register's reset removed
-       (run_fourstate.sh b --unreset-instance), run B fails: the stage is
-       unknown 2 and 3 clk_core edges after the resets rise, because the
-       canceller's clock starts at the fourth, and no other check of run B
-       fails. The bench runs in Verilator, which is two-state, and the
-       mutants check does not run the four-state runs, so the mutant
-       survives there. That the handshake settles before the clk_ring side
-       samples the acknowledge in a two-state run stays an argument.
+     - Four-state runs B and C (checks/fourstate) hold every register of
+       the two-flop and reset synchronizers known from the third rising
+       edge of its clock after the resets rise, the first edge at which a
+       port can take a transfer, to the end of the run. Run C keeps the
+       canceller isolated through the reset and for 8 clk_core cycles after
+       it, as at power-up, so the canceller's clocks start only after that
+       edge. The domain clock enables follow pwr_iso_en alone, so in run B
+       the canceller's clocks run during the reset and an unreset stage
+       takes a known value there. On a copy of the synthesized netlist with
+       this register's reset removed (run_fourstate.sh c
+       --unreset-instance), run C fails: the stage is unknown 2 and 3
+       clk_core edges after the resets rise. Run B passes on that copy. The
+       bench runs in Verilator, which is two-state, and the mutants check
+       does not run the four-state runs, so the mutant survives there. That
+       the handshake settles before the clk_ring side samples the
+       acknowledge in a two-state run stays an argument.
 
 4 Changes after RTL freeze
 ==========================

@@ -130,9 +130,9 @@ The n-th symbol accepted after a canceller reset is written at replica address
 n modulo 1024. rep_ready is low while the canceller is isolated or in reset,
 while the skid entry holds a symbol, and while another two symbols would
 overwrite one that the window still needs (an address at or after
-ptr_j - 11). No accepted symbol is lost or written twice, except that a symbol
-accepted in the cycle in which pwr_iso_en rises is discarded with the rest of
-the window.
+ptr_j - 11). No accepted symbol is lost or written twice, except that a
+canceller reset empties the window and a symbol accepted in the cycle in which
+pwr_iso_en rises is discarded with the rest of the window.
 
 2.3 Samples to the demodulator
 ------------------------------
@@ -158,7 +158,9 @@ point table is rebuilt, and while both LLR banks are full.
 
 dem_sym_last marks the last symbol of a frame. The LLR bank is handed over after
 that symbol's word, and a committed change of modulation or radii takes effect
-from the next symbol.
+from the next symbol. After a dem_sym_last transfer dem_sym_ready stays low
+while the point table is rebuilt, so the next symbol is taken 16 cycles after
+it at the earliest.
 
 The return lag of a symbol is (T - dem_sym_tag) modulo 512, where T is the tag
 of the last sample sent on dem_smp when the symbol is accepted. A lag from 2 to
@@ -226,11 +228,13 @@ returns 0, and a write to it or to a read-only field is ignored. Frames for a
 node that is absent or skipped return unchanged.
 
 ring_skip takes the canceller node out of the ring while pwr_iso_en is high or
-the canceller is in reset, and switches only in a cycle when neither the node's
-input nor its stage holds a valid word. The ring stage of the canceller node
-sits on VDD, so a frame is never cut. While the canceller's registers are in
-reset, a frame claimed by that node passes unchanged. Bit CANC_ON of the
-always-on STATUS register shows whether the node is in the ring.
+pwr_sw_rst_n or rst_ring_n holds the canceller in reset, and switches only in a
+cycle when neither the node's input nor its stage holds a valid word. Under
+rst_core_n alone the node stays in the ring and serves its frames. The ring
+stage of the canceller node sits on VDD, so a frame is never cut. While the
+canceller's registers are in reset, a frame claimed by that node passes
+unchanged. Bit CANC_ON of the always-on STATUS register shows whether the node
+is in the ring.
 
 3 Ordering
 ==========
@@ -253,7 +257,7 @@ Coefficient register   filter read and update write                read returns 
 Coefficient register   update write and a step or clear            clear first, update dropped                 3.5
 Coefficient register   probe or metric read and a write            read returns the written value              3.5
 Pointer                reload, search and delay-loop step          reload, then search, step dropped           3.6
-RW register            write frame and the read frame behind it    read returns the written value              3.7
+RW register            write frame and the read frame behind it    written value (committed if shadowed)       3.7
 Status copy            STATUS read after a W1C clear               old flag for up to 7 clk_ring cycles        3.7
 Noise variance         weight read and the previous update         read returns the updated value              3.8
 Through bus            none, no resource is shared                 order free                                  3.9
@@ -283,8 +287,8 @@ in any later cycle returns the new entry.
 
 After every canceller reset the table clears its 512 entries, one a cycle in
 each SRAM, in 256 cycles. The clear has priority. Residual writes during the
-clear are discarded, and reads during it return 0. While the canceller is
-isolated the demapper uses r = 0 and the table is not read.
+clear are discarded. The demapper uses r = 0 while the canceller is isolated
+or in reset, and during the table clear that follows.
 
 3.3 LLR bank hand-over
 ----------------------
@@ -314,9 +318,11 @@ committed value.
 
 Status reaches clk_ring through a free-running request and acknowledge
 handshake, so a read never waits and returns a copy at most 6 clk_ring cycles
-old. A read-only value of two words is captured whole when its low word is read,
-and the high word is read from that capture. A status flag that is set in the
-same clk_core cycle in which a W1C write arrives stays set.
+old. After rst_ring_n, a read whose header the always-on node takes at or
+before the fifth rising clk_ring edge after the reset input rises returns the
+copy's reset value. A read-only value of two words is captured whole when its
+low word is read, and the high word is read from that capture. A status flag
+that is set in the same clk_core cycle in which a W1C write arrives stays set.
 
 3.5 Coefficient store
 ---------------------
@@ -349,8 +355,9 @@ as follows:
 
 1. A search in progress keeps every boundary until it ends. A SEARCH write
    during a search is ignored. A PTR_INIT write during a search is held and
-   reloads the pointer at the first boundary after the search, so the reload
-   replaces the search's result.
+   reloads the pointer at the first symbol boundary at least 4 clk_core
+   cycles after SEARCH_BUSY falls (*pcc_demap specification*, section 5.2),
+   so the reload replaces the search's result.
 2. A PTR_INIT reload goes before a SEARCH due at the same boundary, and the
    search starts at the next boundary.
 3. A delay-loop step that is pending at a boundary with a reload or the start
@@ -360,9 +367,9 @@ as follows:
 --------------------------------------
 
 Each node reads its RW registers at their next value, so a read frame that
-directly follows a write frame to the same register returns the written
-value. Frames are taken in the order sent, and their writes reach clk_core in
-that order (3.4).
+directly follows a write frame to the same register returns the written value.
+R1 to R3 and FREQ_LO read their committed value, not the shadow. Frames are
+taken in the order sent, and their writes reach clk_core in that order (3.4).
 
 A W1C write clears its flag in clk_core within 5 clk_core cycles of the
 clk_ring edge at which the node takes the data word, and reads return a copy
@@ -399,15 +406,17 @@ the rest of the block does.
 Every reset is asserted asynchronously and released through a synchronizer in
 each clock in which it is used. In test_mode the synchronizers are bypassed. A
 reset ends for a port at the third rising edge of its clock after the reset
-input rises, which is the first edge at which a transfer can be taken. No port
-accepts a transfer while the logic behind it is in reset. A canceller reset by
+input rises, which is the first edge at which a transfer can be taken, and
+dem_sym then waits for the point table (2.4). No port accepts a transfer while
+the logic behind it is in reset. A canceller reset by
 pwr_sw_rst_n or rst_ring_n ends later, because its release passes the request
 synchronizer, the handshake with the canceller's clk_ring side and its reset
-synchronizer. The canceller
-counts rx samples from the one taken at the eighth rising clk_core edge after
-the reset input rises, and rep_ready is low until at least that edge. A reset
-pulse shorter than a clk_core cycle is caught and has the full effect. The
-table gives the effect of each reset asserted alone.
+synchronizer. The canceller counts rx samples from the one taken at the eighth
+rising clk_core edge after the reset input rises, and rep_ready is low from the
+assertion up to and including that edge. After rst_core_n alone the canceller counts from the sample
+taken at the third rising clk_core edge after the reset input rises, as the
+ports do. A reset pulse shorter than a clk_core cycle is caught and has the
+full effect. The table gives the effect of each reset asserted alone.
 
 ==============  ==========================================================
 Reset           Effect
@@ -418,17 +427,22 @@ rst_core_n      Resets the clk_core datapath on both supplies: sample path,
                 are lost. rx is ignored, dem_smp_valid, llr_valid,
                 rep_ready and dem_sym_ready are low. Register values, the
                 ring, the toggles, sticky flags and the through bus keep
-                their state. The table clear follows the release.
+                their state. The table clear follows the release. The
+                demapper rebuilds its point table from the committed MODE
+                and radii, with dem_sym_ready low.
 rst_ring_n      Resets the ring (frames in flight are lost, ring_out_valid
                 is low), every register value in clk_ring and its clk_core
                 copy, the shadows, the toggles on both sides and the sticky
-                flags. It is also a canceller reset. The demapper rebuilds
-                its point table from the reset values with dem_sym_ready
-                low. Samples, LLRs and the bus carry on.
-pwr_sw_rst_n    Canceller reset: its datapath and the canceller node's
-                register values return to their reset values. ring_skip
-                removes the node, rep_ready is low, dem_smp carries rx at
-                the same latency, and the table clear follows the release.
+                flags. LAG_ERR and DEM_STALL record events again from the
+                third rising clk_core edge after rst_ring_n rises. It is
+                also a canceller reset. The demapper rebuilds its point
+                table from the reset values with dem_sym_ready low.
+                Samples, LLRs and the bus carry on.
+pwr_sw_rst_n    Canceller reset: its datapath, the canceller node's register
+                values and its FREQ_LO shadow return to their reset
+                values. ring_skip removes the node, rep_ready is low,
+                dem_smp carries rx at the same latency, and the table clear
+                follows the release.
 ==============  ==========================================================
 
 The register copies in clk_core are reset by rst_ring_n and never by
@@ -441,12 +455,12 @@ invents nor replays a write.
 
 While pwr_iso_en is high, pwr_sw_rst_n and rst_ring_n reach the canceller
 asynchronously and the clamps hold its outputs. While pwr_iso_en is low, their
-assertion first passes a synchronizer into clk_core. The VDD side then drops
-rep_ready and blocks every crossing out of the canceller, as if clamped, one
-cycle before the canceller's clk_core logic enters reset, so that no
-half-reset value is captured. The crossings stay blocked until the reset has
-ended. rst_core_n resets both sides of each crossing at once and needs no such
-step.
+assertion resets the canceller's clk_ring side and drops rep_ready at once, and
+it passes a synchronizer into clk_core. The VDD side then blocks the clk_core
+crossings out of the canceller, as if clamped, one cycle before the canceller's
+clk_core logic enters reset, so that no half-reset value is captured. The
+crossings stay blocked until the reset has ended. rst_core_n resets both sides
+of each crossing at once and needs no such step.
 
 4.3 Power-down and power-up
 ---------------------------
@@ -602,9 +616,10 @@ Register window                          12 symbols
 LLR buffer                               2 banks of 512 words
 =======================================  =================================
 
-RHO takes its new value between the last sample of slot 32k - 1 and the first
-sample of slot 32k, and a read in between may return either value. A PTR read
-just after a slot's last sample may show that slot or the next.
+RHO takes its new value at the 21st rising clk_core edge after the edge that
+takes the last sample of slot 32k - 1 on rx, and a read shows it within the
+copy age given in 3.4. A PTR read just after a slot's last sample may show that
+slot or the next.
 
 The filter of sample n uses every coefficient update of the samples
 m <= n - D - 2 of its own phase. The update from sample m is applied in the

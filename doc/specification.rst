@@ -162,11 +162,11 @@ of the same coefficient is two slots later, after the write has landed.
 ----------------
 
 The update delay D is 6 samples (3 symbols). The update from sample m is
-applied during slot m + D, after that slot's filter read. The filter of sample
-n therefore sees every update of samples m < n - D, and since the update
-changes only the coefficients of its own phase, the last one that matters is
-m = n - D - 2. The frequency correction of sample m is applied in the same slot
-as its coefficient update.
+applied during slot m + D, after that slot's filter read, whether or not the
+echo of that slot is valid. The filter of sample n therefore sees every update
+of samples m < n - D, and since the update changes only the coefficients of its
+own phase, the last one that matters is m = n - D - 2. The frequency correction
+of sample m is applied in the same slot as its coefficient update.
 
 D = 6 gives the update 24 cycles after its sample's slot. The error, its
 de-rotation and the gain product are ready after about 16, and the remainder
@@ -368,8 +368,10 @@ pointer, at the next symbol boundary, so that ptr_j = PTR_INIT + j from then
 on. The coefficients and the updates in flight are cleared and the register
 window is marked empty, as at the end of a search.
 
-The loop is set by the registers below. Their addresses and reset values are
-given in *pcc_demap interface*.
+The loop is set by the registers below, whose addresses and reset values are
+given in *pcc_demap interface*. A write to MU, ADAPT_EN, DL_THR, DL_HOLD or
+DL_EN that takes effect while a slot is evaluated acts in that slot's
+evaluation or in the next, and either is allowed.
 
 =========  ===================================================================
 Register   Use in the loop
@@ -439,7 +441,8 @@ because the search runs towards later symbols.
 2. Let O be the pointer offset at the start (ptr_j = j + O). Pass i, for i = 0
    to SEARCH_PASSES - 1, lasts exactly 268 symbol slots. At its first slot the
    offset becomes O + 8i + 3, the coefficients and the updates in flight are
-   cleared, and the register window is marked empty, so it refills in 12 slots.
+   cleared, and the register window is marked empty. Its 12 symbols are
+   present again 11 or 12 slots later, and either is allowed.
 3. During a pass the echo is invalid, so e = rx. Residual writes, the delay
    loop and the frequency correction are held. Each slot whose 12 window
    symbols are present applies the coefficient updates of 4.2 as in normal
@@ -450,9 +453,12 @@ because the search runs towards later symbols.
    abs(Im w12[1][k]). A metric larger than the best so far is recorded with
    its pass i and tap k, so a tie keeps the earlier pass and the lower tap.
 5. After the last pass the offset becomes O + 8i* + 6 - k*, which puts the
-   best symbol on tap 3. The coefficients and the updates in flight are
-   cleared, the window is marked empty, and normal operation resumes through
-   the start-up gate. freq_corr is kept.
+   best symbol on tap 3. The pointer takes it 8 clk_core cycles after the
+   boundary that ends the last pass, which is the next boundary at 4 cycles a
+   sample. SEARCH_BUSY falls at that edge and SEARCH_DONE rises at the next.
+   The coefficients and the updates in flight are cleared, the window is
+   marked empty, and normal operation resumes through the start-up gate.
+   freq_corr is kept.
 
 Pass i covers the delays O + 8i - 4 to O + 8i + 3, in symbols from the
 normal progression, so 16 passes cover -4 to +123 symbols in 4,288 symbol
@@ -469,12 +475,15 @@ in slot j only while every symbol ptr_j - 11 to ptr_j has been written since
 the reset and has not been overwritten. Until then sample_path passes rx
 unchanged, and adaptation, the frequency correction, the delay loop and
 residual writes are held. A missing symbol later has the same effect for the
-slots that need it, while the pointer keeps counting. After a search the gate
-also waits for the window's refill. The window reads the symbol of slot j once,
-during the slot before it, and a symbol that is missing at that read stays
-missing for the 12 slots that use it. So the gate opens 11 slots after a reset
-when the replica source is ahead of the pointer, and up to 15 slots after it
-when the first symbols arrive with the samples.
+slots that need it, while the pointer keeps counting. In normal operation the
+window takes the symbol of slot j from its read during the slot before it, and
+after a reset the symbols of slots 0 and 1 from the reads at the phase-1 sample
+of slot 0. A symbol that is missing at that read stays missing for the 12 slots
+that use it. So the gate opens 11 slots after a reset when the replica source
+is ahead of the pointer, and up to 15 slots after it when the first symbols
+arrive with the samples. The window is also emptied at the start of each search
+pass, at a search's end and at a PTR_INIT reload. After a search's end or a
+reload the echo is valid again 11 or 12 slots later, and either is allowed.
 
 The replica window tracks the unread count u = w - ptr_j, where w is the number
 of symbols accepted since the reset. Symbol ptr_j is present when u >= 1.
@@ -517,11 +526,12 @@ A += (input - A) >> 8. my averages X, me averages Z, cyy averages (X - my)^2
 and cey averages (Z - me) (X - my), with the deviations taken from my and me
 before the update. The averages are kept exactly, without saturation.
 
-At every 32nd symbol slot the averages and MU are latched, and a sequential
-divider forms rho from them as below. The product MU x me is formed by shift
-and add over eight cycles after the latch, one bit of MU a cycle, and is
-complete before the divider takes it. Q(a, b) = (65536 x a) / b, floored and
-limited to 65,535, and Q(a, b) = 0 when b is not positive. ::
+At every 32nd symbol slot, after that slot's update of the averages, the
+averages and MU are latched, and a sequential divider forms rho from them as
+below. The product MU x me is formed by shift and add over eight cycles after
+the latch, one bit of MU a cycle, and is complete before the divider takes it.
+Q(a, b) = (65536 x a) / b, floored and limited to 65,535, and Q(a, b) = 0 when
+b is not positive. ::
 
     rho = min(65535, Q(cey, cyy) + Q(MU x me, 512 x my))
 
@@ -627,7 +637,8 @@ A coordinate is sgn(cos) x ((R x K + 256) >> 9) for I, and likewise with sin
 for Q, where K = round(512 abs(cos)) or round(512 abs(sin)). K takes the values
 0, 133, 196, 362, 473, 495 and 512. The point table is rebuilt from the radii
 and the modulation register after the symbol with dem_sym_last has been taken
-and after rst_ring_n, and dem_sym_ready is low until it is complete.
+and after rst_ring_n or rst_core_n, and dem_sym_ready is low until it is
+complete.
 
 8.2 Distances and LLRs
 ----------------------
@@ -640,8 +651,9 @@ v = sigma^2 + r_scaled, and the LLR is::
     LLR_b = sat6(((dmin_b1 - dmin_b0) x RECIP[m]) >> (q + LLR_SHIFT))
 
 A positive LLR favours 0. r_scaled = min(65535, (r x RES_GAIN) >> 4), with
-RES_GAIN an 8-bit Q4.4 register, and r = 0 while the canceller is off. The
-noise tracker uses the same r_scaled.
+RES_GAIN an 8-bit Q4.4 register, and r = 0 while the canceller is isolated or
+in reset, and during the table clear that follows. The noise tracker uses the
+same r_scaled.
 
 A symbol must return within 448 tags of its samples, so that its residual entry
 has not been overwritten. When dem_sym is taken, the tag of the last sample sent
@@ -879,9 +891,9 @@ Scan outputs of the canceller's chains                      0
 ==========================================================  =====
 
 The ring stage and frame state of the canceller's node sit on VDD, so a frame
-always passes whole. ring_skip takes the node out of the ring while pwr_iso_en
-is high or the canceller is in reset, and switches only in a cycle when neither
-the node's input nor its stage holds a valid word. Logic that behaves
+always passes whole. ring_skip takes the node out of the ring in the cases
+given in *pcc_demap interface*, section 2.7, and switches only in a cycle when
+neither the node's input nor its stage holds a valid word. Logic that behaves
 differently with the canceller off uses pwr_iso_en registered in its own clock,
 two stages into clk_ring.
 
@@ -890,9 +902,10 @@ VDD_SW off. Power-up is the reverse: VDD_SW on and settled, pwr_sw_rst_n high
 while still isolated, pwr_iso_en low, and then ring traffic. The canceller
 starts from its reset values, which are an operating configuration, and the
 residual table is cleared. pwr_iso_en changes only with the ring idle. An
-assertion of pwr_sw_rst_n or rst_ring_n while not isolated also passes a
-synchronizer into clk_core, so that rep_ready drops and the crossings are
-blocked on VDD before the reset takes effect.
+assertion of pwr_sw_rst_n or rst_ring_n while not isolated resets the
+canceller's clk_ring side and drops rep_ready at once. It also passes a
+synchronizer into clk_core, so that the clk_core crossings are blocked on VDD
+before the canceller's clk_core logic enters reset.
 
 14 Sizes and margins
 ====================
