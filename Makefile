@@ -149,13 +149,18 @@ fourstate-faulty: synth
 	@echo "four-state runs A, B and C fail on their faulty copies, as they must"
 
 # Induction proof that the delay loop's conjugate operand register follows
-# the window, and equivalence proofs of two surviving residual estimator
-# mutants
+# the window, equivalence proofs of two surviving residual estimator mutants,
+# and the delay loop's tap energy over every tap value, which must also fail
+# on its faulty copy
 formal:
 	@mkdir -p build/formal_conj
 	env SCRATCH=build/formal_conj checks/formal_conj/run.sh
 	env SCRATCH=build/formal_mutants checks/formal_mutants/run.sh power_first
 	env SCRATCH=build/formal_mutants checks/formal_mutants/run.sh event_x
+	python3 checks/energy_equiv/run.py --scratch build/energy_equiv
+	@if python3 checks/energy_equiv/run.py --faulty --scratch build/energy_equiv_faulty > build/energy_equiv_faulty.txt 2>&1; then \
+	    echo "tap energy check passed its faulty copy"; exit 1; \
+	fi; tail -n 1 build/energy_equiv_faulty.txt; echo "tap energy check fails on its faulty copy, as it must"
 
 # Each bad input of the mutant proofs must end in a counterexample
 formal-mutants-faulty:

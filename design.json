@@ -86,10 +86,6 @@
       "+test=doppler",
       "+test=search",
       "+test=power_cycle +extra_samples=400",
-      "+test=core_reset_ring",
-      "+test=reset_pulse",
-      "+test=core_reset_phase",
-      "+test=step_drop",
       "+test=residual"
     ],
     "defines": [

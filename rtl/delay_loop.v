@@ -367,24 +367,50 @@ module delay_loop (
         end
     end
 
-    // Squares as radix-4 Booth rows
-    function [23:0] booth_square;
+    // Squares as radix-4 Booth rows, reduced by a carry-save tree to a sum
+    // and a carry word. Both words and the energy are exact modulo 2^24.
+    // An add chain here mapped to a ripple path of 32 cells.
+    function [47:0] booth_square;
         input [11:0] value;
         integer      digit;
         reg   [2:0]  triplet;
-        reg   [23:0] row;
+        reg   [23:0] row [0:5];
+        reg   [23:0] ones;
+        reg   [23:0] sum_a;
+        reg   [23:0] carry_a;
+        reg   [23:0] sum_b;
+        reg   [23:0] carry_b;
+        reg   [23:0] sum_c;
+        reg   [23:0] carry_c;
+        reg   [23:0] sum_d;
+        reg   [23:0] carry_d;
+        reg   [23:0] sum_e;
+        reg   [23:0] carry_e;
         begin
-            booth_square = 24'd0;
+            ones = 24'd0;
             for (digit = 0; digit < 6; digit = digit + 1) begin
                 triplet = {value[2*digit+1], value[2*digit], (digit == 0) ? 1'b0 : value[2*digit-1]};
                 case (triplet)
-                    3'b001, 3'b010, 3'b101, 3'b110: row = {{12{value[11]}}, value};
-                    3'b011, 3'b100:                 row = {{11{value[11]}}, value, 1'b0};
-                    default:                        row = 24'd0;
+                    3'b001, 3'b010, 3'b101, 3'b110: row[digit] = {{12{value[11]}}, value};
+                    3'b011, 3'b100:                 row[digit] = {{11{value[11]}}, value, 1'b0};
+                    default:                        row[digit] = 24'd0;
                 endcase
-                booth_square = booth_square + ((row ^ {24{triplet[2]}}) << (2 * digit));
-                booth_square = booth_square + ({23'd0, triplet[2]} << (2 * digit));
+                row[digit] = (row[digit] ^ {24{triplet[2]}}) << (2 * digit);
+                ones       = ones | ({23'd0, triplet[2]} << (2 * digit));
             end
+
+            // Carry-save tree, four levels
+            sum_a   = row[0] ^ row[1] ^ row[2];
+            carry_a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+            sum_b   = row[3] ^ row[4] ^ row[5];
+            carry_b = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+            sum_c   = sum_a ^ carry_a ^ sum_b;
+            carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+            sum_d   = sum_c ^ carry_c ^ carry_b;
+            carry_d = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
+            sum_e   = sum_d ^ carry_d ^ ones;
+            carry_e = ((sum_d & carry_d) | (sum_d & ones) | (carry_d & ones)) << 1;
+            booth_square = {carry_e, sum_e};
         end
     endfunction
 
@@ -395,9 +421,28 @@ module delay_loop (
     reg         [23:0] energy_held;
     reg  signed [24:0] energy_difference;
 
+    wire        [47:0] square_re;
+    wire        [47:0] square_im;
+    wire        [23:0] energy_sum;
+    wire        [23:0] energy_carry;
+    wire        [23:0] merge_sum;
+    wire        [23:0] merge_carry;
+    wire        [38:0] energy_total;
+
     assign energy_re = tap_value[23:12];
     assign energy_im = tap_value[11:0];
-    assign energy    = booth_square(energy_re) + booth_square(energy_im);
+    assign square_re = booth_square(energy_re);
+    assign square_im = booth_square(energy_im);
+
+    // Four words to two, then the prefix adder
+    assign merge_sum    = square_re[23:0] ^ square_re[47:24] ^ square_im[23:0];
+    assign merge_carry  = ((square_re[23:0] & square_re[47:24]) | (square_re[23:0] & square_im[23:0])
+                        | (square_re[47:24] & square_im[23:0])) << 1;
+    assign energy_sum   = merge_sum ^ merge_carry ^ square_im[47:24];
+    assign energy_carry = ((merge_sum & merge_carry) | (merge_sum & square_im[47:24])
+                        | (merge_carry & square_im[47:24])) << 1;
+    assign energy_total = prefix_sum({15'd0, energy_sum}, {15'd0, energy_carry});
+    assign energy       = energy_total[23:0];
 
     // One register takes each energy in turn, and the first less the second
     // is kept for the margins.
