@@ -640,6 +640,69 @@ proc restore_pin_buffers {} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold of the clk_ring chains' scan inputs in shift
+# ------------------------------------------------------------------------------
+
+# Chains 3 and 7 shift on clk_ring, and shift times their scan inputs on it.
+XX
+# clock-tree database, timed in shift on placement parasitics, met hold there
+# by only +0.184 ns (scan_in[3]) and missed it by 0.113 ns (scan_in[7]) at
+# the fast corner. Hold repair here runs in func_on, where these paths have
+# no hold check, so each gets a delay gate beside its flip-flop's scan pin.
+# Setup in shift keeps over 20 ns on these paths.
+proc scan_input_delays {ports cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "scan input $port not found"
+    }
+    set nets [list [$bterm getNet]]
+    set target "NULL"
+    for {set depth 0} {$depth < 8 && $target eq "NULL"} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set target $iterm
+          } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$target eq "NULL"} {
+      error "no scan flip-flop found behind $port"
+    }
+    set inst [$target getInst]
+    lassign [$target getAvgXY] found x y
+    if {!$found} {
+      error "no shape for [$inst getName]/SCD"
+    }
+    set label scan_hold_gate_[string map {[ "" ] ""} $port]
+    set inserted [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin "[$inst getName]/SCD"]] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name $label]
+    set gate [$block findInst [get_full_name $inserted]]
+    if {$gate eq "NULL"} {
+      error "delay gate $label not found after its insertion"
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$gate getGroup] eq "NULL"} {
+      $group addInst $gate
+    }
+    puts "Scan input $port: [$gate getName] ($cell) before [$inst getName]/SCD"
+    incr count
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
 # Round 1: antennas of the route stage, later clock, slew, setup and hold
 # ------------------------------------------------------------------------------
 
@@ -650,6 +713,7 @@ clock_to_mean {u_sample_path.dem_smp_*_reg} 0.0 0.42
 leaf_clock_pins 0.17 8
 split_clock_fanout 8
 restore_pin_buffers
+scan_input_delays {scan_in[3] scan_in[7]} sg13g2_dlygate4sd3_1
 
 # Pin swaps are left out: a swapped net no longer matches its SPEF, and the
 # repair then read it without wire load and overstated its gain.

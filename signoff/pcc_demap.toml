@@ -135,7 +135,7 @@ reason = "the index is a 6-bit offset or 64 less that offset, so it never passes
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flow/scan_chains.tcl stitches the chains by placement and adds an AND gate with test_mode on each always-on scan output"
+reason = "flow/scan_chains.tcl stitches the chains by placement and adds an AND gate with test_mode on each always-on scan output, and flow/eco.tcl adds a delay gate behind scan_in[3] and scan_in[7] for hold in shift"
 
 # ============================================================================
 # Hand-off views
