@@ -644,12 +644,13 @@ proc restore_pin_buffers {} {
 # ------------------------------------------------------------------------------
 
 # Chains 3 and 7 shift on clk_ring, and shift times their scan inputs on it.
-XX
+# Only port buffers lie between scan_in and the first flip-flop, and r31's
 # clock-tree database, timed in shift on placement parasitics, met hold there
 # by only +0.184 ns (scan_in[3]) and missed it by 0.113 ns (scan_in[7]) at
 # the fast corner. Hold repair here runs in func_on, where these paths have
 # no hold check, so each gets a delay gate beside its flip-flop's scan pin.
-# Setup in shift keeps over 20 ns on these paths.
+# On that database the gates give +0.458 and +0.124 ns, and setup in shift
+# keeps over 21 ns.
 proc scan_input_delays {ports cell} {
   set block [ord::get_db_block]
   set count 0
