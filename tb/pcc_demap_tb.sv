@@ -3251,18 +3251,27 @@ module pcc_demap_tb;
     // rises: the request synchronizer, the clk_ring handshake, the node's
     // reset synchronizer and the two stages before ring_skip. The interface
     // leaves that edge free, so the figure is the RTL's, measured by this
-    // run, and it holds every synchronizer stage to its place.
+    // run, and it holds every synchronizer stage to its place. The reset
+    // rises one to two clk_core cycles after a clk_ring edge, so that the
+    // clk_core release reaches the handshake at the same clk_ring edge in
+    // every pulse.
     localparam int  REJOIN_EDGES = 11;
 
+    // The samples pause for the pulses, since epochs of about 23 slots end
+    // with the canceller partly adapted, and a sample in flight at the stop
+    // is judged as unchanged or cancelled.
     task automatic canceller_rejoin();
         int id;
         int first;
         first = -1;
+        pause_samples(0);
         for (int edges = REJOIN_EDGES - 3; edges <= REJOIN_EDGES + 3 && first < 0; edges++) begin
             ring_quiet();
             wait_ring(4);
             set_reset(RESET_SW, 1'b0);
             wait_core(20);
+            @(posedge clk_ring);
+            wait_core(1);
             set_reset(RESET_SW, 1'b1);
             ring_hold_until   = reset_rise_ring[RESET_SW] + edges;
             ring_latency_rule = 0;
@@ -3279,6 +3288,7 @@ module pcc_demap_tb;
         if (first != REJOIN_EDGES)
             fail($sformatf("canceller node rejoins at clk_ring edge %0d after pwr_sw_rst_n, expected %0d", first,
                            REJOIN_EDGES));
+        resume_samples();
         check_all_rw("after the rejoin pulses");
     endtask
 
@@ -3286,9 +3296,11 @@ module pcc_demap_tb;
     // LLRs until the core reset run writes RES_GAIN, and the search probe
     // ends the run because it leaves the pointer where the echo is not.
     task automatic run_resets();
-        edge_limit = 260000;
+        edge_limit = 410000;
         demap_wanted = 1'b1;
         start_synthetic(REPLICA_FREE);
+        core_reset_phases();
+        step_drop();
         canceller_reset_alone();
         core_reset_alone();
         ring_reset_alone();
@@ -3372,7 +3384,7 @@ module pcc_demap_tb;
         int          start_slot;
         logic [15:0] value;
 
-        edge_limit = 90000;
+        edge_limit = 150000;
         start_block(1'b1);
         replica_open_check = 1'b1;
         wait_core(TABLE_CLEAR);
@@ -3495,6 +3507,7 @@ module pcc_demap_tb;
         if (int'(value) != start_slot % 1024 && int'(value) != (start_slot - 1) % 1024)
             fail($sformatf("PTR reads %0d, expected %0d", value, start_slot % 1024));
         check_no_step("ring run");
+        core_reset_ring();
         run_summary();
     endtask
 
@@ -3556,7 +3569,7 @@ module pcc_demap_tb;
     task automatic run_backpressure();
         int missing_before;
 
-        edge_limit = 90000;
+        edge_limit = 230000;
         start_block(1'b1);
         replica_open_check = 1'b1;
         demap_begin();
@@ -3646,6 +3659,11 @@ module pcc_demap_tb;
         check_no_step("back-pressure run");
         check_flags("back-pressure run", 1'b1, 1'b0);
         check_counts("back-pressure run");
+
+        // short canceller resets with a source paced by the pointer
+        note("phase: canceller reset pulses");
+        replica_mode = REPLICA_PACED;
+        reset_pulses();
         drain_outputs();
         drain_words(8000);
         run_summary();
@@ -3763,6 +3781,13 @@ module pcc_demap_tb;
     localparam int RING_PULSES = 200;
 
     task automatic run_core_reset_ring();
+        edge_limit = 60000;
+        start_block(1'b1);
+        core_reset_ring();
+        run_summary();
+    endtask
+
+    task automatic core_reset_ring();
         int          first;
         int          id;
         int          node;
@@ -3771,8 +3796,11 @@ module pcc_demap_tb;
         logic [31:0] pick;
         logic [15:0] expected;
 
-        edge_limit = 60000;
-        start_block(1'b1);
+        // ECHO_VALID falls at the first core reset, so one comes first and
+        // STATUS then reads 0 with no samples
+        reset_pulse(RESET_CORE, 1.0, 20.0);
+        wait_core(40);
+        reg_expect(1, 'h10, 16'h0000, 16'hffff, "STATUS before the rst_core_n pulses");
         reg_write(1, 'h02, 16'h8006);
         reg_write(1, 'h01, 16'h0030);
         reg_write(0, 'h05, 16'd5);
@@ -3813,7 +3841,6 @@ module pcc_demap_tb;
 
         check_flags("after the rst_core_n pulses", 1'b1, 1'b0);
         check_all_rw("after the rst_core_n pulses");
-        run_summary();
     endtask
 
     // ========================================================================
@@ -3889,9 +3916,14 @@ module pcc_demap_tb;
     endtask
 
     task automatic run_reset_pulse();
-        real width;
         edge_limit = 140000;
         start_synthetic(REPLICA_PACED);
+        reset_pulses();
+        run_summary();
+    endtask
+
+    task automatic reset_pulses();
+        real width;
         wait_settled();
         measure_depth("before the pulses", 300);
 
@@ -3914,7 +3946,6 @@ module pcc_demap_tb;
         canceller_pulse("pwr_sw_rst_n of 150 ns", RESET_SW, random_between(149.0, 151.0));
         canceller_pulse("rst_ring_n of 150 ns", RESET_RING, random_between(149.0, 151.0));
         check_flags("after the pulses", 1'b0, 1'b0);
-        run_summary();
     endtask
 
     // ========================================================================
@@ -3956,11 +3987,15 @@ module pcc_demap_tb;
     task automatic run_core_reset_phase();
         edge_limit = 60000;
         start_synthetic(REPLICA_FREE);
+        core_reset_phases();
+        run_summary();
+    endtask
+
+    task automatic core_reset_phases();
         wait_settled();
         measure_depth_phases("converged", 400);
         core_reset_mid_symbol("rst_core_n from 1.5 ns after an edge", 1.5);
         core_reset_mid_symbol("rst_core_n from mid-cycle", period_ns / 2.0);
-        run_summary();
     endtask
 
     // ========================================================================
@@ -3991,11 +4026,16 @@ module pcc_demap_tb;
     endtask
 
     task automatic run_step_drop();
+        edge_limit = 90000;
+        start_synthetic(REPLICA_FREE);
+        step_drop();
+        run_summary();
+    endtask
+
+    task automatic step_drop();
         int          pointer;
         logic [15:0] value;
 
-        edge_limit = 90000;
-        start_synthetic(REPLICA_FREE);
         wait_settled();
         measure_depth("converged", 400);
         pointer = epoch_pointer[epoch_current];
@@ -4060,7 +4100,6 @@ module pcc_demap_tb;
         resume_samples();
         aligned_again("B: after the reload");
         check_all_rw("step_drop");
-        run_summary();
     endtask
 
     // ========================================================================
