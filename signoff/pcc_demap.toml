@@ -37,13 +37,6 @@ from   = ["rst_core_n", "rst_ring_n", "pwr_sw_rst_n"]
 modes  = ["func_on", "func_off"]
 reason = "every reset is asserted asynchronously and released through a synchronizer in each clock that uses it (pcc_demap ports and registers, section 4.1)"
 
-[[crossing]]
-scheme = "reset"
-from   = ["pwr_iso_en"]
-to     = ["u_power_control.ring_hold_n_reg", "u_power_control.u_release_sync.sync_stage*_reg", "u_power_control.u_canceller_ring_reset_sync.sync_stage*_reg"]
-modes  = ["func_on", "func_off"]
-reason = "while pwr_iso_en is high, pwr_sw_rst_n reaches the canceller's clk_ring reset at once (pcc_demap ports and registers, section 4.2), so pwr_iso_en joins that asynchronous assertion, and the release passes the clk_ring release and reset synchronizers"
-
 # Toggle and level synchronizers
 [[crossing]]
 scheme = "synchroniser"
@@ -57,8 +50,8 @@ reason = "free-running status request and acknowledge toggles (pcc_demap ports a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_power_control.core_delay_n_reg", "u_power_control.ring_hold_n_reg"]
-reason = "the clk_core and clk_ring halves of the canceller reset hand its release to each other, so that both sides of each register toggle leave reset together (pcc_demap ports and registers, section 4.1)"
+from   = ["u_power_control.core_release_n_reg", "u_power_control.ring_hold_n_reg"]
+reason = "the clk_core and clk_ring halves of the canceller reset hand its release to each other, so that both sides of each register toggle leave reset together (pcc_demap ports and registers, section 4.1); the clk_core release flag falls with the caught request and rises only after the clk_core side has been in reset"
 
 [[crossing]]
 scheme = "synchroniser"
