@@ -875,3 +875,56 @@ reworded comment of flow/settings.mk, finding 5 by r28's utilization in its
 record, and findings 6 and 7 by the reworded comments, after which synthesis
 gives r28's netlist byte for byte. Finding 8 by the README and the
 integration notes on r28. Finding 9 stands as listed.
+
+8 Review of the reset repairs and the tap energy
+================================================
+
+Commits 7c16d6f and e5d815d change rtl/power_control.v, rtl/ring_skip.v,
+rtl/sample_path.v, rtl/pcc_demap.v and rtl/delay_loop.v, and 5ebc724 and
+f2e0bba change constraints/pcc_demap_shift.sdc and flow/eco.tcl. The change
+was checked against sections 2.1, 2.2, 2.7, 3.6, 4.1 and 4.2 of the
+interface, sections 5.2, 12 and 13 of the specification, the bench runs
+test=resets, test=ring and test=backpressure, four-state runs A, B and C,
+checks/energy_equiv and the sign-off of run r31.
+
+The domain clock enable register has no reset and loads ~pwr_iso_en at every
+clk_core edge, so rst_core_n no longer stops the canceller's clocks. Before
+the repair a pulse of rst_core_n held the enable low for two or three
+cycles, and the node kept a read claim over a stopped clk_ring edge while
+ring_skip saw the node back one cycle later. ring_skip now keeps the node out
+for the cycle after every isolated cycle (isolated_last), so a claim that
+survives a stopped edge is never served, whatever stops the clock.
+
+A canceller reset request now clears rep_ready at once through the caught
+request (request_caught_n), and pwr_sw_rst_n asserts the clk_ring side at
+once (ring_force_n). The clk_ring side's release waits for core_release_n,
+which falls with the caught request and rises one clk_core edge after
+core_delay_n, once core_delay_n has been low, so a pulse that ends before the
+clk_core handshake never releases the clk_ring side before the clk_core side
+has been in reset. In a unit simulation of power_control, kept outside the
+repository, at 40 pulses from 0.5 to 300 ns
+of each reset, the canceller leaves reset at the ninth clk_core edge after
+the rise, so it counts from the sample of the eighth, and rep_ready is low at
+edges 1 to 8 for every width. At dfe06d0 the same simulation gave the 16th to
+27th edge for pwr_sw_rst_n pulses of up to 100 ns and rep_ready high at up to
+three of those edges. The clk_ring side's asynchronous assertion reaches the
+VDD ring stage through the node's read claim, as rst_ring_n did before, so
+the ring stage may capture a read data word at the instant of the assertion
+(README, Open).
+
+tag_seen is reset only while rst_core_n and rst_ring_n are both asserted
+(tag_rst_n), as at power-up, because last_tag follows the samples presented
+during rst_core_n.
+
+The tap energy is formed from the Booth rows of each square by a carry-save
+tree, a merge of the four words and the prefix adder. checks/energy_equiv
+compares it with re x re + im x im over all 2^24 tap values and fails on a
+copy that leaves out one row.
+
+The findings were settled as follows. The clock enables, the node's stale
+claim, rep_ready, the count after a short pulse, the phases after rst_core_n
+inside a symbol and the dropped step by the runs named above and commit
+2776db1, the shift hold of the clk_ring chains' scan inputs by the ECO stage's
+delay gates and r31's sign-off, and the synchronizer mutant by run C. The
+setup miss of r31 (0.012 ns) and the SEARCH_BUSY dip stand as listed in the
+README.

@@ -54,7 +54,11 @@ for byte and gave the same sign-off (runs/r29-signoff.rst). r28 has a new outlin
 lies inside the specification's goal of 4.77 to 4.95 mm2. Every table marked
 as printed is written by ``make views`` (flow/views.tcl and
 flow/views_tables.py) into build/views/integration_tables.rst and is
-regenerated with the layout. The outline of r28 is printed as follows.
+regenerated with the layout. Run r31 lays out the repaired resets
+(runs/r31-signoff.rst) with the same outline, pins and supply taps, and its
+printed tables of the clock insertion delay, the through-bus registers and
+the abstract's obstructions replace r28's below. The figures in the text stay
+r28's unless they name r31. The outline of r28 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
@@ -179,27 +183,27 @@ crossing between them passes a synchronizer or a qualified transfer. The table
 gives each clock's period, pin position and register count.
 
 ========  ==========================  ===========  ================
-Clock     Period                      Pin (x, um)  Registers (r28)
+Clock     Period                      Pin (x, um)  Registers (r31)
 ========  ==========================  ===========  ================
-clk_core  7.299 ns (137 MHz), 40 ns   1006.08      9,034
+clk_core  7.299 ns (137 MHz), 40 ns   1006.08      9,036
           in shift
-clk_ring  40 ns (25 MHz)              1026.24      500
+clk_ring  40 ns (25 MHz)              1026.24      501
 ========  ==========================  ===========  ================
 
 The insertion delay from each clock port to the register clock pins is
-printed below for r28, with a sharp edge at the port, on the extracted
+printed below for r31, with a sharp edge at the port, on the extracted
 parasitics of each corner and without derates. The timing models carry the
 same figures as their minimum and maximum clock tree paths.
 
 =======  ========  =========  =====  =====  =====
 Corner   Clock     Registers  Min    Mean   Max
 =======  ========  =========  =====  =====  =====
-slow     clk_core  9034       2.957  3.293  3.691
-slow     clk_ring  500        1.114  1.389  1.539
-typical  clk_core  9034       1.890  2.114  2.371
-typical  clk_ring  500        0.705  0.890  0.995
-fast     clk_core  9034       1.286  1.458  1.658
-fast     clk_ring  500        0.489  0.614  0.682
+slow     clk_core  9036       2.765  3.100  3.588
+slow     clk_ring  501        1.110  1.381  1.523
+typical  clk_core  9036       1.782  2.000  2.326
+typical  clk_ring  501        0.713  0.887  0.981
+fast     clk_core  9036       1.217  1.389  1.653
+fast     clk_ring  501        0.499  0.610  0.667
 =======  ========  =========  =====  =====  =====
 
 The canceller's registers sit behind domain clock gates on VDD at the region
@@ -280,7 +284,9 @@ report prints for each group, and the figure is taken from the sign-off's
 slack table of every endpoint. func_off holds pwr_iso_en at 1, so no setup
 path starts there. The least setup slack of the block is +0.021 ns, inside
 MAC lane 0 of the canceller at the slow corner in func_on and func_off, and
-the least hold slack is +0.040 ns at the fast corner.
+the least hold slack is +0.040 ns at the fast corner. In r31 one endpoint of
+the delay loop misses setup by 0.012 ns at the slow corner, and the least
+hold slack is +0.055 ns.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs
@@ -381,16 +387,16 @@ bus_out_data, bus_out_valid and bus_out_side equal bus_in_data, bus_in_valid
 and bus_in_side of two clk_core cycles earlier, in every cycle. The bus has no
 handshake and no reset, and no reset, change of pwr_iso_en or power state of
 the canceller interrupts it. Its registers sit in VDD rows and run on the
-ungated clk_core. Their cell centres in r28 are printed below, in um.
+ungated clk_core. Their cell centres in r31 are printed below, in um.
 
 ======  =========  ================  ==============
 Stage   Registers  X                 Y
 ======  =========  ================  ==============
-stage1  144        2834.6 to 3021.4  289.2 to 550.0
-stage2  144        2853.1 to 3030.7  285.4 to 565.1
+stage1  144        2852.9 to 3031.0  285.4 to 557.5
+stage2  144        2878.1 to 3030.7  285.4 to 550.0
 ======  =========  ================  ==============
 
-In r28, as in r26 and r27, the placer puts both stages at the east end
+In r31, as in r26 to r28, the placer puts both stages at the east end
 (*pcc_demap specification*, section 11.2). The latency stays at two cycles,
 but the input segment crosses almost the whole width within its inside share
 of 4.48 ns. In scan the bus registers belong to the always-on clk_core
@@ -423,18 +429,18 @@ The drop was computed with every tap fed at the rail's voltage, and the
 
 The abstract obstructs every routing layer from Metal1 to TopMetal1 over the
 area that the block's shapes cover. These obstructions are printed below for
-r28. They end 16.655 um below the north edge of the die, where the block has
+r31. They end 29.61 um below the north edge of the die, where the block has
 no shape.
 
 =========  ===================
 Layer      Box (um)
 =========  ===================
-Metal1     0 0 3069.6 1548.265
-Metal2     0 0 3069.6 1548.265
-Metal3     0 0 3069.6 1548.265
-Metal4     0 0 3069.6 1548.265
-Metal5     0 0 3069.6 1548.265
-TopMetal1  0 0 3069.6 1548.265
+Metal1     0 0 3069.6 1535.31
+Metal2     0 0 3069.6 1535.31
+Metal3     0 0 3069.6 1535.31
+Metal4     0 0 3069.6 1535.31
+Metal5     0 0 3069.6 1535.31
+TopMetal1  0 0 3069.6 1535.31
 =========  ===================
 
 TopMetal2 carries only the taps, so the abstract leaves it open. Chip wiring

@@ -66,11 +66,17 @@ r28   echo register, commit 0352a9a   cts        -0.214    -3.40     +0.076  \- 
 r28   echo register, commit 0352a9a   groute     -1.075    -209      -0.034  0         \-     \-           \-
 r28   echo register, commit 0352a9a   route      -0.654    -9.66     -0.055  0         0      \-           \-
 r28   echo register, commit 0352a9a   eco        -0.067    -0.125    +0.051  \-        0      \-           \-
-r29   clean rebuild, commit 73e911c  repair     -0.154    -1.81     -0.343  \-        \-     \-           108,271
-r29   clean rebuild, commit 73e911c  cts        -0.214    -3.40     +0.076  \-        \-     \-           \-
-r29   clean rebuild, commit 73e911c  groute     -1.075    -209      -0.034  0         \-     \-           \-
-r29   clean rebuild, commit 73e911c  route      -0.654    -9.66     -0.055  0         0      \-           \-
-r29   clean rebuild, commit 73e911c  eco        -0.067    -0.125    +0.051  \-        0      \-           \-
+r29   clean rebuild, commit 73e911c   repair     -0.154    -1.81     -0.343  \-        \-     \-           108,271
+r29   clean rebuild, commit 73e911c   cts        -0.214    -3.40     +0.076  \-        \-     \-           \-
+r29   clean rebuild, commit 73e911c   groute     -1.075    -209      -0.034  0         \-     \-           \-
+r29   clean rebuild, commit 73e911c   route      -0.654    -9.66     -0.055  0         0      \-           \-
+r29   clean rebuild, commit 73e911c   eco        -0.067    -0.125    +0.051  \-        0      \-           \-
+r30   repairs alone, commit 7c16d6f   repair     -1.629    -19.3     -0.281  \-        \-     \-           \-
+r31   repairs, commit e5d815d         repair     +0.004    0         -0.280  \-        \-     \-           109,154
+r31   repairs, commit e5d815d         cts        -0.016    -0.047    +0.086  \-        \-     \-           \-
+r31   repairs, commit e5d815d         groute     -0.894    -201      -0.097  0         \-     \-           \-
+r31   repairs, commit e5d815d         route      -0.934    -14.3     -0.084  0         0      \-           \-
+r31   ECO of commit f2e0bba           eco        +0.044    0         +0.053  \-        0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the

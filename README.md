@@ -13,8 +13,7 @@ bus run on VDD.
 
 ![Routed pcc_demap](doc/pcc_demap_routed.png)
 
-The picture (flow/picture.py on the final DEF of runs r28 and r29, which are
-byte for byte the same, with fill) shows the
+The picture (flow/picture.py on the final DEF of run r31, with fill) shows the
 routed block with the VDD_SW region framed in red: the four replica SRAMs at
 the north-west, the residual table at the west and the four LLR SRAMs in one
 row along the south edge at its east end. doc/pcc_demap_placed.png is r15's
@@ -22,47 +21,64 @@ detailed placement.
 
 ## Status
 
-The latest full run is r29 (record runs/r29-signoff.rst, sign-off excerpt
-runs/r29/signoff.txt). It ran `make signoff` once, in a clean checkout of
-commit 73e911c at 8 threads: the RTL frozen at ea9a8bb (specification,
-section 15), in which the sample path registers the clamped echo on VDD so
-that rx to dem_smp takes 13 cycles of the 16 allowed, and the flow of
-0352a9a. Every database from synthesis to the final one is byte for byte
-that of r28 (runs/r28-signoff.rst), which had been built in two checkouts.
-The commits after 73e911c add own checks and make targets, testbench
-assertions that only `make bench` compiles, records and documents. They
-change no RTL, stage script or flow setting. Release 1.0 is commit 739695b, built by run r25
-(runs/release-1.0.rst).
+The latest layout is run r31 (record runs/r31-signoff.rst, sign-off excerpt
+runs/r31/signoff.txt). It lays out the repairs of the canceller's resets, the
+delay loop's step at a search start or reload and the shift constraints of
+the clk_ring chains' scan ports, with the delay loop's tap energy rebuilt
+from carry-save trees. r31 built every stage to route in a clean checkout of
+commit e5d815d at 8 threads. The ECO and final stages ran at f2e0bba, which
+adds two scan-input delay gates to the ECO stage, and the sign-off ran at
+641791f with r31's views committed. Every commit between e5d815d and
+641791f leaves the earlier stages' content hashes unchanged. The commits
+after 641791f change only sign-off crossing entries, records and documents.
+Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
 
-The block is not signed off. r29's sign-off ended SIGNOFF OPEN with 26
-checks passed and none failed. drc, lvs, slack, electrical, clocks, rebuilt
-and ir are among them. bench, gatesim, mutants and coverage stay open on the
-listed miss test=residual alone (see Open). checks/figures passed on
-utilization (52.4%), power and the three rails' drop.
+The block is not signed off. r31's sign-off ended SIGNOFF FAIL with 24
+checks passed: slack failed on one endpoint 0.012 ns short at the slow
+corner, and crossings on four items (the new release flag's crossing had no
+entry, and two entries matched nothing after the repair), which commit
+43831d6 updates (crossings then passes, 16 of 16, on r31's database).
+drc, lvs, electrical, clocks, rebuilt and ir are among the checks that
+passed. bench, gatesim, mutants and coverage stay open on the listed miss
+test=residual alone (see Open). checks/figures passed on utilization
+(52.6%), power and the three rails' drop.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 108,271 synthesized, 108,261 as the sign-off counts them (record r01 gives the causes) | r29 |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 109,154 synthesized, 109,073 as the sign-off counts them (record r01 gives the causes) | r31 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Setup, slow corner | met in func_on, func_off, shift | met, +0.021 ns (func_on and func_off) | r29 sign-off |
-| Hold | met | met in every mode and corner (+0.040 ns) | r29 sign-off |
-| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r29 sign-off |
-| Port register clock arrival | within 0.5 ns of the mean | met | r29 sign-off |
-| SRAM pin slew and load | Liberty limits | met | r29 sign-off |
-| Fanout | 8 | met | r29 sign-off |
-| Antennas | none | none | r29 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r29 sign-off |
-| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r29 sign-off (bench) |
-| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r29 sign-off (bench) |
-| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r29 |
-| Utilization | 53% +/- 1 routed | 52.4% routed (cells, taps and macros) | r29 sign-off (checks/figures) |
-| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.39%, VDD_SW 0.86%, VSS 1.42% | r29 sign-off |
-| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.49%, VDD_SW 1.08%, VSS 1.77% | r29 sign-off (checks/figures) |
-| Power at the workload | none stated | 173.00 mW | r29 sign-off |
-| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 7 reads (test=backpressure, test=power_cycle) | r29 sign-off (bench) |
+| Setup, slow corner | met in func_on, func_off, shift | missed by 0.012 ns on one endpoint (func_on and func_off); shift +4.710 ns | r31 sign-off |
+| Hold | met | met in every mode and corner (+0.055 ns), scan ports of chains 3 and 7 on clk_ring in shift | r31 sign-off |
+| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r31 sign-off |
+| Port register clock arrival | within 0.5 ns of the mean | met | r31 sign-off |
+| SRAM pin slew and load | Liberty limits | met | r31 sign-off |
+| Fanout | 8 | met | r31 sign-off |
+| Antennas | none | none | r31 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r31 sign-off |
+| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r31 sign-off (bench) |
+| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r31 sign-off (bench) |
+| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r31 |
+| Utilization | 53% +/- 1 routed | 52.6% routed (cells, taps and macros) | r31 sign-off (checks/figures) |
+| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.37%, VDD_SW 0.86%, VSS 1.39% | r31 sign-off |
+| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.47%, VDD_SW 1.07%, VSS 1.74% | r31 sign-off (checks/figures) |
+| Power at the workload | none stated | 173.32 mW | r31 sign-off |
+| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 8 reads (test=backpressure, test=power_cycle) | r31 sign-off (bench) |
 
 ## Closed
 
+- Resets and the delay loop (r31): rst_core_n alone no longer cuts
+  canceller-node frames or writes a register, a short canceller reset pulse
+  no longer leaves rep_ready high or starts the count late, rst_core_n inside
+  a symbol keeps the phases, and a step pending at a search start or reload
+  is dropped. Each has a check in the bench (in test=resets, test=ring and
+  test=backpressure) that fails on dfe06d0's RTL and passes on r31's.
+- Shift times scan_in[3], scan_in[7], scan_out[3] and scan_out[7] on
+  clk_ring with hold. The ECO stage's delay gates behind scan_in[3] and
+  scan_in[7] give r31 hold of +0.508 and +0.274 ns at the fast corner, and
+  the output hold of scan_out[3] and scan_out[7] is +0.768 and +0.434 ns.
+- Four-state run C holds the canceller isolated through the reset, as at
+  power-up, and catches the unreset synchronizer stage that run B no longer
+  sees once the clock enables follow pwr_iso_en alone.
 - Setup (r27: -0.966 ns from pwr_iso_en into the sample path's output
   registers): the clamped echo is registered on VDD before the subtraction
   (commit ea9a8bb; design review, section 7, with an induction proof that
@@ -74,8 +90,8 @@ utilization (52.4%), power and the three rails' drop.
   room.
 - Utilization (r27: 51.0%): the core shrinks to 3,009.12 x 1,504.44 um with
   30.24 um margins (specification, section 11.3).
-- Rebuilt: the views of r28 are committed, and the sign-off of r29 rebuilds
-  them (7 of 7).
+- Rebuilt: the views of r31 are committed (641791f), and r31's sign-off
+  rebuilds them (7 of 7).
 - Delay loop setup (commit 94273f6, formal check checks/formal_conj),
   repeatable runs (synthesis sorts the design and runs ABC in one thread;
   r27 and its twin r27b were byte-identical), clocks, scan-output clamps
@@ -84,8 +100,8 @@ utilization (52.4%), power and the three rails' drop.
   the die-area goal; grid, ir (three rails), rtl, size, lvs, routing, equiv,
   crossings, structure.
 - Delay loop after power-up (settling sum, specification 5.1).
-- Own checks on r29's routed design (`make final-checks`): structure, scan
-  shift with the canceller on and off, four-state runs A and B.
+- Own checks on r31's routed design (`make final-checks`): structure, scan
+  shift with the canceller on and off, four-state runs A, B and C.
 - One clean checkout (r29) ran `make signoff` to the end and gave r28's
   databases and sign-off byte for byte.
 - The four-state runs' faulty copies run in make (`make fourstate-faulty`,
@@ -110,16 +126,34 @@ utilization (52.4%), power and the three rails' drop.
   of 30 and 18 of 20 caught, coverage 5 of 5, on the earlier bench). Of the
   four surviving mutants, two are proven equal to the RTL
   (checks/formal_mutants). The premises of the other two are checked by
-  assertions that `make bench` compiles and by four-state run B, which the
+  assertions that `make bench` compiles and by four-state run C, which the
   sign-off's mutants check does not run (doc/design_review.rst, section
   3.1). Until test=residual passes, the
   block cannot reach SIGNOFF PASS.
-- Setup margin is thin: r29 meets by +0.021 ns, and the path split's 20
-  worst endpoints lie within +0.07 ns on the ECO stage's extraction. Twelve
-  of them are demapper paths whose launch registers are clocked about
-  0.58 ns after their captures.
-- Clock insertion delay: 3.558 ns mean at the slow corner (r28 and r29),
-  not below 3 ns. The ungated core registers sit behind a chain of 17 delay
+- Setup: r31 misses by 0.012 ns on one endpoint at the slow corner in
+  func_on and func_off (u_canceller.u_delay_loop.product_rr_low[7] into
+  tap_value[22]). The ECO stage read +0.044 ns on nominal parasitics, and
+  the sign-off times the slow corner with 1.12 times the extracted
+  capacitance. A sizing round with that scaling, as a scripted stage on the
+  routed database, is the next step.
+- The sign-off of r31 failed crossings (13 of 17): the new release flag's
+  crossing had no entry, and two entries matched nothing after the repair.
+  Commit 43831d6 updates them, and `signoff run --only crossings` on r31's
+  database then passes (16 of 16).
+- SEARCH_BUSY reads low for 3 clk_core cycles before a search's last
+  boundary, and both SEARCH_BUSY and SEARCH_DONE read low for one more
+  cycle after the pointer takes the result (rtl/delay_loop.v, search_busy =
+  search_active | fix_wait), seen in a probe simulation. A STATUS copy taken
+  then shows neither bit. The specification gives the pointer move's edge.
+- pwr_sw_rst_n now resets the canceller's clk_ring side at once, as
+  rst_ring_n already did. A read data word passing the canceller node at the
+  instant of the assertion meets a claim that drops asynchronously, so the
+  VDD ring stage may capture it at its edge. No check covers that instant.
+- The bench judges a sample in flight when the canceller stops as unchanged
+  or well cancelled. After a short epoch the canceller is only partly
+  adapted, so the rejoin check pauses the samples during its pulses.
+- Clock insertion delay: 3.259 ns mean at the slow corner in r31 (3.558 ns
+  in r28 and r29), not below 3 ns. The ungated core registers sit behind a chain of 17 delay
   buffers that balances them against the gated branches. The clock path of
   a coefficient register on r29's database (runs/r29/clock_path.txt, 3.45
   ns) holds 8 of the tree builder's 75 delay buffers (about 0.85 ns), and
@@ -166,18 +200,22 @@ stitched placement, the placed check (`make check`) and its faulty copy
 (`make check-faulty`: a turned SRAM, a cell in a keep-out, a pin on the wrong
 edge and a cut chain), the structure check (`make structure`) and the scan
 shift simulation (`make scan-shift`), each of which also runs its own faulty
-copy, and the four-state runs A and B on the synthesized netlist
+copy, and the four-state runs A, B and C on the synthesized netlist
 (`make fourstate`) with their faulty copies (`make fourstate-faulty`: an
-echo clamp bypassed in run A, the core reset cut in run B, and in run B
-a synchronizer stage without reset), and the
+echo clamp bypassed in run A, the core reset cut in run B, and in run C,
+which holds the canceller isolated through the reset as at power-up, a
+synchronizer stage without reset), and the
 induction proof of the delay loop's operand
 register (`make formal`, checks/formal_conj, with its faulty copy run once
 by hand). `make formal` also proves two surviving mutants of the residual
-estimator equal to the original RTL (checks/formal_mutants), and `make
-formal-mutants-faulty` gives each proof a bad input on which it must find a
-counterexample.
-On a clean checkout of commit da0da20, with an empty HOME, CI passed in
-12 minutes beside the sign-off of r29. With the failing bench run, the
+estimator equal to the original RTL (checks/formal_mutants), and runs the
+delay loop's tap energy logic over all 2^24 tap values against
+re x re + im x im (checks/energy_equiv), which must fail on its faulty copy.
+`make formal-mutants-faulty` gives each mutant proof a bad input on which it
+must find a counterexample.
+On a clean checkout of commit 2776db1, with an empty HOME, CI passed in
+19 minutes beside the ECO stage of r31b. The later commits change the
+sign-off's crossing entries, records and documents. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
 their pending rows.
 
@@ -190,4 +228,5 @@ redoes only when the content of its inputs changed, and a run repeats byte
 for byte at the same thread count. From a clean checkout at 8 threads
 (flow/settings.mk), r29 wrote its final database after 1 h 47 min. Its own
 checks took 7 minutes, its views 9 and its sign-off 1 h 01 min at 8 checks
-at a time, 3 h 04 min in all.
+at a time, 3 h 04 min in all. r31's stages ran in three checkouts, as its
+record gives.
