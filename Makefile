@@ -31,7 +31,7 @@ NETLIST_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco final check check-faulty structure scan-shift fourstate fourstate-faulty formal-mutants-faulty early bench model signoff-fast picture signoff final-checks figures views clean
+.PHONY: floorplan-table path-split all ci formal synth floorplan scan pdn global place chains repair cts route eco eco-corner final check check-faulty structure scan-shift fourstate fourstate-faulty formal-mutants-faulty early bench model signoff-fast picture signoff final-checks figures views clean
 
 all: place
 
@@ -100,9 +100,18 @@ eco: route
 	    env $(FLOW_ENV) IN_DB=$(BUILD)/route.odb IN_SPEF=$(BUILD)/route.spef IN_ANTENNA=$(BUILD)/route_antenna.rpt SDC=$(SDC) TREE_SDC=$(TREE_SDC) \
 	    $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
-final: eco
-	@$(STAGE) $(BUILD)/final.stamp $(BUILD)/final.gds "$(BUILD)/eco.stamp flow/final.tcl flow/gds.py $(COMMON)" \
-	    sh -c 'env $(FLOW_ENV) IN_DB=$(BUILD)/eco.odb $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl && \
+# Setup and hold on the sign-off's parasitics: the kit's cut resistances and
+# the corners' capacitance scaling
+eco-corner: eco
+	@$(STAGE) $(BUILD)/eco_corner.stamp $(BUILD)/eco_corner.odb "$(BUILD)/eco.stamp flow/eco_corner.tcl flow/extract_kit.tcl flow/parasitics.tcl flow/eco.tcl flow/place_procs.tcl $(SDC) $(TREE_SDC) $(COMMON)" \
+	    sh -c 'env $(FLOW_ENV) IN_DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco_corner_before.spef \
+	    $(OPENROAD) -log $(BUILD)/eco_corner_extract.log flow/extract_kit.tcl && \
+	    env $(FLOW_ENV) IN_DB=$(BUILD)/eco.odb IN_SPEF=$(BUILD)/eco_corner_before.spef SDC=$(SDC) TREE_SDC=$(TREE_SDC) \
+	    $(OPENROAD) -log $(BUILD)/eco_corner.log flow/eco_corner.tcl'
+
+final: eco-corner
+	@$(STAGE) $(BUILD)/final.stamp $(BUILD)/final.gds "$(BUILD)/eco_corner.stamp flow/final.tcl flow/gds.py $(COMMON)" \
+	    sh -c 'env $(FLOW_ENV) IN_DB=$(BUILD)/eco_corner.odb $(OPENROAD) -log $(BUILD)/final.log flow/final.tcl && \
 	    klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds > $(BUILD)/gds.log 2>&1'
 
 check: chains

@@ -33,13 +33,13 @@ foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The func_on session extracts, and the other modes read its SPEF.
+# The func_on session extracts, with the kit's cut resistances, and the
+# other modes read its SPEF.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file dirname [info script]]/parasitics.tcl
 set spef $view_dir/pcc_demap_$corner.spef
 if {$mode eq "func_on"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  adjust_rc -cc_factor [dict get $setting rc] -gndc_factor [dict get $setting rc]
-  write_spef $spef
+  extract_kit $spef [dict get $setting rc]
 }
 read_spef $spef
 
