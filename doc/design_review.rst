@@ -926,5 +926,7 @@ claim, rep_ready, the count after a short pulse, the phases after rst_core_n
 inside a symbol and the dropped step by the runs named above and commit
 2776db1, the shift hold of the clk_ring chains' scan inputs by the ECO stage's
 delay gates and r31's sign-off, and the synchronizer mutant by run C. The
-setup miss of r31 (0.012 ns) and the SEARCH_BUSY dip stand as listed in the
-README.
+setup miss of r31 (0.012 ns) by the eco-corner stage (commit d0e8eb9), which
+sizes four cells on the sign-off's parasitics, and by r32's sign-off, where
+setup holds +0.036 ns (runs/r32-signoff.rst). The SEARCH_BUSY dip stands as
+listed in the README.

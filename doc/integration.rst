@@ -57,8 +57,10 @@ flow/views_tables.py) into build/views/integration_tables.rst and is
 regenerated with the layout. Run r31 lays out the repaired resets
 (runs/r31-signoff.rst) with the same outline, pins and supply taps, and its
 printed tables of the clock insertion delay, the through-bus registers and
-the abstract's obstructions replace r28's below. The figures in the text stay
-r28's unless they name r31. The outline of r28 is printed as follows.
+the abstract's obstructions replace r28's below. Run r32 resizes four of
+r31's cells on the sign-off's parasitics (runs/r32-signoff.rst), and its
+printed tables equal r31's. The figures in the text stay r28's unless they
+name r31 or r32. The outline of r28 is printed as follows.
 
 =============  ===============================  ==========
 Item           Box (um)                         Area (um2)
@@ -284,9 +286,10 @@ report prints for each group, and the figure is taken from the sign-off's
 slack table of every endpoint. func_off holds pwr_iso_en at 1, so no setup
 path starts there. The least setup slack of the block is +0.021 ns, inside
 MAC lane 0 of the canceller at the slow corner in func_on and func_off, and
-the least hold slack is +0.040 ns at the fast corner. In r31 one endpoint of
-the delay loop misses setup by 0.012 ns at the slow corner, and the least
-hold slack is +0.055 ns.
+the least hold slack is +0.040 ns at the fast corner. In the sign-off of r32
+the least setup slack is +0.036 ns, in the delay loop at the slow corner in
+func_on and func_off, and the least hold slack is +0.055 ns at the fast
+corner.
 
 The SDC of each mode in build/views is the committed one as sign-off reads it,
 resolved to plain commands on the slow corner's parasitics, so that it needs

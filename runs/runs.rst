@@ -77,6 +77,8 @@ r31   repairs, commit e5d815d         cts        -0.016    -0.047    +0.086  \- 
 r31   repairs, commit e5d815d         groute     -0.894    -201      -0.097  0         \-     \-           \-
 r31   repairs, commit e5d815d         route      -0.934    -14.3     -0.084  0         0      \-           \-
 r31   ECO of commit f2e0bba           eco        +0.044    0         +0.053  \-        0      \-           \-
+r32   r31 at sign-off's parasitics    eco        -0.012    -0.012    +0.055  \-        \-     \-           \-
+r32   eco-corner, commit d0e8eb9      corner     +0.035    0         +0.055  \-        0      \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -112,10 +114,15 @@ stages' estimates on the global route. r28's rows up to route come from its
 first checkout (commit e3916df, the same flow up to that stage). r27's twin
 r27b (the same commit in another checkout) wrote byte-identical databases at
 every stage. r29 ran the whole of ``make signoff`` in one clean checkout, and
-its databases equal r28's byte for byte, so its rows are r28's.
+its databases equal r28's byte for byte, so its rows are r28's. r30 and
+r31 are read as r24's. r32's eco row is r31's ECO database timed by the
+eco-corner stage with the sign-off's settings (the kit's cut resistances,
+capacitance scaled per corner, the platform's Liberty), and its corner row
+is that stage's database on its own extraction with the same settings.
 
 Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
-r19, record r20 covers r20 and r21, and records r22 to r29 their own runs (r27b in r27's). The record
+r19, record r20 covers r20 and r21, and records r22 to r29 and r31 and r32
+their own runs (r27b in r27's, r30 in r31's). The record
 residual-beyond-taps covers the three estimators tried on the bench run
 test=residual, the last of them in a model trial.

@@ -13,7 +13,7 @@ bus run on VDD.
 
 ![Routed pcc_demap](doc/pcc_demap_routed.png)
 
-The picture (flow/picture.py on the final DEF of run r31, with fill) shows the
+The picture (flow/picture.py on the final DEF of run r32, with fill) shows the
 routed block with the VDD_SW region framed in red: the four replica SRAMs at
 the north-west, the residual table at the west and the four LLR SRAMs in one
 row along the south edge at its east end. doc/pcc_demap_placed.png is r15's
@@ -21,51 +21,59 @@ detailed placement.
 
 ## Status
 
-The latest layout is run r31 (record runs/r31-signoff.rst, sign-off excerpt
-runs/r31/signoff.txt). It lays out the repairs of the canceller's resets, the
-delay loop's step at a search start or reload and the shift constraints of
-the clk_ring chains' scan ports, with the delay loop's tap energy rebuilt
-from carry-save trees. r31 built every stage to route in a clean checkout of
-commit e5d815d at 8 threads. The ECO and final stages ran at f2e0bba, which
-adds two scan-input delay gates to the ECO stage, and the sign-off ran at
-641791f with r31's views committed. Every commit between e5d815d and
-641791f leaves the earlier stages' content hashes unchanged. The commits
-after 641791f change only sign-off crossing entries, records and documents.
+The latest layout is run r32 (record runs/r32-signoff.rst, sign-off excerpt
+runs/r32/signoff.txt). It is run r31 (record runs/r31-signoff.rst), which
+lays out the repairs of the canceller's resets, the delay loop's step at a
+search start or reload and the shift constraints of the clk_ring chains'
+scan ports, with four cells sized up by the eco-corner stage on the
+sign-off's parasitics. r31 built every stage to route in a clean checkout of
+commit e5d815d at 8 threads, and its ECO stage ran at f2e0bba. r32, a clean
+checkout of d0e8eb9 with r31's build copied in, found every stage to eco
+unchanged by its content hash and ran the eco-corner and final stages and
+the views. Its sign-off ran at a28a466, which commits those views. The
+commits after a28a466 change only records and documents.
 Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
 
-The block is not signed off. r31's sign-off ended SIGNOFF FAIL with 24
-checks passed: slack failed on one endpoint 0.012 ns short at the slow
-corner, and crossings on four items (the new release flag's crossing had no
-entry, and two entries matched nothing after the repair), which commit
-43831d6 updates (crossings then passes, 16 of 16, on r31's database).
-drc, lvs, electrical, clocks, rebuilt and ir are among the checks that
-passed. bench, gatesim, mutants and coverage stay open on the listed miss
+The block is not signed off. r32's sign-off ended SIGNOFF OPEN with 26
+checks passed and none failed: slack (setup +0.036 ns, hold +0.055 ns),
+crossings, drc, lvs, electrical, clocks, rebuilt and ir are among them.
+bench, gatesim, mutants and coverage stay open on the listed miss
 test=residual alone (see Open). checks/figures passed on utilization
 (52.6%), power and the three rails' drop.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 109,154 synthesized, 109,073 as the sign-off counts them (record r01 gives the causes) | r31 |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 109,154 synthesized, 109,073 as the sign-off counts them (record r01 gives the causes) | r31 (r32 has the same synthesized netlist) |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Setup, slow corner | met in func_on, func_off, shift | missed by 0.012 ns on one endpoint (func_on and func_off); shift +4.710 ns | r31 sign-off |
-| Hold | met | met in every mode and corner (+0.055 ns), scan ports of chains 3 and 7 on clk_ring in shift | r31 sign-off |
-| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r31 sign-off |
-| Port register clock arrival | within 0.5 ns of the mean | met | r31 sign-off |
-| SRAM pin slew and load | Liberty limits | met | r31 sign-off |
-| Fanout | 8 | met | r31 sign-off |
-| Antennas | none | none | r31 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r31 sign-off |
-| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r31 sign-off (bench) |
-| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r31 sign-off (bench) |
-| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r31 |
-| Utilization | 53% +/- 1 routed | 52.6% routed (cells, taps and macros) | r31 sign-off (checks/figures) |
-| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.37%, VDD_SW 0.86%, VSS 1.39% | r31 sign-off |
-| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.47%, VDD_SW 1.07%, VSS 1.74% | r31 sign-off (checks/figures) |
-| Power at the workload | none stated | 173.32 mW | r31 sign-off |
-| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 8 reads (test=backpressure, test=power_cycle) | r31 sign-off (bench) |
+| Setup, slow corner | met in func_on, func_off, shift | met, +0.036 ns (func_on and func_off), shift +4.710 ns | r32 sign-off |
+| Hold | met | met in every mode and corner (+0.055 ns), scan ports of chains 3 and 7 on clk_ring in shift | r32 sign-off |
+| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r32 sign-off |
+| Port register clock arrival | within 0.5 ns of the mean | met | r32 sign-off |
+| SRAM pin slew and load | Liberty limits | met | r32 sign-off |
+| Fanout | 8 | met | r32 sign-off |
+| Antennas | none | none | r32 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r32 sign-off |
+| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r32 sign-off (bench) |
+| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r32 sign-off (bench) |
+| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r32 |
+| Utilization | 53% +/- 1 routed | 52.6% routed (cells, taps and macros) | r32 sign-off (checks/figures) |
+| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.37%, VDD_SW 0.86%, VSS 1.39% | r32 sign-off |
+| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.47%, VDD_SW 1.07%, VSS 1.74% | r32 sign-off (checks/figures) |
+| Power at the workload | none stated | 173.32 mW | r32 sign-off |
+| Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 8 reads (test=backpressure, test=power_cycle) | r32 sign-off (bench) |
 
 ## Closed
 
+- Setup on the sign-off's parasitics (r32): the ECO stage timed r31 at
+  +0.044 ns and the sign-off at -0.012 ns, since the stage used the
+  checkpoint's cut resistances (a tenth of the kit's), one nominal SPEF for
+  both corners, and the kit's Liberty where the sign-off reads the flow
+  platform's. The eco-corner stage (flow/eco_corner.tcl, commit d0e8eb9)
+  times the ECO database with the sign-off's settings, read -0.0122 ns on
+  the same endpoint, and sized four cells up; r32's sign-off meets setup at
+  +0.036 ns.
+- Crossings: the release flag's crossing and the two stale entries
+  (commit 43831d6) pass in r32's sign-off (16 of 16).
 - Resets and the delay loop (r31): rst_core_n alone no longer cuts
   canceller-node frames or writes a register, a short canceller reset pulse
   no longer leaves rep_ready high or starts the count late, rst_core_n inside
@@ -74,7 +82,7 @@ test=residual alone (see Open). checks/figures passed on utilization
   test=backpressure) that fails on dfe06d0's RTL and passes on r31's.
 - Shift times scan_in[3], scan_in[7], scan_out[3] and scan_out[7] on
   clk_ring with hold. The ECO stage's delay gates behind scan_in[3] and
-  scan_in[7] give r31 hold of +0.508 and +0.274 ns at the fast corner, and
+  scan_in[7] give r31 and r32 hold of +0.508 and +0.274 ns at the fast corner, and
   the output hold of scan_out[3] and scan_out[7] is +0.768 and +0.434 ns.
 - Four-state run C holds the canceller isolated through the reset, as at
   power-up, and catches the unreset synchronizer stage that run B no longer
@@ -90,8 +98,9 @@ test=residual alone (see Open). checks/figures passed on utilization
   room.
 - Utilization (r27: 51.0%): the core shrinks to 3,009.12 x 1,504.44 um with
   30.24 um margins (specification, section 11.3).
-- Rebuilt: the views of r31 are committed (641791f), and r31's sign-off
-  rebuilds them (7 of 7).
+- Rebuilt: the views of r32 are committed (a28a466), and r32's sign-off
+  rebuilds them (7 of 7). The views' SPEF and Liberty models now extract
+  with the kit's cut resistances.
 - Delay loop setup (commit 94273f6, formal check checks/formal_conj),
   repeatable runs (synthesis sorts the design and runs ABC in one thread;
   r27 and its twin r27b were byte-identical), clocks, scan-output clamps
@@ -100,7 +109,7 @@ test=residual alone (see Open). checks/figures passed on utilization
   the die-area goal; grid, ir (three rails), rtl, size, lvs, routing, equiv,
   crossings, structure.
 - Delay loop after power-up (settling sum, specification 5.1).
-- Own checks on r31's routed design (`make final-checks`): structure, scan
+- Own checks on r32's routed design (`make final-checks`): structure, scan
   shift with the canceller on and off, four-state runs A, B and C.
 - One clean checkout (r29) ran `make signoff` to the end and gave r28's
   databases and sign-off byte for byte.
@@ -130,16 +139,6 @@ test=residual alone (see Open). checks/figures passed on utilization
   sign-off's mutants check does not run (doc/design_review.rst, section
   3.1). Until test=residual passes, the
   block cannot reach SIGNOFF PASS.
-- Setup: r31 misses by 0.012 ns on one endpoint at the slow corner in
-  func_on and func_off (u_canceller.u_delay_loop.product_rr_low[7] into
-  tap_value[22]). The ECO stage read +0.044 ns on nominal parasitics, and
-  the sign-off times the slow corner with 1.12 times the extracted
-  capacitance. A sizing round with that scaling, as a scripted stage on the
-  routed database, is the next step.
-- The sign-off of r31 failed crossings (13 of 17): the new release flag's
-  crossing had no entry, and two entries matched nothing after the repair.
-  Commit 43831d6 updates them, and `signoff run --only crossings` on r31's
-  database then passes (16 of 16).
 - SEARCH_BUSY reads low for 3 clk_core cycles before a search's last
   boundary, and both SEARCH_BUSY and SEARCH_DONE read low for one more
   cycle after the pointer takes the result (rtl/delay_loop.v, search_busy =
@@ -152,7 +151,7 @@ test=residual alone (see Open). checks/figures passed on utilization
 - The bench judges a sample in flight when the canceller stops as unchanged
   or well cancelled. After a short epoch the canceller is only partly
   adapted, so the rejoin check pauses the samples during its pulses.
-- Clock insertion delay: 3.259 ns mean at the slow corner in r31 (3.558 ns
+- Clock insertion delay: 3.259 ns mean at the slow corner in r31 and r32 (3.558 ns
   in r28 and r29), not below 3 ns. The ungated core registers sit behind a chain of 17 delay
   buffers that balances them against the gated branches. The clock path of
   a coefficient register on r29's database (runs/r29/clock_path.txt, 3.45
@@ -173,7 +172,7 @@ test=residual alone (see Open). checks/figures passed on utilization
 | RTL | rtl/, LANES = 2 |
 | Testbench | tb/pcc_demap_tb.sv, 12 runs |
 | Constraints | constraints/ for func_on, func_off and shift, with constraints/pcc_demap_func_tree.sdc for the bounds that count from the built tree |
-| Flow | flow/, synthesis to GDS by make, ECO stage in the chain |
+| Flow | flow/, synthesis to GDS by make, with two ECO stages in the chain: eco, and eco-corner on the sign-off's parasitics |
 | Hand-off views | `make views`: GDS with supply labels, LEF abstract, Liberty for func_on and func_off at three corners (one corner a session), netlists with and without supplies, SPEF per corner, SDC per mode, UPF; LEF and Liberty committed in views/ |
 | Run records | runs/, table in runs/runs.rst, sign-off history in runs/signoff.csv |
 
@@ -228,4 +227,4 @@ for byte at the same thread count. From a clean checkout at 8 threads
 (flow/settings.mk), r29 wrote its final database after 1 h 47 min. Its own
 checks took 7 minutes, its views 9 and its sign-off 1 h 01 min at 8 checks
 at a time, 3 h 04 min in all. r31's stages ran in three checkouts, as its
-record gives.
+record gives, and r32 added the eco-corner stage (13 min) in a fourth.
