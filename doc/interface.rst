@@ -267,15 +267,17 @@ Through bus            none, no resource is shared                 order free   
 ------------------------
 
 Symbol address a is held in bank a modulo 4, so consecutive writes go to
-different banks. Once a symbol slot the window reads one symbol, so a bank is
-read at most once in 8 cycles. When a read and a write meet in one bank in one
-cycle, the read goes first and the write waits in the skid entry. The skid
-entry is written in the next cycle, in which that bank is never read again, so
-a write waits one cycle at most. A symbol counts as written from the cycle after
-its SRAM write. A read of an address that is not yet written marks the echo
-invalid for that slot. A transfer in the cycle in which the skid entry is
-written holds the next address, which lies in the next bank, so both are
-written in that cycle.
+different banks. At each symbol boundary the window reads up to three
+consecutive symbols in one cycle, one from each bank (two in normal running, up
+to three at the start and after the end of a search), so a bank is read at most
+once in 8 cycles. When a read and a write meet in one bank in one cycle, the
+read goes first and the write waits in the skid entry. The skid entry is
+written in the next cycle, in which that bank is never read again, so a write
+waits one cycle at most. A symbol counts as written from the cycle after its
+SRAM write. A read of an address that is not yet written marks the echo invalid
+for that slot. A transfer in the cycle in which the skid entry is written holds
+the next address, which lies in the next bank, so both are written in that
+cycle.
 
 3.2 Residual table
 ------------------

@@ -177,12 +177,15 @@ the same D.
 -------------------
 
 The replica window writes each accepted symbol at the next address of a
-1,024-symbol ring (59.8 us) over four banks (bank = address mod 4). Once a
-symbol slot, the symbol at the pointer is read from its bank into a 12-symbol
-register window. The window holds 8 taps, 3 symbols of update delay and one
-more for a pointer step, and it feeds both the filter and the update. Each bank
-sees at most one read and one write every 32 cycles, so a write never waits
-long. Reads are captured in a register at the macro pins.
+1,024-symbol ring (59.8 us) over four banks (bank = address mod 4). At each
+symbol boundary, the symbols at ptr + 2 and ptr + 1 are read from their banks,
+in one cycle, into a 12-symbol register window. A search start reads three
+symbols, the first normal boundary after a search up to three, and a pointer
+load or a search pass one. The window holds 8 taps, 3 symbols of update delay
+and one more for a pointer step, and it feeds both the filter and the update.
+In normal running each bank sees two reads and one write every 32 cycles, and
+never more than one read at a boundary, so a write never waits long. Reads are
+captured in a register at the macro pins.
 
 3.4 Stages of a sample
 ----------------------

@@ -161,6 +161,14 @@ test=residual alone (see Open). checks/figures passed on utilization
   this OpenROAD (CTS-0132): a tree stage without it inserted the same 75
   delay buffers and began its repair at the same -0.433 ns on 182
   endpoints, so the flag was left in place.
+- Interface 2.5's bound for short frames (8 cycles for each symbol of the
+  next frame, less 9) leaves out the 16-cycle point-table rebuild after a
+  dem_sym_last symbol. The rebuild can only delay the next frame, so the
+  bound errs on the safe side, but it was not derived again.
+- The stages before eco-corner time with the kit's Liberty (0.1.4) and the
+  checkpoint's cut resistances on one nominal extraction, not with the
+  sign-off's settings (runs/r32-signoff.rst). They were left unchanged,
+  since a change to a script that every stage reads reruns the whole flow.
 - No placement guide for the MAC lanes and the coefficient store.
 - Through-bus stages stand at the east end, not at one and two thirds.
 
