@@ -220,8 +220,8 @@ delay loop's tap energy logic over all 2^24 tap values against
 re x re + im x im (checks/energy_equiv), which must fail on its faulty copy.
 `make formal-mutants-faulty` gives each mutant proof a bad input on which it
 must find a counterexample.
-On a clean checkout of commit 83a2cba, with an empty HOME, CI passed in
-16 minutes. The commit after it changes only this sentence. With the failing bench run, the
+On a clean checkout of commit 731e4c1, with an empty HOME, CI passed in
+13 minutes. The commit after it changes only this sentence. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
 their pending rows.
 
