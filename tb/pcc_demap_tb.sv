@@ -3304,6 +3304,7 @@ module pcc_demap_tb;
         canceller_reset_alone();
         core_reset_alone();
         ring_reset_alone();
+        pair_reset_phases();
         test_mode_resets();
         canceller_rejoin();
         search_probe("search on one replica symbol");
@@ -3996,6 +3997,128 @@ module pcc_demap_tb;
         measure_depth_phases("converged", 400);
         core_reset_mid_symbol("rst_core_n from 1.5 ns after an edge", 1.5);
         core_reset_mid_symbol("rst_core_n from mid-cycle", period_ns / 2.0);
+    endtask
+
+    // ========================================================================
+    // Core and ring resets within a symbol
+    // ========================================================================
+
+    task automatic pair_change(input bit level);
+        reset_change(RESET_CORE, level);
+        reset_change(RESET_RING, level);
+    endtask
+
+    // Both edges of the pair keep 1 ns from a rising clk_ring edge. Where
+    // they would not, the samples slip by a cycle, which moves the clk_ring
+    // phase also when the two periods are commensurate.
+    function automatic bit pair_clear(input real offset, input real width);
+        return clear_of_ring(core_edge_time + offset) && clear_of_ring(core_edge_time + offset + width);
+    endfunction
+
+    // The second sample of the interrupted symbol is taken after the
+    // canceller could count it, so only the tag of the sample before it,
+    // taken or not, keeps it out of phase 0.
+    task automatic pair_reset_judge(input string label, input int sample, input int first_edge);
+        int count_edge;
+        count_edge = reset_rise_core[RESET_RING] + CANCELLER_EDGES;
+        while (sample_count < sample + 3) @(core_done);
+        rx_gap = 0;
+        if (reset_rise_core[RESET_CORE] != reset_rise_core[RESET_RING] || sample_edge[sample] != first_edge
+            || sample_tag[sample + 1] != sample_tag[sample] || sample_edge[sample + 1] < count_edge
+            || !core_live(sample_edge[sample + 1]) || epoch_current < 0 || epoch_first[epoch_current] != sample + 2)
+            fail($sformatf("bench: %s: samples not placed around the resets", label));
+        note($sformatf("%s: tag %h at edges %0d and %0d, count possible from edge %0d, count from tag %h at edge %0d",
+                       label, sample_tag[sample], sample_edge[sample], sample_edge[sample + 1], count_edge,
+                       sample_tag[sample + 2], sample_edge[sample + 2]));
+
+        wait_canceller_node(1'b1);
+        check_all_rw(label);
+        wait_settled();
+        measure_depth_phases(label, 300);
+        check_pointer(label, epoch_pointer[epoch_current]);
+        check_no_step(label);
+    endtask
+
+    // A pulse of 1 1/3 cycles ends just before the first sample of a
+    // symbol, and the second follows 8 cycles later
+    task automatic pair_reset_first_sample(input string label, input real offset);
+        real width;
+        int  fall_edge;
+        int  sample;
+        width  = 4.0 * period_ns / 3.0;
+        rx_gap = 4;
+        ring_quiet();
+        @(core_done);
+        while (!(rx_next_edge == core_edge + 2 && synth_index % 2 == 0 && pair_clear(offset, width))) begin
+            if (rx_next_edge == core_edge + 2 && synth_index % 2 == 0) rx_next_edge++;
+            @(core_done);
+        end
+        fall_edge = core_edge;
+        sample    = sample_count;
+        #(offset - TICK_NS);
+        pair_change(1'b0);
+        #(width);
+        pair_change(1'b1);
+        pair_reset_judge(label, sample, fall_edge + 2);
+    endtask
+
+    // A pulse of 2 1/2 cycles between the two samples of a symbol, 12 or
+    // more cycles apart, with none during it
+    task automatic pair_reset_in_gap(input string label, input real offset);
+        real width;
+        int  sample;
+        width  = 2.5 * period_ns;
+        rx_gap = 8;
+        ring_quiet();
+        @(core_done);
+        while (!(rx_next_edge == core_edge + 12 && synth_index % 2 == 1 && pair_clear(offset, width))) begin
+            if (rx_next_edge == core_edge + 12 && synth_index % 2 == 1) rx_next_edge++;
+            @(core_done);
+        end
+        sample = sample_count - 1;
+        #(offset - TICK_NS);
+        pair_change(1'b0);
+        #(width);
+        pair_change(1'b1);
+        pair_reset_judge(label, sample, sample_edge[sample]);
+    endtask
+
+    // Held low over several samples, 10 cycles apart, and released after
+    // the first sample of a symbol
+    task automatic pair_reset_long(input string label, input real offset);
+        int fall_edge;
+        int presented;
+        int sample;
+        rx_gap = 6;
+        ring_quiet();
+        @(core_done);
+        while (!pair_clear(offset, 0.0)) @(core_done);
+        fall_edge = core_edge;
+        #(offset - TICK_NS);
+        pair_change(1'b0);
+
+        @(core_done);
+        while (!(core_edge >= fall_edge + 40 && rx_next_edge == core_edge + 10 && synth_index % 2 == 1
+                 && pair_clear(offset, 0.0))) begin
+            if (core_edge >= fall_edge + 40 && rx_next_edge == core_edge + 10 && synth_index % 2 == 1) rx_next_edge++;
+            @(core_done);
+        end
+        sample = sample_count - 1;
+        #(offset - TICK_NS);
+        pair_change(1'b1);
+        presented = 0;
+        for (int s = sample; s >= 0 && sample_edge[s] > fall_edge; s--) presented++;
+        note($sformatf("%s: low from edge %0d to %0d, %0d samples presented", label, fall_edge, core_edge, presented));
+        if (presented < 4) fail($sformatf("bench: %s: fewer than 4 samples during the resets", label));
+        pair_reset_judge(label, sample, sample_edge[sample]);
+    endtask
+
+    task automatic pair_reset_phases();
+        pair_reset_first_sample("rst_core_n and rst_ring_n from 1.5 ns after an edge", 1.5);
+        pair_reset_first_sample("rst_core_n and rst_ring_n from mid-cycle", period_ns / 2.0);
+        pair_reset_in_gap("rst_core_n and rst_ring_n between the samples of a symbol", 1.5);
+        pair_reset_long("rst_core_n and rst_ring_n over several samples", 1.5);
+        check_flags("after rst_core_n and rst_ring_n", 1'b1, 1'b0);
     endtask
 
     // ========================================================================
