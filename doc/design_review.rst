@@ -912,9 +912,10 @@ VDD ring stage through the node's read claim, as rst_ring_n did before, so
 the ring stage may capture a read data word at the instant of the assertion
 (README, Open).
 
-tag_seen is reset only while rst_core_n and rst_ring_n are both asserted
-(tag_rst_n), as at power-up, because last_tag follows the samples presented
-during rst_core_n.
+tag_seen and last_tag have no reset. Every sample presented on rx sets
+tag_seen and loads last_tag, in reset or not, so no reset or overlap of resets
+loses the tag of the sample before the first one taken. Both are unknown after
+power-up until the first sample.
 
 The tap energy is formed from the Booth rows of each square by a carry-save
 tree, a merge of the four words and the prefix adder. checks/energy_equiv

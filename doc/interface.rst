@@ -114,8 +114,13 @@ modulo 512.
 The canceller's sample phase toggles on every valid sample. After a canceller
 reset it takes phase 0 at the first sample whose tag differs from the tag of
 the sample before it, so a reset in the middle of a symbol does not swap the
-phases. Samples before that one pass without cancellation. A symbol's residual
-entry is written at the tag of its phase 1 sample.
+phases. The sample before it is the last one presented on rx, also while the
+block was in reset, because the tag of every presented sample is kept through
+every reset. Samples before that one pass without cancellation. A symbol's
+residual entry is written at the tag of its phase 1 sample. The kept tag has no
+reset value, so after power-up the first sample is phase 0 unless its tag
+matches the unknown power-up value, and then phase 0 is the first sample of
+the next symbol.
 
 2.2 Replica symbols
 -------------------

@@ -135,7 +135,9 @@ Samples are counted from the first sample after the end of the canceller's
 reset whose rx_tag differs from the tag of the sample before it, n = 0, 1, 2
 and so on, one per rx_valid. That sample has phase p = 0, and p toggles on every
 later valid sample, so a reset in the middle of a symbol does not swap the
-phases. Samples before it pass without cancellation. A symbol slot is the pair
+phases. The sample before it may have been presented during the reset, and its
+tag still counts (interface 2.1). Samples before it pass without cancellation.
+A symbol slot is the pair
 of samples with phase 0 and phase 1, and symbol slots are counted j = 0, 1, 2
 from that sample. Valid samples arrive at least 4 cycles apart, and gaps are
 allowed. Every rule below counts samples, so a gap only stretches the schedule.

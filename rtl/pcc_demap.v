@@ -69,7 +69,6 @@ module pcc_demap (
 
     wire core_rst_n;
     wire copy_rst_n;
-    wire tag_rst_n;
     wire ring_rst_n;
     wire canceller_clk;
     wire canceller_clk_ring;
@@ -94,7 +93,6 @@ module pcc_demap (
         .test_mode            (test_mode),
         .core_rst_n           (core_rst_n),
         .copy_rst_n           (copy_rst_n),
-        .tag_rst_n            (tag_rst_n),
         .ring_rst_n           (ring_rst_n),
         .canceller_clk        (canceller_clk),
         .canceller_clk_ring   (canceller_clk_ring),
@@ -128,7 +126,6 @@ module pcc_demap (
     sample_path u_sample_path (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
-        .tag_rst_n     (tag_rst_n),
         .rx_valid      (rx_valid),
         .rx_data       (rx_data),
         .rx_tag        (rx_tag),

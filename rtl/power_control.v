@@ -17,7 +17,6 @@ module power_control (
     output wire core_rst_n,
     output wire copy_rst_n,
     output wire ring_rst_n,
-    output wire tag_rst_n,
 
     // Canceller clocks and resets
     output wire canceller_clk,
@@ -60,9 +59,6 @@ module power_control (
         .test_mode   (test_mode),
         .reset_n_out (ring_rst_n)
     );
-
-    // Asserted only while both clk_core resets are, as at power-up
-    assign tag_rst_n = core_rst_n | copy_rst_n;
 
     // ========================================================================
     // Canceller reset in clk_core

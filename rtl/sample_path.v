@@ -6,7 +6,6 @@
 module sample_path (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        tag_rst_n,
 
     input  wire        rx_valid,
     input  wire [23:0] rx_data,
@@ -46,24 +45,17 @@ module sample_path (
     end
 
     // First sample of a symbol: its tag differs from the sample before it
-    // last_tag follows every sample presented, in reset or not, so tag_seen
-    // keeps its value under rst_core_n alone and a reset inside a symbol
-    // leaves the phases in place. Its reset needs rst_ring_n as well, as at
-    // power-up.
+    // tag_seen and last_tag have no reset. A reset must not lose the tag of
+    // a sample presented before it or during it, or a reset inside a symbol
+    // would swap the phases. Both are unknown after power-up until the first
+    // sample.
     reg        tag_seen;
     reg [8:0]  last_tag;
     reg        in_first;
 
-    always @(posedge clk or negedge tag_rst_n) begin
-        if (!tag_rst_n) begin
-            tag_seen <= 1'b0;
-        end else if (rx_valid) begin
-            tag_seen <= 1'b1;
-        end
-    end
-
     always @(posedge clk) begin
         if (rx_valid) begin
+            tag_seen <= 1'b1;
             last_tag <= rx_tag;
             in_first <= ~tag_seen | (rx_tag != last_tag);
         end
