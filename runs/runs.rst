@@ -79,6 +79,13 @@ r31   repairs, commit e5d815d         route      -0.934    -14.3     -0.084  0  
 r31   ECO of commit f2e0bba           eco        +0.044    0         +0.053  \-        0      \-           \-
 r32   r31 at sign-off's parasitics    eco        -0.012    -0.012    +0.055  \-        \-     \-           \-
 r32   eco-corner, commit d0e8eb9      corner     +0.035    0         +0.055  \-        0      \-           \-
+r33   tag repair, commit 8f44a43      repair     -0.236    -3.94     -0.273  \-        \-     \-           108,822
+r33   tag repair, commit 8f44a43      cts        -0.473    -22.9     +0.078  \-        \-     \-           \-
+r33   tag repair, commit 8f44a43      groute     -0.931    -196      +0.014  0         \-     \-           \-
+r33   tag repair, commit 8f44a43      route      -0.517    -33.7     -0.053  0         0      \-           \-
+r33   tag repair, commit 8f44a43      eco        -0.504    -23.2     +0.059  \-        0      \-           \-
+r33   tag repair, commit 8f44a43      corner     -0.564    -26.0     +0.078  \-        0      \-           \-
+r33b  clock delay trial on r33        corner     -0.583    \-        \-      \-        \-     \-           \-
 ====  ==============================  =========  ========  ========  ======  ========  =====  ===========  =======
 
 Area is the area of all instances, SRAMs included, and cells are the
@@ -119,10 +126,13 @@ r31 are read as r24's. r32's eco row is r31's ECO database timed by the
 eco-corner stage with the sign-off's settings (the kit's cut resistances,
 capacitance scaled per corner, the platform's Liberty), and its corner row
 is that stage's database on its own extraction with the same settings.
+r33's rows are read as r31's and its corner row as r32's. r33b's row is the
+worst slack after its clock delays and before sizing, in the last of three
+versions of the trial, which was stopped before its reroute.
 
 Records r03 and r05 cover r03 to r09, record r13 covers r13 to r15, record r16
 covers r16, r16t and r17, record r18 covers r18a and r18, record r19 covers
-r19, record r20 covers r20 and r21, and records r22 to r29 and r31 and r32
-their own runs (r27b in r27's, r30 in r31's). The record
+r19, record r20 covers r20 and r21, and records r22 to r29 and r31 to r33
+their own runs (r27b in r27's, r30 in r31's, r33b in r33's). The record
 residual-beyond-taps covers the three estimators tried on the bench run
 test=residual, the last of them in a model trial.

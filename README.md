@@ -13,7 +13,7 @@ bus run on VDD.
 
 ![Routed pcc_demap](doc/pcc_demap_routed.png)
 
-The picture (flow/picture.py on the final DEF of run r32, with fill) shows the
+The picture (flow/picture.py on the final DEF of run r33, with fill) shows the
 routed block with the VDD_SW region framed in red: the four replica SRAMs at
 the north-west, the residual table at the west and the four LLR SRAMs in one
 row along the south edge at its east end. doc/pcc_demap_placed.png is r15's
@@ -21,45 +21,43 @@ detailed placement.
 
 ## Status
 
-The latest layout is run r32 (record runs/r32-signoff.rst, sign-off excerpt
-runs/r32/signoff.txt). It is run r31 (record runs/r31-signoff.rst), which
-lays out the repairs of the canceller's resets, the delay loop's step at a
-search start or reload and the shift constraints of the clk_ring chains'
-scan ports, with four cells sized up by the eco-corner stage on the
-sign-off's parasitics. r31 built every stage to route in a clean checkout of
-commit e5d815d at 8 threads, and its ECO stage ran at f2e0bba. r32, a clean
-checkout of d0e8eb9 with r31's build copied in, found every stage to eco
-unchanged by its content hash and ran the eco-corner and final stages and
-the views. Its sign-off ran at a28a466, which commits those views. The
-commits after a28a466 change only records and documents.
+The latest layout is run r33 (record runs/r33-signoff.rst, sign-off excerpt
+runs/r33/signoff.txt). It lays out the sample path's tag repair (commit
+8f44a43) with every stage from synthesis to the eco-corner stage, in a clean
+checkout at 8 threads, and its sign-off ran at commit 1c7bb7b, which commits
+its views. The commits after 1c7bb7b change only records and documents.
 Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
 
-The block is not signed off. r32's sign-off ended SIGNOFF OPEN with 26
-checks passed and none failed: slack (setup +0.036 ns, hold +0.055 ns),
-crossings, drc, lvs, electrical, clocks, rebuilt and ir are among them.
-bench, gatesim, mutants and coverage stay open on the listed miss
-test=residual alone (see Open). checks/figures passed on utilization
-(52.6%), power and the three rails' drop.
+The block is not signed off. r33's sign-off ended SIGNOFF FAIL with 23
+checks passed and power, ir and slack failed. Setup misses by 0.5645 ns at the slow corner in func_on and func_off, on 100
+endpoints of the canceller (25.98 ns in all) whose registers the clock tree
+clocks 0.3 to 0.6 ns earlier than the registers that launch into them (see
+Open). power and ir reached no verdict because their activity run of
+test=workload on the final netlist starts a symbol late from an all-zero
+start (see Open). bench, gatesim, mutants and coverage stay open on the
+listed miss test=residual alone. The last layout that met timing is r32 (record
+runs/r32-signoff.rst, SIGNOFF OPEN with 26 checks passed and none failed,
+setup +0.036 ns), which holds the RTL before the tag repair.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 109,154 synthesized, 109,073 as the sign-off counts them (record r01 gives the causes) | r31 (r32 has the same synthesized netlist) |
+| Cells | about 30,000 (16,000 VDD_SW, 14,000 VDD), the first estimate; planned size 110,000 since RTL freeze, and the sign-off's size check allows 1.5 times that | 108,822 synthesized, 108,741 as the sign-off counts them (record r01 gives the causes) | r33 |
 | MAC lanes | 2 or 4, nearest the cell estimate | 2 | r01 |
-| Setup, slow corner | met in func_on, func_off, shift | met, +0.036 ns (func_on and func_off), shift +4.710 ns | r32 sign-off |
-| Hold | met | met in every mode and corner (+0.055 ns), scan ports of chains 3 and 7 on clk_ring in shift | r32 sign-off |
-| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r32 sign-off |
-| Port register clock arrival | within 0.5 ns of the mean | met | r32 sign-off |
-| SRAM pin slew and load | Liberty limits | met | r32 sign-off |
-| Fanout | 8 | met | r32 sign-off |
-| Antennas | none | none | r32 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r32 sign-off |
-| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r32 sign-off (bench) |
-| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r32 sign-off (bench) |
-| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r32 |
-| Utilization | 53% +/- 1 routed | 52.6% routed (cells, taps and macros) | r32 sign-off (checks/figures) |
-| Static IR drop, 1.0 x workload | 1.6% per rail | VDD 0.37%, VDD_SW 0.86%, VSS 1.39% | r32 sign-off |
-| Static IR drop, 1.25 x workload | 2% per rail | VDD 0.47%, VDD_SW 1.07%, VSS 1.74% | r32 sign-off (checks/figures) |
-| Power at the workload | none stated | 173.32 mW | r32 sign-off |
+| Setup, slow corner | met in func_on, func_off, shift | missed, -0.5645 ns on 100 endpoints (func_on and func_off); shift met | r33 sign-off |
+| Hold | met | met in every mode and corner (+0.075 ns) | r33 sign-off |
+| Clock-pin slew | 150 ps at typical | met (clocks passes 24 of 24 items) | r33 sign-off |
+| Port register clock arrival | within 0.5 ns of the mean | met | r33 sign-off |
+| SRAM pin slew and load | Liberty limits | met | r33 sign-off |
+| Fanout | 8 | met | r33 sign-off |
+| Antennas | none | none | r33 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers; drc passes (3 of 3); lvs passes (11 of 11) | r33 sign-off |
+| Throughput | 4 cycles a sample | 4.000 (bench_cycles_per_sample) | r33 sign-off (bench) |
+| rx to dem_smp latency | 16 cycles at most | 13, checked in every bench run | r33 sign-off (bench) |
+| Die area | 4.77e6 to 4.95e6 um2 | 4.804e6 um2 (3,069.60 x 1,564.92 um) | r33 |
+| Utilization | 53% +/- 1 routed | not measured in r33 (checks/figures stops on the ir check); 52.6% in r32 | r32 sign-off (checks/figures) |
+| Static IR drop, 1.0 x workload | 1.6% per rail | no verdict in r33; VDD 0.37%, VDD_SW 0.86%, VSS 1.39% in r32 | r32 sign-off |
+| Static IR drop, 1.25 x workload | 2% per rail | no verdict in r33; VDD 0.47%, VDD_SW 1.07%, VSS 1.74% in r32 | r32 sign-off (checks/figures) |
+| Power at the workload | none stated | no verdict in r33; 173.32 mW in r32 | r32 sign-off |
 | Residual estimate | +/-4 dB within reach (specification, section 7.2) | -1.15 to +0.96 dB in 8 reads (test=backpressure, test=power_cycle) | r32 sign-off (bench) |
 
 ## Closed
@@ -72,6 +70,13 @@ test=residual alone (see Open). checks/figures passed on utilization
   times the ECO database with the sign-off's settings, read -0.0122 ns on
   the same endpoint, and sized four cells up; r32's sign-off meets setup at
   +0.036 ns.
+- Phases after rst_core_n and rst_ring_n together (commit 8f44a43, run
+  r33): tag_seen was cleared while both resets were asserted, so a sample
+  presented during them, or both resets between the two samples of a
+  symbol, let the next sample taken start phase 0 whatever its tag.
+  tag_seen and last_tag now keep their state through every reset.
+  test=resets holds four such cases (commit 6689328), which fail on
+  df9c146's RTL (133 mismatches) and pass on 8f44a43's.
 - Crossings: the release flag's crossing and the two stale entries
   (commit 43831d6) pass in r32's sign-off (16 of 16).
 - Resets and the delay loop (r31): rst_core_n alone no longer cuts
@@ -98,9 +103,9 @@ test=residual alone (see Open). checks/figures passed on utilization
   room.
 - Utilization (r27: 51.0%): the core shrinks to 3,009.12 x 1,504.44 um with
   30.24 um margins (specification, section 11.3).
-- Rebuilt: the views of r32 are committed (a28a466), and r32's sign-off
-  rebuilds them (7 of 7). The views' SPEF and Liberty models now extract
-  with the kit's cut resistances.
+- Rebuilt: the views of r33 are committed (1c7bb7b), and r33's sign-off
+  rebuilds them (7 of 7). The views' SPEF and Liberty models extract with
+  the kit's cut resistances.
 - Delay loop setup (commit 94273f6, formal check checks/formal_conj),
   repeatable runs (synthesis sorts the design and runs ABC in one thread;
   r27 and its twin r27b were byte-identical), clocks, scan-output clamps
@@ -109,7 +114,7 @@ test=residual alone (see Open). checks/figures passed on utilization
   the die-area goal; grid, ir (three rails), rtl, size, lvs, routing, equiv,
   crossings, structure.
 - Delay loop after power-up (settling sum, specification 5.1).
-- Own checks on r32's routed design (`make final-checks`): structure, scan
+- Own checks on r33's routed design (`make final-checks`): structure, scan
   shift with the canceller on and off, four-state runs A, B and C.
 - One clean checkout (r29) ran `make signoff` to the end and gave r28's
   databases and sign-off byte for byte.
@@ -121,6 +126,16 @@ test=residual alone (see Open). checks/figures passed on utilization
 
 ## Open
 
+- Setup in r33: -0.5645 ns at the slow corner in func_on and func_off, on 100
+  endpoints of the canceller (the second MAC lane's write_value, the delay
+  loop's tap_value, energy_held and products, the replica window's
+  unread_accepted). The tree clocks these registers 0.3 to 0.6 ns before the
+  registers that launch into them (write_value[13] at 2.971 ns against 3.430
+  ns), and the ECO and eco-corner stages' sizing recovered 0.02 ns. A trial
+  of clock delays on the early registers in the eco-corner stage left the
+  worst endpoint unchanged and was stopped (runs/r33-signoff.rst). The fix
+  belongs in the clock tree or in the placement of the delay loop and the
+  MAC lanes, and needs a new run.
 - Bench: test=residual (a reflection beyond the 8 taps) fails at -8.9 dB
   against +/-3 dB, out of the estimator's stated reach, and stays a listed
   miss in signoff/pending, for bench and gatesim. Three estimators were
@@ -139,6 +154,23 @@ test=residual alone (see Open). checks/figures passed on utilization
   sign-off's mutants check does not run (doc/design_review.rst, section
   3.1). Until test=residual passes, the
   block cannot reach SIGNOFF PASS.
+- power and ir in r33: synthesis removed tag_seen, which has no reset and
+  can only be set, taking its unknown power-up value as 1 (equiv and rtl
+  accept this). The netlist thus compares the first sample after power-up
+  with last_tag's power-up value, as interface 2.1 allows. The sign-off's
+  activity run of test=workload starts from all zeros, where that value
+  equals the first tag (0), so the canceller starts a symbol late and the
+  run fails (8,777 mismatches from sample 30). gatesim's random and all-ones
+  starts pass. Either a tag_seen register that synthesis keeps or a bench
+  that presents a sample before the first one it judges would settle it.
+  Neither was done in r33.
+- In probe runs of test=resets at 13 clock periods from 6.8 to 8.0 ns
+  (outside the repository), the steps "test_mode, after rst_ring_n" and
+  "test_mode, after pwr_sw_rst_n" left about -8.6 dB on both phases at
+  some periods: at 6.95, 7.2, 7.35 and 7.5 ns with the bench before the new
+  reset cases, on the RTL before and after the tag repair, and at 6.95,
+  7.35, 7.5 and 8.0 ns with them. They pass at the bench's period of
+  7.299 ns. The cause was not found.
 - SEARCH_BUSY reads low for 3 clk_core cycles before a search's last
   boundary, and both SEARCH_BUSY and SEARCH_DONE read low for one more
   cycle after the pointer takes the result (rtl/delay_loop.v, search_busy =
@@ -220,8 +252,8 @@ delay loop's tap energy logic over all 2^24 tap values against
 re x re + im x im (checks/energy_equiv), which must fail on its faulty copy.
 `make formal-mutants-faulty` gives each mutant proof a bad input on which it
 must find a counterexample.
-On a clean checkout of commit 731e4c1, with an empty HOME, CI passed in
-13 minutes. The commit after it changes only this sentence. With the failing bench run, the
+On a clean checkout of commit 1c7bb7b, with an empty HOME, CI passed in
+22 minutes. The commits after it change only records and documents. With the failing bench run, the
 sign-off in CI ends SIGNOFF PARTIAL with bench, coverage and mutants open on
 their pending rows.
 
@@ -236,3 +268,6 @@ for byte at the same thread count. From a clean checkout at 8 threads
 checks took 7 minutes, its views 9 and its sign-off 1 h 01 min at 8 checks
 at a time, 3 h 04 min in all. r31's stages ran in three checkouts, as its
 record gives, and r32 added the eco-corner stage (13 min) in a fourth.
+r33 ran every stage in one clean checkout at 8 threads, with other work on
+the machine, and wrote its final database after 2 h 55 min. Its views took
+15 minutes and its sign-off 68 minutes.
