@@ -23,21 +23,22 @@ detailed placement.
 
 The latest layout is run r33 (record runs/r33-signoff.rst, sign-off excerpt
 runs/r33/signoff.txt). It lays out the sample path's tag repair (commit
-8f44a43) with every stage from synthesis to the eco-corner stage, in a clean
+8f44a43) with every stage from synthesis to the final stage, in a clean
 checkout at 8 threads, and its sign-off ran at commit 1c7bb7b, which commits
 its views. The commits after 1c7bb7b change only records and documents.
 Release 1.0 is commit 739695b, built by run r25 (runs/release-1.0.rst).
 
 The block is not signed off. r33's sign-off ended SIGNOFF FAIL with 23
-checks passed and power, ir and slack failed. Setup misses by 0.5645 ns at the slow corner in func_on and func_off, on 100
-endpoints of the canceller (25.98 ns in all) whose registers the clock tree
-clocks 0.3 to 0.6 ns earlier than the registers that launch into them (see
-Open). power and ir reached no verdict because their activity run of
-test=workload on the final netlist starts a symbol late from an all-zero
-start (see Open). bench, gatesim, mutants and coverage stay open on the
-listed miss test=residual alone. The last layout that met timing is r32 (record
-runs/r32-signoff.rst, SIGNOFF OPEN with 26 checks passed and none failed,
-setup +0.036 ns), which holds the RTL before the tag repair.
+checks passed and power, ir and slack failed. Setup misses by 0.5645 ns at
+the slow corner in func_on and func_off, on 100 endpoints of the canceller
+(25.98 ns in all) whose registers the clock tree clocks 0.3 to 0.6 ns
+earlier than the registers that launch into them (see Open). power and ir
+reached no verdict because their activity run of test=workload on the final
+netlist starts a symbol late from an all-zero start (see Open). bench,
+gatesim, mutants and coverage stay open on the listed miss test=residual
+alone. The last layout that met timing is r32 (record runs/r32-signoff.rst,
+SIGNOFF OPEN with 26 checks passed and none failed, setup +0.036 ns), which
+holds the RTL before the tag repair.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -121,8 +122,8 @@ setup +0.036 ns), which holds the RTL before the tag repair.
 - The four-state runs' faulty copies run in make (`make fourstate-faulty`,
   in CI and in `make final-checks`), and `make bench` fails when a bench
   run fails.
-- Hand-off views built by `make views` from r28's final database; LEF and
-  Liberty committed in views/.
+- Hand-off views built by `make views` from the final database (r33's
+  since commit 1c7bb7b); LEF and Liberty committed in views/.
 
 ## Open
 
